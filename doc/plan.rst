@@ -1,0 +1,246 @@
+Vanth-STB plan
+==============
+
+Vanth-STB is the capability-tagged coalescing store buffer of the server core,
+one per core and 128 per die. It sits between the load-store unit and DTLB to
+the west and the L1D and tag cache to the east, and is built as one flat
+ASAP7 block at 900 MHz. This page is the specification behind the ports and
+registers of doc/interface.rst: the structure, the pipelines in cycles, the
+memories, the clocks and resets, the floorplan, and the sizes and margins
+they are derived from.
+
+Structure
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - contents
+   * - store input
+     - ``stb_store_pipe``
+     - input flop and skid slot, line and region compare, merge or allocate,
+       SRAM write stage
+   * - line entries
+     - ``stb_line_entries``
+     - ``LINE_ENTRIES`` entries: line address (42 bits), byte-valid mask (64),
+       granule tags and tag-held bits (4 and 4), write-pending bits (4),
+       valid, draining, and a drain-request bit
+   * - tag queue
+     - ``stb_tag_queue``
+     - eight entries: region address (38 bits), tags and tag-held bits (64 and
+       64), valid, draining, drain-request
+   * - load pipe
+     - ``stb_load_pipe`` (two)
+     - address flops, line and region compare, hit encode, bank request,
+       merge, status, output flops
+   * - bank arbiter
+     - ``stb_bank_arbiter``
+     - read address and enable of each bank, loads against the drain
+   * - drain
+     - ``stb_drain``
+     - drain order, sequencer, two staging slots, beat builder, port flops
+   * - configuration
+     - ``stb_cfg``
+     - AXI4-Lite slave and registers on ``clk_cfg``
+   * - wrappers
+     - ``stb_sram_bank``, ``stb_clock_gate``, ``stb_reset_sync``
+     - the two macros of a bank, the ICG cell, the reset synchronizer
+
+``LINE_ENTRIES`` is the one sizing parameter, 48 in the first synthesis and
+allowed from 40 to 64.
+
+Entries and age
+---------------
+
+Entries leave in the order of allocation, so each kind of entry is a circular
+buffer: a line entry is allocated at the tail and freed at the head, and the
+same holds for the tag queue. A one-bit *order queue* of
+``LINE_ENTRIES`` + 8 places records the kind of each allocation, and the drain
+sequencer reads it to take line entries and tag entries together in age
+order.
+
+An entry is *open* from allocation until the sequencer takes it, then
+*draining* until its last beat is accepted. The sequencer takes an entry only
+into a free staging slot, and there are two, so at most two entries are
+draining, and every draining entry is older than every open one. The block
+keeps these invariants, which the ordering models check:
+
+1. A line has at most one open entry, and a region at most one open tag entry.
+2. At most one open entry holds the tag of a granule.
+3. Every granule with a valid byte in a line entry has its tag held there.
+4. The youngest line match of a load is the open one if there is one, else
+   the one in staging slot 1, else the one in slot 0. The youngest tag holder
+   follows the same order, so no age stamp is kept.
+
+Store pipeline
+--------------
+
+A store is taken at edge ``a`` into the input flop. If the input flop is
+occupied and cannot move on, the store goes into the skid slot instead, and
+``st_ready`` falls at the next edge. ``st_ready`` is the flop of "the skid
+slot will be empty".
+
+In cycle ``a+1`` the store in the input flop compares its line with every open
+line entry and its region with every open tag entry, then:
+
+- a data store merges into the matching open line entry, or allocates one at
+  the tail; its granule's mask bits are set, the tag-held bit is set, the tag
+  becomes ``st_tag`` for a full write and 0 otherwise, and the write-pending
+  bit is set; the open tag entry of the region, if any, loses its held bit for
+  that granule;
+- a tag-only store sets the tag and held bit in the matching open line entry;
+  without one, it updates the open tag entry of the region, or allocates one;
+  an open tag entry loses its held bit when a line entry takes the tag.
+
+The loop closes in one cycle: the compare in ``a+1`` reads the entry flops
+that the previous store wrote at edge ``a``. A store that needs a new entry
+while every entry of its kind is in use waits in the input flop, and makes
+the oldest entry eligible to drain.
+
+The SRAM write stage holds the bank, row, data and bit mask at edge ``a+1``,
+and the macro writes at edge ``a+2``, which also clears the write-pending bit
+unless another store to that granule set it again.
+
+Load pipeline
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - work
+   * - ``t``
+     - address, cap and replay taken into the input flops at edge ``t``
+   * - ``t+1``
+     - line compare with every line entry, region compare with every tag
+       entry, compare with the input flop and skid slot of the store pipe;
+       match vectors flopped
+   * - ``t+2``
+     - youngest line match and its row, bank request, arbitration with the
+       drain, macro read at edge ``t+2``
+   * - ``t+3``
+     - bank select of the read data; older-match bytes, tag holders and
+       capability rule; flopped
+   * - ``t+4``
+     - byte masking and status; output flops loaded at edge ``t+4``
+   * - ``t+5``
+     - ``fwN_valid``, data, mask and status at the east pins
+
+The entry fields that the load reads in ``t+2`` are those of edge ``t+1``.
+They differ from the state compared in ``t+1`` only by a store that was then
+in the input pipeline, which makes the answer a retry anyway, or by an entry
+freed at edge ``t+1``, whose fields and row stay intact until a store
+reallocates it at edge ``t+2`` at the earliest.
+
+Drain
+-----
+
+The sequencer takes the oldest open entry into a free staging slot when one
+of the conditions of doc/interface.rst holds. Slot 0 always holds the older
+entry and feeds the ports; when it empties, slot 1 moves down.
+
+A slot of a line entry reads every granule that has a valid byte and no
+pending write, on banks that no load uses in that cycle, slot 0 first. Bank
+``g`` returns granule ``g``, so the staging registers need no steering. When
+slot 0 has been refused bank ``g`` by loads in each of the two previous
+cycles, it takes the bank from a load that is not a replay. The entry's mask,
+tags and held bits are read only once every granule has been read and none is
+pending, which is at least two cycles after the seal, so a store that lands in
+the seal cycle is in the beats.
+
+Slot 0's beats go out in the order of doc/interface.rst: clear, data, set.
+Tag entries give one beat and read no bank. The entry is freed at the edge at
+which its last beat is accepted.
+
+The port flops of each drain load only when their port is ready or not valid,
+so ``dr_ready`` and ``tg_ready`` drive a few clock gates rather than six
+hundred flops. The valid flops run on the free clock.
+
+Memories
+--------
+
+The eight ``fakeregfile_64x64`` macros (64 words of 64 bits, one read port
+and one write port, bit write mask, separate read and write clocks, synchronous
+read) form four granule banks. Bank ``g`` holds granule ``g`` of every line,
+bits 63:0 in macro ``2g`` and bits 127:64 in macro ``2g+1``, at the row of the
+entry's index. Rows ``LINE_ENTRIES`` and above are unused.
+
+The kit's model of the macro has the wrong ports, so the project has its own
+(``tb/fakeregfile_64x64.v``). A write takes ``wdata`` where ``wmask`` is 1 at
+the rising edge of ``wclk`` when ``wen`` is 1. A read samples ``raddr`` at the
+rising edge of ``rclk`` when ``ren`` is 1 and holds ``rdata`` until the next
+read. A read and a write of one word on one edge return the old word. The
+block never relies on that case: the drain skips a granule with a pending
+write, and a load that could meet a write is retried.
+
+The macro has only a typical Liberty view, so its timing carries a 10% derate
+and every figure that rests on it is an estimate.
+
+Clocks and resets
+-----------------
+
+``clk_core`` has one tree from its south pin. Every line entry, tag entry,
+pipeline group, staging slot and port group is clocked through an
+``stb_clock_gate``, whose enable is the group's load condition, whose test
+enable is ``scan_en``, and which the domain's synchronized reset forces open.
+``clk_cfg`` is divided from ``clk_core`` outside the block and delivered with
+aligned rising edges, so paths between the two are timed as one core period.
+Its small tree is balanced to ``clk_core`` at the registers that cross.
+
+``stb_reset_sync`` holds two flops with asynchronous clear, whose output is
+the *immediate* reset, and two plain flops behind them, whose output is the
+*synchronized* reset. The immediate reset forces the domain's ready and valid
+outputs to 0. The synchronized reset drives every synchronous reset and every
+clock-gate override. ``scan_mode`` holds both inactive. The minimum reset
+length of 8 cycles of the domain's clock covers the four flops and one edge of
+synchronous reset, with margin.
+
+Scan
+----
+
+Full scan with eight chains whose lengths are within 10% of each other,
+stitched by location after the first global placement. The synchronizer flops
+with asynchronous clear are the only flops left out of the chains. A lockup
+latch separates flops of the two clocks in a chain. The scan ports are in the
+RTL, with ``scan_out`` tied to 0 until insertion. In shift mode both clock pins
+run at 100 MHz.
+
+Floorplan
+---------
+
+Data flows from west to east. The store and load inputs are flopped beside the
+west pins, and the line entries with their comparators fill the west part of
+the core, which holds most of the flops. The macro band sits east of centre,
+at about 56% to 83% of the core width, as two columns of four macros: banks 0
+and 1 in the west column, banks 2 and 3 in the east column, each facing its
+pins into a shared channel of about 15 um that holds the bank muxes and write
+steering. Macro obstructions end at M4, and M5 and M7 are vertical, so write
+data crosses the west column and read data crosses the east column on M6. The
+forward merge, the drain staging and both drain port groups fill the east part
+beside their pins. The tag queue sits south of the entry array, and the
+configuration block and test logic sit beside the south pins.
+
+Pins: stores and load addresses on the west edge, drains and forwarded data on
+the east edge, the AXI4-Lite port, clocks, resets and test ports on the south
+edge.
+
+The manufacturability rules are applied by script at build time from the kit.
+Clock trunk nets, from the root to the last buffer above each leaf cluster,
+are routed on M5 and M6, and leaf nets on M2 to M4. Every cell with four or
+more signal inputs gets one site of padding on each side, at every
+legalization. A quarter of the M7 tracks, in stripes of 16 tracks in every 64
+measured from the block origin, are routing blockages, and the power grid
+keeps out of them.
+
+The power grid has M1 rails, M5 and M6 straps that also cross the macros' M4
+supply pins, M7 straps outside the reserved stripes, and M8 and M9 straps. The
+block's supply pins are its M9 straps. Signals route on M1 to M7.
+
+Sizes
+-----
+
+The outline is a rectangle 1.3 times as tall as wide, sized for 46% starting
+utilization on the first scan-inserted synthesis, and frozen at RTL freeze.
+runs/ records the synthesized cell count and the outline that it gave.
