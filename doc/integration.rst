@@ -25,7 +25,12 @@ and must stay low for at least 8 cycles of their own clock. The AXI4-Lite
 master must share ``rst_cfg_n``, because a reset of ``clk_cfg`` alone drops a
 transfer in progress and the master would otherwise wait for a response that
 never comes. A reset of ``clk_core`` alone drops every buffered store, so the
-load-store unit must be reset with it.
+load-store unit must be reset with it. The block forces its ready and valid
+outputs to 0 from the fall of the pin, asynchronously, so the load-store
+unit, the L1D and the tag cache must share ``rst_core_n`` to avoid capturing
+a valid that changes inside their setup window. Loads presented while the
+reset is active, and for up to five cycles after it is released, are not
+answered.
 
 L1D and tag cache
 -----------------

@@ -141,7 +141,8 @@ Pipe 0 and pipe 1 are alike; ``N`` is 0 or 1.
      - 0 no tag information, 1 tag held and clear, 2 tag held and set, 3 retry
 
 Every load is taken; there is no ready. A load presented in cycle ``t`` is
-answered with ``fwN_valid`` = 1 in cycle ``t+5``, exactly, in every case. When
+answered with ``fwN_valid`` = 1 in cycle ``t+5``, exactly, in every case
+outside reset (see Resets). When
 ``fwN_valid`` is 0, ``fwN_data``, ``fwN_mask`` and ``fwN_status`` are 0. A
 retry answer has data and mask 0.
 
@@ -197,7 +198,8 @@ Bank sharing
 ~~~~~~~~~~~~
 
 A load reads a bank in cycle ``t+2`` only when ``Y`` holds a byte of its
-granule. Granule ``g`` lives in bank ``g``. The drain reads the granules of
+granule and the load is not already bound for retry for reason 1, 2, 3 or 5.
+Granule ``g`` lives in bank ``g``. The drain reads the granules of
 the lines that it is staging on banks that no load reads, oldest line first.
 It takes bank ``g`` from a load only when the oldest staged line still needs
 granule ``g`` and has been refused that bank by loads in each of the two
@@ -294,7 +296,9 @@ With ``dr_ready`` and ``tg_ready`` held at 1, a line entry takes three cycles
 of the ports (two without a set beat) and a tag entry one, and the drain keeps
 at least one line every four cycles alongside loads under the rotating
 pattern. The ports make no assumption about ready: the L1D and tag cache may
-raise ready only after they see valid.
+raise ready only after they see valid. Each beat then takes two cycles, and a
+line with a set beat six, so the line rate of one every four cycles holds only
+while ready is 1 in the cycle in which valid rises.
 
 When entries drain
 ~~~~~~~~~~~~~~~~~~
@@ -307,7 +311,9 @@ start of the cycle:
   held;
 - the line entries in use reach ``WATERMARK``, or all eight tag entries are in
   use;
-- no store has been taken for ``TIMEOUT`` cycles (``TIMEOUT`` not 0);
+- no store has been taken for ``TIMEOUT`` cycles, or open entries have been
+  held for ``TIMEOUT`` cycles without any entry beginning to drain
+  (``TIMEOUT`` not 0);
 - ``st_flush`` is 1, or ``CTRL.FLUSH`` is 1;
 - a store is waiting for a free entry of its kind;
 - an entry has been made eligible by a retry (reason 2 or 3).
@@ -394,7 +400,8 @@ Registers
      - ``TIMEOUT``
      - RW
      - 64
-     - bits 15:0: idle ``clk_core`` cycles after which entries drain; 0 never
+     - bits 15:0: ``clk_core`` cycles without a store, or without an entry
+       beginning to drain, after which the oldest entry drains; 0 never
    * - 0x0C
      - ``STATUS``
      - RO
@@ -447,10 +454,11 @@ Resets
 
 Each reset is asserted asynchronously and released through a synchronizer in
 its own domain. Within the block each domain uses two versions of its reset:
-an asynchronously asserted one, which forces the domain's ready and valid
-outputs to 0 from the moment the reset pin falls, and one whose assertion is
-also synchronized through two flops, which drives every synchronous reset and
-forces every clock gate open. No flop outside the synchronizers sees an
+an asynchronously asserted one, and one whose assertion is also synchronized
+through two flops, which drives every synchronous reset and forces every clock
+gate open. The domain's ready and valid outputs are 0 while either version is
+active, from the fall of the pin until the synchronized reset is released. No
+flop outside the synchronizers sees an
 asynchronous edge, so a reset of one domain alone cannot upset the other.
 
 .. list-table::
@@ -476,6 +484,10 @@ asynchronous edge, so a reset of one domain alone cannot upset the other.
 
 The minimum length covers the two synchronizer flops, the two flops that
 synchronize assertion, and one edge for the synchronous resets, with margin.
+While a reset is active only its domain's ready and valid outputs are defined.
+The other outputs of the domain are 0 from the third edge after the fall of
+the pin. A load presented while ``rst_core_n`` or its synchronized version is
+active is not answered.
 After ``rst_core_n`` rises, ``st_ready`` rises within 6 ``clk_core`` cycles,
 and a load presented in the first cycle in which ``st_ready`` is 1 is
 answered. After ``rst_cfg_n`` rises, ``axi_awready``, ``axi_wready`` and

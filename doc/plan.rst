@@ -114,25 +114,33 @@ Load pipeline
    * - ``t``
      - address, cap and replay taken into the input flops at edge ``t``
    * - ``t+1``
-     - line compare with every line entry, region compare with every tag
-       entry, compare with the input flop and skid slot of the store pipe;
-       match vectors flopped
+     - line compare with every line entry and both staging slots, region
+       compare with every tag entry, compare with the input flop and skid
+       slot of the store pipe; for each class of match (open, slot 1, slot 0)
+       the row, the granule's 16 mask bits, its tag and held bit are selected
+       and flopped at edge ``t+1``, together with the region matches' held and
+       tag bits
    * - ``t+2``
-     - youngest line match and its row, bank request, arbitration with the
-       drain, macro read at edge ``t+2``
+     - youngest line match, retry reasons 1, 2, 3 and 5, bank request (none
+       for a load already bound for retry), arbitration with the drain, macro
+       read at edge ``t+2``
    * - ``t+3``
-     - bank select of the read data; older-match bytes, tag holders and
-       capability rule; flopped
+     - bank select of the read data, flopped with the answer's mask and status
    * - ``t+4``
-     - byte masking and status; output flops loaded at edge ``t+4``
+     - byte masking; output flops loaded at edge ``t+4``
    * - ``t+5``
      - ``fwN_valid``, data, mask and status at the east pins
 
-The entry fields that the load reads in ``t+2`` are those of edge ``t+1``.
-They differ from the state compared in ``t+1`` only by a store that was then
-in the input pipeline, which makes the answer a retry anyway, or by an entry
-freed at edge ``t+1``, whose fields and row stay intact until a store
-reallocates it at edge ``t+2`` at the earliest.
+Every entry field that the answer uses is taken in ``t+1`` from the state of
+edge ``t``, the same state that the compare reads, so an entry freed or
+reallocated later cannot change the answer. The macro row that the load reads
+at edge ``t+2`` holds every store merged by edge ``t``. A store merged at edge
+``t+1`` was in the input pipeline in ``t+1`` and makes the answer a retry. A
+row freed at edge ``t+1`` is written again at edge ``t+3`` at the earliest.
+
+A load bound for retry sends no bank request. This keeps replayed loads that
+are retried for another reason off the bank that the drain needs, which would
+otherwise deadlock the drain behind them.
 
 Drain
 -----
@@ -148,7 +156,9 @@ slot 0 has been refused bank ``g`` by loads in each of the two previous
 cycles, it takes the bank from a load that is not a replay. The entry's mask,
 tags and held bits are read only once every granule has been read and none is
 pending, which is at least two cycles after the seal, so a store that lands in
-the seal cycle is in the beats.
+the seal cycle is in the beats. A tag entry's beat is likewise built from its
+fields no earlier than the edge after its seal, so a tag-only store that lands
+in the seal cycle is in the beat.
 
 Slot 0's beats go out in the order of doc/interface.rst: clear, data, set.
 Tag entries give one beat and read no bank. The entry is freed at the edge at
@@ -191,8 +201,10 @@ Its small tree is balanced to ``clk_core`` at the registers that cross.
 
 ``stb_reset_sync`` holds two flops with asynchronous clear, whose output is
 the *immediate* reset, and two plain flops behind them, whose output is the
-*synchronized* reset. The immediate reset forces the domain's ready and valid
-outputs to 0. The synchronized reset drives every synchronous reset and every
+*synchronized* reset. The domain's ready and valid outputs are forced to 0 while
+either reset is active, so the forcing starts at the fall of the pin and ends
+only when the synchronized reset is released. The synchronized reset drives
+every synchronous reset and every
 clock-gate override. ``scan_mode`` holds both inactive. The minimum reset
 length of 8 cycles of the domain's clock covers the four flops and one edge of
 synchronous reset, with margin.
@@ -213,10 +225,13 @@ Floorplan
 Data flows from west to east. The store and load inputs are flopped beside the
 west pins, and the line entries with their comparators fill the west part of
 the core, which holds most of the flops. The macro band sits east of centre,
-at about 56% to 83% of the core width, as two columns of four macros: banks 0
+as two columns of four macros: banks 0
 and 1 in the west column, banks 2 and 3 in the east column, each facing its
 pins into a shared channel of about 15 um that holds the bank muxes and write
-steering. Macro obstructions end at M4, and M5 and M7 are vertical, so write
+steering. The band is two macro widths (2 x 8.36 um), the channel and the
+halos, about 38 um, and its west edge is placed so that the array to its west
+and the merge and drain logic to its east come out at about equal density.
+Macro obstructions end at M4, and M5 and M7 are vertical, so write
 data crosses the west column and read data crosses the east column on M6. The
 forward merge, the drain staging and both drain port groups fill the east part
 beside their pins. The tag queue sits south of the entry array, and the
@@ -236,7 +251,10 @@ keeps out of them.
 
 The power grid has M1 rails, M5 and M6 straps that also cross the macros' M4
 supply pins, M7 straps outside the reserved stripes, and M8 and M9 straps. The
-block's supply pins are its M9 straps. Signals route on M1 to M7.
+block's supply pins are its M9 straps. Signals route on M1 to M7. The block's
+own static drop is designed to 1% of the supply (6.3 mV at 0.63 V), half of
+the specification's 2%, to leave the other half to the core's grid above the
+M9 pins. The eight macros count 2.5 mW each, 20 mW or about 32 mA in all.
 
 Sizes
 -----
