@@ -1,0 +1,79 @@
+#!/bin/bash
+# Build the testbench once and run every run
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+out="${1:-build/tb}"
+period_ns=1.111
+runs=(
+  "+test=workload"
+  "+test=random +seed=1"
+  "+test=random +seed=2"
+  "+test=capability"
+  "+test=contention"
+  "+test=visibility"
+  "+test=flush"
+  "+test=config"
+  "+test=resets"
+)
+
+# Check tools and sources
+if ! command -v verilator >/dev/null 2>&1; then
+  echo "verilator not found"
+  echo "0 passed, ${#runs[@]} failed"
+  exit 1
+fi
+shopt -s nullglob
+rtl=(rtl/*.sv)
+sources=("${rtl[@]}" tb/fakeregfile_64x64.v tb/cells/ICGx1_ASAP7_75t_L.v tb/vanth_stb_tb.sv)
+missing=0
+if [ ${#rtl[@]} -eq 0 ]; then
+  echo "no RTL in rtl/"
+  missing=1
+fi
+for f in "${sources[@]}"; do
+  if [ ! -f "$f" ]; then
+    echo "missing $f"
+    missing=1
+  fi
+done
+if [ $missing -ne 0 ]; then
+  echo "0 passed, ${#runs[@]} failed"
+  exit 1
+fi
+
+# Build
+mkdir -p "$out"
+echo "== building the testbench in $out"
+if ! verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
+     --top-module vanth_stb_tb -Mdir "$out/obj" "${sources[@]}" >"$out/build.log" 2>&1; then
+  tail -n 30 "$out/build.log"
+  echo "build failed, see $out/build.log"
+  echo "0 passed, ${#runs[@]} failed"
+  exit 1
+fi
+
+# Run
+passed=0
+failed=0
+for plusargs in "${runs[@]}"; do
+  name=$(echo "$plusargs" | sed 's/+//g; s/ /,/g')
+  log="$out/$name.log"
+  start=$(date +%s.%N)
+  # shellcheck disable=SC2086
+  timeout 120 "$out/obj/Vvanth_stb_tb" $plusargs +period_ns=$period_ns >"$log" 2>&1
+  status=$?
+  seconds=$(echo "$(date +%s.%N) - $start" | bc)
+  last=$(grep -v '^- ' "$log" | grep -v '^\s*$' | tail -n 1)
+  if [ $status -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$log"; then
+    passed=$((passed + 1))
+    printf "PASS %-24s %6.1f s\n" "$name" "$seconds"
+  else
+    failed=$((failed + 1))
+    printf "FAIL %-24s %6.1f s (exit %d, see %s)\n" "$name" "$seconds" "$status" "$log"
+    grep -m 5 "ERROR" "$log"
+  fi
+  grep "^FIGURE" "$log" | sed "s/^/     /"
+done
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]
