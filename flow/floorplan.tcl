@@ -1,0 +1,112 @@
+# Vanth-STB floorplan
+
+set band_x 0.56
+set channel 15.0
+set halo $::env(MACRO_ROWS_HALO_X)
+
+set db [ord::get_db]
+set tech [$db getTech]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_x [expr {double([$core xMin]) / $dbu}]
+set core_y [expr {double([$core yMin]) / $dbu}]
+set core_width [expr {double([$core dx]) / $dbu}]
+set core_height [expr {double([$core dy]) / $dbu}]
+
+# Find the macros, in bank order
+set macros [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    dict set macros [$inst getName] $inst
+  }
+}
+if {[dict size $macros] != 8} {
+  error "floorplan: expected eight macros, found [dict size $macros]"
+}
+set names [lsort -dictionary [dict keys $macros]]
+set master [[dict get $macros [lindex $names 0]] getMaster]
+set macro_width [expr {double([$master getWidth]) / $dbu}]
+set macro_height [expr {double([$master getHeight]) / $dbu}]
+
+# Stack the macros on the M4 track pitch, so that every macro keeps its pins on tracks
+set m4_pitch [expr {double([[$tech findLayer M4] getPitch]) / $dbu}]
+set stack_pitch [expr {ceil($macro_height / $m4_pitch) * $m4_pitch}]
+set column_height [expr {3 * $stack_pitch + $macro_height}]
+set base_y [expr {floor(($core_y + ($core_height - $column_height) / 2.0) / $m4_pitch) * $m4_pitch}]
+
+# Place the west column mirrored and the east column upright, pins facing the channel
+set site [[lindex [$block getRows] 0] getSite]
+set site_width [expr {double([$site getWidth]) / $dbu}]
+set west_x [expr {$core_x + round($band_x * $core_width / $site_width) * $site_width}]
+set east_x [expr {$west_x + round(($macro_width + $channel) / $site_width) * $site_width}]
+set index 0
+foreach name $names {
+  set bank [expr {$index / 2}]
+  set slot [expr {($bank % 2) * 2 + $index % 2}]
+  if {$bank < 2} {
+    set x $west_x
+    set orient MY
+  } else {
+    set x $east_x
+    set orient R0
+  }
+  set y [expr {$base_y + $slot * $stack_pitch}]
+  place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact
+  set inst [dict get $macros $name]
+  $inst setPlacementStatus FIRM
+  puts [format "floorplan: bank %d %-40s %s at %.3f %.3f" $bank $name $orient $x $y]
+  incr index
+}
+
+# Keep cells off the macro edges
+set halo_dbu [expr {round($halo * $dbu)}]
+dict for {name inst} $macros {
+  odb::dbBox_create $inst $halo_dbu $halo_dbu $halo_dbu $halo_dbu
+}
+
+# Assign every port to its edge
+set edges {
+  left   {st_* ld0_* ld1_*}
+  right  {fw0_* fw1_* dr_* tg_*}
+  bottom {axi_* clk_* rst_* scan_*}
+}
+set sides [dict create left {} right {} bottom {}]
+foreach bterm [$block getBTerms] {
+  set port [$bterm getName]
+  set side ""
+  foreach {edge patterns} $edges {
+    foreach pattern $patterns {
+      if {[string match $pattern $port]} {
+        set side $edge
+      }
+    }
+  }
+  if {$side eq ""} {
+    error "floorplan: port $port has no edge"
+  }
+  dict lappend sides $side $port
+}
+dict for {side ports} $sides {
+  puts "floorplan: [llength $ports] ports on the $side edge"
+  set_io_pin_constraint -pin_names $ports -region $side:*
+}
+
+# Place the pins
+place_pins -hor_layers {M4 M6} -ver_layers M5 \
+  -corner_avoidance 2 -min_distance 2 -min_distance_in_tracks
+
+# Reserve 16 of every 64 M7 tracks, counted from the block origin, for the core's own routes
+set die [$block getDieArea]
+set m7 [$tech findLayer M7]
+set tracks [[$block findTrackGrid $m7] getGridX]
+set half_width [expr {[$m7 getWidth] / 2}]
+set stripes 0
+for {set first 0} {$first < [llength $tracks]} {incr first 64} {
+  set last [expr {min($first + 15, [llength $tracks] - 1)}]
+  set x1 [expr {max([$die xMin], [lindex $tracks $first] - $half_width)}]
+  set x2 [expr {min([$die xMax], [lindex $tracks $last] + $half_width)}]
+  odb::dbObstruction_create $block $m7 $x1 [$die yMin] $x2 [$die yMax]
+  incr stripes
+}
+puts "floorplan: $stripes reserved M7 stripes of 16 tracks"
