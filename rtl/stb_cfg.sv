@@ -1,6 +1,6 @@
 // Configuration registers
 module stb_cfg #(
-  parameter  int ENTRIES = 48,
+  parameter  int ENTRIES = 44,
   localparam int COUNT_BITS = $clog2(ENTRIES + 1)
 ) (
   input  logic                  clk_cfg,

@@ -1,6 +1,6 @@
 // Drain sequencer, staging and ports
 module stb_drain #(
-  parameter  int ENTRIES = 48,
+  parameter  int ENTRIES = 44,
   localparam int COUNT_BITS = $clog2(ENTRIES + 1),
   localparam int ORDER_PLACES = ENTRIES + 8,
   localparam int ORDER_BITS = $clog2(ORDER_PLACES)
@@ -48,9 +48,8 @@ module stb_drain #(
   input  logic [7:0][63:0]          tag_held,
 
   // Bank write in flight
-  input  logic                      write_valid,
-  input  logic [1:0]                write_bank,
-  input  logic [5:0]                write_row,
+  input  logic [3:0]                write_valid,
+  input  logic [3:0][5:0]           write_row,
 
   // Bank reads
   output logic [3:0]                head_need,
@@ -88,6 +87,7 @@ module stb_drain #(
   // Triggers
   logic                    flush_seen;
   logic [15:0]             idle_cycles;
+  logic [15:0]             hold_cycles;
   logic                    timeout_hit;
   logic                    watermark_hit;
   logic                    oldest_complete;
@@ -166,24 +166,35 @@ module stb_drain #(
   logic                    tg_clk;
   logic                    dr_clk;
 
-  // Count idle cycles and sample the flush pin
+  // Count cycles without a store and cycles without a seal, and sample the
+  // flush pin. The second count keeps a line with one store from waiting
+  // forever behind a stream of stores to other lines.
   always_ff @(posedge clk) begin
     if (reset_sync) begin
       flush_seen <= 1'b0;
       idle_cycles <= '0;
+      hold_cycles <= '0;
     end else begin
       flush_seen <= st_flush;
       idle_cycles <= store_taken ? 16'd0 : (idle_cycles + {15'd0, !(&idle_cycles)});
+      hold_cycles <= (seal | order_empty) ? 16'd0 : (hold_cycles + {15'd0, !(&hold_cycles)});
     end
   end
 
-  assign timeout_hit = (cfg_timeout != 16'd0) & (idle_cycles >= cfg_timeout);
+  assign timeout_hit = (cfg_timeout != 16'd0) & ((idle_cycles >= cfg_timeout) | (hold_cycles >= cfg_timeout));
   assign watermark_hit = 7'(line_count) >= cfg_watermark;
 
   // Record the kind of each allocation
   assign order_push = line_alloc | tag_alloc;
   assign order_empty = (order_head == order_tail) & (order_head_lap == order_tail_lap);
-  assign oldest_line = order_line[order_head];
+
+  // Read the kind of the oldest allocation
+  always_comb begin
+    oldest_line = 1'b0;
+    for (int k = 0; k < ORDER_PLACES; k++) begin
+      oldest_line = oldest_line | (order_line[k] & (order_head == ORDER_BITS'(k)));
+    end
+  end
 
   stb_clock_gate u_order_gate (
     .clk        (clk),
@@ -253,13 +264,18 @@ module stb_drain #(
     assign read_for = (older == 1'(x)) ? head_grant : young_grant;
 
     // Read granules that hold bytes and have no write in flight
-    assign granules = line_granules[row];
+    always_comb begin
+      granules = '0;
+      for (int e = 0; e < ENTRIES; e++) begin
+        granules = granules | (line_granules[e] & {4{row == 6'(e)}});
+      end
+    end
 
     for (genvar g = 0; g < 4; g++) begin : g_granule
       logic         data_clk;
       logic [127:0] data;
 
-      assign pending[g] = write_valid & (write_bank == 2'(g)) & (write_row == row);
+      assign pending[g] = write_valid[g] & (write_row[g] == row);
       assign slot_need[x][g] = valid & line & granules[g] & !done[g] & !arriving[g] & !pending[g];
 
       stb_clock_gate u_data_gate (
@@ -331,10 +347,21 @@ module stb_drain #(
   assign issue_valid = slot_valid[issue_slot];
   assign issue_line = slot_line[issue_slot];
   assign issue_row = slot_row[issue_slot];
-  assign select_address = line_address[issue_row];
-  assign select_mask = line_mask[issue_row];
-  assign select_tags = line_tags[issue_row];
-  assign select_held = line_held[issue_row];
+
+  // Read the fields of its line entry
+  always_comb begin
+    select_address = '0;
+    select_mask = '0;
+    select_tags = '0;
+    select_held = '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      select_address = select_address | (line_address[e] & {42{issue_row == 6'(e)}});
+      select_mask = select_mask | (line_mask[e] & {64{issue_row == 6'(e)}});
+      select_tags = select_tags | (line_tags[e] & {4{issue_row == 6'(e)}});
+      select_held = select_held | (line_held[e] & {4{issue_row == 6'(e)}});
+    end
+  end
+
   assign select_region = tag_region[issue_row[2:0]];
   assign select_tag_tags = tag_tags[issue_row[2:0]];
   assign select_tag_held = tag_held[issue_row[2:0]];

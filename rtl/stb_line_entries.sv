@@ -1,6 +1,6 @@
 // Line entry array
 module stb_line_entries #(
-  parameter  int ENTRIES = 48,
+  parameter  int ENTRIES = 44,
   localparam int COUNT_BITS = $clog2(ENTRIES + 1)
 ) (
   input  logic                       clk,
@@ -58,6 +58,8 @@ module stb_line_entries #(
   logic [5:0]            seal_pointer;
   logic [COUNT_BITS-1:0] count;
   logic [COUNT_BITS-1:0] count_next;
+  logic [COUNT_BITS-1:0] count_up;
+  logic [COUNT_BITS-1:0] count_down;
   logic [ENTRIES-1:0]    store_hit;
   logic [ENTRIES-1:0]    entry_complete;
   logic [ENTRIES-1:0]    entry_request;
@@ -168,16 +170,11 @@ module stb_line_entries #(
   assign store_hit_any = |store_hit;
   assign store_row = store_hit_any ? hit_row : tail_row;
 
-  // Count entries in use
-  always_comb begin
-    count_next = count;
-    if (store_alloc & !free) begin
-      count_next = count + 1'b1;
-    end
-    if (free & !store_alloc) begin
-      count_next = count - 1'b1;
-    end
-  end
+  // Count entries in use. The free from the drain port's ready selects
+  // between two precomputed counts, to keep the path after ready short.
+  assign count_up = store_alloc ? count + 1'b1 : count;
+  assign count_down = store_alloc ? count : count - 1'b1;
+  assign count_next = free ? count_down : count_up;
 
   // Advance pointers
   always_ff @(posedge clk) begin
@@ -196,11 +193,18 @@ module stb_line_entries #(
     end
   end
 
+  // Select the completion of the entry at the seal pointer
+  always_comb begin
+    seal_complete = 1'b0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      seal_complete = seal_complete | (entry_complete[e] & (seal_pointer == 6'(e)));
+    end
+  end
+
   assign line_count = count;
   assign line_full = count == FULL_COUNT;
-  assign line_occupied_next = count_next != '0;
+  assign line_occupied_next = free ? (count_down != '0) : (count_up != '0);
   assign seal_row = seal_pointer;
-  assign seal_complete = entry_complete[seal_pointer];
   assign request_any = |(entry_request & entry_open);
 
 endmodule

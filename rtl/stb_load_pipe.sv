@@ -1,6 +1,6 @@
 // Load forwarding pipeline
 module stb_load_pipe #(
-  parameter int ENTRIES = 48
+  parameter int ENTRIES = 44
 ) (
   input  logic                      clk,
   input  logic                      reset_sync,
@@ -30,7 +30,6 @@ module stb_load_pipe #(
   input  logic [ENTRIES-1:0]        line_open,
   input  logic [ENTRIES-1:0]        young_line,
   input  logic [ENTRIES-1:0][63:0]  line_mask,
-  input  logic [ENTRIES-1:0][3:0]   line_granules,
   input  logic [ENTRIES-1:0][3:0]   line_tags,
   input  logic [ENTRIES-1:0][3:0]   line_held,
 
@@ -66,8 +65,9 @@ module stb_load_pipe #(
   logic                look_cap;
   logic                look_replay;
   logic                match_valid;
-  logic [ENTRIES-1:0]  match_youngest;
-  logic [ENTRIES-1:0]  match_older;
+  logic [15:0]         match_mask;
+  logic [15:0]         match_older_mask;
+  logic [5:0]          match_row;
   logic                match_open;
   logic [1:0]          match_granule;
   logic                match_cap;
@@ -78,12 +78,10 @@ module stb_load_pipe #(
   logic [2:0]          match_tag_row;
   logic                read_valid;
   logic [15:0]         read_mask;
-  logic                read_other_bytes;
-  logic                read_holds_byte;
+  logic                read_drain_wanted;
   logic                read_tag_known;
   logic                read_tag_set;
   logic                read_retry;
-  logic                read_cap;
   logic [1:0]          read_granule;
   logic                read_line_open;
   logic [5:0]          read_line_row;
@@ -106,6 +104,10 @@ module stb_load_pipe #(
   logic [ENTRIES-1:0]  young_hit;
   logic [ENTRIES-1:0]  old_hit;
   logic [ENTRIES-1:0]  youngest;
+  logic [ENTRIES-1:0]  older;
+  logic [15:0]         youngest_mask;
+  logic [15:0]         older_mask;
+  logic [5:0]          youngest_row;
   logic [ENTRIES-1:0]  held_here;
   logic [ENTRIES-1:0]  set_here;
   logic [7:0]          tag_open_hit;
@@ -118,18 +120,15 @@ module stb_load_pipe #(
   logic                store_conflict;
 
   // Read stage signals
-  logic [15:0]         youngest_mask;
-  logic [15:0]         older_mask;
   logic                youngest_bytes;
+  logic                other_bytes;
+  logic                holds_byte;
+  logic                full_granule;
   logic                tag_known;
   logic                tag_set;
-  logic [5:0]          youngest_row;
-
-  // Answer stage signals
-  logic                full_granule;
   logic                cap_refused;
-  logic                retry;
   logic                drain_wanted;
+  logic                bound_retry;
 
   // Clocks
   logic                look_clk;
@@ -179,6 +178,19 @@ module stb_load_pipe #(
   assign young_hit = drain_hit & young_line;
   assign old_hit = drain_hit & ~young_line;
   assign youngest = (|open_hit) ? open_hit : ((|young_hit) ? young_hit : drain_hit);
+  assign older = line_hit & ~youngest;
+
+  // Gather the granule's bytes of the youngest and the older matches
+  always_comb begin
+    youngest_mask = '0;
+    older_mask = '0;
+    youngest_row = '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      youngest_mask = youngest_mask | (line_mask[e][{look_granule, 4'b0000} +: 16] & {16{youngest[e]}});
+      older_mask = older_mask | (line_mask[e][{look_granule, 4'b0000} +: 16] & {16{older[e]}});
+      youngest_row = youngest_row | (6'(e) & {6{youngest[e]}});
+    end
+  end
 
   // Find tag holders of each age
   for (genvar e = 0; e < ENTRIES; e++) begin : g_line
@@ -223,8 +235,9 @@ module stb_load_pipe #(
   );
 
   always_ff @(posedge match_clk) begin
-    match_youngest <= youngest;
-    match_older <= line_hit & ~youngest;
+    match_mask <= youngest_mask;
+    match_older_mask <= older_mask;
+    match_row <= youngest_row;
     match_open <= |open_hit;
     match_granule <= look_granule;
     match_cap <= look_cap;
@@ -235,28 +248,23 @@ module stb_load_pipe #(
     match_tag_row <= tag_open_row;
   end
 
-  // Gather bytes of the youngest and the older matches
-  always_comb begin
-    youngest_mask = '0;
-    older_mask = '0;
-    youngest_bytes = 1'b0;
-    youngest_row = '0;
-    for (int e = 0; e < ENTRIES; e++) begin
-      youngest_mask = youngest_mask | (line_mask[e][{match_granule, 4'b0000} +: 16] & {16{match_youngest[e]}});
-      older_mask = older_mask | (line_mask[e][{match_granule, 4'b0000} +: 16] & {16{match_older[e]}});
-      youngest_bytes = youngest_bytes | (line_granules[e][match_granule] & match_youngest[e]);
-      youngest_row = youngest_row | (6'(e) & {6{match_youngest[e]}});
-    end
-  end
-
   // Take the tag from the youngest holder
   assign tag_known = match_holder[0] | match_holder[2] | match_holder[4];
   assign tag_set = match_holder[0] ? match_holder[1] : (match_holder[2] ? match_holder[3] : match_holder[5]);
 
+  // Decide retry reasons 1, 2, 3 and 5 before the bank request
+  assign youngest_bytes = |match_mask;
+  assign other_bytes = |(match_older_mask & ~match_mask);
+  assign holds_byte = youngest_bytes | (|match_older_mask);
+  assign full_granule = &match_mask;
+  assign cap_refused = match_cap & (holds_byte | tag_known) & !(full_granule & tag_known);
+  assign drain_wanted = other_bytes | cap_refused;
+  assign bound_retry = match_retry | drain_wanted;
+
   // Request the bank
-  assign bank_request = match_valid & youngest_bytes & !match_retry;
+  assign bank_request = match_valid & youngest_bytes & !bound_retry;
   assign bank_granule = match_granule;
-  assign bank_row = youngest_row;
+  assign bank_row = match_row;
   assign bank_replay = match_replay;
 
   stb_clock_gate u_read_gate (
@@ -268,30 +276,22 @@ module stb_load_pipe #(
   );
 
   always_ff @(posedge read_clk) begin
-    read_mask <= youngest_mask;
-    read_other_bytes <= |(older_mask & ~youngest_mask);
-    read_holds_byte <= youngest_bytes | (|older_mask);
+    read_mask <= match_mask;
+    read_drain_wanted <= drain_wanted;
     read_tag_known <= tag_known;
     read_tag_set <= tag_set;
-    read_retry <= match_retry | bank_taken;
-    read_cap <= match_cap;
+    read_retry <= bound_retry | bank_taken;
     read_granule <= match_granule;
     read_line_open <= match_open;
-    read_line_row <= youngest_row;
+    read_line_row <= match_row;
     read_tag_open <= match_tag_open;
     read_tag_row <= match_tag_row;
   end
 
-  // Apply the capability rule
-  assign full_granule = &read_mask;
-  assign cap_refused = read_cap & (read_holds_byte | read_tag_known) & !(full_granule & read_tag_known);
-  assign drain_wanted = read_other_bytes | cap_refused;
-  assign retry = read_retry | drain_wanted;
-
   // Make matched open entries eligible to drain
-  assign line_request = read_valid & drain_wanted & read_line_open;
+  assign line_request = read_valid & read_drain_wanted & read_line_open;
   assign line_request_row = read_line_row;
-  assign tag_request = read_valid & drain_wanted & read_tag_open;
+  assign tag_request = read_valid & read_drain_wanted & read_tag_open;
   assign tag_request_row = read_tag_row;
 
   stb_clock_gate u_answer_gate (
@@ -304,8 +304,8 @@ module stb_load_pipe #(
 
   always_ff @(posedge answer_clk) begin
     answer_data <= bank_data[read_granule];
-    answer_mask <= retry ? 16'h0000 : read_mask;
-    answer_status <= retry ? 2'd3 : {read_tag_known & read_tag_set, read_tag_known & !read_tag_set};
+    answer_mask <= read_retry ? 16'h0000 : read_mask;
+    answer_status <= read_retry ? 2'd3 : {read_tag_known & read_tag_set, read_tag_known & !read_tag_set};
   end
 
   // Mask bytes into the output flops

@@ -7,15 +7,8 @@ module stb_sram_bank (
   input  logic         write_enable,
   input  logic [5:0]   write_row,
   input  logic [127:0] write_data,
-  input  logic [15:0]  write_be
+  input  logic [127:0] write_mask
 );
-
-  logic [127:0] write_mask;
-
-  // Expand byte enables to bits
-  for (genvar b = 0; b < 16; b++) begin : g_mask
-    assign write_mask[8*b +: 8] = {8{write_be[b]}};
-  end
 
   // Bits 63:0
   fakeregfile_64x64 u_low (

@@ -45,13 +45,11 @@ module stb_store_pipe (
   output logic         skid_valid,
   output logic [41:0]  skid_line,
 
-  // Bank write stage
-  output logic         write_valid,
-  output logic [3:0]   write_bank_select,
-  output logic [1:0]   write_bank,
-  output logic [5:0]   write_row,
-  output logic [127:0] write_data,
-  output logic [15:0]  write_be,
+  // Bank write stage, one register set per bank
+  output logic [3:0]          write_valid,
+  output logic [3:0][5:0]     write_row,
+  output logic [3:0][127:0]   write_data,
+  output logic [3:0][127:0]   write_mask,
 
   // Drain triggers
   output logic         store_taken,
@@ -81,9 +79,9 @@ module stb_store_pipe (
   logic         line_wait;
   logic         tag_wait;
   logic         write_load;
+  logic [127:0] bit_mask;
   logic         in_clk;
   logic         skid_clk;
-  logic         write_clk;
 
   // Take a store
   assign st_ready = ready & !reset_now;
@@ -179,34 +177,48 @@ module stb_store_pipe (
   assign compare_address = in_address;
   assign skid_line = skid_address[47:6];
 
-  // Load the bank write stage
+  // Load the bank write stage. Each bank has its own copy of row, data and
+  // bit mask so that every macro pin is driven by a flop placed beside it.
   assign write_load = in_valid & data_store;
 
-  always_ff @(posedge clk) begin
-    if (reset_sync) begin
-      write_valid <= 1'b0;
-    end else begin
-      write_valid <= write_load & !line_wait;
-    end
-  end
-
-  stb_clock_gate u_write_gate (
-    .clk        (clk),
-    .enable     (write_load),
-    .force_open (reset_sync),
-    .scan_en    (scan_en),
-    .gated_clk  (write_clk)
-  );
-
-  always_ff @(posedge write_clk) begin
-    write_bank <= in_address[5:4];
-    write_row <= line_row;
-    write_data <= in_data;
-    write_be <= in_be;
+  for (genvar b = 0; b < 16; b++) begin : g_mask
+    assign bit_mask[8*b +: 8] = {8{in_be[b]}};
   end
 
   for (genvar g = 0; g < 4; g++) begin : g_bank
-    assign write_bank_select[g] = write_valid & (write_bank == 2'(g));
+    logic         bank_load;
+    logic [5:0]   bank_row;
+    logic [127:0] bank_data;
+    logic [127:0] bank_mask;
+    logic         write_clk;
+
+    assign bank_load = write_load & line_granule[g];
+
+    always_ff @(posedge clk) begin
+      if (reset_sync) begin
+        write_valid[g] <= 1'b0;
+      end else begin
+        write_valid[g] <= bank_load & !line_wait;
+      end
+    end
+
+    stb_clock_gate u_write_gate (
+      .clk        (clk),
+      .enable     (bank_load),
+      .force_open (reset_sync),
+      .scan_en    (scan_en),
+      .gated_clk  (write_clk)
+    );
+
+    always_ff @(posedge write_clk) begin
+      bank_row <= line_row;
+      bank_data <= in_data;
+      bank_mask <= bit_mask;
+    end
+
+    assign write_row[g] = bank_row;
+    assign write_data[g] = bank_data;
+    assign write_mask[g] = bank_mask;
   end
 
 endmodule

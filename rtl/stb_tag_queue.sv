@@ -48,6 +48,8 @@ module stb_tag_queue (
   logic [2:0]  seal_pointer;
   logic [3:0]  count;
   logic [3:0]  count_next;
+  logic [3:0]  count_up;
+  logic [3:0]  count_down;
   logic [7:0]  store_hit;
   logic [7:0]  entry_complete;
   logic [7:0]  entry_request;
@@ -143,16 +145,11 @@ module stb_tag_queue (
     assign entry_complete[q] = &held;
   end
 
-  // Count entries in use
-  always_comb begin
-    count_next = count;
-    if (store_alloc & !free) begin
-      count_next = count + 4'd1;
-    end
-    if (free & !store_alloc) begin
-      count_next = count - 4'd1;
-    end
-  end
+  // Count entries in use. The free from the drain port's ready selects
+  // between two precomputed counts, to keep the path after ready short.
+  assign count_up = store_alloc ? count + 4'd1 : count;
+  assign count_down = store_alloc ? count : count - 4'd1;
+  assign count_next = free ? count_down : count_up;
 
   // Advance pointers
   always_ff @(posedge clk) begin
@@ -174,7 +171,7 @@ module stb_tag_queue (
   assign store_hit_any = |store_hit;
   assign tag_count = count;
   assign tag_full = count[3];
-  assign tag_occupied_next = count_next != 4'd0;
+  assign tag_occupied_next = free ? (count_down != 4'd0) : (count_up != 4'd0);
   assign seal_row = seal_pointer;
   assign seal_complete = entry_complete[seal_pointer];
   assign request_any = |(entry_request & entry_open);

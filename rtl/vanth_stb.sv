@@ -1,6 +1,6 @@
 // Vanth-STB store buffer
 module vanth_stb #(
-  parameter int LINE_ENTRIES = 48
+  parameter int LINE_ENTRIES = 44
 ) (
   // Clocks and resets
   input  logic         clk_core,
@@ -112,12 +112,10 @@ module vanth_stb #(
   logic         tag_set;
   logic         skid_valid;
   logic [41:0]  skid_line;
-  logic         write_valid;
-  logic [3:0]   write_bank_select;
-  logic [1:0]   write_bank;
-  logic [5:0]   write_row;
-  logic [127:0] write_data;
-  logic [15:0]  write_be;
+  logic [3:0]         write_valid;
+  logic [3:0][5:0]    write_row;
+  logic [3:0][127:0]  write_data;
+  logic [3:0][127:0]  write_mask;
   logic         store_taken;
   logic         store_waiting;
 
@@ -262,11 +260,9 @@ module vanth_stb #(
     .skid_valid         (skid_valid),
     .skid_line          (skid_line),
     .write_valid        (write_valid),
-    .write_bank_select  (write_bank_select),
-    .write_bank         (write_bank),
     .write_row          (write_row),
     .write_data         (write_data),
-    .write_be           (write_be),
+    .write_mask         (write_mask),
     .store_taken        (store_taken),
     .store_waiting      (store_waiting)
   );
@@ -376,7 +372,6 @@ module vanth_stb #(
     .line_open        (line_open),
     .young_line       (young_line),
     .line_mask        (line_mask),
-    .line_granules    (line_granules),
     .line_tags        (line_tags),
     .line_held        (line_held),
     .tag_hit          (tag_load0_hit),
@@ -424,7 +419,6 @@ module vanth_stb #(
     .line_open        (line_open),
     .young_line       (young_line),
     .line_mask        (line_mask),
-    .line_granules    (line_granules),
     .line_tags        (line_tags),
     .line_held        (line_held),
     .tag_hit          (tag_load1_hit),
@@ -510,7 +504,6 @@ module vanth_stb #(
     .tag_tags           (tag_tags),
     .tag_held           (tag_held),
     .write_valid        (write_valid),
-    .write_bank         (write_bank),
     .write_row          (write_row),
     .head_need          (head_need),
     .head_row           (head_row),
@@ -540,10 +533,10 @@ module vanth_stb #(
       .read_enable  (bank_read[g]),
       .read_row     (bank_row[g]),
       .read_data    (bank_data[g]),
-      .write_enable (write_bank_select[g]),
-      .write_row    (write_row),
-      .write_data   (write_data),
-      .write_be     (write_be)
+      .write_enable (write_valid[g]),
+      .write_row    (write_row[g]),
+      .write_data   (write_data[g]),
+      .write_mask   (write_mask[g])
     );
   end
 
