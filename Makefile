@@ -15,7 +15,7 @@ PLACED_DEF ?= build/place/vanth_stb.def
 include tools/tools.mk
 -include flow/flow.mk
 
-.PHONY: synth eqcheck early FORCE
+.PHONY: synth equiv early model ci test FORCE
 
 # Rewrite a stamp only when the content of its inputs changes, so that a new date alone rebuilds nothing
 define content_stamp
@@ -36,10 +36,35 @@ $(SYNTH_DIR)/vanth_stb.v: $(SYNTH_DIR)/inputs.sha256
 	@$(synthesize)
 
 # Equivalence of a netlist with the RTL
-eqcheck: $(NETLIST) $(SYNTH_DIR)/vanth_stb.v
-	@echo "eqcheck: $(NETLIST) against the RTL"
+equiv: $(NETLIST) $(SYNTH_DIR)/vanth_stb.v
+	@echo "equiv: $(NETLIST) against the RTL"
 	@$(prove_equal)
 
 # Constraints and taps on the placed design
 early: $(PLACED_DEF)
-	signoff run signoff/vanth_stb.toml --early $(PLACED_DEF)
+	signoff run signoff/vanth_stb.toml --early $(PLACED_DEF) --out build/signoff/early
+
+# Ordering models, outside CI
+model:
+	$(MAKE) -C model/murphi all
+
+# Reference model tests and the bench on the RTL
+test:
+	python3 -m pytest -q tests/model
+	tests/run_bench.sh build/tb
+
+# Continuous integration: function checks, the flow through placement, equivalence and early sign-off
+CI_CORES ?= 8
+ci:
+	@echo "ci: reference model"
+	python3 -m pytest -q tests/model
+	@echo "ci: sign-off function checks"
+	signoff run signoff/vanth_stb.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out build/signoff/ci_function
+	@echo "ci: synthesis and placement"
+	$(MAKE) synth THREADS=$(CI_CORES)
+	$(MAKE) place
+	$(MAKE) check-floorplan
+	@echo "ci: equivalence of the placed netlist"
+	$(MAKE) equiv NETLIST=$(CURDIR)/build/place/vanth_stb.v THREADS=$(CI_CORES)
+	@echo "ci: early sign-off on the placed layout"
+	$(MAKE) early
