@@ -55,7 +55,9 @@
       "+test=visibility",
       "+test=flush",
       "+test=config",
-      "+test=resets"
+      "+test=resets",
+      "+test=requests",
+      "+test=ordering"
     ]
   },
   "spec": "doc/plan.rst",

@@ -189,6 +189,7 @@ class StoreBuffer:
         self.order = 0
         self.retries = 0
         self.idle = 0
+        self.hold = 0
 
     # Entries
     def open_line(self, line):
@@ -328,7 +329,7 @@ class StoreBuffer:
         if self.count("line") >= self.registers.values[WATERMARK] or self.count("tag") >= TAG_ENTRIES:
             reasons.append("watermark")
         timeout = self.registers.values[TIMEOUT]
-        if timeout and self.idle >= timeout:
+        if timeout and (self.idle >= timeout or self.hold >= timeout):
             reasons.append("timeout")
         if flush or self.registers.values[CTRL] & 1:
             reasons.append("flush")
@@ -346,6 +347,7 @@ class StoreBuffer:
             if not e.draining:
                 if self.drain_reasons(e, flush):
                     e.draining = True
+                    self.hold = 0
                     return e
                 return None
         return None
@@ -396,6 +398,10 @@ class StoreBuffer:
 
     def tick(self):
         self.idle += 1
+        if any(not e.draining for e in self.entries):
+            self.hold += 1
+        else:
+            self.hold = 0
 
 
 class Reference:

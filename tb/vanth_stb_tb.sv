@@ -239,6 +239,7 @@ module vanth_stb_tb;
 
   store_t store_q[$];
   pend_t pend_q[$];
+  int line_done[longint][$];
   int unsigned last_store_line[longint];
   int unsigned last_store_region[longint];
   int unsigned last_empty_cycle = 0;
@@ -309,6 +310,7 @@ module vanth_stb_tb;
   bit in_recovery = 1'b1;
   bit first_ready_pending = 1'b0;
   bit first_ready_store = 1'b0;
+  bit first_ready_load = 1'b0;
   int unsigned core_rise_cycle = 0;
   bit core_was_low = 1'b1;
 
@@ -456,6 +458,7 @@ module vanth_stb_tb;
     ref_tag.delete();
     foreach (tc_tag[k]) ref_tag[k] = tc_tag[k];
     pend_q.delete();
+    line_done.delete();
     last_store_line.delete();
     last_store_region.delete();
     store_q.delete();
@@ -474,6 +477,7 @@ module vanth_stb_tb;
     retries_since_reset = 0;
     in_recovery = 1'b1;
     first_ready_store = 1'b0;
+    first_ready_load = 1'b0;
   endtask
 
   // Record a load presented in cycle n
@@ -598,40 +602,84 @@ module vanth_stb_tb;
   endtask
 
   // Match a data beat against the oldest stores to its line
-  // An entry holds a run of consecutive stores to its line, so the shortest run from the oldest that gives the beat is taken.
+  // An entry holds a run of consecutive stores to its line, but a store can
+  // rewrite bytes with their own values, so several runs can give one beat.
+  // Every run that fits is kept as a possible split until a later beat of the
+  // line or st_empty decides it.
   task automatic match_beat(logic [47:6] l, logic [63:0] be, logic [511:0] data);
+    longint k;
     logic [63:0] acc_be;
     logic [511:0] acc_data;
     int idx[$];
-    bit found;
-    acc_be = '0;
-    acc_data = '0;
-    found = 1'b0;
-    for (int i = 0; i < pend_q.size(); i++) begin
-      if (pend_q[i].line != l) continue;
-      idx.push_back(i);
-      for (int b = 0; b < 16; b++)
-        if (pend_q[i].be[b]) begin
-          acc_be[16 * int'(pend_q[i].g) + b] = 1'b1;
-          acc_data[128 * int'(pend_q[i].g) + 8 * b +: 8] = pend_q[i].data[8*b +: 8];
-        end
-      if (acc_be == be && (acc_data & expand64(be)) == (data & expand64(be))) begin
-        found = 1'b1;
-        break;
+    int starts[$];
+    int ends[$];
+    int any_ends[$];
+    int unsigned first_cycle;
+    int first;
+    int done;
+    k = line_key(l);
+    foreach (pend_q[i]) if (pend_q[i].line == l) idx.push_back(i);
+    if (line_done.exists(k)) starts = line_done[k];
+    else starts.push_back(0);
+    first_cycle = 32'hFFFFFFFF;
+
+    // Try every run from every possible start
+    foreach (starts[h]) begin
+      first = starts[h];
+      if (first >= idx.size()) continue;
+      acc_be = '0;
+      acc_data = '0;
+      for (int j = first; j < idx.size(); j++) begin
+        for (int b = 0; b < 16; b++)
+          if (pend_q[idx[j]].be[b]) begin
+            acc_be[16 * int'(pend_q[idx[j]].g) + b] = 1'b1;
+            acc_data[128 * int'(pend_q[idx[j]].g) + 8 * b +: 8] = pend_q[idx[j]].data[8*b +: 8];
+          end
+        if ((acc_be & ~be) != '0) break;
+        if (acc_be != be || (acc_data & expand64(be)) != (data & expand64(be))) continue;
+        if (!(j + 1 inside {any_ends})) any_ends.push_back(j + 1);
+        if (last_alloc_valid && pend_q[idx[first]].cycle <= last_alloc_cycle) continue;
+        if (!(j + 1 inside {ends})) ends.push_back(j + 1);
+        if (pend_q[idx[first]].cycle < first_cycle) first_cycle = pend_q[idx[first]].cycle;
       end
     end
-    if (!found) begin
+
+    if (any_ends.size() == 0) begin
       fail($sformatf("data beat for line %h (be %h) matches no run of the %0d stores waiting for that line", {l, 6'b0}, be, idx.size()));
       for (int i = idx.size() - 1; i >= 0; i--) pend_q.delete(idx[i]);
+      line_done.delete(k);
       return;
     end
-    if (last_alloc_valid && pend_q[idx[0]].cycle <= last_alloc_cycle)
+    if (ends.size() == 0) begin
       fail($sformatf("line %h whose first store was taken in cycle %0d drains after a line first stored in cycle %0d",
-                     {l, 6'b0}, pend_q[idx[0]].cycle, last_alloc_cycle));
+                     {l, 6'b0}, pend_q[idx[starts[0]]].cycle, last_alloc_cycle));
+      ends = any_ends;
+      first_cycle = pend_q[idx[starts[0]]].cycle;
+    end
     last_alloc_valid = 1'b1;
-    last_alloc_cycle = pend_q[idx[0]].cycle;
-    for (int i = idx.size() - 1; i >= 0; i--) pend_q.delete(idx[i]);
+    last_alloc_cycle = first_cycle;
+
+    // Drop the stores that every split has drained
+    ends.sort();
+    done = ends[0];
+    for (int i = done - 1; i >= 0; i--) pend_q.delete(idx[i]);
+    foreach (ends[h]) ends[h] -= done;
+    if (ends.size() == 1) line_done.delete(k);
+    else line_done[k] = ends;
   endtask
+
+  // Count data stores that no split has drained yet
+  function automatic int stores_left();
+    int left;
+    int most;
+    left = pend_q.size();
+    foreach (line_done[k]) begin
+      most = 0;
+      foreach (line_done[k][h]) if (line_done[k][h] > most) most = line_done[k][h];
+      left -= most;
+    end
+    return left;
+  endfunction
 
   // Data beat accepted in cycle n
   task automatic take_data_beat(int unsigned n);
@@ -818,8 +866,11 @@ module vanth_stb_tb;
       if (!in_recovery) begin
         if (st_empty && stores_taken > 0 && last_taken_cycle + 1 == n)
           fail("st_empty is 1 in the cycle after a store was taken");
-        if (st_empty && pend_q.size() != 0)
-          fail($sformatf("st_empty is 1 while %0d data stores have not drained", pend_q.size()));
+        if (st_empty && pend_q.size() != 0) begin
+          if (stores_left() != 0) fail($sformatf("st_empty is 1 while %0d data stores have not drained", stores_left()));
+          pend_q.delete();
+          line_done.delete();
+        end
         if (st_empty && (dr_valid || tg_valid)) fail("st_empty is 1 while a drain beat is offered");
         if (st_empty) last_empty_cycle = n;
       end
@@ -843,7 +894,10 @@ module vanth_stb_tb;
 
       // Store taken in this cycle
       store_taken_now = st_valid && st_ready;
-      if (first_ready_pending) first_ready_store = store_taken_now;
+      if (first_ready_pending) begin
+        first_ready_store = store_taken_now;
+        first_ready_load = ld0_valid || ld1_valid;
+      end
       first_ready_pending = 1'b0;
       if (store_taken_now) begin
         store_now_rec.addr = st_addr;
@@ -1030,6 +1084,12 @@ module vanth_stb_tb;
   logic [31:0] prev_rdata;
   logic [1:0] prev_rresp;
   int unsigned core_at_cfg[int unsigned];
+  bit aw_first_pending = 1'b0;
+  bit w_first_pending = 1'b0;
+  bit ar_first_pending = 1'b0;
+  bit aw_first_taken = 1'b0;
+  bit w_first_taken = 1'b0;
+  bit ar_first_taken = 1'b0;
 
   function automatic logic [31:0] reg_reset_value(logic [7:0] a);
     case ({a[7:2], 2'b00})
@@ -1140,6 +1200,12 @@ module vanth_stb_tb;
       ar_held = 1'b0;
       cfg_was_low = 1'b1;
       cfg_up = 1'b0;
+      aw_first_pending = 1'b1;
+      w_first_pending = 1'b1;
+      ar_first_pending = 1'b1;
+      aw_first_taken = 1'b0;
+      w_first_taken = 1'b0;
+      ar_first_taken = 1'b0;
       prev_bvalid = 1'b0;
       prev_rvalid = 1'b0;
       axi_awvalid <= 1'b0;
@@ -1177,6 +1243,20 @@ module vanth_stb_tb;
       if (cfg_up && !axi_arready && !ar_held) fail("axi_arready is 0 while no read is held");
       if (axi_bvalid && !(aw_held && w_held)) fail("axi_bvalid without a held write");
       if (axi_rvalid && !ar_held) fail("axi_rvalid without a held read");
+
+      // Note whether each ready's first cycle after reset carried a transfer
+      if (aw_first_pending && axi_awready) begin
+        aw_first_pending = 1'b0;
+        aw_first_taken = axi_awvalid;
+      end
+      if (w_first_pending && axi_wready) begin
+        w_first_pending = 1'b0;
+        w_first_taken = axi_wvalid;
+      end
+      if (ar_first_pending && axi_arready) begin
+        ar_first_pending = 1'b0;
+        ar_first_taken = axi_arvalid;
+      end
 
       aw_hs = axi_awvalid && axi_awready;
       w_hs = axi_wvalid && axi_wready;
@@ -1524,7 +1604,7 @@ module vanth_stb_tb;
       tick(1);
       k++;
       if (k > 20000) begin
-        fail($sformatf("%s: buffer did not empty under st_flush (%0d data stores left)", label, pend_q.size()));
+        fail($sformatf("%s: buffer did not empty under st_flush (%0d data stores left)", label, stores_left()));
         break;
       end
     end
@@ -2222,8 +2302,13 @@ module vanth_stb_tb;
   task automatic run_resets();
     logic [31:0] d;
     int id;
+    int idr;
     int resp;
     int k;
+    int unsigned s0;
+    int unsigned s;
+    int unsigned l0;
+    int unsigned t0;
     line_pool.delete();
     for (int l = 0; l < 16; l++) line_pool.push_back(42'h900000 + 42'(l * 7));
     st_gap_pct = 10;
@@ -2247,6 +2332,7 @@ module vanth_stb_tb;
     join
     wait_core_up();
     if (!first_ready_store) fail("no store taken in the first cycle st_ready was 1 after rst_core_n");
+    if (!first_ready_load) fail("no load presented in the first cycle st_ready was 1 after rst_core_n");
     tick(400);
     cfg_read(REG_WATERMARK, d);
     if (d != 32'd20) fail("WATERMARK lost across rst_core_n");
@@ -2261,15 +2347,61 @@ module vanth_stb_tb;
     cfg_read(REG_TIMEOUT, d);
     cfg_read(REG_WATERMARK, d);
 
+    phase("configuration reset alone with stores buffered");
+    st_mode = ST_OFF;
+    ld_mode = LD_OFF;
+    wait_stores();
+    ports_release_and_settle();
+    cfg_write(REG_TIMEOUT, 32'd0);
+    cfg_write(REG_WATERMARK, 32'h7F);
+    put_store(gaddr(42'h930000, 0), 16'h0FF0, rnd128(), 1'b0, 1'b0, 0);
+    wait_stores();
+    s0 = last_taken_cycle;
+    for (int l = 1; l < 6; l++) put_store(gaddr(42'h930000 + 42'(l * 2), l % 4), 16'h0FF0, rnd128(), 1'b0, 1'b0, 0);
+    wait_stores();
+    s = last_taken_cycle;
+    l0 = lines_drained;
+    t0 = tag_beats;
+    cfg_reset(8);
+    wait_cfg_up();
+    cfg_read(REG_STATUS, d);
+    if (d[6:0] != 7'd6) fail($sformatf("STATUS %h after rst_cfg_n with six line entries buffered", d));
+    if (lines_drained != l0 || tag_beats != t0) fail("buffered entries drained at rst_cfg_n");
+    k = 0;
+    while (!tg_valid && !dr_valid && k < 200) begin
+      tick(1);
+      k++;
+    end
+    $display("after rst_cfg_n: first beat offered %0d cycles after the first store, %0d after the last", cyc - s0, cyc - s);
+    if (cyc - s0 < 64 || cyc - s > 64 + 24)
+      fail($sformatf("drain began %0d cycles after the first store and %0d after the last, not at the reset TIMEOUT of 64",
+                     cyc - s0, cyc - s));
+    cfg_read(REG_WATERMARK, d);
+    ports_release_and_settle();
+    st_mode = ST_RANDOM;
+    ld_mode = LD_RANDOM;
+
     phase("both resets together at their minimum length");
     tick(200);
     fork
       core_reset(8);
       cfg_reset(8);
+      begin
+        tick(4);
+        id = axi_write_start(REG_TIMEOUT, 32'd90, 4'hF, 0, 0, 0);
+        idr = axi_read_start(REG_TIMEOUT, 0);
+      end
     join
     wait_core_up();
     wait_cfg_up();
+    axi_wait(id, resp);
+    if (resp != 0) fail($sformatf("first write after both resets answered %0d", resp));
+    axi_wait(idr, resp);
+    if (resp != 0) fail($sformatf("first read after both resets answered %0d", resp));
+    if (!aw_first_taken || !w_first_taken || !ar_first_taken)
+      fail($sformatf("first ready cycle after both resets carried no transfer: aw %0d w %0d ar %0d", aw_first_taken, w_first_taken, ar_first_taken));
     if (!first_ready_store) fail("no store taken in the first cycle st_ready was 1 after both resets");
+    if (!first_ready_load) fail("no load presented in the first cycle st_ready was 1 after both resets");
     tick(300);
     cfg_read(REG_RETRIES, d);
     cfg_read(REG_TIMEOUT, d);
@@ -2287,6 +2419,7 @@ module vanth_stb_tb;
       rst_cfg_n = 1'b1;
       axi_wait(id, resp);
       if (resp != 0) fail($sformatf("first write after rst_cfg_n answered %0d", resp));
+      if (!aw_first_taken || !w_first_taken) fail("first ready cycle after rst_cfg_n carried no write");
       cfg_read(REG_TIMEOUT, d);
     end
 
@@ -2303,6 +2436,7 @@ module vanth_stb_tb;
       rst_cfg_n = 1'b1;
       axi_wait(id, resp);
       if (resp != 0) fail($sformatf("first read after rst_cfg_n answered %0d", resp));
+      if (!ar_first_taken) fail("first ready cycle after rst_cfg_n carried no read");
     end
     cfg_write(REG_TIMEOUT, 32'd64);
 
@@ -2324,6 +2458,7 @@ module vanth_stb_tb;
       core_reset(8);
       wait_core_up();
       if (!first_ready_store) fail("no store taken in the first cycle st_ready was 1 after rst_core_n");
+      if (!first_ready_load) fail("no load presented in the first cycle st_ready was 1 after rst_core_n");
       st_mode = ST_OFF;
       wait_stores();
       tick(5);
@@ -2352,6 +2487,387 @@ module vanth_stb_tb;
     tg_mode = RDY_ONE;
     cfg_read(REG_RETRIES, d);
     drain_all("resets");
+  endtask
+
+  // Wait until no entry is held
+  task automatic wait_empty(string label);
+    int k;
+    k = 0;
+    while (!(st_empty && !dr_valid && !tg_valid) && k < 2000) begin
+      tick(1);
+      k++;
+    end
+    if (k >= 2000) fail($sformatf("%s: buffer did not empty", label));
+  endtask
+
+  // Wait for the next line to be accepted on the line port
+  task automatic wait_line(int unsigned lines_before, int limit, string label);
+    int k;
+    k = 0;
+    while (lines_drained == lines_before && k < limit) begin
+      tick(1);
+      k++;
+    end
+    if (lines_drained == lines_before) fail($sformatf("%s: no line drained within %0d cycles", label, limit));
+  endtask
+
+  function automatic logic [47:4] region_granule(logic [47:10] r, int i);
+    return {r, 6'(i)};
+  endfunction
+
+  // Drain requests, older-entry bytes, replays and the hold timeout
+  task automatic run_requests();
+    logic [47:6] lx;
+    logic [31:0] d;
+    int unsigned l0;
+    int unsigned t0;
+    int unsigned s;
+    int unsigned c0;
+    int id;
+    int id1;
+    int k;
+    int g;
+    cfg_write(REG_TIMEOUT, 32'd0);
+    cfg_write(REG_WATERMARK, 32'h7F);
+
+    // Each of LINE_ENTRIES allocations in turn takes the next row, so every
+    // row is marked once and freed with its mark still set.
+    phase("retry mark alone drains the entry, every row");
+    for (int i = 0; i < line_entries; i++) begin
+      lx = 42'hA00000 + 42'(i * 5);
+      put_store(gaddr(lx, i % 4), 16'h00FF, rnd128(), 1'b0, 1'b0, 0);
+      wait_stores();
+      tick(3);
+      l0 = lines_drained;
+      id = put_load(i % 2, gaddr(lx, i % 4), 1'b1, 1'b0, cyc + 1, EXP_RETRY);
+      expect_answer(id, 3, 16'h0, "capability load on a partial granule");
+      wait_line(l0, 60, $sformatf("entry %0d of the pass, marked by a retry", i));
+      wait_empty("retry mark");
+    end
+
+    phase("reused rows do not inherit retry marks");
+    l0 = lines_drained;
+    t0 = tag_beats;
+    for (int i = 0; i < line_entries; i++)
+      put_store(gaddr(42'hA10000 + 42'(i * 3), i % 4), 16'h0F00, rnd128(), 1'b0, 1'b0, 0);
+    wait_stores();
+    tick(150);
+    if (lines_drained != l0 || tag_beats != t0 || dr_valid || tg_valid)
+      fail("an entry drained without a cause after its row was reused");
+    cfg_read(REG_STATUS, d);
+    if (int'(d[6:0]) != line_entries) fail($sformatf("STATUS %h with every line entry held", d));
+    ports_release_and_settle();
+
+    phase("older draining entry holds one byte the open entry lacks");
+    for (int b = 0; b < 16; b++) begin
+      lx = 42'hA20000 + 42'(b * 4);
+      g = b % 4;
+      dr_mode = RDY_ZERO;
+      tg_mode = RDY_ZERO;
+      put_store(gaddr(lx, g), 16'h1 << b, rnd128(), 1'b0, 1'b0, 0);
+      wait_stores();
+      tick(3);
+      seal_with_flush();
+      tick(2);
+      put_store(gaddr(lx, g), ~(16'h1 << b), rnd128(), 1'b1, 1'b0, 0);
+      wait_stores();
+      tick(3);
+      id = put_load(0, gaddr(lx, g), 1'b0, 1'b0, cyc + 1, EXP_RETRY);
+      id1 = put_load(1, gaddr(lx, g), 1'b0, 1'b0, cyc + 2, EXP_RETRY);
+      expect_answer(id, 3, 16'h0, $sformatf("pipe 0, byte %0d held only by the older entry", b));
+      expect_answer(id1, 3, 16'h0, $sformatf("pipe 1, byte %0d held only by the older entry", b));
+      ports_release_and_settle();
+    end
+
+    phase("replayed loads retried for an older entry leave its bank free");
+    lx = 42'hA30000;
+    dr_mode = RDY_ONE;
+    tg_mode = RDY_ONE;
+    put_store(gaddr(lx, 0), 16'h00FF, rnd128(), 1'b0, 1'b0, 0);
+    wait_stores();
+    tick(3);
+    c0 = cyc + 1;
+    for (int i = 0; i < 150; i++) void'(put_load(0, gaddr(lx, 0), 1'b0, 1'b1, c0 + i, EXP_ANY));
+    tick(6);
+    l0 = lines_drained;
+    st_flush = 1'b1;
+    tick(1);
+    st_flush = 1'b0;
+    tick(12);
+    if (lines_drained != l0) fail("the drain took bank 0 from replayed loads");
+    put_store(gaddr(lx, 0), 16'hFF00, rnd128(), 1'b0, 1'b0, 0);
+    wait_stores();
+    wait_line(l0, 60, "older entry behind replayed loads retried for reason 2");
+    if (load_q0.size() == 0) fail("the replayed loads ended before the older entry drained");
+    while (load_q0.size() != 0) tick(1);
+    tick(8);
+    wait_empty("replayed loads");
+
+    phase("one-store line behind a stream of stores to another line");
+    cfg_write(REG_TIMEOUT, 32'd40);
+    cfg_write(REG_WATERMARK, 32'(line_entries - 8));
+    put_store(gaddr(42'hA40000, 1), 16'h0FF0, rnd128(), 1'b0, 1'b0, 0);
+    wait_stores();
+    s = last_taken_cycle;
+    for (int i = 0; i < 200; i++) put_store(gaddr(42'hA40010, 0), 16'h1 << (i % 8), rnd128(), 1'b0, 1'b0, 0);
+    k = 0;
+    while (!tg_valid && !dr_valid && k < 200) begin
+      tick(1);
+      k++;
+    end
+    $display("one-store line: first beat offered %0d cycles after its store, %0d stores queued", cyc - s, store_q.size());
+    if (cyc - s < 40 || cyc - s > 40 + 24)
+      fail($sformatf("line held behind a store stream began to drain %0d cycles after its store with TIMEOUT 40", cyc - s));
+    if (store_q.size() == 0) fail("the store stream ended before the held line drained");
+    wait_stores();
+    cfg_write(REG_TIMEOUT, 32'd64);
+    drain_all("requests");
+  endtask
+
+  // Load ordering around drains, stores and staging slots
+  task automatic run_ordering();
+    logic [47:6] lx;
+    logic [47:10] rx;
+    int unsigned c0;
+    int unsigned dcy;
+    int unsigned l0;
+    int unsigned t0;
+    int ids[8];
+    int id;
+    int id1;
+    bit tag;
+    cfg_write(REG_TIMEOUT, 32'd0);
+
+    phase("loads around the cycle of an entry's last beat");
+    for (int variant = 0; variant < 2; variant++) begin
+      lx = 42'hB00000 + 42'(variant * 4);
+      dr_mode = RDY_ZERO;
+      tg_mode = RDY_ONE;
+      if (variant == 0) put_store(gaddr(lx, 1), 16'h0FF0, rnd128(), 1'b0, 1'b0, 0);
+      else put_store(gaddr(lx, 1), 16'hFFFF, rnd128(), 1'b1, 1'b0, 0);
+      wait_stores();
+      tick(3);
+      t0 = tag_beats;
+      st_flush = 1'b1;
+      tick(1);
+      st_flush = 1'b0;
+      while (tag_beats == t0) tick(1);
+      if (variant == 1) begin
+        tg_mode = RDY_ZERO;
+        tick(2);
+        l0 = lines_drained;
+        dr_mode = RDY_ONE;
+        wait_line(l0, 40, "tagged line");
+        tick(3);
+        if (!tg_valid) fail("set beat of the tagged line is not offered");
+      end else begin
+        tick(6);
+        if (!dr_valid) fail("data beat of the partial line is not offered");
+      end
+
+      // Release the last beat in cycle dcy
+      c0 = cyc;
+      dcy = c0 + 6;
+      for (int i = 0; i < 8; i++) ids[i] = put_load(0, gaddr(lx, 1), variant[0], 1'b0, dcy - 4 + i, EXP_FORWARD);
+      wait_until_cycle(dcy - 1);
+      if (variant == 0) dr_mode = RDY_ONE;
+      else tg_mode = RDY_ONE;
+      tick(2);
+      if (last_beat_cycle != dcy) fail($sformatf("last beat accepted in cycle %0d, planned %0d", last_beat_cycle, dcy));
+      for (int i = 0; i < 8; i++) begin
+        wait_answer(ids[i], id);
+        if (i <= 3 && ans_mask[ids[i]] != (variant == 0 ? 16'h0FF0 : 16'hFFFF))
+          fail($sformatf("load %0d cycles before the last beat answered mask %h", 4 - i, ans_mask[ids[i]]));
+        if (i >= 4 && ans_mask[ids[i]] != 16'h0)
+          fail($sformatf("load %0d cycles after the last beat answered mask %h", i - 4, ans_mask[ids[i]]));
+      end
+      dr_mode = RDY_ONE;
+      tg_mode = RDY_ONE;
+      wait_empty("last beat");
+    end
+
+    phase("store in the cycle after a load to its youngest entry");
+    for (int g = 0; g < 4; g++)
+      for (int variant = 0; variant < 2; variant++) begin
+        lx = 42'hB10000 + 42'(g * 8 + variant * 4);
+        put_store(gaddr(lx, g), 16'h000F << (4 * variant), rnd128(), 1'b0, 1'b0, 0);
+        wait_stores();
+        tick(4);
+        c0 = cyc + 3;
+        id = put_load(g % 2, gaddr(lx, g), 1'b0, 1'b0, c0, EXP_FORWARD);
+        put_store(gaddr(lx, g), 16'hFFFF, rnd128(), 1'b1, 1'b0, c0 + 1);
+        wait_stores();
+        if (last_taken_cycle != c0 + 1) fail($sformatf("store taken in cycle %0d, planned %0d", last_taken_cycle, c0 + 1));
+        expect_answer(id, 1, 16'h000F << (4 * variant), "load before a store to its youngest entry");
+      end
+    ports_release_and_settle();
+
+    phase("both pipes on one granule offset");
+    lx = 42'hB20000;
+    dr_mode = RDY_ZERO;
+    tg_mode = RDY_ZERO;
+    for (int g = 0; g < 4; g++) put_store(gaddr(lx, g), 16'hFFFF, rnd128(), g[0], 1'b0, 0);
+    put_store(gaddr(lx + 42'd8, 2), 16'h00FF, rnd128(), 1'b0, 1'b0, 0);
+    wait_stores();
+    tick(12);
+    for (int g = 0; g < 4; g++)
+      for (int variant = 0; variant < 3; variant++) begin
+        c0 = cyc + 2;
+        id = put_load(0, gaddr(lx, g), variant == 1, 1'b0, c0, EXP_FORWARD);
+        id1 = put_load(1, variant == 2 ? gaddr(lx + 42'd8, g) : gaddr(lx, g), variant != 0, 1'b0, c0, EXP_RETRY);
+        expect_answer(id, g[0] ? 2 : 1, 16'hFFFF, "pipe 0 beside pipe 1 on its offset");
+        expect_answer(id1, 3, 16'h0, "pipe 1 on the offset of pipe 0");
+      end
+    ports_release_and_settle();
+
+    phase("tag-only store in the seal cycle of a tag entry");
+    for (int dl = -2; dl < 3; dl++) begin
+      rx = 38'h2C0000 + 38'(dl + 2);
+      tag = !init_tag(gran_key(region_granule(rx, 3)));
+      put_store(region_granule(rx, 3), 16'h0, '0, tag, 1'b1, 0);
+      wait_stores();
+      tick(4);
+      c0 = cyc + 2;
+      tag = !init_tag(gran_key(region_granule(rx, 9)));
+      put_store(region_granule(rx, 9), 16'h0, '0, tag, 1'b1, c0 + 1 + dl);
+      tag = !init_tag(gran_key(region_granule(rx, 40)));
+      put_store(region_granule(rx, 40), 16'h0, '0, tag, 1'b1, c0 + 2 + dl);
+      wait_until_cycle(c0);
+      st_flush = 1'b1;
+      tick(1);
+      st_flush = 1'b0;
+      wait_stores();
+      tick(20);
+      ports_release_and_settle();
+      for (int i = 0; i < 64; i++)
+        if (ref_tag.exists(gran_key(region_granule(rx, i))) && tc_tag_of(gran_key(region_granule(rx, i))) != ref_tag[gran_key(region_granule(rx, i))])
+          fail($sformatf("tag-only store %0d cycles from the seal: granule %0d of region %h lost", dl, i, {rx, 10'b0}));
+    end
+
+    phase("tag entry in the younger slot over a line in the older slot");
+    lx = 42'hB40000;
+    dr_mode = RDY_ZERO;
+    tg_mode = RDY_ZERO;
+    put_store(gaddr(lx, 0), 16'hFFFF, rnd128(), 1'b1, 1'b0, 0);
+    wait_stores();
+    tick(3);
+    seal_with_flush();
+    tick(3);
+    put_store(gaddr(lx, 0), 16'h0, '0, 1'b0, 1'b1, 0);
+    wait_stores();
+    tick(3);
+    st_flush = 1'b1;
+    tick(2);
+    st_flush = 1'b0;
+    tick(4);
+    id = put_load(0, gaddr(lx, 0), 1'b0, 1'b0, cyc + 1, EXP_FORWARD);
+    expect_answer(id, 1, 16'hFFFF, "plain load over two draining holders");
+    id = put_load(1, gaddr(lx, 0), 1'b1, 1'b0, cyc + 1, EXP_FORWARD);
+    expect_answer(id, 1, 16'hFFFF, "capability load over two draining holders");
+    ports_release_and_settle();
+
+    phase("line in the younger slot over a tag entry in the older slot");
+    lx = 42'hB40120;
+    dr_mode = RDY_ZERO;
+    tg_mode = RDY_ZERO;
+    put_store(gaddr(lx, 1), 16'h0, '0, 1'b1, 1'b1, 0);
+    wait_stores();
+    tick(3);
+    seal_with_flush();
+    tick(3);
+    put_store(gaddr(lx, 1), 16'hFFFF, rnd128(), 1'b0, 1'b0, 0);
+    wait_stores();
+    tick(3);
+    st_flush = 1'b1;
+    tick(2);
+    st_flush = 1'b0;
+    tick(10);
+    id = put_load(0, gaddr(lx, 1), 1'b1, 1'b0, cyc + 1, EXP_FORWARD);
+    expect_answer(id, 1, 16'hFFFF, "capability load over a draining line and tag entry");
+    id = put_load(1, gaddr(lx, 1), 1'b0, 1'b0, cyc + 1, EXP_FORWARD);
+    expect_answer(id, 1, 16'hFFFF, "plain load over a draining line and tag entry");
+    ports_release_and_settle();
+
+    phase("loads while the older slot is released");
+    for (int variant = 0; variant < 3; variant++) begin
+      lx = 42'hB50000 + 42'(variant * 4);
+      dr_mode = RDY_ZERO;
+      tg_mode = RDY_ZERO;
+      put_store(gaddr(lx, 2), 16'h00FF, rnd128(), 1'b0, 1'b0, 0);
+      wait_stores();
+      tick(3);
+      seal_with_flush();
+      tick(3);
+      if (variant == 1) put_store(gaddr(lx + 42'd1, 2), 16'hFF00, rnd128(), 1'b0, 1'b0, 0);
+      else if (variant == 2) put_store(gaddr(lx, 2), 16'hFF00, rnd128(), 1'b0, 1'b0, 0);
+      wait_stores();
+      if (variant != 0) begin
+        tick(3);
+        st_flush = 1'b1;
+        tick(2);
+        st_flush = 1'b0;
+      end
+      tick(6);
+      c0 = cyc + 2;
+      for (int i = 0; i < 40; i++) begin
+        void'(put_load(0, gaddr(lx, 2), 1'b0, 1'b0, c0 + i, EXP_ANY));
+        void'(put_load(1, gaddr(lx + 42'd1, (i % 2) * 2 + 1), 1'b0, 1'b0, c0 + i, EXP_ANY));
+      end
+      wait_until_cycle(c0 + 5);
+      dr_mode = RDY_ONE;
+      tg_mode = RDY_AFTER_VALID;
+      while (load_q0.size() != 0) tick(1);
+      tick(8);
+      load_until_forward(0, gaddr(lx, 2), 1'b0, 20, id1);
+      ports_release_and_settle();
+    end
+    phase("ordering trace: replayed loads hold the bank of a staged line");
+    lx = 42'hB60000;
+    cfg_write(REG_TIMEOUT, 32'd0);
+    dr_mode = RDY_ZERO;
+    tg_mode = RDY_ZERO;
+    tick(2);
+    c0 = cyc + 3;
+    put_store(gaddr(42'hB60100, 1), 16'hFFFF, rnd128(), 1'b0, 1'b0, c0);
+    put_store(gaddr(42'hB60101, 1), 16'hFFFF, rnd128(), 1'b0, 1'b0, c0 + 1);
+    put_store(gaddr(lx, 0), 16'h00FF, {16{8'h11}}, 1'b0, 1'b0, c0 + 2);
+    wait_until_cycle(c0);
+    st_flush = 1'b1;
+    tick(2);
+    st_flush = 1'b0;
+    for (int i = 0; i < 6; i++) void'(put_load(0, gaddr(lx, 0), 1'b1, 1'b0, c0 + 5 + i, EXP_RETRY));
+    for (int i = 0; i < 80; i++) void'(put_load(0, gaddr(lx, 0), 1'b1, 1'b1, c0 + 11 + i, EXP_ANY));
+    l0 = lines_drained;
+    wait_until_cycle(c0 + 20);
+    dr_mode = RDY_ONE;
+    tg_mode = RDY_ONE;
+    while (lines_drained < l0 + 3 && load_q0.size() != 0) tick(1);
+    if (lines_drained < l0 + 3) fail($sformatf("%0d of three lines drained while replayed loads held bank 0", lines_drained - l0));
+    else $display("line X drained in cycle %0d, %0d replays still queued", last_beat_cycle, load_q0.size());
+    while (load_q0.size() != 0) tick(1);
+    tick(8);
+    wait_empty("replays over a staged line");
+
+    phase("ordering trace: replay retried for a store in the input flop");
+    lx = 42'hB60200;
+    dr_mode = RDY_ZERO;
+    tg_mode = RDY_ZERO;
+    tick(2);
+    c0 = cyc + 3;
+    put_store(gaddr(lx, 0), 16'hFFFF, '0, 1'b0, 1'b0, c0);
+    put_store(gaddr(lx, 0), 16'h0, '0, 1'b0, 1'b1, c0 + 1);
+    id = put_load(0, gaddr(lx, 0), 1'b0, 1'b1, c0 + 1, EXP_RETRY);
+    wait_until_cycle(c0 + 1);
+    st_flush = 1'b1;
+    tick(1);
+    st_flush = 1'b0;
+    expect_answer(id, 3, 16'h0, "replay beside a tag-only store in the input flop");
+    l0 = lines_drained;
+    dr_mode = RDY_ONE;
+    tg_mode = RDY_ONE;
+    wait_line(l0, 12, "line behind a replay retried for reason 1");
+    wait_empty("replay retried for reason 1");
+    drain_all("ordering");
   endtask
 
   // Start-up reset and run selection
@@ -2383,6 +2899,8 @@ module vanth_stb_tb;
       "flush": run_flush();
       "config": run_config();
       "resets": run_resets();
+      "requests": run_requests();
+      "ordering": run_ordering();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
     finish_run();

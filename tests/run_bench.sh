@@ -15,6 +15,8 @@ runs=(
   "+test=flush"
   "+test=config"
   "+test=resets"
+  "+test=requests"
+  "+test=ordering"
 )
 
 # Check tools and sources

@@ -68,6 +68,21 @@ def test_store_waits_for_a_free_entry():
     assert not buffer.waiting and len(buffer.entries) == 2
 
 
+def test_line_behind_a_store_stream_drains_at_the_hold_timeout():
+    buffer, reference = fresh()
+    buffer.registers.values[m.TIMEOUT] = 40
+    take(buffer, reference, m.Store(0x500, 0x0FF0, data16(8)))
+    for cycle in range(39):
+        take(buffer, reference, m.Store(0x504, 1 << (cycle % 8), data16(cycle)))
+        buffer.tick()
+        assert buffer.begin_drain() is None
+    take(buffer, reference, m.Store(0x504, 0x1, data16(9)))
+    buffer.tick()
+    sealed = buffer.begin_drain()
+    assert sealed is not None and sealed.line == 0x500 >> 2
+    assert buffer.drain_reasons(buffer.entries[1]) == []
+
+
 # Loads and retry reasons
 def test_store_in_input_pipeline_retries():
     buffer, _ = fresh()
