@@ -1,0 +1,272 @@
+"""Design figures against the specification's targets."""
+
+import argparse
+import os
+import re
+import statistics
+import sys
+from collections import Counter, defaultdict
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from layout_db import BUFFER, CELL_LEFS, PHYSICAL_ONLY, TECH_LEF, clock_nets, micron, read_layout, say
+
+ASPECT = 1.3
+ASPECT_TOLERANCE = 0.005
+START_UTILIZATION = 46.0
+# The outline is frozen at RTL freeze, so later netlists may drift a little from the start
+START_TOLERANCE = 1.0
+SLVT_LIMIT = 35.0
+CHAINS = 8
+CHAIN_SPREAD = 0.10
+INTERFACES = [
+    ("store", ["st_"], "west"),
+    ("load pipes", ["ld0_", "ld1_"], "west"),
+    ("forwarded data", ["fw0_", "fw1_"], "east"),
+    ("line drain", ["dr_"], "east"),
+    ("tag drain", ["tg_"], "east"),
+    ("configuration", ["axi_"], "south"),
+    ("clocks", ["clk_"], "south"),
+    ("resets", ["rst_"], "south"),
+    ("test", ["scan_"], "south"),
+]
+NOT_FUNCTIONAL = ("clk_", "rst_", "scan_")
+REGISTER = re.compile(r"^(DFF|SDF|DLL|DHL)")
+
+rows = []
+
+
+def figure(name, value, limit, passed):
+    verdict = "-" if passed is None else ("PASS" if passed else "FAIL")
+    rows.append((name, value, limit, verdict))
+    say(f"{verdict:4}  {name}: {value} (target {limit})")
+
+
+def start_utilization(netlist, tech, core_area):
+    """Cell area of a synthesized netlist, with every flop as its scan twin, over the core."""
+    with open(netlist) as handle:
+        cells = Counter(re.findall(r"^\s*(\w+_ASAP7_75t_\w+|fakeregfile_\w+)\s+\S+\s*\(", handle.read(), re.M))
+    db = tech.getDB()
+    area = 0
+    missing = set()
+    for cell, count in cells.items():
+        cell = re.sub(r"^DFFHQNx(\d)", r"SDFHx\1", cell)
+        master = db.findMaster(cell)
+        if master is None:
+            missing.add(cell)
+            continue
+        area += master.getWidth() * master.getHeight() * count
+    return area, missing, sum(cells.values())
+
+
+def trace_chains(block):
+    """Follow each chain from scan_in[k] through SI pins and lockup latches to scan_out[k]."""
+    lengths = []
+    limit = len(block.getInsts())
+    for k in range(CHAINS):
+        port = block.findBTerm(f"scan_in[{k}]")
+        out = block.findBTerm(f"scan_out[{k}]")
+        if port is None or out is None or port.getNet() is None or out.getNet() is None:
+            lengths.append(0)
+            continue
+        out_net = out.getNet().getName()
+        net = port.getNet()
+        flops = 0
+        while net is not None:
+            stops = []
+            queue = [net]
+            seen = set()
+            while queue:
+                current = queue.pop()
+                if current.getName() in seen:
+                    continue
+                seen.add(current.getName())
+                if current.getName() == out_net:
+                    stops.append(None)
+                for iterm in current.getITerms():
+                    pin = iterm.getMTerm().getName()
+                    master = iterm.getInst().getMaster().getName()
+                    if pin == "SI" or (pin == "D" and master.startswith("DLL")):
+                        stops.append(iterm)
+                    elif pin == "A" and BUFFER.match(master):
+                        following = iterm.getInst().findITerm("Y").getNet()
+                        if following is not None:
+                            queue.append(following)
+            if len(stops) != 1:
+                say(f"chain {k}: {len(stops)} chain pins after {flops} flops")
+                flops = 0
+                break
+            if stops[0] is None:
+                break
+            inst = stops[0].getInst()
+            if stops[0].getMTerm().getName() == "SI":
+                flops += 1
+                net = inst.findITerm("QN").getNet()
+            else:
+                net = inst.findITerm("Q").getNet()
+            if flops > limit:
+                flops = 0
+                break
+        lengths.append(flops)
+    return lengths
+
+
+def port_registers(block):
+    """Registers that take an input port through logic, or drive an output port."""
+    found = set()
+    for bterm in block.getBTerms():
+        name = bterm.getName()
+        if name.startswith(NOT_FUNCTIONAL) or bterm.getNet() is None:
+            continue
+        queue = [bterm.getNet()]
+        seen = set()
+        forward = bterm.getIoType() == "INPUT"
+        while queue:
+            net = queue.pop()
+            if net.getName() in seen:
+                continue
+            seen.add(net.getName())
+            for iterm in net.getITerms():
+                inst = iterm.getInst()
+                master = inst.getMaster()
+                if forward and iterm.isInputSignal():
+                    if REGISTER.match(master.getName()):
+                        if iterm.getMTerm().getName() == "D":
+                            found.add(inst.getName())
+                    elif not master.isBlock():
+                        for output in inst.getITerms():
+                            if output.isOutputSignal() and output.getNet() is not None:
+                                queue.append(output.getNet())
+                elif not forward and iterm.isOutputSignal():
+                    if REGISTER.match(master.getName()):
+                        found.add(inst.getName())
+                    elif not master.isBlock():
+                        for source in inst.getITerms():
+                            if source.isInputSignal() and source.getNet() is not None \
+                                    and source.getMTerm().getSigType() != "CLOCK":
+                                queue.append(source.getNet())
+    return found
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--def", dest="def_file", required=True, help="final DEF")
+    parser.add_argument("--netlist", required=True, help="synthesized netlist, for the start utilization")
+    parser.add_argument("--liberty", nargs="+", required=True, help="slow-corner Liberty, macro last")
+    parser.add_argument("--sdc", required=True, help="functional constraints")
+    parser.add_argument("--spef", help="extracted parasitics of the final layout")
+    parser.add_argument("--tech-lef", default=TECH_LEF)
+    parser.add_argument("--lef", nargs="+", default=CELL_LEFS)
+    parser.add_argument("--report", default="build/reports/design_figures.txt")
+    args = parser.parse_args()
+
+    for path in [args.netlist, args.sdc] + ([args.spef] if args.spef else []):
+        if not os.path.isfile(path):
+            say(f"FAIL  input {path} not found")
+            return 1
+    tech, design, block = read_layout(args.def_file, args.tech_lef, args.lef, args.liberty)
+    units = block.getDbUnitsPerMicron()
+
+    # Outline
+    die = block.getDieArea()
+    width, height = micron(block, die.dx()), micron(block, die.dy())
+    aspect = height / width
+    figure("outline aspect", f"{width:.3f} x {height:.3f} um, {aspect:.4f}", f"{ASPECT} +- {ASPECT_TOLERANCE:.1%}",
+           abs(aspect - ASPECT) <= ASPECT * ASPECT_TOLERANCE)
+
+    # Utilization
+    core = block.getCoreArea()
+    core_area = core.dx() * core.dy()
+    area, missing, count = start_utilization(args.netlist, tech, core_area)
+    value = 100.0 * area / core_area
+    figure("start utilization", f"{value:.1f}% ({count} cells of {args.netlist}, flops as scan flops, "
+           f"over {core_area / units ** 2:.0f} um2)", f"{START_UTILIZATION:.0f}% +- {START_TOLERANCE:.0f}",
+           not missing and abs(value - START_UTILIZATION) <= START_TOLERANCE)
+    if missing:
+        say(f"FAIL  no LEF for {sorted(missing)[:5]}")
+    placed = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in block.getInsts()
+                 if not PHYSICAL_ONLY.match(inst.getMaster().getName()))
+    figure("final utilization", f"{100.0 * placed / core_area:.1f}% (fill and decap left out)", "none", None)
+
+    # Vt mix
+    flavours = Counter()
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if master.isBlock() or PHYSICAL_ONLY.match(master.getName()) or master.getType() == "CORE_WELLTAP":
+            continue
+        flavours[master.getName().rsplit("_", 1)[-1]] += 1
+    total = sum(flavours.values())
+    share = 100.0 * flavours["SL"] / total if total else 100.0
+    figure("SLVT share", f"{share:.1f}% of {total} cells ({flavours['SL']} SLVT, {flavours['L']} LVT)",
+           f"at most {SLVT_LIMIT:.0f}%", total > 0 and share <= SLVT_LIMIT)
+
+    # Scan chains
+    lengths = trace_chains(block)
+    spread = max(lengths) / min(lengths) - 1 if min(lengths) > 0 else float("inf")
+    figure("scan chains", f"{len(lengths)} chains of {min(lengths)} to {max(lengths)} flops, spread {spread:.1%}",
+           f"{CHAINS} within {CHAIN_SPREAD:.0%}", min(lengths) > 0 and spread <= CHAIN_SPREAD)
+
+    # Pin edges
+    edges = defaultdict(Counter)
+    for bterm in block.getBTerms():
+        if bterm.getSigType() in ("POWER", "GROUND"):
+            continue
+        name = bterm.getName()
+        interface = next((entry for entry in INTERFACES if name.startswith(tuple(entry[1]))), None)
+        location = bterm.getFirstPinLocation()
+        if interface is None or location is None:
+            edges[("other", "none")]["unplaced" if location is None else "unlisted"] += 1
+            continue
+        x, y = location[1], location[2]
+        distance = {"west": x - die.xMin(), "east": die.xMax() - x, "south": y - die.yMin(), "north": die.yMax() - y}
+        edges[(interface[0], interface[2])][min(distance, key=distance.get)] += 1
+    for (interface, wanted), sides in edges.items():
+        text = ", ".join(f"{count} {side}" for side, count in sorted(sides.items()))
+        figure(f"pin edge {interface}", text, wanted, set(sides) == {wanted})
+
+    # Clock arrival at the port registers
+    registers = sorted(port_registers(block))
+    say(f"timing: {len(registers)} port registers; reading constraints"
+        + (" and parasitics" if args.spef else ", no parasitics"))
+    evaluate = design.evalTclString
+    evaluate("set ::clock_tree_built 1")
+    evaluate(f"read_sdc {{{args.sdc}}}")
+    if args.spef:
+        evaluate(f"read_spef {{{args.spef}}}")
+    clock_of = {name: port for name, (net, port, kind) in clock_nets(block).items()}
+    pins = " ".join(f"{{{name}/CLK}}" for name in registers)
+    values = evaluate(f"set values {{}}; foreach pin {{{pins}}} {{lappend values [get_property [get_pins $pin] "
+                      f"arrival_max_rise]}}; return $values").split()
+    arrivals = defaultdict(list)
+    for name, value in zip(registers, values):
+        clock_net = block.findInst(name).findITerm("CLK").getNet()
+        clock = clock_of.get(clock_net.getName() if clock_net else None, "none")
+        try:
+            arrivals[clock].append(float(value))
+        except ValueError:
+            arrivals[clock].append(None)
+    if len(values) != len(registers):
+        figure("port register arrivals", f"{len(values)} of {len(registers)} read", "all", False)
+    source = os.path.basename(args.spef) if args.spef else "no parasitics"
+    for clock, values in sorted(arrivals.items()):
+        known = [value for value in values if value is not None]
+        if not known:
+            figure(f"port registers on {clock}", f"{len(values)} registers, no arrival", "none", False)
+            continue
+        figure(f"insertion delay {clock}", f"{statistics.mean(known):.1f} ps mean, {min(known):.1f} to "
+               f"{max(known):.1f} ps at {len(known)} port registers, slow corner, {source}", "none", None)
+        figure(f"port register skew {clock}", f"{max(known) - min(known):.1f} ps", "none", None)
+
+    failed = [row for row in rows if row[3] == "FAIL"]
+    os.makedirs(os.path.dirname(os.path.abspath(args.report)), exist_ok=True)
+    with open(args.report, "w") as handle:
+        handle.write(f"Design figures of {os.path.abspath(args.def_file)}\n\n")
+        widths = [max(len(str(row[i])) for row in rows + [("figure", "value", "target", "result")]) for i in range(4)]
+        for row in [("figure", "value", "target", "result")] + rows:
+            handle.write("  ".join(str(cell).ljust(widths[i]) for i, cell in enumerate(row)).rstrip() + "\n")
+    say(f"figures: table written to {args.report}")
+    say(f"figures: {len(failed)} of {sum(1 for row in rows if row[3] != '-')} targets missed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
