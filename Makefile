@@ -14,6 +14,9 @@ PLACED_DEF ?= build/place/vanth_stb.def
 
 include tools/tools.mk
 -include flow/flow.mk
+-include mk/checks.mk
+-include mk/handoff.mk
+-include mk/signoff.mk
 
 .PHONY: synth equiv early model ci test FORCE
 

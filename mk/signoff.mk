@@ -1,0 +1,38 @@
+# Vanth-STB sign-off
+
+SIGNOFF_CORES ?= 8
+SIGNOFF_OUT := build/signoff/vanth_stb
+SIGNOFF_FAILED := build/signoff/vanth_stb.failed
+SIGNOFF_CHECKS := scan-shift four-state rules-report design-figures
+# Stage outputs that a sign-off run builds again from the sources
+SIGNOFF_REBUILT := build/synth build/flow build/place build/final build/handoff build/handoff_work
+
+# Run each stage in a make of its own, on the same top makefile, so that it reads the outputs of the last
+SIGNOFF_TOP := $(firstword $(MAKEFILE_LIST))
+
+.PHONY: signoff
+
+signoff:
+	@echo "signoff: clearing $(SIGNOFF_REBUILT)"
+	rm -rf $(SIGNOFF_REBUILT) $(SIGNOFF_FAILED)
+	mkdir -p $(dir $(SIGNOFF_FAILED))
+
+	@echo "signoff: synthesis"
+	$(MAKE) --no-print-directory -f $(SIGNOFF_TOP) synth
+
+	@echo "signoff: layout to the final database"
+	$(MAKE) --no-print-directory -f $(SIGNOFF_TOP) final
+
+	@echo "signoff: hand-off views"
+	$(MAKE) --no-print-directory -f $(SIGNOFF_TOP) handoff
+
+# Run the project checks even when the sign-off run fails, so that one run reports every miss. The
+# sign-off command stands on a line of its own, because make runs a line that holds $(MAKE) under -n too.
+	@echo "signoff: sign-off run on $(SIGNOFF_CORES) cores"
+	signoff run signoff/vanth_stb.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) || touch $(SIGNOFF_FAILED)
+
+	@echo "signoff: project checks $(SIGNOFF_CHECKS)"
+	$(MAKE) --no-print-directory -f $(SIGNOFF_TOP) -k $(SIGNOFF_CHECKS) || touch $(SIGNOFF_FAILED)
+
+	@if [ -e $(SIGNOFF_FAILED) ]; then echo "signoff: FAIL, see $(SIGNOFF_OUT) and the check logs above"; exit 1; fi
+	@echo "signoff: sign-off run and project checks passed"
