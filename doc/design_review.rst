@@ -1,0 +1,218 @@
+Vanth-STB design review
+=======================
+
+The plan was reviewed three times against the requirements, each time by
+readers who had no part in it and worked concrete cases through it. The first
+review was of the architecture, the second of the architecture's ordering and
+bank rules, and the third of the changed plan (doc/plan.rst and
+doc/interface.rst) after the second review's fixes. Each row gives the failing
+case, its severity, the fix or the reason for none, and the bench run (by its
+``+test`` name and the phase label it prints) or the layout run that covers
+it.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - A partial store waits behind a draining entry of its line, and a
+       capability load to its granule forwards the old data with the tag set.
+     - high
+     - Loads compare against stores not yet in an entry and are retried on a
+       match (retry reason 1).
+     - ``visibility``: "store waiting behind a sealed line"; ordering
+       pipeline model
+   * - DR-2
+     - The drain reads a granule before a store that merged in the seal cycle
+       has written it.
+     - high
+     - The drain skips a granule with a pending write and builds beats only
+       after the pending writes; a store in the seal cycle still lands.
+     - ``visibility``: "merge in the seal cycle of a complete line" and "merge
+       in the seal cycle of st_flush", at every bank phase
+   * - DR-3
+     - Two holders of one granule's tag (a draining line entry and a tag
+       entry) and no rule for the load, which forges a capability.
+     - high
+     - The youngest holder gives the tag; draining holders are older than
+       open ones.
+     - ``capability``: "two holders, sealed line then tag entry" and "two
+       holders, sealed tag entry then line"
+   * - DR-4
+     - A fixed drain bank slot retries loads that free banks could have
+       spared.
+     - medium
+     - Free banks first, a bank taken only after two refused cycles and never
+       from a replay; the rotating pattern and the adversarial limit are
+       stated.
+     - ``workload`` figures; ``contention``: "adversarial banks 0 and 1 with
+       replays" and "consecutive banks"
+   * - DR-5
+     - Output clock gates enabled by ready deadlock the drain when ready
+       follows valid, and keep reset from gated flops.
+     - high
+     - Gates enabled by ready or not valid, valid flops on the free clock,
+       every gate forced open by the synchronized reset.
+     - ``random``: "ready after valid"; gate-level runs from all ones
+   * - DR-6
+     - A port accepts a transfer at the edge where its reset begins.
+     - high
+     - Ready and valid outputs are forced to 0 from the fall of the pin.
+     - ``resets``: a reset in each cycle of a write, a read, a store
+       handshake and a drain handshake
+   * - DR-7
+     - The west part of the floorplan cannot hold the entry array with the
+       macro band centred.
+     - high
+     - The macro band moves east of centre.
+     - first placement run (runs/)
+   * - DR-8
+     - Only M6 crosses the macro columns from west to east.
+     - medium
+     - The plan names M6 and keeps its straps sparse over the band.
+     - global-route congestion over the band (runs/)
+   * - DR-9
+     - The locked cell setting allows three times the estimate.
+     - medium
+     - No change: the setting is a ceiling; ``LINE_ENTRIES`` was set from the
+       first synthesis and the outline is frozen at RTL freeze.
+     - cell count of every synthesis (runs/)
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - SR-1
+     - ``rst_cfg_n`` alone asserts the configuration flops' synchronous
+       resets asynchronously, so core logic can read a metastable watermark.
+     - high
+     - Synchronous resets and clock-gate overrides come from a reset whose
+       assertion is also synchronized through two flops; the asynchronous
+       version only forces ready and valid outputs.
+     - ``resets``: "configuration reset alone in mid-traffic" and "configuration reset alone with stores buffered"
+   * - SR-2
+     - Repeated stores to granules 0, 1, 2, 3, 0, 1 of one line wait for the
+       draining entry and run at about 560 per 1,000 cycles.
+     - high
+     - A line can have one open entry beside draining ones; loads take the
+       youngest and retry when an older one holds a byte that it lacks.
+     - ``visibility``: "one line, granules in turn, one store per cycle"
+   * - SR-3
+     - The block cannot recognise a replayed load, so a load can be retried
+       for the same bank again and again.
+     - medium
+     - ``ld0_replay`` and ``ld1_replay`` inputs; the drain never takes a bank
+       from a replay.
+     - ``contention``: "adversarial banks 0 and 1 with replays"
+
+Review of the changed plan
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - CR-1
+     - Replayed loads retried for an older entry's bytes keep reading the
+       bank that the draining entry needs, and the drain deadlocks.
+     - high
+     - A load bound for retry sends no bank request.
+     - ``requests``: "replayed loads retried for an older entry leave its
+       bank free"; ``ordering``: the replay trace of the pipeline model
+   * - CR-2
+     - An entry freed at edge ``t+1`` drops out of the youngest-match rule, so
+       a load that saw it in the compare gets old L1D bytes.
+     - high
+     - Every field of the answer is flopped in ``t+1`` from the compared
+       state.
+     - ``ordering``: "loads around the cycle of an entry's last beat"
+   * - CR-3
+     - Readies rise two edges before the synchronized reset is released, so
+       an AXI write at that edge is lost.
+     - high
+     - Ready and valid outputs stay forced until the synchronized reset is
+       released.
+     - ``resets``: first access after each reset
+   * - CR-4
+     - One store to line A waits forever behind a stream of partial stores to
+       line B below the watermark.
+     - high
+     - The timeout also counts cycles in which open entries wait without any
+       entry beginning to drain.
+     - ``requests``: "one-store line behind a stream of stores to another
+       line"
+   * - CR-5
+     - The merge stages read live entry fields, so a store merged after the
+       macro read adds bytes with old data.
+     - medium
+     - As CR-2.
+     - ``ordering``: "store in the cycle after a load to its youngest
+       entry"
+   * - CR-6
+     - With ready raised a cycle after valid, a tagged line takes six cycles
+       of the ports against the required four.
+     - medium
+     - No change: the order clear, data, set is kept strictly, and the
+       interface states that the line rate needs ready in the cycle valid
+       rises.
+     - ``random``: "ready after valid" (function only)
+   * - CR-7
+     - Both pipes on one granule offset both read one bank.
+     - low
+     - Pipe 1 is retried and sends no bank request.
+     - ``ordering``: "both pipes on one granule offset"
+   * - CR-8
+     - A tag-only store in the seal cycle of a tag entry is lost if the beat
+       is built at the seal.
+     - low
+     - The beat is built from the fields after the seal edge.
+     - ``ordering``: "tag-only store in the seal cycle of a tag entry"
+   * - CR-9
+     - Data outputs are not 0 while the valid is forced to 0 in reset.
+     - low
+     - Data outputs are gated by the forced valid, so they are 0 as well.
+     - ``resets``
+   * - CR-10
+     - Asynchronous forcing of a valid can change inside a neighbour's setup
+       window.
+     - low
+     - The integration notes require the load-store unit, the L1D and the tag
+       cache to share ``rst_core_n``.
+     - none (integration rule)
+   * - CR-11
+     - Loads presented in reset are not answered although the interface
+       promised an answer in every case.
+     - low
+     - The interface states the reset window in which loads are dropped.
+     - ``resets``
+   * - CR-12
+     - The block's share of the static drop is not stated.
+     - low
+     - The plan designs the block to 1% of the supply.
+     - static drop of the sign-off run (runs/)
+   * - CR-13
+     - The macro band as a share of an unknown width may not fit the macros.
+     - low
+     - The band is derived from the macro widths, channel and halos.
+     - floorplan check (scripts/check_floorplan.py)
