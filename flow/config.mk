@@ -9,23 +9,25 @@ VANTH_FLOW = $(VANTH_ROOT)/flow
 export DESIGN_NAME = vanth_stb
 export DESIGN_NICKNAME = vanth_stb
 export PLATFORM = asap7
-export NUM_CORES = 6
+export NUM_CORES = 8
 
 # Netlist and constraints from synthesis
 VANTH_NETLIST ?= $(VANTH_ROOT)/build/synth/vanth_stb.v
-VANTH_SDC ?= $(VANTH_ROOT)/constraints/vanth_stb_func.sdc
+VANTH_SDC ?= $(VANTH_ROOT)/constraints/vanth_stb_flow.sdc
 export SYNTH_NETLIST_FILES = $(VANTH_NETLIST)
 export SDC_FILE = $(VANTH_SDC)
 
 # Libraries: LVT first, which gives flops, ties and clock buffers, then SLVT
 export ASAP7_USE_VT = LVT SLVT
 export CORNER = WC
-export CORNERS = slow fast
+# Repair at the typical corner too, because sign-off checks hold there as well
+export CORNERS = slow fast typ
 MACRO_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
 export ADDITIONAL_LIBS = $(MACRO_LIB)
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIB)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIB)
+export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES) $(MACRO_LIB)
 export GDS_ALLOW_EMPTY = fakeregfile.*
 
 # Floorplan
@@ -41,7 +43,8 @@ export PDN_TCL = $(VANTH_FLOW)/pdn.tcl
 # Routing layers
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
-export MIN_CLK_ROUTING_LAYER = M4
+# Clock nets get their own ranges by class before routing (clock_nets.tcl), inside this one
+export MIN_CLK_ROUTING_LAYER = M2
 
 # Placement
 export PLACE_DENSITY = 0.62
@@ -51,6 +54,23 @@ export POST_GLOBAL_PLACE_TCL = $(VANTH_FLOW)/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL = $(VANTH_FLOW)/padding.tcl
 export SKIP_REPORT_METRICS = 1
 
-# Clock tree and routing legalize again, so the padding goes in first
-export PRE_CTS_TCL = $(VANTH_FLOW)/padding.tcl
-export PRE_GLOBAL_ROUTE_TCL = $(VANTH_FLOW)/padding.tcl
+# Wire estimates, with clock wires as M5
+export LAYER_PARASITICS_FILE = $(VANTH_FLOW)/wire_rc.tcl
+
+# Clock tree. Its hooks pad the cells before each legalization, take the macro clock pins onto the
+# register tree, and repair timing once the constraints are read again against the built tree.
+export PRE_CTS_TCL = $(VANTH_FLOW)/cts_prepare.tcl
+export POST_CTS_TCL = $(VANTH_FLOW)/cts_finish.tcl
+export VANTH_FLOW_SDC = $(VANTH_SDC)
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 30 -max_sink_slew 70
+export HOLD_SLACK_MARGIN = 15
+export NET_LAYERS_TCL = $(VANTH_ROOT)/tools/net_layers.tcl
+
+# Routing, with the padding again ahead of the repairs' legalization and fill placed before
+# detailed routing
+export PRE_GLOBAL_ROUTE_TCL = $(VANTH_FLOW)/route_prepare.tcl
+export PRE_DETAIL_ROUTE_TCL = $(VANTH_FLOW)/detail_route_prepare.tcl
+
+# Final report
+export PRE_FINAL_REPORT_TCL = $(VANTH_FLOW)/final_prepare.tcl

@@ -29,9 +29,11 @@ set master [[dict get $macros [lindex $names 0]] getMaster]
 set macro_width [expr {double([$master getWidth]) / $dbu}]
 set macro_height [expr {double([$master getHeight]) / $dbu}]
 
-# Stack the macros on the M4 track pitch, so that every macro keeps its pins on tracks
+# Stack the macros on the M4 track pitch, so that every macro keeps its pins on tracks. Two halos
+# separate neighbours, because obstructions that nearly abut break the M4 spacing rule, and the gap
+# then carries east-west routes between them.
 set m4_pitch [expr {double([[$tech findLayer M4] getPitch]) / $dbu}]
-set stack_pitch [expr {ceil($macro_height / $m4_pitch) * $m4_pitch}]
+set stack_pitch [expr {ceil(($macro_height + 2.0 * $halo) / $m4_pitch) * $m4_pitch}]
 set column_height [expr {3 * $stack_pitch + $macro_height}]
 set base_y [expr {floor(($core_y + ($core_height - $column_height) / 2.0) / $m4_pitch) * $m4_pitch}]
 

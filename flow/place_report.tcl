@@ -6,6 +6,7 @@ estimate_parasitics -placement
 
 # Write the placed layout
 write_def $::env(VANTH_PLACE)/vanth_stb.def
+write_verilog $::env(VANTH_PLACE)/vanth_stb.v
 
 # Report timing at the slow corner
 set report $::env(VANTH_PLACE)/timing.rpt

@@ -2,6 +2,7 @@
 """Vanth-STB floorplan and scan check."""
 
 import argparse
+import os
 import re
 import sys
 from collections import defaultdict
@@ -174,6 +175,19 @@ def read_config(path):
             if found:
                 settings[found.group(1)] = found.group(2)
     return settings
+
+
+def pads(hook, config_path):
+    """Tell whether a hook is the padding script or sources it."""
+    if "padding.tcl" in hook:
+        return True
+    flow_dir = os.path.dirname(os.path.abspath(config_path))
+    path = os.path.join(flow_dir, os.path.basename(hook.split()[0])) if hook else ""
+    try:
+        with open(path) as handle:
+            return any(re.match(r"\s*source\s.*padding\.tcl", line) for line in handle)
+    except OSError:
+        return False
 
 
 def box_of(component, masters, units):
@@ -363,7 +377,7 @@ def main():
             right = cells[index + 1][0] if index + 1 < len(cells) else None
             if (left is not None and x1 - left < site) or (right is not None and right - x2 < site):
                 tight.append(name)
-    hooks = [hook for hook in LEGALIZING_HOOKS if "padding.tcl" not in settings.get(hook, "")]
+    hooks = [hook for hook in LEGALIZING_HOOKS if not pads(settings.get(hook, ""), args.config)]
     item("padding", padded > 0 and not tight and not hooks,
          f"{padded} cells with four or more signal inputs, {len(tight)} without a free site beside them"
          + (f" ({tight[:3]})" if tight else "") + (f"; no padding in {hooks}" if hooks else ""))
