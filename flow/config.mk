@@ -31,6 +31,10 @@ export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES) $(MACRO_LIB)
 export GDS_ALLOW_EMPTY = fakeregfile.*
 
 # Floorplan
+# Outline frozen at RTL freeze: 46% of the scan-inserted netlist's cells and macros, 1.3 times as tall
+# as wide
+export DIE_AREA = 0 0 132.732 172.530
+export CORE_AREA = 2.160 2.160 130.572 170.370
 export PRE_FLOORPLAN_TCL = $(VANTH_FLOW)/outline.tcl
 export FOOTPRINT_TCL = $(VANTH_FLOW)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(VANTH_FLOW)/scan_swap.tcl
