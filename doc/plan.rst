@@ -243,7 +243,9 @@ edge.
 
 The manufacturability rules are applied by script at build time from the kit.
 Clock trunk nets, from the root to the last buffer above each leaf cluster,
-are routed on M5 and M6, and leaf nets on M2 to M4. Every cell with four or
+are routed on M5 and M6, and leaf nets on M2 to M4. A clock gate counts as the
+last cell above its leaf cluster, so the net that feeds a gate is trunk and the
+gated net that reaches the registers is a leaf. Every cell with four or
 more signal inputs gets one site of padding on each side, at every
 legalization. A quarter of the M7 tracks, in stripes of 16 tracks in every 64
 measured from the block origin, are routing blockages, and the power grid

@@ -76,8 +76,9 @@ def output_of(inst, names=("Y", "GCLK")):
 def clock_nets(block, ports=CLOCK_PORTS):
     """Walk each clock from its port through buffers, inverters and clock gates.
 
-    Return {net name: (net, port, kind)}, where kind is "trunk" for a net that drives only buffers and
-    inverters, and "leaf" for one that reaches a register, latch, clock gate or macro pin.
+    Return {net name: (net, port, kind)}, where kind is "trunk" for a net that drives only buffers,
+    inverters and clock gates, and "leaf" for one that reaches a register, latch or macro pin. A clock
+    gate is the last cell above its leaf cluster, so the net that feeds it belongs to the trunk.
     """
     found = {}
     for port in ports:
@@ -91,7 +92,8 @@ def clock_nets(block, ports=CLOCK_PORTS):
             if net.getName() in found:
                 continue
             loads = input_loads(net)
-            sinks = [iterm for iterm in loads if not is_buffer(iterm.getInst())]
+            sinks = [iterm for iterm in loads if not is_buffer(iterm.getInst())
+                     and not (is_clock_gate(iterm.getInst()) and iterm.getMTerm().getName() == "CLK")]
             found[net.getName()] = (net, port, "leaf" if sinks else "trunk")
             for iterm in loads:
                 inst = iterm.getInst()
