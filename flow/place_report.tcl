@@ -33,3 +33,18 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts [format "place report: %d core cells, %d SLVT (%.1f%%)" $cells $slvt [expr {100.0 * $slvt / $cells}]]
 report_design_area
+
+# Stop on a supply pin that no net reaches
+set floating {}
+foreach inst [[ord::get_db_block] getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {($type eq "POWER" || $type eq "GROUND") && [$iterm getNet] eq "NULL"} {
+      lappend floating "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+if {[llength $floating] > 0} {
+  error "place report: [llength $floating] supply pins are not connected, first [lrange $floating 0 4]"
+}
+puts "place report: every supply pin is connected"
