@@ -48,8 +48,9 @@ Structure
      - ``stb_sram_bank``, ``stb_clock_gate``, ``stb_reset_sync``
      - the two macros of a bank, the ICG cell, the reset synchronizer
 
-``LINE_ENTRIES`` is the one sizing parameter, 48 in the first synthesis and
-allowed from 40 to 64.
+``LINE_ENTRIES`` is the one sizing parameter, allowed from 40 to 64. It is
+44, the size whose first synthesis came nearest the planned 50,000 cells
+(49,797 cells, against 53,041 at 48).
 
 Entries and age
 ---------------
@@ -261,6 +262,33 @@ M9 pins. The eight macros count 2.5 mW each, 20 mW or about 32 mA in all.
 Sizes
 -----
 
+Each line entry costs about 780 cells in synthesis, and the design at 44
+entries synthesizes to about 52,000 cells with 10,900 flops. The cell area
+is about 8,070 um2 with each flop counted at the size of its scan flop,
+larger than the first estimate of 7,000 um2 because each flop with only an
+inverted output keeps an inverter to hold the RTL's polarity. The eight
+macros take 1,873 um2.
+
 The outline is a rectangle 1.3 times as tall as wide, sized for 46% starting
-utilization on the first scan-inserted synthesis, and frozen at RTL freeze.
-runs/ records the synthesized cell count and the outline that it gave.
+utilization of cells and macros, with a margin of 2.16 um between die and
+core, and frozen at RTL freeze:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - die
+     - 132.732 x 172.530 um (22,900 um2)
+   * - core
+     - 128.412 x 168.210 um (21,600 um2)
+   * - macro band
+     - two columns of 8.36 um with a 15 um channel, at 56% to 81% of the
+       core width
+   * - starting utilization
+     - 46.0%
+
+The macro band is 2 x 8.36 um of macros, the 15 um channel and 1 um halos,
+and leaves about 72 um of core width to its west for the entry array and
+about 25 um to its east for the merge and the drain staging. Placement,
+clock tree and hold repair raise the utilization to about 53%.
