@@ -4,8 +4,8 @@ Vanth-STB design review
 The plan was reviewed three times against the requirements, each time by
 readers who had no part in it and worked concrete cases through it. The first
 review was of the architecture, the second of the architecture's ordering and
-bank rules, and the third of the changed plan (doc/plan.rst and
-doc/interface.rst) after the second review's fixes. Each row gives the failing
+bank rules, and the third of the changed plan (the Vanth-STB plan and the Vanth-STB
+interface) after the second review's fixes. Each row gives the failing
 case, its severity, the fix or the reason for none, and the bench run (by its
 ``+test`` name and the phase label it prints) or the layout run that covers
 it.

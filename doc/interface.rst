@@ -6,7 +6,7 @@ cycle from the load-store unit, coalesces stores into 64-byte line entries,
 forwards buffered bytes to two load pipes, and drains lines in age order to
 the L1D and their capability tags to the tag cache. This page states what you
 see at the ports and registers, cycle by cycle, so that you can build a model
-of the block from it. The plan (doc/plan.rst) gives the structure behind it.
+of the block from it. The Vanth-STB plan gives the structure behind it.
 
 Terms
 -----

@@ -5,7 +5,7 @@ Vanth-STB is the capability-tagged coalescing store buffer of the server core,
 one per core and 128 per die. It sits between the load-store unit and DTLB to
 the west and the L1D and tag cache to the east, and is built as one flat
 ASAP7 block at 900 MHz. This page is the specification behind the ports and
-registers of doc/interface.rst: the structure, the pipelines in cycles, the
+registers of the Vanth-STB interface: the structure, the pipelines in cycles, the
 memories, the clocks and resets, the floorplan, and the sizes and margins
 they are derived from.
 
@@ -147,7 +147,8 @@ Drain
 -----
 
 The sequencer takes the oldest open entry into a free staging slot when one
-of the conditions of doc/interface.rst holds. Slot 0 always holds the older
+of the conditions of the Vanth-STB interface, section When entries drain,
+holds. Slot 0 always holds the older
 entry and feeds the ports; when it empties, slot 1 moves down.
 
 A slot of a line entry reads every granule that has a valid byte and no
@@ -161,7 +162,8 @@ the seal cycle is in the beats. A tag entry's beat is likewise built from its
 fields no earlier than the edge after its seal, so a tag-only store that lands
 in the seal cycle is in the beat.
 
-Slot 0's beats go out in the order of doc/interface.rst: clear, data, set.
+Slot 0's beats go out in the order of the Vanth-STB interface, section Line drain: clear,
+data, set.
 Tag entries give one beat and read no bank. The entry is freed at the edge at
 which its last beat is accepted.
 
