@@ -63,3 +63,12 @@ passed wherever it ran). Area is the standard-cell area in um2.
      - 0
      - 0
      - 9,541
+   * - 4 (run 4 record)
+     - 8331ba0
+     - whole sign-off, frozen outline, recorded
+     - +84.8
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 9,541
