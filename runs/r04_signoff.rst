@@ -52,6 +52,19 @@ was clean (413 trunk nets on M5 and M6, 723 leaf nets on M2 to M4, no shape in
 the 33 reserved M7 stripes, padding beside all 21,484 cells with four or more
 signal inputs).
 
+Five mutants survived, within the bars (26 of 30 and 14 of 20 are needed)::
+
+    survivor 2 (all): rtl/stb_drain.sv:343: 'slot_valid[young]' stuck at 0 (young_tag)
+    survivor 8 (all): rtl/stb_sram_bank.sv:27: write_enable stuck at 1 at wen_in of g_bank[1]
+    survivor 28 (all): rtl/stb_drain.sv:339: 'slot_valid[young]' stuck at 1 (young_line)
+    survivor 93 (control): rtl/stb_line_entries.sv:155: entry_complete[20] stuck at 0
+    survivor 98 (control): rtl/stb_line_entries.sv:200: 'seal_pointer == 6'(e)' stuck at 0
+
+Survivor 28 is thought to change no output, because a freed row cannot be
+draining again before its staging slot has been filled again, but that is not
+proved. The others are weaknesses of the bench that remain to be answered with
+directed tests.
+
 Not run or left open: the DRC deck ran on a sample of 51 windows, as the
 command does for a die of this size. Timing and power that involve the macros
 rest on their typical-only view with a 10% derate, so those figures are
