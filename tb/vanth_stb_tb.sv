@@ -2579,6 +2579,41 @@ module vanth_stb_tb;
       ports_release_and_settle();
     end
 
+    // A full line is the only cause here, so the row's completion must reach
+    // the seal on its own in every row.
+    phase("complete line alone drains the entry, every row");
+    dr_mode = RDY_ONE;
+    tg_mode = RDY_ONE;
+    for (int i = 0; i < line_entries; i++) begin
+      lx = 42'hA50000 + 42'(i * 5);
+      l0 = lines_drained;
+      for (int q = 0; q < 4; q++) put_store(gaddr(lx, q), 16'hFFFF, rnd128(), 1'b0, 1'b0, 0);
+      wait_stores();
+      wait_line(l0, 60, $sformatf("entry %0d of the pass, complete and unflushed", i));
+      wait_empty("complete line");
+    end
+
+    // The waiting store loads the bank write stage with the tail row, which is
+    // the oldest entry's row while the array is full, and must not write it.
+    phase("store waiting for a line entry beside loads of the oldest line");
+    lx = 42'hA60000;
+    put_store(gaddr(lx, 1), 16'hFF00, rnd128(), 1'b0, 1'b0, 0);
+    for (int i = 1; i < line_entries; i++) put_store(gaddr(lx + 42'(i * 3), 0), 16'h000F, rnd128(), 1'b0, 1'b0, 0);
+    wait_stores();
+    tick(4);
+    dr_mode = RDY_ZERO;
+    tg_mode = RDY_ZERO;
+    put_store(gaddr(42'hA68000, 1), 16'hFFFF, rnd128(), 1'b0, 1'b0, 0);
+    wait_stores();
+    tick(8);
+    if (st_empty || !tg_valid) fail("oldest line did not begin to drain for the waiting store");
+    for (int i = 0; i < 4; i++) begin
+      id = put_load(0, gaddr(lx, 1), 1'b0, 1'b0, cyc + 1, EXP_FORWARD);
+      expect_answer(id, 1, 16'hFF00, "load of the oldest line while a store waits");
+      tick(2);
+    end
+    ports_release_and_settle();
+
     phase("replayed loads retried for an older entry leave its bank free");
     lx = 42'hA30000;
     dr_mode = RDY_ONE;
@@ -2744,27 +2779,31 @@ module vanth_stb_tb;
           fail($sformatf("tag-only store %0d cycles from the seal: granule %0d of region %h lost", dl, i, {rx, 10'b0}));
     end
 
-    phase("tag entry in the younger slot over a line in the older slot");
-    lx = 42'hB40000;
-    dr_mode = RDY_ZERO;
-    tg_mode = RDY_ZERO;
-    put_store(gaddr(lx, 0), 16'hFFFF, rnd128(), 1'b1, 1'b0, 0);
-    wait_stores();
-    tick(3);
-    seal_with_flush();
-    tick(3);
-    put_store(gaddr(lx, 0), 16'h0, '0, 1'b0, 1'b1, 0);
-    wait_stores();
-    tick(3);
-    st_flush = 1'b1;
-    tick(2);
-    st_flush = 1'b0;
-    tick(4);
-    id = put_load(0, gaddr(lx, 0), 1'b0, 1'b0, cyc + 1, EXP_FORWARD);
-    expect_answer(id, 1, 16'hFFFF, "plain load over two draining holders");
-    id = put_load(1, gaddr(lx, 0), 1'b1, 1'b0, cyc + 1, EXP_FORWARD);
-    expect_answer(id, 1, 16'hFFFF, "capability load over two draining holders");
-    ports_release_and_settle();
+    // Tag entries take the eight rows in turn, so each row is staged once in
+    // the younger slot.
+    phase("tag entry in the younger slot over a line in the older slot, every tag row");
+    for (int k = 0; k < 8; k++) begin
+      lx = 42'hB40000 + 42'(k * 16);
+      dr_mode = RDY_ZERO;
+      tg_mode = RDY_ZERO;
+      put_store(gaddr(lx, 0), 16'hFFFF, rnd128(), 1'b1, 1'b0, 0);
+      wait_stores();
+      tick(3);
+      seal_with_flush();
+      tick(3);
+      put_store(gaddr(lx, 0), 16'h0, '0, 1'b0, 1'b1, 0);
+      wait_stores();
+      tick(3);
+      st_flush = 1'b1;
+      tick(2);
+      st_flush = 1'b0;
+      tick(4);
+      id = put_load(0, gaddr(lx, 0), 1'b0, 1'b0, cyc + 1, EXP_FORWARD);
+      expect_answer(id, 1, 16'hFFFF, "plain load over two draining holders");
+      id = put_load(1, gaddr(lx, 0), 1'b1, 1'b0, cyc + 1, EXP_FORWARD);
+      expect_answer(id, 1, 16'hFFFF, "capability load over two draining holders");
+      ports_release_and_settle();
+    end
 
     phase("line in the younger slot over a tag entry in the older slot");
     lx = 42'hB40120;
