@@ -72,3 +72,12 @@ passed wherever it ran). Area is the standard-cell area in um2.
      - 0
      - 0
      - 9,541
+   * - 5 (run 5 record)
+     - the bench after e702320
+     - mutants only
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run

@@ -61,10 +61,9 @@ Open:
   inputs and macro pins, from a flow hold margin of 15 ps.
 - The block's own static drop of 1.12% meets the specification's 2% but not
   the plan's budget of 1% for the block.
-- Five mutants survive within the bars (listed in runs/r04_signoff.rst); they
-  still want directed tests. One of them, the valid term of the youngest
-  staging slot's line, is thought to change no output, but that is not
-  proved.
+- One mutant survives within the bars (runs/r05_mutants.rst): the valid term
+  of the younger staging slot in the youngest-line select. It is thought to
+  change no output, but that is not proved.
 - The line rate of one every four cycles needs the L1D and tag cache to raise
   ready in the cycle valid rises; with ready one cycle late a tagged line
   takes six cycles (Vanth-STB interface, section Tag drain).
