@@ -81,3 +81,12 @@ passed wherever it ran). Area is the standard-cell area in um2.
      - not run
      - not run
      - not run
+   * - 6 (run 6 record)
+     - e702320, clean clone
+     - make signoff, every level and own check
+     - +84.8
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 9,541

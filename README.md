@@ -47,6 +47,9 @@ Closed:
   172.530 um (22,900 um2), core 128.412 x 168.210 um, 46% starting
   utilization. Later RTL changes need a reason from a report, a review or a
   failing test.
+- `make signoff` from a clean checkout (commit e702320) rebuilt the layout,
+  passed the whole sign-off including the record, and passed the project's
+  own checks, in about 22 minutes (runs/r06_clean_signoff.rst).
 - CI runs the function checks (bench, coverage, mutants), the flow through
   placement, equivalence of the placed netlist, the early sign-off and the
   floorplan check, in about 6 minutes on this machine.
