@@ -191,8 +191,10 @@ holds (0 when there is no line match), ``fwN_data`` those bytes, and
 the tag. A capability load that is not retried has either mask ``16'hFFFF``
 and status 1 or 2, or mask 0 and status 0.
 
-After a retry for reason 2 or 3, every entry that the load matched becomes
-eligible to drain, so a replay will in time find the granule in the L1D.
+After a retry for reason 2 or 3, the open entries that the load matched (its
+line's open entry and its region's open tag entry) become eligible to drain.
+The draining matches are already leaving, so a replay will in time find the
+granule in the L1D.
 
 Bank sharing
 ~~~~~~~~~~~~
@@ -526,7 +528,7 @@ the order is stated to be free.
    * - two holders of one granule's tag
      - loads take the youngest holder's tag; drains apply them in age order
    * - capability load on a partial or untagged granule
-     - retry; the matched entries become eligible to drain
+     - retry; the matched open entries become eligible to drain
    * - drain and load on one bank
      - the load reads; the drain takes the bank only after two refused cycles,
        and never from a replayed load
