@@ -66,7 +66,9 @@ proved. The others are weaknesses of the bench that remain to be answered with
 directed tests.
 
 Not run or left open: the DRC deck ran on a sample of 51 windows, as the
-command does for a die of this size. Timing and power that involve the macros
+command does for a die of this size. Two more draws on the same layout
+(``--only drc --seed 2`` and ``--seed 3``) passed too, each with the stock
+rules' markers only; a full-die run has not been made. Timing and power that involve the macros
 rest on their typical-only view with a 10% derate, so those figures are
 estimates. About 11,600 of the placed cells are hold buffers, mostly on scan
 inputs and macro pins. The block's own static drop is within the

@@ -57,7 +57,8 @@ Closed:
 Open:
 
 - The DRC deck of the sign-off runs on a sample of 51 of the die's 252
-  windows; a full-die run has not been made.
+  windows. Three draws (the default and seeds 2 and 3) passed on the layout of
+  run 4; a full-die run has not been made.
 - Timing and power through the SRAM macros rest on their typical-only view
   with a 10% derate, so those figures are estimates.
 - About 11,600 of the 68,506 placed cells are hold buffers, mostly on scan
