@@ -25,7 +25,7 @@ gave SIGNOFF PASS.
 | tag lines drained per 1,000 cycles | at least 250 | 250 |
 | forwarding latency | at most 5 cycles | 5 |
 | setup slack, SS 0.63 V 100 C, OCV, func and shift | at least 0 | +84.8 ps (shift +4.72 ns) |
-| hold slack, SS and FF | at least 0 | +10.0 ps |
+| hold slack, SS, TT and FF | at least 0 | +10.0 ps |
 | SLVT share of instances | at most 35% | 0.8% |
 | outline aspect, starting utilization | 1.3, 46% | 1.2998, 46.0% |
 | scan chains | 8, within 10% | 8 of 1,362 or 1,363 flops |
