@@ -90,3 +90,12 @@ passed wherever it ran). Area is the standard-cell area in um2.
      - 0
      - 0
      - 9,541
+   * - 7 (run 7 record)
+     - trial clone, hold margin 10 ps
+     - route and timing checks only
+     - +99.7
+     - 0
+     - +0.9
+     - 0
+     - not run
+     - not run

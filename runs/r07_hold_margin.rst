@@ -1,0 +1,39 @@
+Run 7: hold margin trial
+========================
+
+About 11,600 of the 68,506 placed cells of run 4 are hold buffers. The flow's
+repair logs show where they come from: 6,323 endpoints missed hold after the
+clock tree with the flow's margin of 15 ps, and the repair inserted 10,670
+buffers there and 967 more after global routing. Most sit on scan inputs,
+whose flop-to-flop paths carry no logic, and on the gates in front of the
+macro pins.
+
+A trial in a separate clone of commit d7d5612 lowered ``HOLD_SLACK_MARGIN``
+from 15 to 10 ps and ran the flow and the timing checks
+(``signoff run ... --only slack,electrical,clocks``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - margin 15 ps (run 4)
+     - margin 10 ps (trial)
+   * - endpoints repaired after the clock tree
+     - 6,323
+     - 3,558
+   * - hold buffers inserted
+     - 11,637
+     - 9,197
+   * - worst hold slack (corner)
+     - +10.0 ps (FF)
+     - +0.9 ps (TT)
+   * - worst setup slack, SS
+     - +84.8 ps
+     - +99.7 ps
+
+The trial passed, with 21% fewer hold buffers, but it left under 1 ps of
+hold slack. At the core's level the block is timed flat with its neighbours,
+where hold inside an ASAP7 block has been seen 4 to 6 ps worse than alone, so
+the block keeps the 15 ps margin and its 10 ps of slack. The buffer count
+stays an open item; a chain order that follows the clock tree's leaf clusters
+would attack its cause.

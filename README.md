@@ -62,7 +62,9 @@ Open:
 - Timing and power through the SRAM macros rest on their typical-only view
   with a 10% derate, so those figures are estimates.
 - About 11,600 of the 68,506 placed cells are hold buffers, mostly on scan
-  inputs and macro pins, from a flow hold margin of 15 ps.
+  inputs and macro pins, from a flow hold margin of 15 ps. A margin of 10 ps
+  saved a fifth of them but left under 1 ps of hold slack, so the margin was
+  kept (runs/r07_hold_margin.rst).
 - The block's own static drop of 1.12% meets the specification's 2% but not
   the plan's budget of 1% for the block.
 - One mutant survives within the bars (runs/r05_mutants.rst): the valid term
