@@ -104,3 +104,8 @@ min = 250
 [[goal]]
 figure = "bench_forward_latency"
 max = 5
+
+# Outline frozen at RTL freeze: 46% starting utilization, 1.3 times as tall as wide (132.732 x 172.530 um)
+[[goal]]
+figure = "die_area_um2"
+max = 22900.3
