@@ -68,8 +68,9 @@ export POST_CTS_TCL = $(VANTH_FLOW)/cts_finish.tcl
 export VANTH_FLOW_SDC = $(VANTH_SDC)
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 30 -max_sink_slew 70
-export HOLD_SLACK_MARGIN = 15
+export HOLD_SLACK_MARGIN = 12
 export NET_LAYERS_TCL = $(VANTH_ROOT)/tools/net_layers.tcl
+export CLOCK_TREE_REPAIR_TCL = $(VANTH_ROOT)/tools/clock_tree_repair.tcl
 
 # Routing, with the padding again ahead of the repairs' legalization and fill placed before
 # detailed routing

@@ -28,53 +28,65 @@ proc tree_nets {root} {
   return $found
 }
 
-# Late arrival of a clock's rising edge at a pin, at the slow corner
-proc rising_arrival {pin clock} {
-  with_output_to_variable text {report_arrival -scene slow -digits 3 $pin}
+# Late arrival of a clock's rising edge at a pin
+proc rising_arrival {pin clock {scene slow}} {
+  with_output_to_variable text {report_arrival -scene $scene -digits 3 $pin}
   if {![regexp "\\($clock \\^\\) r \[-0-9.\]+:(\[-0-9.\]+)" $text -> late]} {
     error "cts finish: no rising arrival of $clock at [get_full_name $pin]"
   }
   return $late
 }
 
-# Clock each macro from a strong buffer of its own beside its clock pins. Its input is the net of
-# the register tree whose arrival, with the buffer's own delay and a price on distance, comes
-# nearest the registers' mean arrival, so that the macro is clocked with the registers. The tree
-# builder would put the macros on a tree of their own.
+# Clock each macro port from a strong buffer of its own beside its clock pin. Its input is the net of
+# the register tree whose arrival at the fast corner, with the buffer's own delay and a price on
+# distance, comes nearest the port's target. The tree builder would put the macros on a tree of
+# their own.
+#
+# The read port is clocked with the registers, because its address paths bind setup. The write port
+# is clocked earlier by the write advance, because its data, mask and address come straight from
+# registers and the macro's view asks for 50 ps of hold at every corner. At the fast corner those
+# registers switch about 31 ps after their clock, and 8 ps of hold uncertainty and the flow's hold
+# margin come on top, which leaves about 30 ps to clear by delay cells on each of 140 pins a macro.
+# Moving the clock instead costs only setup, and the write paths keep over 500 ps of it at the slow
+# corner.
 set ::clock_tree_built 1
 source /opt/signoff/sdc.tcl
 estimate_parasitics -placement
-set target [mean_clock_arrival clk_core slow]
+source $::env(CLOCK_TREE_REPAIR_TCL)
+estimate_parasitics -placement
+set register_mean [mean_clock_arrival clk_core fast]
+set write_advance 75.0
 set macro_buffer_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
-set macro_buffer_delay 35.0
-set distance_price 0.5
+set macro_buffer_delay 25.0
+set distance_price 0.3
 set dbu [$block getDbUnitsPerMicron]
 
-set macro_pins [dict create]
-foreach entry $::macro_clock_pins {
-  lassign $entry inst_name pin net_name
-  dict lappend macro_pins $inst_name [list $pin $net_name]
-}
 set candidates [dict create]
 set index 0
-dict for {inst_name pins} $macro_pins {
+foreach entry $::macro_clock_pins {
+  lassign $entry inst_name pin root_name
   set inst [$block findInst $inst_name]
-  set root [$block findNet [lindex $pins 0 1]]
-  set box [[$inst findITerm [lindex $pins 0 0]] getBBox]
+  set root [$block findNet $root_name]
+  set target [expr {$pin eq "wclk" ? $register_mean - $write_advance : $register_mean}]
+  set box [[$inst findITerm $pin] getBBox]
   set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
   set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  if {![dict exists $candidates $root_name]} {
+    set arrivals {}
+    foreach tree_entry [tree_nets $root] {
+      lassign $tree_entry net inversions
+      set driver [$net getFirstDriverInst]
+      if {$inversions % 2 != 0 || $driver eq "NULL" || [$driver findITerm Y] eq "NULL"} {
+        continue
+      }
+      lappend arrivals [list $net $driver [rising_arrival [get_pins [$driver getName]/Y] $root_name fast]]
+    }
+    dict set candidates $root_name $arrivals
+  }
   set source NULL
   set best_cost -1
-  if {![dict exists $candidates [$root getName]]} {
-    dict set candidates [$root getName] [tree_nets $root]
-  }
-  foreach entry [dict get $candidates [$root getName]] {
-    lassign $entry net inversions
-    set driver [$net getFirstDriverInst]
-    if {$inversions % 2 != 0 || $driver eq "NULL" || [$driver findITerm Y] eq "NULL"} {
-      continue
-    }
-    set arrival [rising_arrival [get_pins [$driver getName]/Y] [$root getName]]
+  foreach candidate [dict get $candidates $root_name] {
+    lassign $candidate net driver arrival
     lassign [$driver getLocation] x y
     set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
     set cost [expr {abs($arrival + $macro_buffer_delay - $target) + $distance_price * $distance}]
@@ -84,34 +96,30 @@ dict for {inst_name pins} $macro_pins {
     }
   }
   if {$source eq "NULL"} {
-    foreach pin $pins {
-      [$inst findITerm [lindex $pin 0]] connect $root
-    }
-    puts "cts finish: $inst_name finds no net of its clock's tree, and goes back on [$root getName]"
+    [$inst findITerm $pin] connect $root
+    puts "cts finish: $inst_name/$pin finds no net of its clock's tree, and goes back on $root_name"
     continue
   }
   set buffer [odb::dbInst_create $block $macro_buffer_master macro_clock_buffer_$index]
   set net [odb::dbNet_create $block macro_clock_net_$index]
   [$buffer findITerm A] connect $source
   [$buffer findITerm Y] connect $net
-  foreach pin $pins {
-    [$inst findITerm [lindex $pin 0]] connect $net
-  }
+  [$inst findITerm $pin] connect $net
   $buffer setLocation $pin_x $pin_y
   $buffer setPlacementStatus PLACED
   $buffer setDoNotTouch 1
-  puts [format "cts finish: %s clocked by %s from %s (cost %.1f)" $inst_name [$buffer getName] \
+  puts [format "cts finish: %s/%s clocked by %s from %s (cost %.1f)" $inst_name $pin [$buffer getName] \
     [$source getName] $best_cost]
   incr index
 }
 
 # Report the macros' clock arrival against the registers'
 estimate_parasitics -placement
-puts [format "cts finish: registers of clk_core at %.1f ps on average at the slow corner" $target]
-foreach {inst_name pins} $macro_pins {
-  set pin [get_pins [[$block findInst $inst_name] getName]/[lindex $pins 0 0]]
-  puts [format "cts finish: %s/%s at %.1f ps, from %s" $inst_name [lindex $pins 0 0] \
-    [rising_arrival $pin clk_core] [[[[$block findInst $inst_name] findITerm [lindex $pins 0 0]] getNet] getName]]
+puts [format "cts finish: registers of clk_core at %.1f ps on average at the fast corner" $register_mean]
+foreach entry $::macro_clock_pins {
+  lassign $entry inst_name pin
+  set pin_object [get_pins $inst_name/$pin]
+  puts [format "cts finish: %s/%s at %.1f ps" $inst_name $pin [rising_arrival $pin_object clk_core fast]]
 }
 
 # Delay clk_cfg at its root until its registers' mean arrival at the slow corner meets that of
@@ -162,10 +170,19 @@ estimate_parasitics -placement
 puts "cts finish: clock latency and skew after the tree"
 catch {report_clock_latency}
 report_clock_skew -corner slow
-report_clock_skew -corner fast
 
-# Repair setup and hold, then legalize with the padding in place
-repair_timing_helper
+# Order the scan chains by leaf cluster, now that the tree stands
+source [file join [file dirname [info script]] scan_reorder.tcl]
+
+# Repair setup first, since its sizing speeds up short paths too, then sort what needs hold repair
+repair_timing_helper -setup
+source [file join [file dirname [info script]] hold_classes.tcl]
+report_hold_classes $::env(HOLD_SLACK_MARGIN)
+
+# Repair hold with the kit's hold buffers, which the platform's bar on weak cells also takes out.
+# Their slow edges are what a hold path wants, and the repair heeds slew and load limits.
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
+repair_timing_helper -hold
 source [file join [file dirname [info script]] padding.tcl]
 detailed_placement
 check_placement -verbose
