@@ -37,81 +37,159 @@ proc rising_arrival {pin clock {scene slow}} {
   return $late
 }
 
-# Clock each macro port from a strong buffer of its own beside its clock pin. Its input is the net of
-# the register tree whose arrival at the fast corner, with the buffer's own delay and a price on
-# distance, comes nearest the port's target. The tree builder would put the macros on a tree of
-# their own.
+# Clock the macros' read ports and their write ports each from a root buffer of their own, with a
+# strong buffer beside every clock pin. The root's input is the net of the register tree whose
+# arrival, with the two buffers' delay as built and a price on distance, comes nearest the port's
+# target. The tree builder would put the macros on a tree of their own, and sixteen buffers
+# hung straight on the tree delayed the clock gates beside their taps by up to 40 ps.
 #
-# The read port is clocked with the registers, because its address paths bind setup. The write port
-# is clocked earlier by the write advance, because its data, mask and address come straight from
-# registers and the macro's view asks for 50 ps of hold at every corner. At the fast corner those
-# registers switch about 31 ps after their clock, and 8 ps of hold uncertainty and the flow's hold
-# margin come on top, which leaves about 30 ps to clear by delay cells on each of 140 pins a macro.
-# Moving the clock instead costs only setup, and the write paths keep over 500 ps of it at the slow
-# corner.
+# The read ports are clocked with the registers, because their address paths bind setup. The write
+# ports are clocked earlier by the write advance, because their data, mask and address come straight
+# from registers and the macro's view asks for 50 ps of hold at every corner. At the fast corner
+# those registers switch about 31 ps after their clock, and 8 ps of hold uncertainty and the flow's
+# hold margin come on top, which leaves about 30 ps to clear by delay cells on each of 140 pins a
+# macro. Moving the clock instead costs only setup, and the write paths keep over 500 ps of it at
+# the slow corner.
 set ::clock_tree_built 1
 source /opt/signoff/sdc.tcl
 estimate_parasitics -placement
 source $::env(CLOCK_TREE_REPAIR_TCL)
 estimate_parasitics -placement
-set register_mean [mean_clock_arrival clk_core fast]
 set write_advance 75.0
-set macro_buffer_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
-set macro_buffer_delay 25.0
-set distance_price 0.3
+set root_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set pin_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+set ::distance_price 0.3
 set dbu [$block getDbUnitsPerMicron]
 
-set candidates [dict create]
-set index 0
-foreach entry $::macro_clock_pins {
-  lassign $entry inst_name pin root_name
-  set inst [$block findInst $inst_name]
-  set root [$block findNet $root_name]
-  set target [expr {$pin eq "wclk" ? $register_mean - $write_advance : $register_mean}]
-  set box [[$inst findITerm $pin] getBBox]
-  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
-  if {![dict exists $candidates $root_name]} {
-    set arrivals {}
-    foreach tree_entry [tree_nets $root] {
-      lassign $tree_entry net inversions
-      set driver [$net getFirstDriverInst]
-      if {$inversions % 2 != 0 || $driver eq "NULL" || [$driver findITerm Y] eq "NULL"} {
-        continue
-      }
-      lappend arrivals [list $net $driver [rising_arrival [get_pins [$driver getName]/Y] $root_name fast]]
+# Mean late arrival of the registers of clk_core, from every tenth scan register
+proc register_arrival {scene} {
+  set sum 0.0
+  set count 0
+  set index 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL" || [$clock getNet] eq "NULL" || [$inst findITerm SI] eq "NULL"} {
+      continue
     }
-    dict set candidates $root_name $arrivals
+    if {[incr index] % 10 != 0} {
+      continue
+    }
+    if {[catch {rising_arrival [get_pins [$inst getName]/CLK] clk_core $scene} arrival]} {
+      continue
+    }
+    set sum [expr {$sum + $arrival}]
+    incr count
   }
-  set source NULL
+  return [expr {$sum / $count}]
+}
+
+# Taps of the register tree, the clock port's net among them
+set core_port [$block findBTerm clk_core]
+set core_root [$core_port getNet]
+set box [$core_port getBBox]
+set taps [list [list $core_root [$box xMin] [$box yMin] [get_ports clk_core]]]
+foreach entry [tree_nets $core_root] {
+  lassign $entry net inversions
+  set driver [$net getFirstDriverInst]
+  if {$inversions % 2 != 0 || $driver eq "NULL" || [$driver findITerm Y] eq "NULL"} {
+    continue
+  }
+  lassign [$driver getLocation] x y
+  lappend taps [list $net $x $y [get_pins [$driver getName]/Y]]
+}
+
+# Tap that brings a port nearest its target, given the delay of its two buffers and their wires
+proc best_tap {taps scene delays target root_x root_y} {
+  set best {}
   set best_cost -1
-  foreach candidate [dict get $candidates $root_name] {
-    lassign $candidate net driver arrival
-    lassign [$driver getLocation] x y
-    set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
-    set cost [expr {abs($arrival + $macro_buffer_delay - $target) + $distance_price * $distance}]
+  foreach tap $taps {
+    lassign $tap net x y pin
+    set arrival [rising_arrival $pin clk_core $scene]
+    set distance [expr {(abs($x - $root_x) + abs($y - $root_y)) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+    set cost [expr {abs($arrival + $delays - $target) + $::distance_price * $distance}]
     if {$best_cost < 0 || $cost < $best_cost} {
-      set source $net
+      set best [list $net $arrival]
       set best_cost $cost
     }
   }
-  if {$source eq "NULL"} {
-    [$inst findITerm $pin] connect $root
-    puts "cts finish: $inst_name/$pin finds no net of its clock's tree, and goes back on $root_name"
+  return $best
+}
+
+# The read ports are judged at the slow corner, where their address paths bind, and the write ports
+# at the fast corner, where their hold binds
+set registers(slow) [register_arrival slow]
+set registers(fast) [register_arrival fast]
+foreach {port scene delays} {rclk slow 140.0 wclk fast 85.0} {
+  set pins {}
+  set sum_x 0
+  set sum_y 0
+  foreach entry $::macro_clock_pins {
+    lassign $entry inst_name pin root_name
+    if {$pin ne $port} {
+      continue
+    }
+    set iterm [[$block findInst $inst_name] findITerm $pin]
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    lappend pins [list $iterm $x $y]
+    incr sum_x $x
+    incr sum_y $y
+  }
+  if {[llength $pins] == 0} {
     continue
   }
-  set buffer [odb::dbInst_create $block $macro_buffer_master macro_clock_buffer_$index]
-  set net [odb::dbNet_create $block macro_clock_net_$index]
-  [$buffer findITerm A] connect $source
-  [$buffer findITerm Y] connect $net
-  [$inst findITerm $pin] connect $net
-  $buffer setLocation $pin_x $pin_y
-  $buffer setPlacementStatus PLACED
-  $buffer setDoNotTouch 1
-  puts [format "cts finish: %s/%s clocked by %s from %s (cost %.1f)" $inst_name $pin [$buffer getName] \
-    [$source getName] $best_cost]
-  incr index
+  set root_x [expr {$sum_x / [llength $pins]}]
+  set root_y [expr {$sum_y / [llength $pins]}]
+  set target [expr {$port eq "wclk" ? $registers($scene) - $write_advance : $registers($scene)}]
+  lassign [best_tap $taps $scene $delays $target $root_x $root_y] source tap_arrival
+  if {$source eq ""} {
+    error "cts finish: no net of clk_core's tree for the macros' $port"
+  }
+
+  set root [odb::dbInst_create $block $root_master macro_${port}_root]
+  set root_net [odb::dbNet_create $block macro_${port}_root_net]
+  [$root findITerm A] connect $source
+  [$root findITerm Y] connect $root_net
+  $root setLocation $root_x $root_y
+  $root setPlacementStatus PLACED
+  set index 0
+  foreach entry $pins {
+    lassign $entry iterm x y
+    set buffer [odb::dbInst_create $block $pin_master macro_${port}_buffer_$index]
+    set net [odb::dbNet_create $block macro_${port}_net_$index]
+    [$buffer findITerm A] connect $root_net
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    $buffer setDoNotTouch 1
+    incr index
+  }
+
+  # Measure the buffers' delay as built and pick the tap again with it
+  for {set round 0} {$round < 2} {incr round} {
+    estimate_parasitics -placement
+    set arrival 0.0
+    foreach entry $pins {
+      set iterm [lindex $entry 0]
+      set pin [get_pins [[$iterm getInst] getName]/$port]
+      set arrival [expr {$arrival + [rising_arrival $pin clk_core $scene] / [llength $pins]}]
+    }
+    set delays [expr {$arrival - [rising_arrival [get_pins [$root getName]/A] clk_core $scene]}]
+    lassign [best_tap $taps $scene $delays $target $root_x $root_y] better tap_arrival
+    puts [format "cts finish: macro %s ports at %.1f ps at the %s corner, target %.1f ps, from %s" \
+      $port $arrival $scene $target [$source getName]]
+    if {$better eq $source} {
+      break
+    }
+    [$root findITerm A] disconnect
+    [$root findITerm A] connect $better
+    set source $better
+  }
+  $root setDoNotTouch 1
 }
+set register_mean $registers(fast)
 
 # Report the macros' clock arrival against the registers'
 estimate_parasitics -placement
@@ -180,7 +258,7 @@ source [file join [file dirname [info script]] hold_classes.tcl]
 report_hold_classes $::env(HOLD_SLACK_MARGIN)
 
 # Repair hold with the kit's hold buffers, which the platform's bar on weak cells also takes out.
-# Their slow edges are what a hold path wants, and the repair heeds slew and load limits.
+# They stay barred until the tree is built, so that it and the port buffers take none.
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
 repair_timing_helper -hold
 source [file join [file dirname [info script]] padding.tcl]

@@ -35,7 +35,7 @@ flow-tool:
 
 # Take in a new netlist, SDC or flow setting, and drop the databases made from the old ones. The stock
 # flow does not track its hooks, and the whole layout to placement takes about a minute.
-FLOW_SETTINGS = $(VANTH_ROOT)/flow/config.mk $(addprefix $(VANTH_ROOT)/flow/,outline.tcl floorplan.tcl \
+FLOW_SETTINGS = $(VANTH_ROOT)/flow/config.mk $(VANTH_ROOT)/flow/flow.mk $(addprefix $(VANTH_ROOT)/flow/,outline.tcl floorplan.tcl \
   scan_swap.tcl pdn.tcl scan_stitch.tcl padding.tcl wire_rc.tcl)
 
 # Drop only the databases of a later stage whose hooks changed, so that the flow restarts there
