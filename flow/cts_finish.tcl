@@ -83,11 +83,10 @@ proc register_arrival {scene} {
   return [expr {$sum / $count}]
 }
 
-# Taps of the register tree, the clock port's net among them
-set core_port [$block findBTerm clk_core]
-set core_root [$core_port getNet]
-set box [$core_port getBBox]
-set taps [list [list $core_root [$box xMin] [$box yMin] [get_ports clk_core]]]
+# Taps of the register tree. The clock port's net is left out, because the wire to a root buffer on
+# it slowed the edge that the core's driver gives the whole tree.
+set core_root [[$block findBTerm clk_core] getNet]
+set taps {}
 foreach entry [tree_nets $core_root] {
   lassign $entry net inversions
   set driver [$net getFirstDriverInst]
