@@ -10,41 +10,65 @@ HANDOFF_NETLIST ?= $(HANDOFF_RESULTS)/6_final.v
 HANDOFF_SPEF ?= $(HANDOFF_RESULTS)/6_final.spef
 HANDOFF_GDS ?= build/final/vanth_stb.gds
 HANDOFF_DEF ?= build/final/vanth_stb.def
+HANDOFF_RULES ?= $(REPORT_DIR)/rules.txt
 HANDOFF_SCRIPTS := scripts/handoff_views.tcl scripts/handoff_stripes.tcl
 
 # Corner libraries: both flavours of the kit's cells, and the macro, which has a typical view only
 handoff_libs = $(foreach flavour,LVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,\
 	$(wildcard $(KIT_LIB_DIR)/asap7sc7p5t_$(group)_$(flavour)_$(1)_nldm_2*.lib*))) \
 	$(KIT_LIB_DIR)/fakeregfile_64x64.lib
-HANDOFF_LIBS_slow = $(call handoff_libs,SS)
-HANDOFF_LIBS_typical = $(call handoff_libs,TT)
-HANDOFF_LIBS_fast = $(call handoff_libs,FF)
-HANDOFF_CORNERS := slow typical fast
+HANDOFF_LIBS_ss = $(call handoff_libs,SS)
+HANDOFF_LIBS_tt = $(call handoff_libs,TT)
+HANDOFF_LIBS_ff = $(call handoff_libs,FF)
+HANDOFF_CORNERS := ss tt ff
+HANDOFF_MODES := func shift
+HANDOFF_SDC_func = $(FUNC_SDC)
+HANDOFF_SDC_shift = $(SHIFT_SDC)
 
-HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/vanth_stb,.gds .lef .v .spef _func.sdc _shift.sdc) \
-	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/vanth_stb_$(corner).lib)
+HANDOFF_MODELS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+	$(HANDOFF_DIR)/vanth_stb_$(mode)_$(corner).lib))
+HANDOFF_COPIES := $(addprefix $(HANDOFF_DIR)/vanth_stb,.gds .v .spef _func.sdc _shift.sdc _rules.txt)
+HANDOFF_VIEWS := $(HANDOFF_COPIES) $(HANDOFF_DIR)/vanth_stb.lef $(HANDOFF_MODELS)
 
-.PHONY: handoff
+.PHONY: handoff check-views
 
+# Drop files that are no view of this hand-off, such as models of a corner no longer written, so that
+# the folder holds exactly what the check reads
 handoff: $(HANDOFF_VIEWS)
-	python3 scripts/check_views.py --def $(HANDOFF_DEF) --lef $(HANDOFF_DIR)/vanth_stb.lef \
-	  $(foreach corner,$(HANDOFF_CORNERS),--liberty $(corner)=$(HANDOFF_DIR)/vanth_stb_$(corner).lib) \
-	  --clock clk_core --clock clk_cfg --untimed scan_en --untimed scan_mode --signoff signoff/vanth_stb.toml
-	@for view in $(HANDOFF_VIEWS); do test -s $$view || { echo "handoff: $$view is missing or empty"; exit 1; }; done
+	find $(HANDOFF_DIR) -maxdepth 1 -type f $(foreach view,$(notdir $(HANDOFF_VIEWS)),! -name '$(view)') -print -delete
+	$(MAKE) --no-print-directory check-views
 	@echo "handoff: $(words $(HANDOFF_VIEWS)) views in $(HANDOFF_DIR)"
+
+# Check the views as they stand, and never rebuild one
+check-views:
+	python3 scripts/check_views.py --folder $(HANDOFF_DIR) --def $(HANDOFF_DEF) --config flow/config.mk \
+	  --gds $(HANDOFF_DIR)/vanth_stb.gds --lef $(HANDOFF_DIR)/vanth_stb.lef \
+	  --netlist $(HANDOFF_DIR)/vanth_stb.v --spef $(HANDOFF_DIR)/vanth_stb.spef \
+	  $(foreach mode,$(HANDOFF_MODES),--sdc $(mode)=$(HANDOFF_DIR)/vanth_stb_$(mode).sdc) \
+	  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+	    --liberty $(mode):$(corner)=$(HANDOFF_DIR)/vanth_stb_$(mode)_$(corner).lib)) \
+	  --rules $(HANDOFF_DIR)/vanth_stb_rules.txt \
+	  --clock clk_core --clock clk_cfg --untimed scan_en --untimed scan_mode \
+	  --scan-in scan_in --scan-out scan_out --signoff signoff/vanth_stb.toml
 
 # Stop on a missing input, since the hand-off never rebuilds the layout
 $(HANDOFF_DB) $(HANDOFF_NETLIST) $(HANDOFF_SPEF) $(HANDOFF_GDS) $(HANDOFF_DEF) $(FUNC_SDC) $(SHIFT_SDC):
 	@echo "handoff: missing input $@"
 	@exit 1
 
-# Copy the layout, netlist, parasitics and mode constraints
+# Write the rules report of the routed layout, which stops on a violation
+$(HANDOFF_RULES): $(HANDOFF_DEF) scripts/rules_report.py
+	$(MAKE) --no-print-directory rules-report CHECK_DEF=$(HANDOFF_DEF)
+	test -s $@
+
+# Copy the layout, netlist, parasitics, mode constraints and rules report
 $(HANDOFF_DIR)/vanth_stb.gds: $(HANDOFF_GDS)
 $(HANDOFF_DIR)/vanth_stb.v: $(HANDOFF_NETLIST)
 $(HANDOFF_DIR)/vanth_stb.spef: $(HANDOFF_SPEF)
 $(HANDOFF_DIR)/vanth_stb_func.sdc: $(FUNC_SDC)
 $(HANDOFF_DIR)/vanth_stb_shift.sdc: $(SHIFT_SDC)
-$(addprefix $(HANDOFF_DIR)/vanth_stb,.gds .v .spef _func.sdc _shift.sdc):
+$(HANDOFF_DIR)/vanth_stb_rules.txt: $(HANDOFF_RULES)
+$(HANDOFF_COPIES):
 	@mkdir -p $(@D)
 	test -s $<
 	cp $< $@
@@ -56,19 +80,25 @@ $(HANDOFF_DIR)/vanth_stb.lef: $(HANDOFF_DB) $(HANDOFF_SCRIPTS) $(HANDOFF_DEF)
 	  $(write_views) scripts/handoff_views.tcl 2>&1 | tee $(HANDOFF_WORK)/abstract.log
 	test -s $@
 
-# Drop set_driving_cell from the functional constraints, because write_timing_model would count the
-# clock port's driver into every arc
-$(HANDOFF_WORK)/vanth_stb_views.sdc: $(FUNC_SDC)
+# Drop set_driving_cell from each mode's constraints, because write_timing_model would count the clock
+# port's driver into every arc
+$(HANDOFF_WORK)/vanth_stb_%_views.sdc: FORCE
 	@mkdir -p $(@D)
-	grep -v '^[[:space:]]*set_driving_cell' $< > $@
-	grep -q create_clock $@
+	@test -s "$(HANDOFF_SDC_$*)" || { echo "handoff: no constraints for mode $*"; exit 1; }
+	grep -v '^[[:space:]]*set_driving_cell' $(HANDOFF_SDC_$*) > $@.new
+	grep -q create_clock $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-# Write each corner's timing model in a session of its own, because with several corners loaded
-# every model takes the slow clock-to-output
-$(HANDOFF_DIR)/vanth_stb_%.lib: $(HANDOFF_DB) $(HANDOFF_SPEF) $(HANDOFF_WORK)/vanth_stb_views.sdc $(HANDOFF_SCRIPTS)
-	@mkdir -p $(@D)
-	@test -n "$(strip $(HANDOFF_LIBS_$*))" || { echo "handoff: no libraries for corner $*"; exit 1; }
-	HANDOFF_VIEW=$* HANDOFF_DB=$(HANDOFF_DB) HANDOFF_SPEF=$(HANDOFF_SPEF) HANDOFF_SDC=$(HANDOFF_WORK)/vanth_stb_views.sdc \
-	  HANDOFF_LIBS="$(HANDOFF_LIBS_$*)" HANDOFF_OUTPUT=$@ \
-	  $(write_views) scripts/handoff_views.tcl 2>&1 | tee $(HANDOFF_WORK)/timing_$*.log
-	test -s $@
+# Write each corner and mode's timing model in a session of its own, because with several corners
+# loaded every model takes the slow clock-to-output
+define handoff_model
+$(HANDOFF_DIR)/vanth_stb_$(1)_$(2).lib: $(HANDOFF_DB) $(HANDOFF_SPEF) $(HANDOFF_WORK)/vanth_stb_$(1)_views.sdc $(HANDOFF_SCRIPTS)
+	@mkdir -p $$(@D)
+	@test -n "$$(strip $$(HANDOFF_LIBS_$(2)))" || { echo "handoff: no libraries for corner $(2)"; exit 1; }
+	HANDOFF_VIEW=$(2) HANDOFF_MODE=$(1) HANDOFF_DB=$(HANDOFF_DB) HANDOFF_SPEF=$(HANDOFF_SPEF) \
+	  HANDOFF_SDC=$(HANDOFF_WORK)/vanth_stb_$(1)_views.sdc HANDOFF_LIBS="$$(HANDOFF_LIBS_$(2))" HANDOFF_OUTPUT=$$@ \
+	  $$(write_views) scripts/handoff_views.tcl 2>&1 | tee $(HANDOFF_WORK)/timing_$(1)_$(2).log
+	test -s $$@
+endef
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+	$(eval $(call handoff_model,$(mode),$(corner)))))

@@ -20,6 +20,8 @@ if {$view eq "abstract"} {
 
 # Load exactly one corner. With several loaded, every model takes the slow clock-to-output.
 set corner $view
+set mode $::env(HANDOFF_MODE)
+puts "handoff: $mode mode at corner $corner"
 define_corners $corner
 foreach library $::env(HANDOFF_LIBS) {
   read_liberty -corner $corner $library
@@ -35,5 +37,5 @@ read_sdc $::env(HANDOFF_SDC)
 
 # Write the timing model
 report_checks -path_delay max -format end -digits 1
-write_timing_model -corner $corner -library_name vanth_stb_$corner -cell_name vanth_stb $output
+write_timing_model -corner $corner -library_name vanth_stb_${mode}_$corner -cell_name vanth_stb $output
 puts "handoff: wrote $output"
