@@ -51,3 +51,10 @@ reason = "the slave answers OKAY (0) or SLVERR (2) only, so bit 0 of each respon
 what = "unread_input"
 names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]", "axi_wdata[16]", "axi_wdata[17]", "axi_wdata[18]", "axi_wdata[19]", "axi_wdata[20]", "axi_wdata[21]", "axi_wdata[22]", "axi_wdata[23]", "axi_wdata[24]", "axi_wdata[25]", "axi_wdata[26]", "axi_wdata[27]", "axi_wdata[28]", "axi_wdata[29]", "axi_wdata[30]", "axi_wdata[31]", "axi_wstrb[2]", "axi_wstrb[3]"]
 reason = "registers are word aligned and no register has a bit above 15, so these bits and strobes carry nothing"
+
+[[fault]]
+name = "lef_pin_dropped"
+build = "python3 tests/faults/drop_lef_pin.py build/handoff/vanth_stb.lef dr_ready"
+command = "make check-views"
+says = "DEF ports without a LEF pin (1): dr_ready"
+needs = ["build/final/vanth_stb.def", "build/handoff/vanth_stb.gds", "build/handoff/vanth_stb.lef", "build/handoff/vanth_stb.v", "build/handoff/vanth_stb.spef", "build/handoff/vanth_stb_func_ss.lib", "build/handoff/vanth_stb_func_tt.lib", "build/handoff/vanth_stb_func_ff.lib", "build/handoff/vanth_stb_shift_ss.lib", "build/handoff/vanth_stb_shift_tt.lib", "build/handoff/vanth_stb_shift_ff.lib"]
