@@ -102,3 +102,38 @@ $(HANDOFF_DIR)/vanth_stb_$(1)_$(2).lib: $(HANDOFF_DB) $(HANDOFF_SPEF) $(HANDOFF_
 endef
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
 	$(eval $(call handoff_model,$(mode),$(corner)))))
+
+# Timing models against flat timing of the netlist and parasitics, one corner and mode a session
+COMPARE_WORK := build/compare_models
+COMPARE_MACRO := fakeregfile_64x64
+COMPARE_RUNS := $(foreach design,flat model,$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+	$(COMPARE_WORK)/$(design)_$(mode)_$(corner).txt)))
+
+.PHONY: compare-models
+
+compare-models: $(COMPARE_RUNS)
+	python3 scripts/compare_models.py table --work $(COMPARE_WORK) --modes $(HANDOFF_MODES) \
+	  --corners $(HANDOFF_CORNERS) | tee $(COMPARE_WORK)/table.txt
+
+$(COMPARE_WORK)/vanth_stb_wrapper.v: $(HANDOFF_DIR)/vanth_stb.v scripts/compare_models.py
+	python3 scripts/compare_models.py wrapper --netlist $< --output $@
+
+define compare_session
+$(COMPARE_WORK)/flat_$(1)_$(2).txt: $(HANDOFF_DIR)/vanth_stb.v $(HANDOFF_DIR)/vanth_stb.spef \
+	  $(HANDOFF_WORK)/vanth_stb_$(1)_views.sdc scripts/compare_models.tcl
+	@mkdir -p $$(@D)
+	COMPARE_DESIGN=flat COMPARE_MODE=$(1) COMPARE_CORNER=$(2) COMPARE_LIBS="$$(HANDOFF_LIBS_$(2))" \
+	  COMPARE_NETLIST=$(HANDOFF_DIR)/vanth_stb.v COMPARE_SPEF=$(HANDOFF_DIR)/vanth_stb.spef \
+	  COMPARE_SDC=$(HANDOFF_WORK)/vanth_stb_$(1)_views.sdc COMPARE_MACRO=$(COMPARE_MACRO) COMPARE_OUTPUT=$$@ \
+	  $$(run_timer) scripts/compare_models.tcl 2>&1 | tee $(COMPARE_WORK)/flat_$(1)_$(2).log
+
+$(COMPARE_WORK)/model_$(1)_$(2).txt: $(HANDOFF_DIR)/vanth_stb_$(1)_$(2).lib $(COMPARE_WORK)/vanth_stb_wrapper.v \
+	  $(HANDOFF_WORK)/vanth_stb_$(1)_views.sdc scripts/compare_models.tcl
+	@mkdir -p $$(@D)
+	COMPARE_DESIGN=model COMPARE_MODE=$(1) COMPARE_CORNER=$(2) COMPARE_MODEL=$(HANDOFF_DIR)/vanth_stb_$(1)_$(2).lib \
+	  COMPARE_WRAPPER=$(COMPARE_WORK)/vanth_stb_wrapper.v COMPARE_SDC=$(HANDOFF_WORK)/vanth_stb_$(1)_views.sdc \
+	  COMPARE_MACRO=$(COMPARE_MACRO) COMPARE_OUTPUT=$$@ \
+	  $$(run_timer) scripts/compare_models.tcl 2>&1 | tee $(COMPARE_WORK)/model_$(1)_$(2).log
+endef
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+	$(eval $(call compare_session,$(mode),$(corner)))))
