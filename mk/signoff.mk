@@ -23,8 +23,10 @@ signoff:
 	@echo "signoff: layout to the final database"
 	$(MAKE) --no-print-directory -f $(SIGNOFF_TOP) final
 
+# The hand-off stops on a rules violation or a bad view, and the sign-off run goes on without it, except
+# for the view fault, which then fails too.
 	@echo "signoff: hand-off views"
-	$(MAKE) --no-print-directory -f $(SIGNOFF_TOP) handoff
+	$(MAKE) --no-print-directory -f $(SIGNOFF_TOP) handoff || touch $(SIGNOFF_FAILED)
 
 # Run the project checks even when the sign-off run fails, so that one run reports every miss. The
 # sign-off command stands on a line of its own, because make runs a line that holds $(MAKE) under -n too.
