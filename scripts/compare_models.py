@@ -46,6 +46,8 @@ def read_figures(path):
                 figures[(group, figure)] = None if slack == "none" else float(slack)
                 if len(words) > 4:
                     through[(group, figure)] = words[4]
+            elif words[0] == "internal":
+                through["internal"] = [None if value == "none" else float(value) for value in words[1:4]]
             elif words[0] == "done":
                 return ports, figures, through
     raise ValueError(f"{path} ends before its 'done' line")
@@ -56,6 +58,7 @@ def table(work, modes, corners):
     rows = []
     largest = None
     sram = set()
+    internal = []
     for mode in modes:
         for corner in corners:
             sessions = {}
@@ -68,6 +71,10 @@ def table(work, modes, corners):
             if len(sessions) < 2:
                 continue
             (flat_ports, flat, flat_through), (model_ports, model, _) = sessions["flat"], sessions["model"]
+            if "internal" not in flat_through or None in flat_through["internal"]:
+                failures.append(f"{mode} {corner}: the flat session has no register or macro paths")
+            else:
+                internal.append((mode, corner, *flat_through["internal"]))
             for group in GROUPS:
                 if group not in flat_ports or group not in model_ports or sum(flat_ports[group]) == 0:
                     failures.append(f"{mode} {corner}: group {group} has no ports in a session")
@@ -114,6 +121,10 @@ def table(work, modes, corners):
         print(f"compare: {group} {figure} reaches the typical-only SRAM view without a register between")
     if not sram:
         print("compare: no port reaches the typical-only SRAM view without a register between")
+    for mode, corner, registers, from_macros, to_macros in internal:
+        limit = "the SRAM view" if min(from_macros, to_macros) < registers else "register paths"
+        print(f"compare: {mode} {corner}: worst slack inside the block {registers:.1f} ps, from the SRAMs "
+              f"{from_macros:.1f} ps, into them {to_macros:.1f} ps, so the minimum period rests on {limit}")
     if largest:
         mode, corner, group, figure, difference, mark = largest
         print(f"compare: largest difference {difference:+.1f} ps, {group} {figure}, mode {mode} at {corner}")

@@ -97,6 +97,15 @@ foreach {group patterns} $groups {
     puts "compare: $group $figure [llength $ports] ports, worst slack $shown $macro"
   }
 }
+# Compare the worst register paths with those at the macros, since the model's minimum period rests
+# on the worse of the two
+if {[llength $macros]} {
+  set registers [worst_slack [list -from [all_registers] -to [all_registers] -path_delay max]]
+  set from_macros [worst_slack [list -from $macros -path_delay max]]
+  set to_macros [worst_slack [list -to $macros -path_delay max]]
+  puts $output "internal\t$registers\t$from_macros\t$to_macros"
+  puts "compare: register paths worst slack $registers, from macros $from_macros, to macros $to_macros"
+}
 puts $output "done"
 close $output
 file rename -force $::env(COMPARE_OUTPUT).new $::env(COMPARE_OUTPUT)
