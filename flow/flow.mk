@@ -27,7 +27,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_WORK) -f $(FLOW_HOME)/Makefile \
   OPENROAD_EXE=$(shell command -v $(ROUTER)) DONT_USE_CELLS='$(FLOW_DONT_USE)' \
   -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
-.PHONY: floorplan place cts route final check-floorplan flow-tool
+.PHONY: floorplan place cts route final check-floorplan check-clock-layers flow-tool
 
 flow-tool:
 	@test -n "$(ROUTER)" || { echo "flow: ROUTER is not set; tools/tools.mk names the router"; exit 1; }
@@ -100,8 +100,14 @@ final: route $(STAMPS)/final
 	$(ORFS) run RUN_SCRIPT=$(VANTH_ROOT)/flow/final_image.tcl RUN_LOG_NAME_STEM=6_8_final_image \
 	  OPENROAD_EXE=$(shell command -v $(OPENROAD)) VANTH_FINAL=$(FINAL_OUT)
 	test -s $(FINAL_OUT)/vanth_stb.png
-	python3 $(VANTH_ROOT)/scripts/check_clock_layers.py --def $(FINAL_OUT)/vanth_stb.def \
-	  --clock clk_core --clock clk_cfg
+	$(check_clock_layers)
+
+# Clock routing layers of the final layout, also run alone on a layout that is already built
+check_clock_layers = python3 $(VANTH_ROOT)/scripts/check_clock_layers.py --def $(FINAL_OUT)/vanth_stb.def \
+  --clock clk_core --clock clk_cfg
+
+check-clock-layers:
+	$(check_clock_layers)
 
 KIT_LEF = $(FLOW_HOME)/platforms/asap7/lef
 check-floorplan:
