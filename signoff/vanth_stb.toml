@@ -51,3 +51,64 @@ reason = "the slave answers OKAY (0) or SLVERR (2) only, so bit 0 of each respon
 what = "unread_input"
 names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]", "axi_wdata[16]", "axi_wdata[17]", "axi_wdata[18]", "axi_wdata[19]", "axi_wdata[20]", "axi_wdata[21]", "axi_wdata[22]", "axi_wdata[23]", "axi_wdata[24]", "axi_wdata[25]", "axi_wdata[26]", "axi_wdata[27]", "axi_wdata[28]", "axi_wdata[29]", "axi_wdata[30]", "axi_wdata[31]", "axi_wstrb[2]", "axi_wstrb[3]"]
 reason = "registers are word aligned and no register has a bit above 15, so these bits and strobes carry nothing"
+
+# Own checks, each on a damaged copy of the built layout
+[[fault]]
+name = "rules_clock_trunk_on_m4"
+build = "python3 tests/faults/clock_trunk_on_m4.py"
+command = "make rules-report"
+says = "VIOLATION  clock trunk layers"
+
+[[fault]]
+name = "rules_wire_in_m7_stripe"
+build = "python3 tests/faults/m7_stripe_wire.py"
+command = "make rules-report"
+says = "VIOLATION  reserved stripes"
+
+[[fault]]
+name = "rules_padding_closed"
+build = "python3 tests/faults/padding_removed.py"
+command = "make rules-report"
+says = "VIOLATION  padding"
+
+[[fault]]
+name = "scan_chain_link_broken"
+build = "python3 tests/faults/scan_link_broken.py"
+command = "make scan-shift"
+says = "branches or ends after"
+
+[[fault]]
+name = "scan_enable_held_low"
+build = "python3 tests/faults/scan_enable_cut.py"
+command = "make scan-shift"
+says = "7 of 8 chains passed"
+
+[[fault]]
+name = "four_state_control_unknown"
+build = "python3 tests/faults/control_output_unknown.py"
+command = "make four-state"
+says = "FAIL  st_empty unknown"
+
+[[fault]]
+name = "figures_port_on_east_edge"
+build = "python3 tests/faults/port_wrong_edge.py"
+command = "make design-figures"
+says = "FAIL  pin edge store"
+
+[[fault]]
+name = "figures_outline_aspect"
+build = "python3 tests/faults/outline_aspect.py"
+command = "make design-figures"
+says = "FAIL  outline aspect"
+
+[[fault]]
+name = "clock_layers_trunk_on_m4"
+build = "python3 tests/faults/clock_trunk_on_m4.py"
+command = "make check-clock-layers"
+says = "FAIL  trunk nets"
+
+[[fault]]
+name = "floorplan_macro_off_column"
+build = "python3 tests/faults/macro_off_column.py"
+command = "make check-floorplan"
+says = "FAIL  macro column"
