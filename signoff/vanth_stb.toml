@@ -58,57 +58,67 @@ name = "rules_clock_trunk_on_m4"
 build = "python3 tests/faults/clock_trunk_on_m4.py"
 command = "make rules-report"
 says = "VIOLATION  clock trunk layers"
+needs = ["build/final/vanth_stb.def"]
 
 [[fault]]
 name = "rules_wire_in_m7_stripe"
 build = "python3 tests/faults/m7_stripe_wire.py"
 command = "make rules-report"
 says = "VIOLATION  reserved stripes"
+needs = ["build/final/vanth_stb.def"]
 
 [[fault]]
 name = "rules_padding_closed"
 build = "python3 tests/faults/padding_removed.py"
 command = "make rules-report"
 says = "VIOLATION  padding"
+needs = ["build/final/vanth_stb.def"]
 
 [[fault]]
 name = "scan_chain_link_broken"
 build = "python3 tests/faults/scan_link_broken.py"
 command = "make scan-shift"
 says = "branches or ends after"
+needs = ["build/final/vanth_stb.def"]
 
 [[fault]]
 name = "scan_enable_held_low"
 build = "python3 tests/faults/scan_enable_cut.py"
 command = "make scan-shift"
 says = "7 of 8 chains passed"
+needs = ["build/final/vanth_stb.def"]
 
 [[fault]]
 name = "four_state_control_unknown"
 build = "python3 tests/faults/control_output_unknown.py"
 command = "make four-state"
 says = "FAIL  st_empty unknown"
+needs = ["build/synth/vanth_stb.v", "build/final/vanth_stb.def"]
 
 [[fault]]
 name = "figures_port_on_east_edge"
 build = "python3 tests/faults/port_wrong_edge.py"
 command = "make design-figures"
 says = "FAIL  pin edge store"
+needs = ["build/final/vanth_stb.def", "build/synth/vanth_stb.v", "build/flow/results/asap7/vanth_stb/base/6_final.spef"]
 
 [[fault]]
 name = "figures_outline_aspect"
 build = "python3 tests/faults/outline_aspect.py"
 command = "make design-figures"
 says = "FAIL  outline aspect"
+needs = ["build/final/vanth_stb.def", "build/synth/vanth_stb.v", "build/flow/results/asap7/vanth_stb/base/6_final.spef"]
 
 [[fault]]
 name = "clock_layers_trunk_on_m4"
 build = "python3 tests/faults/clock_trunk_on_m4.py"
 command = "make check-clock-layers"
 says = "FAIL  trunk nets"
+needs = ["build/final/vanth_stb.def"]
 
 [[fault]]
 name = "floorplan_macro_off_column"
 build = "python3 tests/faults/macro_off_column.py"
 command = "make check-floorplan"
 says = "FAIL  macro column"
+needs = ["build/place/vanth_stb.def"]
