@@ -2,16 +2,15 @@
 
 include $(CURDIR)/tools/checks.mk
 
-OPENROAD ?= openroad
 CHECK_DEF ?= build/final/vanth_stb.def
 CHECK_SYNTH ?= build/synth/vanth_stb.v
 CHECK_SPEF ?= $(firstword $(wildcard build/final/vanth_stb.spef $(FLOW_RESULTS)/6_final.spef))
 CHECK_WORK := build/checks
 REPORT_DIR := build/reports
 
-.PHONY: checks scan-shift four-state rules-report design-figures
+.PHONY: checks scan-shift four-state rules-report design-figures clock-report power-report
 
-checks: scan-shift four-state rules-report design-figures
+checks: scan-shift four-state rules-report design-figures clock-report power-report
 
 # Shift a random pattern through all eight chains of the layout's netlist
 scan-shift:
@@ -31,3 +30,59 @@ design-figures:
 	$(OPENROAD) -no_init -python -exit scripts/design_figures.py --def $(CHECK_DEF) --netlist $(CHECK_SYNTH) \
 	  --liberty $(SLOW_LIBS) --sdc $(FUNC_SDC) $(if $(CHECK_SPEF),--spef $(CHECK_SPEF)) \
 	  --report $(REPORT_DIR)/design_figures.txt
+
+# Routed layout of the flow, its netlist and parasitics, and the kit's LEF for a DEF
+LAYOUT_DB ?= $(FLOW_RESULTS)/6_final.odb
+LAYOUT_DEF ?= $(FLOW_RESULTS)/6_final.def
+LAYOUT_NETLIST ?= $(FLOW_RESULTS)/6_final.v
+LAYOUT_SPEF ?= $(FLOW_RESULTS)/6_final.spef
+KIT_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef \
+	asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeregfile_64x64.lef)
+CHECK_CORNERS := SS TT FF
+corner_libs = $(call handoff_libs,$(1))
+session_field = $(word $(1),$(subst _, ,$(2)))
+
+# Insertion delay, skew and phase of both clocks, and the largest clock slew, at each corner and mode.
+# CLOCK_SLEW_LIMIT (ps) replaces the SDC's set_max_transition -clock_path.
+CLOCK_LAYOUT ?= $(LAYOUT_DB)
+CLOCK_WORK := $(CHECK_WORK)/clock
+CLOCK_SESSIONS := $(foreach mode,func shift,$(foreach corner,$(CHECK_CORNERS),$(CLOCK_WORK)/$(mode)_$(corner).txt))
+
+clock-report: $(CLOCK_SESSIONS)
+	python3 scripts/clock_report.py --work $(CLOCK_WORK) --corners $(CHECK_CORNERS) \
+	  --sdc func=$(FUNC_SDC) shift=$(SHIFT_SDC) --layout $(CLOCK_LAYOUT) --spef $(LAYOUT_SPEF) \
+	  --netlist $(LAYOUT_NETLIST) $(if $(CLOCK_SLEW_LIMIT),--slew-limit $(CLOCK_SLEW_LIMIT)) \
+	  --report $(REPORT_DIR)/clock_report.txt
+
+$(CLOCK_WORK)/%.txt: FORCE
+	@mkdir -p $(@D)
+	@rm -f $@
+	CLOCK_REPORT_MODE=$(call session_field,1,$*) CLOCK_REPORT_CORNER=$(call session_field,2,$*) \
+	  CLOCK_REPORT_LIBS="$(call corner_libs,$(call session_field,2,$*))" CLOCK_REPORT_LEFS="$(KIT_LEFS)" \
+	  CLOCK_REPORT_LAYOUT=$(CLOCK_LAYOUT) CLOCK_REPORT_SPEF=$(LAYOUT_SPEF) \
+	  CLOCK_REPORT_SDC=$(if $(filter shift,$(call session_field,1,$*)),$(SHIFT_SDC),$(FUNC_SDC)) \
+	  CLOCK_REPORT_OUTPUT=$@ $(clock_session) scripts/clock_report.tcl > $(CLOCK_WORK)/$*.log 2>&1 \
+	  || { tail -3 $(CLOCK_WORK)/$*.log; exit 1; }
+	@grep '^clock report' $(CLOCK_WORK)/$*.log
+
+# Workload power and leakage at each corner, with the activity of the sign-off run on this layout
+POWER_LAYOUT ?= $(LAYOUT_DEF)
+POWER_SIGNOFF ?= $(SIGNOFF_OUT)
+POWER_ACTIVITY ?= $(POWER_SIGNOFF)/activity/activity.tcl
+POWER_CONDITIONS := SS=0.63V,100C TT=0.70V,25C FF=0.77V,0C
+POWER_WORK := $(CHECK_WORK)/power
+
+power-report: $(foreach corner,$(CHECK_CORNERS),$(POWER_WORK)/power_$(corner).txt)
+	python3 scripts/power_report.py --work $(POWER_WORK) --corners $(POWER_CONDITIONS) --typical TT \
+	  --limits signoff/vanth_stb.limits.toml --signoff $(POWER_SIGNOFF)/report.json \
+	  --layout $(POWER_LAYOUT) --activity $(POWER_ACTIVITY) --report $(REPORT_DIR)/power_report.txt
+
+$(POWER_WORK)/power_%.txt: FORCE
+	@mkdir -p $(@D)
+	@rm -f $@
+	POWER_REPORT_CORNER=$* POWER_REPORT_LIBS="$(call corner_libs,$*)" POWER_REPORT_LEFS="$(KIT_LEFS)" \
+	  POWER_REPORT_LAYOUT=$(POWER_LAYOUT) POWER_REPORT_SPEF=$(LAYOUT_SPEF) POWER_REPORT_SDC=$(FUNC_SDC) \
+	  POWER_REPORT_ACTIVITY=$(POWER_ACTIVITY) POWER_REPORT_OUTPUT=$@ \
+	  $(power_session) scripts/power_report.tcl > $(POWER_WORK)/power_$*.log 2>&1 \
+	  || { tail -3 $(POWER_WORK)/power_$*.log; exit 1; }
+	@grep '^power report' $(POWER_WORK)/power_$*.log

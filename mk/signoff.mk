@@ -3,7 +3,7 @@
 SIGNOFF_CORES ?= 8
 SIGNOFF_OUT := build/signoff/vanth_stb
 SIGNOFF_FAILED := build/signoff/vanth_stb.failed
-SIGNOFF_CHECKS := scan-shift four-state rules-report design-figures
+SIGNOFF_CHECKS := scan-shift four-state rules-report design-figures clock-report power-report
 # Stage outputs that a sign-off run builds again from the sources
 SIGNOFF_REBUILT := build/synth build/flow build/place build/final build/handoff build/handoff_work
 

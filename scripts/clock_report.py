@@ -1,0 +1,238 @@
+"""Clock insertion delay, skew and slew of the routed layout."""
+
+import argparse
+import os
+import re
+import statistics
+import subprocess
+import sys
+import time
+
+SESSION = re.compile(r"^session (\S+) (\S+)$")
+SINK = re.compile(r"^sink (\S+) (register|macro) (\S+) (-?[0-9.]+) (-?[0-9.]+)$")
+SLEW = re.compile(r"^slew (port|pin) (\S+) (-?[0-9.]+(?:e[-+]?[0-9]+)?)$")
+CELL = re.compile(r"^cell (\S+) (\S+)$")
+SLACK = r"(-?[0-9.]+(?:e[-+]?[0-9]+)?|INF|-INF)"
+PORT = re.compile(rf"^port (\S+) (input|output) {SLACK} {SLACK}$")
+NETLIST_INSTANCE = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(", re.M)
+MAX_TRANSITION = re.compile(r"^\s*set_max_transition\b(.*)$")
+
+failures = []
+
+
+def say(message):
+    print(message, flush=True)
+
+
+def fail(message):
+    failures.append(message)
+    say(f"FAIL  {message}")
+
+
+def read_session(path, mode, corner):
+    """Return the sinks, tree slews and tree cells of one session, or None where the file is bad."""
+    if not os.path.isfile(path):
+        fail(f"{mode} at {corner}: no session output {path}")
+        return None
+    with open(path) as handle:
+        lines = handle.read().splitlines()
+    if not lines or SESSION.match(lines[0]) is None or SESSION.match(lines[0]).groups() != (mode, corner):
+        fail(f"{path}: does not begin with 'session {mode} {corner}'")
+        return None
+    if lines[-1] != "end":
+        fail(f"{path}: ends before its last line, so the session stopped early")
+        return None
+    sinks, slews, cells, ports = [], [], {}, []
+    for number, line in enumerate(lines[1:-1], start=2):
+        if match := SINK.match(line):
+            clock, kind, pin, early, late = match.groups()
+            sinks.append((clock, kind, pin, (float(early) + float(late)) / 2))
+        elif match := SLEW.match(line):
+            slews.append((match.group(2), float(match.group(3))))
+        elif match := CELL.match(line):
+            cells[match.group(1).replace("\\", "")] = match.group(2)
+        elif match := PORT.match(line):
+            name, direction, setup, hold = match.groups()
+            ports.append((name, direction, float(setup.replace("INF", "inf")), float(hold.replace("INF", "inf"))))
+        else:
+            fail(f"{path} line {number}: not understood: {line[:80]}")
+            return None
+    if not sinks or not slews or not ports:
+        fail(f"{path}: {len(sinks)} sinks, {len(slews)} tree pins and {len(ports)} ports read")
+        return None
+    return sinks, slews, cells, ports
+
+
+def clock_slew_limit(sdc):
+    """The smallest set_max_transition -clock_path of an SDC in ps, or None where it sets none."""
+    if not os.path.isfile(sdc):
+        fail(f"constraints {sdc} not found")
+        return None
+    limits = []
+    with open(sdc) as handle:
+        for number, line in enumerate(handle, start=1):
+            match = MAX_TRANSITION.match(line.split("#")[0])
+            if match is None or "-clock_path" not in match.group(1):
+                continue
+            words = [word for word in match.group(1).split() if not word.startswith("-")]
+            try:
+                limits.append(float(words[0]))
+            except (IndexError, ValueError):
+                fail(f"{sdc} line {number}: no number in {line.strip()}")
+    return min(limits) if limits else None
+
+
+def netlist_instances(path):
+    if not os.path.isfile(path):
+        fail(f"netlist {path} not found")
+        return None
+    with open(path) as handle:
+        text = handle.read()
+    return {instance.lstrip("\\"): cell for cell, instance in NETLIST_INSTANCE.findall(text)}
+
+
+def number(value):
+    return "none" if value == float("inf") else f"{value:.1f}"
+
+
+def spread(values):
+    return min(values), statistics.mean(values), max(values)
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--work", required=True, help="folder of the session outputs, MODE_CORNER.txt")
+    parser.add_argument("--corners", nargs="+", required=True)
+    parser.add_argument("--sdc", nargs="+", required=True, metavar="MODE=SDC", help="each mode's constraints")
+    parser.add_argument("--layout", required=True)
+    parser.add_argument("--spef", required=True)
+    parser.add_argument("--netlist", required=True, help="the layout's netlist, which must hold the same tree")
+    parser.add_argument("--slew-limit", type=float, help="clock slew limit in ps, in place of the SDC's")
+    parser.add_argument("--report", default="build/reports/clock_report.txt")
+    args = parser.parse_args()
+
+    modes = dict(entry.split("=", 1) for entry in args.sdc)
+    for path in (args.layout, args.spef):
+        if not os.path.isfile(path):
+            fail(f"input {path} not found")
+
+    # Read every session
+    sessions = {}
+    for mode in modes:
+        for corner in args.corners:
+            path = os.path.join(args.work, f"{mode}_{corner}.txt")
+            result = read_session(path, mode, corner)
+            if result is not None:
+                sessions[(mode, corner)] = result
+                say(f"clock report: {mode} at {corner}: {len(result[0])} sinks, {len(result[1])} tree pins")
+
+    # Check the netlist against the tree of the layout
+    instances = netlist_instances(args.netlist)
+    if instances is not None and sessions:
+        cells = next(iter(sessions.values()))[2]
+        missing = [name for name, cell in cells.items() if instances.get(name) != cell]
+        if missing:
+            fail(f"{len(missing)} of {len(cells)} tree cells are not in {args.netlist} as placed, "
+                 f"first {missing[0]}")
+        else:
+            say(f"clock report: the netlist holds all {len(cells)} tree cells of the layout")
+
+    # Insertion delay and skew in functional mode
+    latency_rows = []
+    phase_rows = []
+    first_mode = next(iter(modes))
+    for corner in args.corners:
+        if (first_mode, corner) not in sessions:
+            continue
+        groups = {}
+        for clock, kind, pin, latency in sessions[(first_mode, corner)][0]:
+            groups.setdefault((clock, kind), []).append(latency)
+        for (clock, kind), values in sorted(groups.items()):
+            low, mean, high = spread(values)
+            latency_rows.append((corner, clock, f"{kind} clock pins", len(values), f"{low:.1f}", f"{mean:.1f}",
+                                 f"{high:.1f}", f"{high - low:.1f}"))
+        for clock in sorted({clock for clock, kind in groups}):
+            if (clock, "register") not in groups:
+                fail(f"{first_mode} at {corner}: {clock} reaches no register")
+        core = groups.get(("clk_core", "register"))
+        config = groups.get(("clk_cfg", "register"))
+        macro = groups.get(("clk_core", "macro"))
+        if core and config:
+            phase_rows.append((corner, "clk_cfg registers against clk_core registers",
+                               f"{statistics.mean(config) - statistics.mean(core):+.1f}",
+                               f"{min(config) - max(core):+.1f} to {max(config) - min(core):+.1f}"))
+        if core and macro:
+            phase_rows.append((corner, "clk_core macros against clk_core registers",
+                               f"{statistics.mean(macro) - statistics.mean(core):+.1f}",
+                               f"{min(macro) - max(core):+.1f} to {max(macro) - min(core):+.1f}"))
+
+    # Worst slack through each port group, for the port budgets
+    port_rows = []
+    found = [corner for corner in args.corners if (first_mode, corner) in sessions]
+    groups = {}
+    for corner in found:
+        for name, direction, setup, hold in sessions[(first_mode, corner)][3]:
+            entry = groups.setdefault((name.split("_")[0] + "_*", direction), {})
+            entry.setdefault(corner, []).append((setup, hold))
+    for (group, direction), by_corner in sorted(groups.items()):
+        count = len(next(iter(by_corner.values())))
+        setups = [number(min(setup for setup, hold in by_corner[corner])) for corner in found]
+        holds = [number(min(hold for setup, hold in by_corner[corner])) for corner in found]
+        port_rows.append((group, direction, count, *setups, *holds))
+
+    # Largest slew on the tree, against the mode's clock limit
+    slew_rows = []
+    for mode, sdc in modes.items():
+        limit = args.slew_limit if args.slew_limit is not None else clock_slew_limit(sdc)
+        source = "option" if args.slew_limit is not None else ("SDC" if limit is not None else "none in the SDC")
+        for corner in args.corners:
+            if (mode, corner) not in sessions:
+                continue
+            slews = sessions[(mode, corner)][1]
+            pin, worst = max(slews, key=lambda entry: entry[1])
+            over = [entry for entry in slews if limit is not None and entry[1] > limit]
+            verdict = "-" if limit is None else ("FAIL" if over else "PASS")
+            slew_rows.append((mode, corner, len(slews), f"{worst:.1f}", pin,
+                              "-" if limit is None else f"{limit:.1f}", source, len(over), verdict))
+            if over:
+                fail(f"{mode} at {corner}: {len(over)} clock pins over {limit:.1f} ps, worst {pin} {worst:.1f} ps")
+
+    # Write the tables
+    commit = subprocess.run(["git", "rev-parse", "--short", "HEAD"], capture_output=True, text=True).stdout.strip()
+    stamp = time.strftime("%Y-%m-%d %H:%M UTC", time.gmtime(os.path.getmtime(args.layout))) \
+        if os.path.isfile(args.layout) else "missing"
+    os.makedirs(os.path.dirname(os.path.abspath(args.report)), exist_ok=True)
+    with open(args.report, "w") as handle:
+        handle.write("Clock report, written by scripts/clock_report.py\n\n")
+        handle.write(f"layout     {os.path.abspath(args.layout)} ({stamp})\n")
+        handle.write(f"parasitics {os.path.abspath(args.spef)}\n")
+        handle.write(f"netlist    {os.path.abspath(args.netlist)}\n")
+        handle.write(f"checkout   {commit or 'unknown'}\n")
+        handle.write("Latency is the rising edge's, midway between early and late arrival, in ps, "
+                     f"{first_mode} mode.\n\n")
+        write_table(handle, "Insertion delay and skew",
+                    ("corner", "clock", "sinks", "count", "min", "mean", "max", "skew"), latency_rows)
+        write_table(handle, "Phase of the sinks (ps)", ("corner", "relation", "mean", "range"), phase_rows)
+        write_table(handle, f"Worst slack through the ports, {first_mode} mode (ps)",
+                    ("ports", "direction", "count", *[f"setup {corner}" for corner in found],
+                     *[f"hold {corner}" for corner in found]), port_rows)
+        write_table(handle, "Largest clock slew on the tree (ps)",
+                    ("mode", "corner", "pins", "largest", "pin", "limit", "limit from", "over", "result"), slew_rows)
+        for message in failures:
+            handle.write(f"FAIL  {message}\n")
+        handle.write(f"\n{'FAIL' if failures else 'PASS'}\n")
+    say(f"clock report: table written to {args.report}")
+    say(f"clock report: {'FAIL' if failures else 'PASS'}, {len(failures)} faults")
+    return 1 if failures else 0
+
+
+def write_table(handle, title, header, rows):
+    handle.write(f"{title}\n")
+    widths = [max(len(str(row[i])) for row in [header] + rows) for i in range(len(header))]
+    for row in [header] + rows:
+        handle.write("  ".join(str(cell).ljust(widths[i]) for i, cell in enumerate(row)).rstrip() + "\n")
+    handle.write("\n")
+
+
+if __name__ == "__main__":
+    sys.exit(main())
