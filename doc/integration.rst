@@ -1,68 +1,429 @@
 Vanth-STB integration notes
 ===========================
 
-Vanth-STB is placed once per core, 128 times on the die, between the
-load-store unit and DTLB to its west and the L1D and tag cache to its east.
-This page lists what the surrounding logic must provide and what you receive
-at hand-off. The ports and their cycle behaviour are in the Vanth-STB
-interface.
+Vanth-STB is the store buffer of one core. You place it once per core, 128
+times on the die, with the load-store unit and DTLB to its west and the L1D and
+tag cache to its east. It is a flat ASAP7 block with eight 64x64 SRAM macros,
+closed at 900 MHz on ``clk_core`` and 450 MHz on ``clk_cfg``. The ports and
+their cycle behaviour are specified in the Vanth-STB interface, and this page
+covers what you need to place, clock, power and time it.
+
+The figures on this page were measured on the layout of run 4 (commit
+8331ba0), which passed the whole sign-off (Vanth-STB runs, run 4). The clock
+and port figures come from ``make clock-report`` and the power figures from
+``make power-report``, both run on that layout with the scripts of commit
+6f566c9. When you rebuild the layout,
+for example with your own clock tree settings, run both targets again. They
+rewrite ``build/reports/clock_report.txt`` and
+``build/reports/power_report.txt``, whose headers name the layout and the
+checkout that made them.
+
+Outline and pins
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - die
+     - 132.732 x 172.530 um, origin at the lower left corner
+   * - core
+     - 128.412 x 168.210 um, 2.16 um inside the die on every side
+   * - signal layers
+     - M1 to M7, with pins on M4 (west and east edges) and M5 (south edge)
+   * - supply layers
+     - M8 and M9 carry power only, and the supply pins are on M9
+   * - north edge
+     - no pins
+
+Every signal pin sits on the edge that faces the logic it talks to. The
+positions below are those of run 4's layout, along the edge from the lower left
+corner. The pins are placed before the clock tree is built, so a new clock tree
+leaves them where they are. The LEF abstract of the hand-off holds the exact
+shapes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - interface
+     - ports
+     - pins
+     - position (um)
+   * - west
+     - store
+     - ``st_valid``, ``st_addr[47:4]``, ``st_be[15:0]``, ``st_data[127:0]``,
+       ``st_tag``, ``st_tag_only``, ``st_flush`` (in), ``st_ready``,
+       ``st_empty`` (out)
+     - 194
+     - y 10.5 to 144.7
+   * - west
+     - load pipe 0 and 1
+     - ``ldN_valid``, ``ldN_addr[47:4]``, ``ldN_cap``, ``ldN_replay`` (in)
+     - 94
+     - y 76.6 to 151.3
+   * - east
+     - forwarded data
+     - ``fwN_valid``, ``fwN_data[127:0]``, ``fwN_mask[15:0]``,
+       ``fwN_status[1:0]`` (out)
+     - 294
+     - y 14.1 to 97.7
+   * - east
+     - line drain
+     - ``dr_valid``, ``dr_addr[47:6]``, ``dr_data[511:0]``, ``dr_be[63:0]``
+       (out), ``dr_ready`` (in)
+     - 620
+     - y 19.1 to 139.2
+   * - east
+     - tag drain
+     - ``tg_valid``, ``tg_addr[47:10]``, ``tg_tags[63:0]``,
+       ``tg_mask[63:0]`` (out), ``tg_ready`` (in)
+     - 168
+     - y 97.8 to 165.1
+   * - south
+     - configuration
+     - AXI4-Lite slave, ``axi_*``
+     - 98
+     - x 0.8 to 131.1
+   * - south
+     - clocks
+     - ``clk_core``, ``clk_cfg``
+     - 2
+     - x 53.9 and 79.1
+   * - south
+     - resets
+     - ``rst_core_n``, ``rst_cfg_n``
+     - 2
+     - x 85.0 and 81.0
+   * - south
+     - test
+     - ``scan_en``, ``scan_mode``, ``scan_in[7:0]`` (in), ``scan_out[7:0]``
+       (out)
+     - 18
+     - x 47.7 to 131.9
+
+Supply and reserved tracks
+--------------------------
+
+``VDD`` and ``VSS`` are pins on the block's M9 straps. The straps are
+vertical, 2.0 um wide and 13 per net, on a pitch of 10 um for each net, so the
+two nets alternate every 5 um. Their centres are at x = 4.16 + 10k um for
+``VSS`` and x = 9.16 + 10k um for ``VDD`` (k = 0 to 12), and they run the
+height of the core, from y = 2.151 to 170.379 um. Below them the block has M8
+straps of the same width and pitch, M7 straps of 0.288 um on tracks 28
+(``VDD``) and 52 (``VSS``) of every 64, M5 and M6 straps, and M1 and M2 rails.
+Connect your grid to all 26 straps, because the drop figures below assume a
+supply at every strap.
+
+A quarter of the M7 tracks are reserved for your own routes, and the block
+places no shape in them. They are tracks 0 to 15 of every 64, counted from the
+block origin. At the M7 pitch of 0.064 um, with the first track at
+x = 0.016 um, stripe k covers the tracks from x = 4.096k + 0.016 to
+4.096k + 0.976 um, and 33 stripes cross the block. Place each instance
+unmirrored in x (R0 or MX), with its first M7 track on one of your M7 tracks,
+so that the stripes fall on whole tracks of yours. The rules report (``make
+rules-report``) confirms on every layout that no block shape lies in them.
 
 Clocks
 ------
 
-Drive ``clk_core`` at 900 MHz and ``clk_cfg`` at half that rate from the
-core's clock unit, with rising edges aligned at the block's pins. The block
-times every path between the two clocks as one ``clk_core`` period, so a
-phase error between the pins comes straight out of that period. Both pins are
-on the south edge. In scan shift the test controller drives both pins at
-100 MHz with ``scan_en`` and ``scan_mode`` at 1.
+``clk_core`` runs at 900 MHz (1.111 ns) and ``clk_cfg`` at 450 MHz.
+``clk_cfg`` is ``clk_core`` divided by two in your clock unit, and its rising
+edges must be aligned with every second rising edge of ``clk_core`` at the
+block's pins. Each pin drives one tree of the block. The ``clk_cfg`` tree is
+delayed at its root so that its registers are clocked with those of
+``clk_core``. The eight macros are clocked from the ``clk_core`` tree through a
+buffer each. The block was timed with a ``BUFx2_ASAP7_75t_L`` driving each
+input, so drive each clock pin at least that strongly.
+
+Latency is the delay of the rising edge from the pin to a clock pin inside the
+block, midway between the early and late arrival with 5% OCV, from the flow's
+parasitics. Skew is the largest minus the smallest latency.
+
+.. list-table:: Insertion delay in ps, layout of run 4
+   :header-rows: 1
+
+   * - corner
+     - ``clk_core`` registers (10,814): min, mean, max
+     - skew
+     - ``clk_core`` macros (16 pins): min, mean, max
+     - ``clk_cfg`` registers (91): min, mean, max
+     - skew
+   * - SS
+     - 241.2, 253.4, 293.0
+     - 51.8
+     - 247.7, 266.7, 280.9
+     - 250.2, 252.0, 253.8
+     - 3.6
+   * - TT
+     - 176.6, 186.0, 210.4
+     - 33.8
+     - 183.2, 195.2, 203.8
+     - 183.7, 185.2, 187.2
+     - 3.5
+   * - FF
+     - 138.8, 148.1, 163.8
+     - 25.0
+     - 146.9, 154.9, 161.6
+     - 144.6, 146.0, 147.8
+     - 3.2
+
+Balance your tree to each instance's ``clk_core`` pin with the block's mean
+register latency counted as the sink's own delay (253.4 ps at SS, 186.0 ps at
+TT and 148.1 ps at FF), because every port budget below is counted from that
+mean. The same holds for ``clk_cfg``. The block's own skew at its port
+registers is 38.7 ps at SS against a sign-off bar of 55.6 ps (Vanth-STB
+runs, run 4).
+
+``clk_cfg``'s registers are clocked 1.4 ps earlier than ``clk_core``'s on
+average at SS (0.8 ps at TT, 2.1 ps at FF). Between any two registers of the
+two clocks the offset ranges from -42.8 to +12.6 ps at SS. The block times
+every path between the two clocks as one ``clk_core`` period with the edges
+aligned at its pins, so any phase error between the pins comes straight out
+of those paths. Keep it within the uncertainty of the constraints (30 ps for
+setup, 8 ps for hold).
+
+The largest clock slew on the tree is 79.7 ps at SS (the input of a macro
+clock buffer), 54.4 ps at TT and 53.8 ps at FF, in both modes. The
+constraints set no limit on clock paths, so the clock report judges none.
+Sign-off holds the registers' clock pins to 60 ps at TT, where they reach
+28.0 ps.
+
+In scan shift your test controller drives both clock pins at 100 MHz with
+aligned edges.
 
 Resets
 ------
 
-``rst_core_n`` and ``rst_cfg_n`` may be asserted at any time, asynchronously,
-and must stay low for at least 8 cycles of their own clock. The AXI4-Lite
-master must share ``rst_cfg_n``, because a reset of ``clk_cfg`` alone drops a
-transfer in progress and the master would otherwise wait for a response that
-never comes. A reset of ``clk_core`` alone drops every buffered store, so the
-load-store unit must be reset with it. The block forces its ready and valid
-outputs to 0 from the fall of the pin, asynchronously, so the load-store
-unit, the L1D and the tag cache must share ``rst_core_n`` to avoid capturing
-a valid that changes inside their setup window. Loads presented while the
-reset is active, and for up to five cycles after it is released, are not
-answered.
+``rst_core_n`` and ``rst_cfg_n`` are asserted asynchronously and released
+through a synchronizer in their own domain. Each must stay low for at least 8
+cycles of its own clock (Vanth-STB interface, section Resets). The block
+forces its ready and valid outputs to 0 from the fall of the pin, so you must
+reset the load-store unit, the L1D and the tag cache from the same
+``rst_core_n``, and the AXI4-Lite master from the same ``rst_cfg_n``.
+Otherwise they may capture a valid that changes inside their setup window.
 
-L1D and tag cache
------------------
+A reset of ``clk_core``'s domain alone drops every buffered store and every
+load in flight and keeps the configuration registers. A reset of
+``clk_cfg``'s domain alone returns the configuration registers to their reset
+values and drops an AXI4-Lite transfer in progress, while the buffered stores
+drain as before. The release of each reset pin is timed with 40% of its
+clock's period outside the block (444 ps for ``rst_core_n``, 889 ps for
+``rst_cfg_n``).
 
-The drains follow the valid/ready rule and never wait for ready before
-raising valid, so ready may depend on valid. Two guarantees are needed from
-the east side:
-
-- A beat accepted in cycle ``d`` must be applied to every load presented in
-  cycle ``d`` or later. The block stops forwarding an entry's bytes to loads
-  presented from the cycle of its last beat on, so the L1D and tag cache must
-  cover them from then.
-- The L1D and the tag cache must apply beats in the order in which they accept
-  them. The block offers a line's clear, data and set beats strictly in that
-  order, one port at a time, so no cross-port ordering is needed beyond that.
-
-Load pipes
+Interfaces
 ----------
 
-The load pipes must not present the same granule offset (address bits 5:4)
-in one cycle, as for the L1D's banks. A load answered with retry must be
-replayed with ``ldN_replay`` at 1, which guarantees that the drain does not
-take its bank a second time. Every load is answered exactly five cycles after
-it is presented.
+Each budget below is the specification's. An input delay is the time after the
+rising edge at which your logic delivers the input, and an output delay is the
+time before the next edge at which your logic needs the output. Hold budgets
+are 0 on every port. The block's figures are the worst slack through each group
+of ports with those budgets, in functional mode. An input may arrive up to the
+setup slack later than its budget, and an output is ready that much earlier.
+
+.. list-table:: Port budgets and slack in ps, layout of run 4
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - budget
+     - setup slack, SS
+     - hold slack, FF
+   * - store inputs
+     - ``clk_core``
+     - input 450
+     - 176.4
+     - 12.5
+   * - ``st_ready``, ``st_empty``
+     - ``clk_core``
+     - output 450
+     - 292.3
+     - 43.0
+   * - load pipe 0, 1
+     - ``clk_core``
+     - input 555
+     - 274.4, 272.8
+     - 14.7, 15.5
+   * - forwarded data 0, 1
+     - ``clk_core``
+     - output 500
+     - 176.1, 196.9
+     - 22.7, 22.1
+   * - ``dr_ready``
+     - ``clk_core``
+     - input 500
+     - 108.0
+     - 28.2
+   * - line drain outputs
+     - ``clk_core``
+     - output 445
+     - 200.7
+     - 24.3
+   * - ``tg_ready``
+     - ``clk_core``
+     - input 500
+     - 107.5
+     - 28.4
+   * - tag drain outputs
+     - ``clk_core``
+     - output 390
+     - 242.1
+     - 31.2
+   * - AXI4-Lite inputs
+     - ``clk_cfg``
+     - input 1,000
+     - 873.3
+     - 15.1
+   * - AXI4-Lite outputs
+     - ``clk_cfg``
+     - output 1,000
+     - 956.9
+     - 36.1
+   * - ``scan_en``, ``scan_mode``, ``scan_in``
+     - ``clk_core``
+     - input 444
+     - 443.6
+     - 10.7
+   * - ``scan_out``
+     - ``clk_core``
+     - output 444
+     - 428.8
+     - 31.0
+   * - resets
+     - own clock
+     - input 444, 889
+     - 304.1
+     - not timed
+
+The load pipes must never present the same granule offset (address bits 5:4)
+in one cycle, which is the L1D's own bank rule. A load answered with retry
+must be replayed with ``ldN_replay`` at 1. The stated throughput (one store
+and two load lookups per cycle, one line and one tag line every four cycles)
+was measured under the rotating load pattern of the Vanth-STB interface,
+section Bank sharing, in which each bank is free in two cycles of four. Under
+other patterns the drain can take a bank from a load, and the line rate then
+depends on the share of replayed loads.
+
+The drains never wait for ready before raising valid, but the line rate of one
+line every four cycles holds only while ``dr_ready`` and ``tg_ready`` are 1 in
+the cycle in which valid rises. With ready raised one cycle after valid, each
+beat takes two cycles and a tagged line six (Vanth-STB interface, section Tag
+drain). The budgets leave no room for ready to follow valid within a cycle,
+because the block may deliver valid as late as 666 ps after the edge, and ready
+must be back by 500 ps. Drive ready from a register that is 1 whenever you can
+take a beat. The L1D and the tag cache must also apply a beat that they accept
+in cycle ``d`` to every load presented in cycle ``d`` or later, and apply beats
+in the order in which they accept them.
+
+Power and IR drop
+-----------------
+
+The workload power below is the bench's sustained workload run (one store and
+two loads every cycle, lines draining), on the final netlist, with the
+activity of the sign-off run on run 4's layout. Each macro counts its Liberty
+power plus the 2.5 mW of the specification. The macros have a typical view
+only, so every figure that includes them is an estimate. The typical corner
+gives 71.86 mW here against sign-off's 71.94 mW.
+
+.. list-table:: Workload power in mW, layout of run 4
+   :header-rows: 1
+
+   * - corner
+     - total (estimate)
+     - cells
+     - macros, Liberty and 2.5 mW each (estimate)
+     - leakage (estimate)
+     - cell leakage
+   * - SS, 0.63 V, 100 C
+     - 70.67
+     - 10.80
+     - 59.87
+     - 2.006
+     - 0.974
+   * - TT, 0.70 V, 25 C
+     - 71.86
+     - 11.99
+     - 59.87
+     - 1.134
+     - 0.103
+   * - FF, 0.77 V, 0 C
+     - 75.47
+     - 15.61
+     - 59.87
+     - 1.088
+     - 0.057
+
+For 128 instances this is about 9.2 W at TT under the workload, of which
+7.7 W is the macros' estimate.
+
+The specification allows 2% static drop per rail, and the plan shares it
+equally between the block and your grid above the M9 straps (Vanth-STB plan,
+section Floorplan). At the typical workload
+power, with ideal supplies at every strap, sign-off measured the drops below
+(Vanth-STB runs, run 4). ``VSS`` is 0.12 points over the block's share, so your
+grid may drop at most 0.88% on ``VSS`` (6.2 mV at 0.70 V) and 1% on ``VDD``.
+Both figures rest on the macros' power estimate.
+
+.. list-table:: Static drop, layout of run 4
+   :header-rows: 1
+
+   * - rail
+     - block share
+     - block's drop
+     - worst place
+   * - ``VDD``
+     - 1%
+     - 0.76% (5.3 mV)
+     - macro ``g_bank[1].u_bank.u_low``
+   * - ``VSS``
+     - 1%
+     - 1.12% (7.84 mV)
+     - ``macro_clock_buffer_0``
+
+Scan
+----
+
+The block has full scan with eight chains, stitched by location. The only
+flops left out are the four synchronizer flops with asynchronous clear. One
+lockup latch (``scan_lockup_0``, chain 4) sits where a chain passes from
+``clk_cfg`` flops to ``clk_core`` flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - chains
+     - 8, from ``scan_in[k]`` to ``scan_out[k]``
+   * - lengths
+     - 1,362 or 1,363 flops
+   * - shift
+     - 100 MHz on both clock pins, edges aligned
+   * - ``scan_en``
+     - 1 to shift, which selects every flop's scan input and opens every
+       clock gate
+   * - ``scan_mode``
+     - 1 in every test mode, which holds both synchronized resets inactive
+   * - functional mode
+     - ``scan_en`` and ``scan_mode`` at 0
+
+In shift the block has 4.72 ns of setup slack at SS and 10.0 ps of hold slack
+at FF (Vanth-STB runs, run 4).
+
+Estimates
+---------
+
+The SRAM macros have a typical-only view, timed with a 10% derate at every
+corner. These figures rest on it and are estimates:
+
+- the timing of every path through a macro, among them the forwarded data and
+  the line drain data
+- the latency at the macro clock pins at SS and FF, which depends on the
+  macros' pin capacitance
+- the macros' power and leakage, and so the power totals and the static drop
 
 Hand-off views
 --------------
 
-``make handoff`` writes the routed GDS, the LEF abstract, Liberty timing
-models for the slow, typical and fast corners, the final netlist, extracted
-parasitics and the SDC of each mode under ``build/handoff``. The timing models
-rest on a typical-only view of the SRAM macro with a 10% derate, so their
-figures are estimates. The block's supply pins are its M9 straps, and the
-block places no shape in the reserved M7 stripes (16 tracks in every 64 from
-the block origin), which are left for the core's own routes.
+The table of hand-off views and what each holds will be given here.
