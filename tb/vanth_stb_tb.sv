@@ -1941,6 +1941,8 @@ module vanth_stb_tb;
   // Store-pipe visibility and sealing
   task automatic run_visibility();
     logic [47:6] lx;
+    logic [47:10] rx;
+    bit tag;
     logic [127:0] d;
     int unsigned c0;
     int id;
@@ -2049,6 +2051,53 @@ module vanth_stb_tb;
     expect_answer(id, 2, 16'hFFFF, "open entry holds the whole granule");
     ports_release_and_settle();
 
+    // Each pass allocates two entries, so one extra allocation halfway
+    // through lets the first store reach the rows of the other parity too.
+    phase("store to a line whose entry is draining, every row");
+    for (int i = 0; i < line_entries; i++) begin
+      if (i == line_entries / 2) begin
+        put_store(gaddr(42'h66F000, 0), 16'h0001, rnd128(), 1'b0, 1'b0, 0);
+        wait_stores();
+        ports_release_and_settle();
+      end
+      lx = 42'h660000 + 42'(i * 3);
+      dr_mode = RDY_ZERO;
+      tg_mode = RDY_ZERO;
+      put_store(gaddr(lx, i % 4), 16'h00FF, rnd128(), 1'b0, 1'b0, 0);
+      wait_stores();
+      tick(3);
+      seal_with_flush();
+      tick(3);
+      put_store(gaddr(lx, i % 4), 16'hFF00, rnd128(), 1'b0, 1'b0, 0);
+      wait_stores();
+      tick(3);
+      id = put_load(i % 2, gaddr(lx, i % 4), 1'b0, 1'b0, cyc + 1, EXP_RETRY);
+      expect_answer(id, 3, 16'h0, $sformatf("pass %0d, older draining entry holds bytes the open one lacks", i));
+      ports_release_and_settle();
+    end
+
+    // Eight tag entries take the eight tag rows in turn
+    phase("tag-only store to a region whose tag entry is draining, every tag row");
+    for (int k = 0; k < 8; k++) begin
+      rx = 38'h2D0000 + 38'(k);
+      dr_mode = RDY_ZERO;
+      tg_mode = RDY_ZERO;
+      tag = !init_tag(gran_key(region_granule(rx, 3)));
+      put_store(region_granule(rx, 3), 16'h0, '0, tag, 1'b1, 0);
+      wait_stores();
+      tick(3);
+      seal_with_flush();
+      tick(3);
+      tag = !init_tag(gran_key(region_granule(rx, 9)));
+      put_store(region_granule(rx, 9), 16'h0, '0, tag, 1'b1, 0);
+      wait_stores();
+      tick(3);
+      ports_release_and_settle();
+      for (int i = 0; i < 64; i++)
+        if (ref_tag.exists(gran_key(region_granule(rx, i))) && tc_tag_of(gran_key(region_granule(rx, i))) != ref_tag[gran_key(region_granule(rx, i))])
+          fail($sformatf("tag-only store behind a draining tag entry, pass %0d: granule %0d of region %h lost", k, i, {rx, 10'b0}));
+    end
+
     phase("one line, granules in turn, one store per cycle");
     lx = 42'h650000;
     c0 = cyc + 3;
@@ -2156,6 +2205,24 @@ module vanth_stb_tb;
     end
     st_flush = 1'b0;
     if (!st_empty) fail("tag entry did not drain under st_flush");
+
+    // Each pass takes every row once, and in pass b every granule holds byte
+    // b alone, so each byte lane alone must make its granule be read.
+    phase("each byte alone in its granule, every row");
+    for (int b = 0; b < 16; b++) begin
+      for (int i = 0; i < line_entries; i++)
+        for (int g = 0; g < 4; g++) put_store(gaddr(42'h770000 + 42'(b * 64 + i), g), 16'h1 << b, rnd128(), 1'b0, 1'b0, 0);
+      wait_stores();
+      st_flush = 1'b1;
+      k = 0;
+      while (!(st_empty && !dr_valid && !tg_valid) && k < 2000) begin
+        tick(1);
+        k++;
+      end
+      st_flush = 1'b0;
+      if (k >= 2000) fail($sformatf("byte %0d pass did not drain under st_flush", b));
+    end
+    compare_images("single-byte granules");
 
     phase("st_flush with stores arriving");
     line_pool.delete();
@@ -2518,6 +2585,9 @@ module vanth_stb_tb;
   // Drain requests, older-entry bytes, replays and the hold timeout
   task automatic run_requests();
     logic [47:6] lx;
+    logic [47:10] rx;
+    bit tag;
+    int p;
     logic [31:0] d;
     int unsigned l0;
     int unsigned t0;
@@ -2530,18 +2600,22 @@ module vanth_stb_tb;
     cfg_write(REG_TIMEOUT, 32'd0);
     cfg_write(REG_WATERMARK, 32'h7F);
 
-    // Each of LINE_ENTRIES allocations in turn takes the next row, so every
-    // row is marked once and freed with its mark still set.
-    phase("retry mark alone drains the entry, every row");
-    for (int i = 0; i < line_entries; i++) begin
+    // Allocations take the rows in turn, so two passes of LINE_ENTRIES mark
+    // every row once from each pipe and free it with its mark still set. A
+    // load that misses follows each marking load on the same pipe, so the
+    // request's row moves on in the cycle after its valid falls.
+    phase("retry mark alone drains the entry, every row and pipe");
+    for (int i = 0; i < 2 * line_entries; i++) begin
+      p = i / line_entries;
       lx = 42'hA00000 + 42'(i * 5);
       put_store(gaddr(lx, i % 4), 16'h00FF, rnd128(), 1'b0, 1'b0, 0);
       wait_stores();
       tick(3);
       l0 = lines_drained;
-      id = put_load(i % 2, gaddr(lx, i % 4), 1'b1, 1'b0, cyc + 1, EXP_RETRY);
+      id = put_load(p, gaddr(lx, i % 4), 1'b1, 1'b0, cyc + 1, EXP_RETRY);
+      void'(put_load(p, gaddr(42'hA0F000, i % 4), 1'b0, 1'b0, cyc + 2, EXP_ANY));
       expect_answer(id, 3, 16'h0, "capability load on a partial granule");
-      wait_line(l0, 60, $sformatf("entry %0d of the pass, marked by a retry", i));
+      wait_line(l0, 60, $sformatf("entry %0d of the passes, marked by a retry on pipe %0d", i, p));
       wait_empty("retry mark");
     end
 
@@ -2557,6 +2631,28 @@ module vanth_stb_tb;
     cfg_read(REG_STATUS, d);
     if (int'(d[6:0]) != line_entries) fail($sformatf("STATUS %h with every line entry held", d));
     ports_release_and_settle();
+
+    // Sixteen tag entries take the eight tag rows twice, once from each pipe
+    phase("retry mark alone drains the tag entry, every tag row and pipe");
+    for (int i = 0; i < 16; i++) begin
+      p = i / 8;
+      rx = 38'h2A0000 + 38'(i);
+      tag = !init_tag(gran_key(region_granule(rx, 5)));
+      put_store(region_granule(rx, 5), 16'h0, '0, tag, 1'b1, 0);
+      wait_stores();
+      tick(3);
+      t0 = tag_beats;
+      id = put_load(p, region_granule(rx, 5), 1'b1, 1'b0, cyc + 1, EXP_RETRY);
+      void'(put_load(p, region_granule(38'h2AF000, 5), 1'b0, 1'b0, cyc + 2, EXP_ANY));
+      expect_answer(id, 3, 16'h0, "capability load on a granule held by a tag entry");
+      k = 0;
+      while (tag_beats == t0 && k < 60) begin
+        tick(1);
+        k++;
+      end
+      if (tag_beats == t0) fail($sformatf("tag entry %0d of the passes, marked by a retry on pipe %0d, did not drain within 60 cycles", i, p));
+      wait_empty("tag retry mark");
+    end
 
     phase("older draining entry holds one byte the open entry lacks");
     for (int b = 0; b < 16; b++) begin
