@@ -27,7 +27,8 @@ if ! command -v verilator >/dev/null 2>&1; then
 fi
 shopt -s nullglob
 rtl=(rtl/*.sv)
-sources=("${rtl[@]}" tb/fakeregfile_64x64.v tb/cells/ICGx1_ASAP7_75t_L.v tb/vanth_stb_tb.sv)
+# The invariant checker binds into the RTL, so only this script adds it
+sources=("${rtl[@]}" tb/fakeregfile_64x64.v tb/cells/ICGx1_ASAP7_75t_L.v tb/vanth_stb_tb.sv tb/stb_invariants.sv)
 missing=0
 if [ ${#rtl[@]} -eq 0 ]; then
   echo "no RTL in rtl/"
