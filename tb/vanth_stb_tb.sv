@@ -2076,9 +2076,15 @@ module vanth_stb_tb;
       ports_release_and_settle();
     end
 
-    // Eight tag entries take the eight tag rows in turn
+    // Each pass allocates two tag entries, so one extra allocation halfway
+    // through lets the first store reach the tag rows of the other parity.
     phase("tag-only store to a region whose tag entry is draining, every tag row");
     for (int k = 0; k < 8; k++) begin
+      if (k == 4) begin
+        put_store(region_granule(38'h2DF000, 0), 16'h0, '0, 1'b1, 1'b1, 0);
+        wait_stores();
+        ports_release_and_settle();
+      end
       rx = 38'h2D0000 + 38'(k);
       dr_mode = RDY_ZERO;
       tg_mode = RDY_ZERO;
