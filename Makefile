@@ -63,6 +63,8 @@ ci:
 	python3 -m pytest -q tests/model
 	@echo "ci: sign-off function checks"
 	signoff run signoff/vanth_stb.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out build/signoff/ci_function
+	@echo "ci: bench with the RTL invariant checker"
+	tests/run_bench.sh build/tb
 	@echo "ci: synthesis and placement"
 	$(MAKE) synth THREADS=$(CI_CORES)
 	$(MAKE) place
@@ -71,4 +73,4 @@ ci:
 	$(MAKE) equiv NETLIST=$(CURDIR)/build/place/vanth_stb.v THREADS=$(CI_CORES)
 	@echo "ci: early sign-off on the placed layout"
 	$(MAKE) early
-	@echo "ci: 6 passed, 0 failed"
+	@echo "ci: 7 passed, 0 failed"
