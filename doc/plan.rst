@@ -202,6 +202,33 @@ enable is ``scan_en``, and which the domain's synchronized reset forces open.
 aligned rising edges, so paths between the two are timed as one core period.
 Its small tree is balanced to ``clk_core`` at the registers that cross.
 
+The tree builder takes the registers and clock gates, with a skew target of
+30 ps, and the built tree is evened out once more before anything else is
+hung on it. The macros are clocked apart from the tree builder, each port
+kind through a root buffer on the register tree and a strong buffer beside
+every clock pin:
+
+- The read ports are aimed at the registers' mean arrival at the slow corner,
+  because the read address paths bind setup there.
+- The write ports are clocked as early as the clock port's own net allows,
+  about 45 ps ahead of the registers at the fast corner. Their data, mask and
+  address come straight from registers that switch about 31 ps after their
+  clock, and the macro's typical view asks for 50 ps of hold at every corner,
+  so a write pin clocked with the registers needs about 30 ps of delay cells,
+  or five buffers on each of 1,152 pins. The write paths keep over 500 ps of
+  setup at the slow corner.
+
+Hanging each macro pin's buffer straight on the tree loaded the tree's nets
+with their wires and delayed the clock gates beside the taps by up to 40 ps.
+The two root buffers keep that load off the tree.
+
+Hold repair aims at a margin of 12 ps over the sign-off's hold check. The
+margin comes from the gap between the flow's final hold slack and the
+sign-off's, which was 9.1 ps at most on this block (a margin of 10 ps left
+0.9 ps at sign-off), and 3 ps more. Hold repair may use the kit's hold buffers
+HB1xp67 to HB4xp67 from the clock tree on. The flow's bar on the weak ``xp``
+cells keeps them out of the tree and the port buffers.
+
 ``stb_reset_sync`` holds two flops with asynchronous clear, whose output is
 the *immediate* reset, and two plain flops behind them, whose output is the
 *synchronized* reset. The domain's ready and valid outputs are forced to 0 while
@@ -216,7 +243,11 @@ Scan
 ----
 
 Full scan with eight chains whose lengths are within 10% of each other,
-stitched by location after the first global placement. The synchronizer flops
+stitched by location after the first global placement. Once the clock tree
+stands, each stretch of a chain between its ends and lockup latches is ordered
+again by leaf cluster, in the tree's own order, so that neighbours in a chain
+share their clock path and shift paths need no hold buffers. The flops keep
+their chain, so the lengths and the lockup latches do not change. The synchronizer flops
 with asynchronous clear are the only flops left out of the chains. A lockup
 latch separates flops of the two clocks in a chain. The scan ports are in the
 RTL, with ``scan_out`` tied to 0 until insertion. In shift mode both clock pins

@@ -32,8 +32,8 @@ from 15 to 10 ps and ran the flow and the timing checks
      - +99.7 ps
 
 The trial passed, with 21% fewer hold buffers, but it left under 1 ps of
-hold slack. At the core's level the block is timed flat with its neighbours,
-where hold inside an ASAP7 block has been seen 4 to 6 ps worse than alone, so
-the block keeps the 15 ps margin and its 10 ps of slack. The buffer count
-stays an open item; a chain order that follows the clock tree's leaf clusters
-would attack its cause.
+hold slack, so the gap between the flow's hold target and the sign-off's
+result was 9.1 ps here against 5 ps in run 4. The block kept the 15 ps margin
+for the time being. The buffer count stays an open item; a chain order that
+follows the clock tree's leaf clusters would attack its cause. Run 12 takes
+it up and derives the margin from these two gaps.
