@@ -1,7 +1,10 @@
 # Vanth-STB sign-off
 
 SIGNOFF_CORES ?= 8
+# Further options of the sign-off run, such as --record after a change that moves the figures
+SIGNOFF_FLAGS ?=
 SIGNOFF_OUT := build/signoff/vanth_stb
+RELEASE_OUT := build/signoff/release
 SIGNOFF_FAILED := build/signoff/vanth_stb.failed
 SIGNOFF_CHECKS := scan-shift four-state rules-report design-figures clock-report power-report
 # Stage outputs that a sign-off run builds again from the sources
@@ -10,7 +13,7 @@ SIGNOFF_REBUILT := build/synth build/flow build/place build/final build/handoff 
 # Run each stage in a make of its own, on the same top makefile, so that it reads the outputs of the last
 SIGNOFF_TOP := $(firstword $(MAKEFILE_LIST))
 
-.PHONY: signoff
+.PHONY: signoff release
 
 signoff:
 	@echo "signoff: clearing $(SIGNOFF_REBUILT)"
@@ -31,10 +34,17 @@ signoff:
 # Run the project checks even when the sign-off run fails, so that one run reports every miss. The
 # sign-off command stands on a line of its own, because make runs a line that holds $(MAKE) under -n too.
 	@echo "signoff: sign-off run on $(SIGNOFF_CORES) cores"
-	signoff run signoff/vanth_stb.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) || touch $(SIGNOFF_FAILED)
+	signoff run signoff/vanth_stb.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || touch $(SIGNOFF_FAILED)
 
 	@echo "signoff: project checks $(SIGNOFF_CHECKS)"
 	$(MAKE) --no-print-directory -f $(SIGNOFF_TOP) -k $(SIGNOFF_CHECKS) || touch $(SIGNOFF_FAILED)
 
 	@if [ -e $(SIGNOFF_FAILED) ]; then echo "signoff: FAIL, see $(SIGNOFF_OUT) and the check logs above"; exit 1; fi
 	@echo "signoff: sign-off run and project checks passed"
+
+# Release: the whole sign-off from a clean build, then the release bars on the same layout, with
+# nothing open
+release: signoff
+	@echo "release: sign-off run with the release bars on $(SIGNOFF_CORES) cores"
+	signoff run signoff/vanth_stb.toml --release -j $(SIGNOFF_CORES) --out $(RELEASE_OUT)
+	@echo "release: passed"
