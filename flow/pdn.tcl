@@ -33,9 +33,30 @@ set m7_first [expr {double([lindex $tracks 28]) / $dbu - $core_x}]
 set m7_gap [expr {double([lindex $tracks 52] - [lindex $tracks 28]) / $dbu - $m7_width}]
 add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_gap -pitch $period -offset $m7_first
 
-# Straps on M8 and M9, which carry no signals, at 10 um a net. At 20 um the macros' current ran
-# far along M7 and M8 to the nearest M9 pin.
-add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 3.0 -pitch 10.0 -offset 2.0
+# Straps on M8 and M9, which carry no signals. Each net's M8 straps lie straight over its M6 straps
+# on the macros, so that the macros' current climbs from M6 to M8 at once. With M8 at 10 um a net it
+# ran up to 5 um along the thin M7 straps first. The 6 um pitch packs M8 as close as its 1 um spacing
+# for wide metal allows, and the macro rows must lie on multiples of it. M9 keeps the pins at 10 um.
+set m8_pitch 6.0
+set macro_m6_offset 0.5
+set macro_y {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macro_y [expr {double([[$inst getBBox] yMin]) / $dbu}]
+  }
+}
+set macro_y [lsort -real $macro_y]
+
+# Check the macro rows against the M8 pitch
+foreach y $macro_y {
+  if {abs(fmod($y - [lindex $macro_y 0] + 0.0005, $m8_pitch)) > 0.001} {
+    error "macro at y = $y um is off the $m8_pitch um pitch of the M8 straps"
+  }
+}
+
+set core_y [expr {double([[$block getCoreArea] yMin]) / $dbu}]
+set m8_offset [expr {fmod([lindex $macro_y 0] + $macro_m6_offset - $core_y, $m8_pitch)}]
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch $m8_pitch -offset $m8_offset
 add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 3.0 -pitch 10.0 -offset 2.0
 
 # Vias; the cut pitches above M6 keep the cuts at the kit's spacing
@@ -54,14 +75,19 @@ foreach inst [$block getInsts] {
     lappend macro_masters [$master getName]
   }
 }
-set halo $::env(MACRO_ROWS_HALO_X)
+# Cut the core straps only within half the rows' halo of a macro. At the full halo, a VSS strap that
+# touched it was cut along the whole macro column, and the rows beside it ran on 5.4 um of M1 and M2
+# rail to the next strap.
+set halo [expr {$::env(MACRO_ROWS_HALO_X) / 2.0}]
 define_pdn_grid -name macros -voltage_domains CORE -macro -cells $macro_masters \
   -halo [list $halo $halo $halo $halo]
 
-# Feed each macro's 2.5 mW through dense M5 straps and doubled M6 straps over it. With the core's
-# straps alone, the current of a macro crowded into one M5 strap and dropped 4.6%.
+# Feed each macro's 7.5 mW (Liberty's 5 mW and the 2.5 mW counted on top) through dense M5 straps
+# and M6 straps under the M8 straps. With the core's straps alone, the current of a macro crowded
+# into one M5 strap and dropped 4.6%.
 add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
-add_pdn_stripe -grid macros -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid macros -layer M6 -width 0.288 -spacing [expr {$m8_pitch / 2 - 0.288}] \
+  -pitch $m8_pitch -offset $macro_m6_offset
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
 add_pdn_connect -grid macros -layers {M6 M7} -cut_pitch 0.078
