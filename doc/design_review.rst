@@ -1,11 +1,12 @@
 Vanth-STB design review
 =======================
 
-The plan was reviewed three times against the requirements, each time by
+The plan was reviewed four times against the requirements, each time by
 readers who had no part in it and worked concrete cases through it. The first
 review was of the architecture, the second of the architecture's ordering and
-bank rules, and the third of the changed plan (the Vanth-STB plan and the Vanth-STB
-interface) after the second review's fixes. Each row gives the failing
+bank rules, the third of the changed plan (the Vanth-STB plan and the Vanth-STB
+interface) after the second review's fixes, and the fourth of the plan's
+changed clocking, scan order, hold margin and power grid. Each row gives the failing
 case, its severity, the fix or the reason for none, and the bench run (by its
 ``+test`` name and the phase label it prints) or the layout run that covers
 it.
@@ -216,3 +217,77 @@ Review of the changed plan
      - low
      - The band is derived from the macro widths, channel and halos.
      - floorplan check (scripts/check_floorplan.py)
+
+Review of the clocking and power grid changes
+---------------------------------------------
+
+The fourth review read the requirements and the changed plan only. It found no
+fault in the order of a write and a read of one macro row with the write clock
+ahead, in the lockup latches and chain lengths after the reorder, or in the
+outline's sizes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - CK-1
+     - Write pins at FF: a 45 ps lead, a 31 ps clock to output, 55 ps of
+       derated macro hold, 8 ps of uncertainty and the 12 ps margin leave
+       1 ps before OCV on the unshared clock path, so the write pins would
+       still be padded.
+     - medium
+     - None needed on the layout. The lead at the registers' latest leaves is
+       larger than at their mean, and the write pins came out with 42 ps of
+       hold at FF in the flow's extraction and none under the margin after
+       the clock tree.
+     - run 12, hold classes after the clock tree (macro class: read address
+       pins only)
+   * - CK-2
+     - Read address and enable pins at FF keep the registers' clock, so the
+       shortest read address path needs hold cells that cost setup at SS on
+       the path that binds.
+     - medium
+     - The plan names the 56 read pins as left to hold repair. Ten endpoints
+       needed it, and the read address paths keep about 100 ps of setup at SS
+       in the flow's extraction.
+     - run 12, hold classes; sign-off setup at SS (run 13)
+   * - CK-3
+     - The 12 ps margin rests on a gap measured on the old clock structure,
+       and 9.1 + 3 ps is more than 12 ps.
+     - medium
+     - The margin is stated as the 9.1 ps gap rounded up, and the gap is
+       measured again on every layout that changes the clock structure.
+     - run 12, flow target against sign-off hold on the new layout
+   * - CK-4
+     - Shift paths between leaf clusters still see up to the tree's skew, so
+       "shift paths need no hold buffers" is too strong.
+     - low
+     - The plan says that only the shift paths between clusters need hold
+       buffers. A nearest-neighbour order that priced each step to a later
+       cluster was tried first, and left 747 scan endpoints under the 15 ps
+       margin against 256 for the tree's order.
+     - run 12, scan class before and after
+   * - CK-5
+     - The write pins number 1,080 (135 a macro), not 1,152.
+     - low
+     - Corrected in the plan.
+     - none (text)
+   * - CK-6
+     - The macro band of about 38 um with 72 um and 25 um beside it exceeds
+       the 128.4 um core.
+     - low
+     - The band is 32 um of macros and channel (34 um with halos), from 72 um
+       to 104 um of the core width.
+     - floorplan check (scripts/check_floorplan.py)
+   * - CK-7
+     - The plan's grid paragraph lacks the M8 pitch, the macro grid's cut
+       rule and the macros' current.
+     - low
+     - Added: M8 at 6 um a net over the macros' M6 straps, cuts within half
+       the halo, 60 mW or 86 mA for the macros at 0.7 V.
+     - static drop of the sign-off run (run 13)

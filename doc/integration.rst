@@ -426,4 +426,68 @@ corner. These figures rest on it and are estimates:
 Hand-off views
 --------------
 
-The table of hand-off views and what each holds will be given here.
+``make handoff`` writes the views below into ``build/handoff`` from the routed
+database, and ``make check-views`` checks them against the layout without
+building anything: the abstract's die, pins, edges, supply pins and open M7
+stripes, and every port and clock of each timing model.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - what it is for
+   * - routed layout
+     - ``vanth_stb.gds``
+     - the die's GDS merge
+   * - abstract
+     - ``vanth_stb.lef``
+     - placing and routing the core: supply pins on M9, obstructions on M1 to
+       M7 and over the block's M8 straps, the die equal to the frozen outline,
+       and the reserved M7 stripes left open
+   * - timing models, functional mode
+     - ``vanth_stb_func_ss.lib``, ``vanth_stb_func_tt.lib``,
+       ``vanth_stb_func_ff.lib``
+     - timing the core in mode ``func``
+   * - timing models, scan shift
+     - ``vanth_stb_shift_ss.lib``, ``vanth_stb_shift_tt.lib``,
+       ``vanth_stb_shift_ff.lib``
+     - timing the core in mode ``shift``, scan ports included
+   * - netlist
+     - ``vanth_stb.v``
+     - flat timing, gate-level simulation and LVS of the core
+   * - parasitics
+     - ``vanth_stb.spef``
+     - flat timing with ``read_spef -path``
+   * - constraints
+     - ``vanth_stb_func.sdc``, ``vanth_stb_shift.sdc``
+     - the block's constraints in each mode
+   * - rules report
+     - ``vanth_stb_rules.txt``
+     - clock-trunk layers, reserved M7 stripes and padding on the routed
+       layout
+
+Each timing model is written in a session of its own, with one corner loaded,
+from the functional or shift constraints without their driving cells. Run 10
+compared every model with flat timing of the final netlist and parasitics, port
+group by port group (``make compare-models``). Input setup and hold agreed
+exactly and clock to output within 0.7 ps, with two exceptions that you must
+allow for:
+
+- The models' delay arcs carry no derate, while their setup and hold arcs
+  already hold the block's derated paths. Apply the core's 5% cell derate to
+  the block's cell as to any other cell. Without it, clock to output was up
+  to 32 ps optimistic.
+- The models turn each reset input into a setup arc against its clock and
+  credit it with the synchronizer's clock latency (237 ps at SS). The block's
+  constraints bound the reset with a maximum delay that gives no such credit,
+  so time the reset pins flat if you keep that bound.
+
+No port reaches a macro without a register between them, so no port arc rests
+on the macros' typical-only view. Only the models' minimum period of
+``clk_core`` does.
+
+The mode constraints source the sign-off tool's ``sdc.tcl`` for the helper
+that counts port budgets from the block's mean register latency. A core flow
+without that file must replace the helper's result with the reference pin that
+it names in the block's own runs.

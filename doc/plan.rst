@@ -214,18 +214,21 @@ every clock pin:
   about 45 ps ahead of the registers at the fast corner. Their data, mask and
   address come straight from registers that switch about 31 ps after their
   clock, and the macro's typical view asks for 50 ps of hold at every corner,
-  so a write pin clocked with the registers needs about 30 ps of delay cells,
-  or five buffers on each of 1,152 pins. The write paths keep over 500 ps of
-  setup at the slow corner.
+  so a write pin clocked with the registers needs 40 ps or more of delay cells
+  with the hold uncertainty and margin, about five buffers on each of 1,080
+  write pins. The write paths keep over 500 ps of setup at the slow corner.
+  The read address and enable pins, 56 in all, keep the registers' clock and
+  take what hold repair gives them.
 
 Hanging each macro pin's buffer straight on the tree loaded the tree's nets
 with their wires and delayed the clock gates beside the taps by up to 40 ps.
 The two root buffers keep that load off the tree.
 
 Hold repair aims at a margin of 12 ps over the sign-off's hold check. The
-margin comes from the gap between the flow's final hold slack and the
-sign-off's, which was 9.1 ps at most on this block (a margin of 10 ps left
-0.9 ps at sign-off), and 3 ps more. Hold repair may use the kit's hold buffers
+margin comes from the gap between the flow's final hold target and the
+sign-off's result, which was 9.1 ps at most on this block (a margin of 10 ps
+left 0.9 ps at sign-off), rounded up to 12 ps. The gap is measured again on
+every layout that changes the clock structure. Hold repair may use the kit's hold buffers
 HB1xp67 to HB4xp67 from the clock tree on. The flow's bar on the weak ``xp``
 cells keeps them out of the tree and the port buffers.
 
@@ -246,7 +249,8 @@ Full scan with eight chains whose lengths are within 10% of each other,
 stitched by location after the first global placement. Once the clock tree
 stands, each stretch of a chain between its ends and lockup latches is ordered
 again by leaf cluster, in the tree's own order, so that neighbours in a chain
-share their clock path and shift paths need no hold buffers. The flops keep
+share their clock path and only the shift paths between clusters need hold
+buffers. The flops keep
 their chain, so the lengths and the lockup latches do not change. The synchronizer flops
 with asynchronous clear are the only flops left out of the chains. A lockup
 latch separates flops of the two clocks in a chain. The scan ports are in the
@@ -262,9 +266,10 @@ the core, which holds most of the flops. The macro band sits east of centre,
 as two columns of four macros: banks 0
 and 1 in the west column, banks 2 and 3 in the east column, each facing its
 pins into a shared channel of about 15 um that holds the bank muxes and write
-steering. The band is two macro widths (2 x 8.36 um), the channel and the
-halos, about 38 um, and its west edge is placed so that the array to its west
-and the merge and drain logic to its east come out at about equal density.
+steering. The band is two macro widths (2 x 8.36 um) and the channel, about
+32 um (34 um with the 1 um halos), and its west edge is placed so that the
+array to its west and the merge and drain logic to its east come out at about
+equal density.
 Macro obstructions end at M4, and M5 and M7 are vertical, so write
 data crosses the west column and read data crosses the east column on M6. The
 forward merge, the drain staging and both drain port groups fill the east part
@@ -285,12 +290,18 @@ legalization. A quarter of the M7 tracks, in stripes of 16 tracks in every 64
 measured from the block origin, are routing blockages, and the power grid
 keeps out of them.
 
-The power grid has M1 rails, M5 and M6 straps that also cross the macros' M4
-supply pins, M7 straps outside the reserved stripes, and M8 and M9 straps. The
-block's supply pins are its M9 straps. Signals route on M1 to M7. The block's
-own static drop is designed to 1% of the supply (6.3 mV at 0.63 V), half of
-the specification's 2%, to leave the other half to the core's grid above the
-M9 pins. The eight macros count 2.5 mW each, 20 mW or about 32 mA in all.
+The power grid has M1 and M2 rails, M5 and M6 straps that also cross the
+macros' M4 supply pins, M7 straps outside the reserved stripes, M8 straps of
+2 um at 6 um a net laid straight over the macros' M6 straps, and M9 straps of
+2 um at 10 um a net. The macro rows stand 30 um apart, a multiple of the M8
+pitch, and the grid script stops if a row is off it. The macros' own grid cuts
+the core straps only within half the rows' 1 um halo, so that no core strap
+beside a macro column is lost. The block's supply pins are its M9 straps.
+Signals route on M1 to M7. The block's own static drop is designed to 1% of
+the supply, half of the specification's 2%, to leave the other half to the
+core's grid above the M9 pins. The drop is solved at the typical corner
+(7.0 mV at 0.7 V), with each macro at its Liberty power of 5 mW plus the
+specification's 2.5 mW, 60 mW or about 86 mA for the eight macros.
 
 Sizes
 -----
@@ -321,7 +332,8 @@ core, and frozen at RTL freeze:
    * - starting utilization
      - 46.0%
 
-The macro band is 2 x 8.36 um of macros, the 15 um channel and 1 um halos,
-and leaves about 72 um of core width to its west for the entry array and
-about 25 um to its east for the merge and the drain staging. Placement,
+The macro band is 2 x 8.36 um of macros and the 15 um channel, from 72 um to
+104 um of the core's width, and leaves about 72 um of core width to its west
+for the entry array and about 25 um to its east for the merge and the drain
+staging. Placement,
 clock tree and hold repair raise the utilization to about 53%.
