@@ -242,17 +242,17 @@ outline's sizes.
        still be padded.
      - medium
      - None needed on the layout. The lead at the registers' latest leaves is
-       larger than at their mean, and the write pins came out with 42 ps of
+       larger than at their mean, and the write pins came out with 36 ps of
        hold at FF in the flow's extraction and none under the margin after
        the clock tree.
-     - run 12, hold classes after the clock tree (macro class: read address
-       pins only)
+     - run 12, hold classes after the clock tree (macro class: five read
+       address pins)
    * - CK-2
      - Read address and enable pins at FF keep the registers' clock, so the
        shortest read address path needs hold cells that cost setup at SS on
        the path that binds.
      - medium
-     - The plan names the 56 read pins as left to hold repair. Ten endpoints
+     - The plan names the 56 read pins as left to hold repair. Five endpoints
        needed it, and the read address paths keep about 100 ps of setup at SS
        in the flow's extraction.
      - run 12, hold classes; sign-off setup at SS (run 13)
@@ -262,7 +262,8 @@ outline's sizes.
      - medium
      - The margin is stated as the 9.1 ps gap rounded up, and the gap is
        measured again on every layout that changes the clock structure.
-     - run 12, flow target against sign-off hold on the new layout
+     - run 12: the flow's 12 ps target gave +11.7 ps at sign-off on the new
+       layout
    * - CK-4
      - Shift paths between leaf clusters still see up to the tree's skew, so
        "shift paths need no hold buffers" is too strong.

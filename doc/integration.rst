@@ -8,11 +8,11 @@ closed at 900 MHz on ``clk_core`` and 450 MHz on ``clk_cfg``. The ports and
 their cycle behaviour are specified in the Vanth-STB interface, and this page
 covers what you need to place, clock, power and time it.
 
-The figures on this page were measured on the layout of run 4 (commit
-8331ba0), which passed the whole sign-off (Vanth-STB runs, run 4). The clock
-and port figures come from ``make clock-report`` and the power figures from
-``make power-report``, both run on that layout with the scripts of commit
-6f566c9. When you rebuild the layout,
+The figures on this page were measured on the layout of run 13 (commit
+7641c9a), which passed the whole sign-off and is the layout of release 1.0
+(Vanth-STB runs, runs 13 and 14). The clock and port figures come from
+``make clock-report`` and the power figures from ``make power-report``, both
+run by ``make signoff`` on that layout. When you rebuild the layout,
 for example with your own clock tree settings, run both targets again. They
 rewrite ``build/reports/clock_report.txt`` and
 ``build/reports/power_report.txt``, whose headers name the layout and the
@@ -38,7 +38,7 @@ Outline and pins
      - no pins
 
 Every signal pin sits on the edge that faces the logic it talks to. The
-positions below are those of run 4's layout, along the edge from the lower left
+positions below are those of run 13's layout, along the edge from the lower left
 corner. The pins are placed before the clock tree is built, so a new clock tree
 leaves them where they are. The LEF abstract of the hand-off holds the exact
 shapes.
@@ -133,15 +133,17 @@ Clocks
 edges must be aligned with every second rising edge of ``clk_core`` at the
 block's pins. Each pin drives one tree of the block. The ``clk_cfg`` tree is
 delayed at its root so that its registers are clocked with those of
-``clk_core``. The eight macros are clocked from the ``clk_core`` tree through a
-buffer each. The block was timed with a ``BUFx2_ASAP7_75t_L`` driving each
+``clk_core``. The eight macros are clocked from the ``clk_core`` tree, their
+read ports through one root buffer with the registers' mean latency and their
+write ports through another that comes about 45 ps earlier at FF, with a
+buffer beside every clock pin (Vanth-STB plan, section Clocks and resets). The block was timed with a ``BUFx2_ASAP7_75t_L`` driving each
 input, so drive each clock pin at least that strongly.
 
 Latency is the delay of the rising edge from the pin to a clock pin inside the
 block, midway between the early and late arrival with 5% OCV, from the flow's
 parasitics. Skew is the largest minus the smallest latency.
 
-.. list-table:: Insertion delay in ps, layout of run 4
+.. list-table:: Insertion delay in ps, layout of run 13
    :header-rows: 1
 
    * - corner
@@ -151,44 +153,47 @@ parasitics. Skew is the largest minus the smallest latency.
      - ``clk_cfg`` registers (91): min, mean, max
      - skew
    * - SS
-     - 241.2, 253.4, 293.0
-     - 51.8
-     - 247.7, 266.7, 280.9
-     - 250.2, 252.0, 253.8
-     - 3.6
+     - 253.7, 266.7, 283.9
+     - 30.2
+     - 142.0, 200.9, 259.8
+     - 273.0, 276.3, 278.1
+     - 5.1
    * - TT
-     - 176.6, 186.0, 210.4
-     - 33.8
-     - 183.2, 195.2, 203.8
-     - 183.7, 185.2, 187.2
-     - 3.5
+     - 194.4, 202.5, 213.6
+     - 19.3
+     - 111.1, 156.4, 201.7
+     - 201.1, 203.9, 205.6
+     - 4.5
    * - FF
-     - 138.8, 148.1, 163.8
-     - 25.0
-     - 146.9, 154.9, 161.6
-     - 144.6, 146.0, 147.8
-     - 3.2
+     - 159.6, 167.0, 174.7
+     - 15.0
+     - 94.0, 132.2, 170.2
+     - 158.9, 161.6, 162.9
+     - 4.0
+
+The macros' write clock pins make the low end of the macro column and their
+read clock pins the high end.
 
 Balance your tree to each instance's ``clk_core`` pin with the block's mean
-register latency counted as the sink's own delay (253.4 ps at SS, 186.0 ps at
-TT and 148.1 ps at FF), because every port budget below is counted from that
+register latency counted as the sink's own delay (266.7 ps at SS, 202.5 ps at
+TT and 167.0 ps at FF), because every port budget below is counted from that
 mean. The same holds for ``clk_cfg``. The block's own skew at its port
-registers is 38.7 ps at SS against a sign-off bar of 55.6 ps (Vanth-STB
-runs, run 4).
+registers is 11.9 ps at SS against a sign-off bar of 55.6 ps (Vanth-STB
+runs, run 13).
 
-``clk_cfg``'s registers are clocked 1.4 ps earlier than ``clk_core``'s on
-average at SS (0.8 ps at TT, 2.1 ps at FF). Between any two registers of the
-two clocks the offset ranges from -42.8 to +12.6 ps at SS. The block times
+``clk_cfg``'s registers are clocked 9.6 ps later than ``clk_core``'s on
+average at SS, 1.3 ps later at TT and 5.4 ps earlier at FF. Between any two
+registers of the two clocks the offset ranges from -10.9 to +24.3 ps at SS. The block times
 every path between the two clocks as one ``clk_core`` period with the edges
 aligned at its pins, so any phase error between the pins comes straight out
 of those paths. Keep it within the uncertainty of the constraints (30 ps for
 setup, 8 ps for hold).
 
-The largest clock slew on the tree is 79.7 ps at SS (the input of a macro
-clock buffer), 54.4 ps at TT and 53.8 ps at FF, in both modes. The
+The largest clock slew on the tree is 90.2 ps at SS (the input of the macros'
+write root buffer), 85.0 ps at TT and 83.6 ps at FF, in both modes. The
 constraints set no limit on clock paths, so the clock report judges none.
 Sign-off holds the registers' clock pins to 60 ps at TT, where they reach
-28.0 ps.
+30.2 ps.
 
 In scan shift your test controller drives both clock pins at 100 MHz with
 aligned edges.
@@ -222,7 +227,7 @@ are 0 on every port. The block's figures are the worst slack through each group
 of ports with those budgets, in functional mode. An input may arrive up to the
 setup slack later than its budget, and an output is ready that much earlier.
 
-.. list-table:: Port budgets and slack in ps, layout of run 4
+.. list-table:: Port budgets and slack in ps, layout of run 13
    :header-rows: 1
 
    * - ports
@@ -233,67 +238,67 @@ setup slack later than its budget, and an output is ready that much earlier.
    * - store inputs
      - ``clk_core``
      - input 450
-     - 176.4
-     - 12.5
+     - 211.0
+     - 16.2
    * - ``st_ready``, ``st_empty``
      - ``clk_core``
      - output 450
-     - 292.3
-     - 43.0
+     - 313.2
+     - 46.3
    * - load pipe 0, 1
      - ``clk_core``
      - input 555
-     - 274.4, 272.8
-     - 14.7, 15.5
+     - 263.3, 269.6
+     - 18.3, 18.5
    * - forwarded data 0, 1
      - ``clk_core``
      - output 500
-     - 176.1, 196.9
-     - 22.7, 22.1
+     - 184.2, 199.4
+     - 26.7, 23.6
    * - ``dr_ready``
      - ``clk_core``
      - input 500
-     - 108.0
-     - 28.2
+     - 118.5
+     - 29.7
    * - line drain outputs
      - ``clk_core``
      - output 445
-     - 200.7
-     - 24.3
+     - 216.0
+     - 29.2
    * - ``tg_ready``
      - ``clk_core``
      - input 500
-     - 107.5
-     - 28.4
+     - 145.6
+     - 29.0
    * - tag drain outputs
      - ``clk_core``
      - output 390
-     - 242.1
-     - 31.2
+     - 200.6
+     - 36.7
    * - AXI4-Lite inputs
      - ``clk_cfg``
      - input 1,000
-     - 873.3
-     - 15.1
+     - 856.3
+     - 11.7
    * - AXI4-Lite outputs
      - ``clk_cfg``
      - output 1,000
-     - 956.9
-     - 36.1
+     - 956.3
+     - 36.0
    * - ``scan_en``, ``scan_mode``, ``scan_in``
      - ``clk_core``
      - input 444
-     - 443.6
-     - 10.7
+     - 399.9
+     - 13.9
    * - ``scan_out``
      - ``clk_core``
      - output 444
-     - 428.8
-     - 31.0
+     - 424.8
+     - 28.7
    * - resets
      - own clock
      - input 444, 889
-     - 304.1
+     - 286.5
      - not timed
 
 The load pipes must never present the same granule offset (address bits 5:4)
@@ -321,12 +326,12 @@ Power and IR drop
 
 The workload power below is the bench's sustained workload run (one store and
 two loads every cycle, lines draining), on the final netlist, with the
-activity of the sign-off run on run 4's layout. Each macro counts its Liberty
+activity of the sign-off run on run 13's layout. Each macro counts its Liberty
 power plus the 2.5 mW of the specification. The macros have a typical view
 only, so every figure that includes them is an estimate. The typical corner
-gives 71.86 mW here against sign-off's 71.94 mW.
+gives 71.37 mW here against sign-off's 71.45 mW.
 
-.. list-table:: Workload power in mW, layout of run 4
+.. list-table:: Workload power in mW, layout of run 13
    :header-rows: 1
 
    * - corner
@@ -336,36 +341,36 @@ gives 71.86 mW here against sign-off's 71.94 mW.
      - leakage (estimate)
      - cell leakage
    * - SS, 0.63 V, 100 C
-     - 70.67
-     - 10.80
+     - 70.19
+     - 10.33
      - 59.87
-     - 2.006
-     - 0.974
+     - 1.893
+     - 0.861
    * - TT, 0.70 V, 25 C
-     - 71.86
-     - 11.99
+     - 71.37
+     - 11.50
      - 59.87
-     - 1.134
-     - 0.103
+     - 1.125
+     - 0.094
    * - FF, 0.77 V, 0 C
-     - 75.47
-     - 15.61
+     - 74.83
+     - 14.96
      - 59.87
-     - 1.088
-     - 0.057
+     - 1.084
+     - 0.052
 
-For 128 instances this is about 9.2 W at TT under the workload, of which
+For 128 instances this is about 9.1 W at TT under the workload, of which
 7.7 W is the macros' estimate.
 
 The specification allows 2% static drop per rail, and the plan shares it
 equally between the block and your grid above the M9 straps (Vanth-STB plan,
 section Floorplan). At the typical workload
 power, with ideal supplies at every strap, sign-off measured the drops below
-(Vanth-STB runs, run 4). ``VSS`` is 0.12 points over the block's share, so your
-grid may drop at most 0.88% on ``VSS`` (6.2 mV at 0.70 V) and 1% on ``VDD``.
-Both figures rest on the macros' power estimate.
+(Vanth-STB runs, runs 11 and 13). Both rails are within the block's share, so
+your grid may drop 1% (7.0 mV at 0.70 V) on each. Both figures rest on the
+macros' power estimate.
 
-.. list-table:: Static drop, layout of run 4
+.. list-table:: Static drop, layout of run 13
    :header-rows: 1
 
    * - rail
@@ -374,17 +379,18 @@ Both figures rest on the macros' power estimate.
      - worst place
    * - ``VDD``
      - 1%
-     - 0.76% (5.3 mV)
-     - macro ``g_bank[1].u_bank.u_low``
+     - 0.63% (4.42 mV)
+     - macro ``g_bank[1].u_bank.u_high``
    * - ``VSS``
      - 1%
-     - 1.12% (7.84 mV)
-     - ``macro_clock_buffer_0``
+     - 0.60% (4.17 mV)
+     - macro ``g_bank[1].u_bank.u_high``
 
 Scan
 ----
 
-The block has full scan with eight chains, stitched by location. The only
+The block has full scan with eight chains, stitched by location and ordered
+again by clock leaf cluster once the clock tree is built. The only
 flops left out are the four synchronizer flops with asynchronous clear. One
 lockup latch (``scan_lockup_0``, chain 4) sits where a chain passes from
 ``clk_cfg`` flops to ``clk_core`` flops.
@@ -408,8 +414,8 @@ lockup latch (``scan_lockup_0``, chain 4) sits where a chain passes from
    * - functional mode
      - ``scan_en`` and ``scan_mode`` at 0
 
-In shift the block has 4.72 ns of setup slack at SS and 10.0 ps of hold slack
-at FF (Vanth-STB runs, run 4).
+In shift the block has 4.71 ns of setup slack at SS and 11.7 ps of hold slack
+at FF (Vanth-STB runs, run 13).
 
 Estimates
 ---------

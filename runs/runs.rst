@@ -99,3 +99,57 @@ passed wherever it ran). Area is the standard-cell area in um2.
      - 0
      - not run
      - not run
+   * - 8 (run 8 record)
+     - 0906f6d, 581b170 and 059d55a (bench)
+     - mutants only, seeds 2 and 3; function and gate-level checks
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - 9 (run 9 record)
+     - 352042f
+     - faults only: 10 of 10 own-check faults caught, no check changed
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - 10 (run 10 record)
+     - a9d0c86, layout of run 4
+     - hand-off views and timing models against flat timing
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - 11 (run 11 record)
+     - f2f316e
+     - layout rebuilt; sign-off checks but function checks and goals
+     - +71.8
+     - 0
+     - +8.3
+     - 0
+     - 0
+     - 9,471
+   * - 12 (run 12 record)
+     - trial checkout, flow of 7641c9a
+     - clock tree and hold trials to the final layout, timing checks
+     - +81.0
+     - 0
+     - +11.7
+     - 0
+     - 0
+     - 8,691
+   * - 13 (run 13 record)
+     - 7641c9a, clean clone
+     - make signoff with --record, every own check and fault
+     - +81.0
+     - 0
+     - +11.7
+     - 0
+     - 0
+     - 8,691

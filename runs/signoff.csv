@@ -7,16 +7,16 @@ vanth_stb,bench_stores_per_kcycle,1000
 vanth_stb,bench_tag_lines_per_kcycle,250
 vanth_stb,bench_window_end_ns,5591
 vanth_stb,bench_window_start_ns,1147
-vanth_stb,cell_area_um2,9541.28
+vanth_stb,cell_area_um2,8691.07
 vanth_stb,core_area_um2,21600.2
 vanth_stb,die_area_um2,22900.3
 vanth_stb,excepted_endpoints,16
 vanth_stb,exceptions,12
-vanth_stb,hold_slack_ns,0.009965
+vanth_stb,hold_slack_ns,0.011682
 vanth_stb,max_delays_ns,13.333
 vanth_stb,period_ns,1.111
-vanth_stb,power_mw,71.9395
-vanth_stb,setup_slack_ns,0.084779
+vanth_stb,power_mw,71.4501
+vanth_stb,setup_slack_ns,0.080987
 vanth_stb,synth_cells,51973
 vanth_stb,timed_endpoints,48422
-vanth_stb,wire_length_um,503707
+vanth_stb,wire_length_um,511589
