@@ -25,7 +25,11 @@ same flow files.
 
 The record check is not applicable in a recording run: it wrote 21 figures to
 runs/signoff.csv, which this commit takes in. The faults check planted all
-eleven faults under the project's own checks, and each was caught.
+eleven faults under the project's own checks, and each was caught. A twelfth,
+a clock slew limit that the tree does not meet, was added afterwards under the
+clock report and caught in a faults-only run on this layout (12 of 12, 201 s).
+The power report has none, because it reads the activity that the same
+sign-off run writes.
 
 .. list-table::
    :header-rows: 1

@@ -124,6 +124,13 @@ says = "FAIL  macro column"
 needs = ["build/place/vanth_stb.def"]
 
 [[fault]]
+name = "clock_report_slew_over_limit"
+patch = "tests/faults/clock_slew_limit.patch"
+command = "make clock-report"
+says = "clock pins over 50.0 ps"
+needs = ["build/flow/results/asap7/vanth_stb/base/6_final.odb", "build/flow/results/asap7/vanth_stb/base/6_final.spef", "build/flow/results/asap7/vanth_stb/base/6_final.v"]
+
+[[fault]]
 name = "lef_pin_dropped"
 build = "python3 tests/faults/drop_lef_pin.py build/handoff/vanth_stb.lef dr_ready"
 command = "make check-views"

@@ -48,8 +48,9 @@ Closed:
 - The project's own checks pass on that layout: the scan shift run through
   all eight chains, the four-state reset run, the design figures, the
   manufacturability rules report, the clock report, the power report at SS,
-  TT and FF, and the hand-off view check. Each fails on a fault planted under
-  it, and sign-off's faults check runs all eleven (runs/r09_own_check_faults.rst).
+  TT and FF, and the hand-off view check. Sign-off's faults check plants
+  twelve faults under all of them but the power report, and each is caught
+  (runs/r09_own_check_faults.rst, runs/r13_signoff.rst).
 - Hold is closed at its causes (runs/r12_hold_closure.rst): hold buffers fell
   from 11,637 to 1,321 (2.3% of placed cells) by ordering the scan chains
   by clock leaf after the tree, clocking the macros' write ports early through
@@ -90,6 +91,10 @@ Open:
 - The hand-off's mode constraints source the sign-off tool's helper for the
   port budgets, so a core flow without it must replace the helper's reference
   pin (doc/integration.rst, section Hand-off views).
+- The power report has no planted fault in sign-off's faults check, because
+  it reads the activity that the same sign-off run writes, which a planted
+  copy does not have. It was seen to fail by hand on a sign-off figure
+  changed by 20%.
 - The largest clock slew on the tree is 90 ps at SS, at the input of the
   macros' write root; no limit applies to it, and the registers' clock pins
   see 30.2 ps at TT.
