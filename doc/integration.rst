@@ -476,22 +476,22 @@ stripes, and every port and clock of each timing model.
 Each timing model is written in a session of its own, with one corner loaded,
 from the functional or shift constraints without their driving cells. Run 10
 compared every model with flat timing of the final netlist and parasitics, port
-group by port group (``make compare-models``). Input setup and hold agreed
-exactly and clock to output within 0.7 ps, with two exceptions that you must
-allow for:
+group by port group (``make compare-models``), and was repeated on the layout
+of run 13. Input setup and hold agreed exactly and clock to output within
+0.8 ps, with two exceptions that you must allow for:
 
 - The models' delay arcs carry no derate, while their setup and hold arcs
   already hold the block's derated paths. Apply the core's 5% cell derate to
   the block's cell as to any other cell. Without it, clock to output was up
   to 32 ps optimistic.
 - The models turn each reset input into a setup arc against its clock and
-  credit it with the synchronizer's clock latency (237 ps at SS). The block's
+  credit it with the synchronizer's clock latency (240 ps at SS). The block's
   constraints bound the reset with a maximum delay that gives no such credit,
   so time the reset pins flat if you keep that bound.
 
 No port reaches a macro without a register between them, so no port arc rests
-on the macros' typical-only view. Only the models' minimum period of
-``clk_core`` does.
+on the macros' typical-only view, and on the layout of run 13 the models'
+minimum period of ``clk_core`` rests on a register path too.
 
 The mode constraints source the sign-off tool's ``sdc.tcl`` for the helper
 that counts port budgets from the block's mean register latency. A core flow

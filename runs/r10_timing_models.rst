@@ -262,3 +262,24 @@ sign-off helper for their mean-arrival budgets, which a core's constraints
 cannot read without it. The whole sign-off was not run. The faults check
 (``signoff run ... --only faults``) passed, with ``make check-views``
 failing on an abstract that lacks ``dr_ready`` and passing on the clean copy.
+
+Repeated on the layout of run 13
+--------------------------------
+
+``make compare-models`` ran again on the hand-off views of run 13 (commit
+7641c9a), the layout of release 1.0, on 2026-12-24:
+
+.. code-block:: text
+
+   compare: input setup: largest difference +239.6 ps, reset, mode func at ss
+   compare: input hold: largest difference +0.0 ps, store, mode func at ss
+   compare: output max: largest difference -0.8 ps, forward, mode func at tt
+   compare: output min: largest difference -0.2 ps, forward, mode func at ss
+   compare: no port reaches the typical-only SRAM view without a register between
+   compare: func ss: worst slack inside the block 65.6 ps, from the SRAMs 686.9 ps, into them 101.2 ps, so the minimum period rests on register paths
+   compare: 156 figures of 2 modes at 3 corners compared
+
+The reset arcs differ by the synchronizer's clock latency as before, and every
+other arc agrees within 0.8 ps. The minimum period at SS now rests on a
+register path, with the paths into the SRAMs 35.6 ps behind, so it no longer
+depends on the SRAM view.

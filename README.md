@@ -61,7 +61,7 @@ Closed:
 - The block's own static drop is 0.63%, within the plan's 1% for the block
   (runs/r11_block_drop.rst).
 - The timing models agree with flat timing of the final netlist and
-  parasitics within 0.7 ps on every port group, with the two caveats that the
+  parasitics within 0.8 ps on every port group, with the two caveats that the
   integration notes give (runs/r10_timing_models.rst).
 - The four design reviews are recorded in doc/design_review.rst, each case
   with a bench run or a layout run that covers it.
