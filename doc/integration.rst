@@ -110,8 +110,8 @@ Supply and reserved tracks
 vertical, 2.0 um wide and 13 per net, on a pitch of 10 um for each net, so the
 two nets alternate every 5 um. Their centres are at x = 4.16 + 10k um for
 ``VSS`` and x = 9.16 + 10k um for ``VDD`` (k = 0 to 12), and they run the
-height of the core, from y = 2.151 to 170.379 um. Below them the block has M8
-straps of the same width and pitch, M7 straps of 0.288 um on tracks 28
+height of the core, from y = 2.151 to 170.379 um. Below them the block has
+horizontal M8 straps, 2.0 um wide on a pitch of 6 um for each net, M7 straps of 0.288 um on tracks 28
 (``VDD``) and 52 (``VSS``) of every 64, M5 and M6 straps, and M1 and M2 rails.
 Connect your grid to all 26 straps, because the drop figures below assume a
 supply at every strap.
