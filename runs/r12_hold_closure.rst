@@ -24,9 +24,13 @@ the flow of run 4, with its 15 ps margin, the report read:
      macro          1079       -43.3   -39.3   -38.3  g_bank[0].u_bank.u_low/wdata_in[16]
      ports           370       -32.8  -282.8  -280.3  u_load1.look_address[17]$_DFF_P_/D
      clk_core        567         1.0   -27.2   -22.9  u_load1.read_tag_row[0]$_DFF_P_/D
+     clk_cfg           0
+     between           0
 
 Skew is launch minus capture latency with the hold uncertainty of 8 ps, so
--8.8 ps is a pair on one leaf buffer. The four classes have four causes:
+-8.8 ps is a pair on one leaf buffer. No path inside ``clk_cfg`` or between
+the two clocks fell under the margin, since ``clk_cfg``'s tree is delayed at
+its root to meet ``clk_core``'s registers. The four classes have four causes:
 
 - Scan: the chains are stitched after global placement, and 6,112 times a
   chain passed from one leaf buffer to another. A shift path has no logic, so
@@ -78,6 +82,8 @@ report read:
      macro             5         6.4   -40.2   -32.8  g_bank[1].u_bank.u_low/raddr_in[2]
      ports           379       -35.0  -295.7  -292.5  u_load0.look_address[37]$_DFF_P_/D
      clk_core        247         1.3   -30.8   -24.3  u_core_reset.release_second$_DFF_PN0_/D
+     clk_cfg           0
+     between           0
 
 Results
 -------
