@@ -153,3 +153,12 @@ passed wherever it ran). Area is the standard-cell area in um2.
      - 0
      - 0
      - 8,691
+   * - 14 (run 14 record)
+     - 2238c86, clean clone
+     - make release: make signoff and the release bars, release 1.0
+     - +81.0
+     - 0
+     - +11.7
+     - 0
+     - 0
+     - 8,691

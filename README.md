@@ -17,10 +17,12 @@ doc/integration.rst for placing, clocking, powering and timing the block, and
 
 ## Targets and results
 
-Figures are from the whole sign-off of the layout built from commit 7641c9a
-(run 13, runs/r13_signoff.rst), which gave SIGNOFF PASS and is recorded in
-runs/signoff.csv. Later commits change documents and records only, and the
-release run rebuilt the same layout (runs/runs.rst).
+Figures are from the release run (run 14, runs/r14_release.rst): `make
+release` on a clean checkout of commit 2238c86 rebuilt the layout, passed
+`make signoff` and then the sign-off with the release bars, SIGNOFF PASS both
+times. Its layout and figures equal those of run 13 on commit 7641c9a, which
+recorded them in runs/signoff.csv. Later commits change documents and records
+only.
 
 | target | specification | measured |
 |---|---|---|
@@ -41,10 +43,10 @@ release run rebuilt the same layout (runs/runs.rst).
 
 Closed:
 
-- The whole sign-off passes (`signoff run signoff/vanth_stb.toml`, SIGNOFF
-  PASS, 29 checks) with the figures above, and `make signoff` from a clean
-  checkout of 7641c9a rebuilt the layout and passed it with every project
-  check and every planted fault (run 13).
+- Release 1.0: `make release` on a clean checkout of 2238c86 passed `make
+  signoff` (SIGNOFF PASS, 30 checks, with every project check and every
+  planted fault) and the sign-off with the release bars, with nothing open
+  (run 14). Run 13 recorded the same layout's figures with `--record`.
 - The project's own checks pass on that layout: the scan shift run through
   all eight chains, the four-state reset run, the design figures, the
   manufacturability rules report, the clock report, the power report at SS,
