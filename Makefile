@@ -16,6 +16,7 @@ include tools/tools.mk
 -include flow/flow.mk
 -include mk/checks.mk
 -include mk/handoff.mk
+-include mk/eco.mk
 -include mk/signoff.mk
 
 .PHONY: synth equiv early model ci test FORCE
