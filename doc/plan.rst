@@ -120,9 +120,11 @@ Load pipeline
        slot of the store pipe; for each class of match (open, slot 1, slot 0)
        the row, the granule's 16 mask bits, its tag and held bit are selected
        and flopped at edge ``t+1``, together with the region matches' held and
-       tag bits
+       tag bits; retry reason 6 (``CTRL.NO_FORWARD`` with any line match or
+       tag holder) is flopped at edge ``t+1`` into the retry bit and a refused
+       bit of its own
    * - ``t+2``
-     - youngest line match, retry reasons 1, 2, 3 and 5, bank request (none
+     - youngest line match, retry reasons 1, 2, 3, 5 and 6, bank request (none
        for a load already bound for retry), arbitration with the drain, macro
        read at edge ``t+2``
    * - ``t+3``
@@ -142,6 +144,39 @@ row freed at edge ``t+1`` is written again at edge ``t+3`` at the earliest.
 A load bound for retry sends no bank request. This keeps replayed loads that
 are retried for another reason off the bank that the drain needs, which would
 otherwise deadlock the drain behind them.
+
+Forwarding off
+~~~~~~~~~~~~~~
+
+``CTRL.NO_FORWARD`` lets the core turn forwarding off, for example while it
+debugs a forwarding fault or runs a memory-ordering test. It is added in
+release 1.1 as a functional ECO on the routed 1.0 layout, so the change is
+kept to a few gates beside registers that 1.0 already has.
+
+The bit is a flop of the settings register on ``clk_cfg``, next to ``FLUSH``
+and written by the same byte strobe. Each load pipe reads it in the lookup
+stage (``t+1``) and ANDs it with the OR of the load's 44 line-hit signals and
+its three tag-holder bits (open, slot 1 and slot 0). The result is ORed into
+the retry bit flopped at edge ``t+1`` (the one that carries reason 1, and
+reason 5 on pipe 1), so the load sends no bank request in ``t+2`` and is
+answered with retry in ``t+5``. A second new flop carries the same bit into
+``t+3``, where it is ORed into the drain-wanted bit that reasons 2 and 3
+already use, so the load's open line entry and open tag entry become
+eligible to drain by the path that 1.0 has.
+
+The path from the ``NO_FORWARD`` flop to the retry flops is timed as one
+``clk_core`` cycle, as every path from the configuration registers is. A
+write performed at ``clk_cfg`` edge ``E`` therefore applies to loads
+presented in cycle ``E`` or later, and a reset of ``clk_cfg`` alone clears
+the bit at the third ``clk_cfg`` edge after the fall of ``rst_cfg_n``, with
+the other settings.
+
+The ECO adds three flops (``u_cfg.no_forward_q`` and ``u_loadN.match_refused``
+on each pipe), the two OR trees, a few gates and the ``CTRL`` read-data bit.
+The new flops are scan flops on existing leaves of their gated clocks
+(the settings gate and each pipe's match-stage gate) and are stitched into
+the nearest chain of their clock. Cells go into fill sites next to their
+loads, and no cell of 1.0 moves.
 
 Drain
 -----

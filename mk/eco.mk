@@ -34,3 +34,19 @@ $(ECO_SYNTH_DIR)/vanth_stb.v: $(ECO_SRC)/design.json $(FUNC_SDC) tools/synth.tcl
 	mkdir -p $(ECO_SYNTH_DIR)
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) synth SYNTH_DIR=$(ECO_SYNTH_DIR) \
 	  RTL_FILES="$(ECO_RTL_FILES)"
+
+# Released layout that the ECO starts from: the final DEF of release 1.0 (run 14), which make must
+# rebuild exactly from the released RTL and scripts
+BASE_DEF := build/final/vanth_stb.def
+BASE_DEF_SHA256 := bc58bf6e95cd0d5bbbc8d387855fb455d9ca8e0aa677b393df2536bb639110cb
+
+.PHONY: check-base
+
+check-base:
+	@test -s $(BASE_DEF) || { echo "check-base: FAIL  $(BASE_DEF) is missing"; exit 1; }
+	@sum=$$(sha256sum $(BASE_DEF) | cut -d' ' -f1); \
+	if [ "$$sum" = "$(BASE_DEF_SHA256)" ]; then \
+	  echo "check-base: PASS  $(BASE_DEF) equals the release 1.0 layout ($$sum)"; \
+	else \
+	  echo "check-base: FAIL  $(BASE_DEF) has SHA-256 $$sum, release 1.0 has $(BASE_DEF_SHA256)"; exit 1; \
+	fi

@@ -68,3 +68,81 @@ reason = "the slave answers OKAY (0) or SLVERR (2) only, so bit 0 of each respon
 what = "unread_input"
 names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]", "axi_wdata[16]", "axi_wdata[17]", "axi_wdata[18]", "axi_wdata[19]", "axi_wdata[20]", "axi_wdata[21]", "axi_wdata[22]", "axi_wdata[23]", "axi_wdata[24]", "axi_wdata[25]", "axi_wdata[26]", "axi_wdata[27]", "axi_wdata[28]", "axi_wdata[29]", "axi_wdata[30]", "axi_wdata[31]", "axi_wstrb[2]", "axi_wstrb[3]"]
 reason = "registers are word aligned and no register has a bit above 15, so these bits and strobes carry nothing"
+
+# Own checks, each on a damaged copy of the ECO layout
+[[fault]]
+name = "rules_clock_trunk_on_m4"
+build = "python3 tests/faults/clock_trunk_on_m4.py --def build/eco/final/vanth_stb.def"
+command = "make eco-rules-report"
+says = "VIOLATION  clock trunk layers"
+needs = ["build/eco/final/vanth_stb.def"]
+
+[[fault]]
+name = "rules_wire_in_m7_stripe"
+build = "python3 tests/faults/m7_stripe_wire.py --def build/eco/final/vanth_stb.def"
+command = "make eco-rules-report"
+says = "VIOLATION  reserved stripes"
+needs = ["build/eco/final/vanth_stb.def"]
+
+[[fault]]
+name = "rules_padding_closed"
+build = "python3 tests/faults/padding_removed.py --def build/eco/final/vanth_stb.def"
+command = "make eco-rules-report"
+says = "VIOLATION  padding"
+needs = ["build/eco/final/vanth_stb.def"]
+
+[[fault]]
+name = "scan_chain_link_broken"
+build = "python3 tests/faults/scan_link_broken.py --def build/eco/final/vanth_stb.def"
+command = "make eco-scan-shift"
+says = "branches or ends after"
+needs = ["build/eco/final/vanth_stb.def"]
+
+[[fault]]
+name = "scan_enable_held_low"
+build = "python3 tests/faults/scan_enable_cut.py --def build/eco/final/vanth_stb.def"
+command = "make eco-scan-shift"
+says = "7 of 8 chains passed"
+needs = ["build/eco/final/vanth_stb.def"]
+
+[[fault]]
+name = "four_state_control_unknown"
+build = "python3 tests/faults/control_output_unknown.py --def build/eco/final/vanth_stb.def"
+command = "make eco-four-state"
+says = "FAIL  st_empty unknown"
+needs = ["build/eco/synth/vanth_stb.v", "build/eco/final/vanth_stb.def"]
+
+[[fault]]
+name = "figures_port_on_east_edge"
+build = "python3 tests/faults/port_wrong_edge.py --def build/eco/final/vanth_stb.def"
+command = "make eco-design-figures"
+says = "FAIL  pin edge store"
+needs = ["build/eco/final/vanth_stb.def", "build/eco/synth/vanth_stb.v", "build/eco/final/vanth_stb.spef"]
+
+[[fault]]
+name = "figures_outline_aspect"
+build = "python3 tests/faults/outline_aspect.py --def build/eco/final/vanth_stb.def"
+command = "make eco-design-figures"
+says = "FAIL  outline aspect"
+needs = ["build/eco/final/vanth_stb.def", "build/eco/synth/vanth_stb.v", "build/eco/final/vanth_stb.spef"]
+
+[[fault]]
+name = "clock_layers_trunk_on_m4"
+build = "python3 tests/faults/clock_trunk_on_m4.py --def build/eco/final/vanth_stb.def"
+command = "make eco-check-clock-layers"
+says = "FAIL  trunk nets"
+needs = ["build/eco/final/vanth_stb.def"]
+
+[[fault]]
+name = "clock_report_slew_over_limit"
+patch = "tests/faults/clock_slew_limit.patch"
+command = "make eco-clock-report"
+says = "clock pins over 50.0 ps"
+needs = ["build/eco/final/vanth_stb.odb", "build/eco/final/vanth_stb.spef", "build/eco/final/vanth_stb.v"]
+
+[[fault]]
+name = "lef_pin_dropped"
+build = "python3 tests/faults/drop_lef_pin.py build/handoff/vanth_stb.lef dr_ready"
+command = "make eco-check-views"
+says = "DEF ports without a LEF pin (1): dr_ready"
+needs = ["build/eco/final/vanth_stb.def", "build/handoff/vanth_stb.gds", "build/handoff/vanth_stb.lef", "build/handoff/vanth_stb.v", "build/handoff/vanth_stb.spef", "build/handoff/vanth_stb_func_ss.lib", "build/handoff/vanth_stb_func_tt.lib", "build/handoff/vanth_stb_func_ff.lib", "build/handoff/vanth_stb_shift_ss.lib", "build/handoff/vanth_stb_shift_tt.lib", "build/handoff/vanth_stb_shift_ff.lib"]
