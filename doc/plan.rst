@@ -155,17 +155,25 @@ kept to a few gates beside registers that 1.0 already has.
 
 The bit is a flop of the settings register on ``clk_cfg``, next to ``FLUSH``
 and written by the same byte strobe. Each load pipe reads it in the lookup
-stage (``t+1``) and ANDs it with the OR of the load's 44 line-hit signals and
-its three tag-holder bits (open, slot 1 and slot 0). The result is ORed into
-the retry bit flopped at edge ``t+1`` (the one that carries reason 1, and
-reason 5 on pipe 1), so the load sends no bank request in ``t+2`` and is
-answered with retry in ``t+5``. A second new flop carries the same bit into
-``t+3``, where it is ORed into the drain-wanted bit that reasons 2 and 3
-already use, so the load's open line entry and open tag entry become
-eligible to drain by the path that 1.0 has.
+stage (``t+1``) and ANDs it with the OR of the load's 44 line-hit signals
+(open and draining entries alike) and its three tag-holder bits (open,
+slot 1 and slot 0). The result is ORed into the retry bit flopped at edge
+``t+1`` (the one that carries reason 1, and reason 5 on pipe 1), so the load
+sends no bank request in ``t+2`` and is answered with retry in ``t+5``. A
+second new flop, loaded at edge ``t+1`` beside the retry bit, is ORed in
+``t+2`` into the drain-wanted bit that reasons 2 and 3 already use. That bit
+is flopped at edge ``t+2``, so the load's open line entry and open tag entry
+are requested to drain in ``t+3`` by the path that 1.0 has, and are
+eligible from ``t+4``. Both new pipe flops sit behind the same clock gates
+as the stage registers beside them, so they always belong to the load in
+their stage.
 
 The path from the ``NO_FORWARD`` flop to the retry flops is timed as one
-``clk_core`` cycle, as every path from the configuration registers is. A
+``clk_core`` cycle, as every path from the configuration registers is. The
+path that matters is the one from the line compare through the new OR tree,
+which is shorter than the existing path from the compare through the
+youngest-match select to the mask flops, and its slack at SS is given in the
+ECO's run record. A
 write performed at ``clk_cfg`` edge ``E`` therefore applies to loads
 presented in cycle ``E`` or later, and a reset of ``clk_cfg`` alone clears
 the bit at the third ``clk_cfg`` edge after the fall of ``rst_cfg_n``, with
