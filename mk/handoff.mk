@@ -7,11 +7,18 @@ HANDOFF_WORK := build/handoff_work
 HANDOFF_RESULTS ?= $(CURDIR)/build/flow/results/asap7/vanth_stb/base
 HANDOFF_DB ?= $(HANDOFF_RESULTS)/6_final.odb
 HANDOFF_NETLIST ?= $(HANDOFF_RESULTS)/6_final.v
-HANDOFF_SPEF ?= $(HANDOFF_RESULTS)/6_final.spef
 HANDOFF_GDS ?= build/final/vanth_stb.gds
 HANDOFF_DEF ?= build/final/vanth_stb.def
+# Parasitics extracted from HANDOFF_DEF as sign-off extracts them, unless a file is named
+HANDOFF_EXTRACTED := $(HANDOFF_WORK)/vanth_stb.spef
+HANDOFF_SPEF ?= $(HANDOFF_EXTRACTED)
 HANDOFF_RULES ?= $(REPORT_DIR)/rules.txt
 HANDOFF_SCRIPTS := scripts/handoff_views.tcl scripts/handoff_stripes.tcl
+# Sign-off configuration of the layout, and the run whose port slack the hand-off must repeat. The
+# hand-off makes its own run with the slack checks alone when none is named.
+HANDOFF_SIGNOFF_CONFIG ?= signoff/vanth_stb.toml
+HANDOFF_OWN_RUN := build/signoff/handoff
+HANDOFF_SIGNOFF_RUN ?= $(HANDOFF_OWN_RUN)
 
 # Corner libraries: both flavours of the kit's cells, and the macro, which has a typical view only
 handoff_libs = $(foreach flavour,LVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,\
@@ -24,23 +31,40 @@ HANDOFF_CORNERS := ss tt ff
 HANDOFF_MODES := func shift
 HANDOFF_SDC_func = $(FUNC_SDC)
 HANDOFF_SDC_shift = $(SHIFT_SDC)
+HANDOFF_LEFS = $(KIT_LEFS)
+TIMER ?= sta
 
 HANDOFF_MODELS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
 	$(HANDOFF_DIR)/vanth_stb_$(mode)_$(corner).lib))
-HANDOFF_COPIES := $(addprefix $(HANDOFF_DIR)/vanth_stb,.gds .v .spef _func.sdc _shift.sdc _rules.txt)
-HANDOFF_VIEWS := $(HANDOFF_COPIES) $(HANDOFF_DIR)/vanth_stb.lef $(HANDOFF_MODELS)
+HANDOFF_CONSTRAINTS := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/vanth_stb_$(mode).sdc)
+HANDOFF_COPIES := $(addprefix $(HANDOFF_DIR)/vanth_stb,.gds .v .spef _rules.txt)
+HANDOFF_VIEWS := $(HANDOFF_COPIES) $(HANDOFF_DIR)/vanth_stb.lef $(HANDOFF_CONSTRAINTS) $(HANDOFF_MODELS)
 
-.PHONY: handoff check-views
+.PHONY: handoff check-views handoff-signoff
 
 # Drop files that are no view of this hand-off, such as models of a corner no longer written, so that
 # the folder holds exactly what the check reads
 handoff: $(HANDOFF_VIEWS)
 	find $(HANDOFF_DIR) -maxdepth 1 -type f $(foreach view,$(notdir $(HANDOFF_VIEWS)),! -name '$(view)') -print -delete
+	$(MAKE) --no-print-directory handoff-signoff
 	$(MAKE) --no-print-directory check-views
 	@echo "handoff: $(words $(HANDOFF_VIEWS)) views in $(HANDOFF_DIR)"
 
-# Check the views as they stand, and never rebuild one
+# Run sign-off's slack checks on the layout when the named run did not time it. A run named on the command
+# line is never overwritten. The run may fail on slack and still serve the comparison.
+handoff-signoff:
+	if python3 scripts/check_handoff_timing.py same-layout --signoff-run $(HANDOFF_SIGNOFF_RUN) --def $(HANDOFF_DEF); then \
+	  echo "handoff: $(HANDOFF_SIGNOFF_RUN) timed $(HANDOFF_DEF)"; \
+	elif [ "$(HANDOFF_SIGNOFF_RUN)" = "$(HANDOFF_OWN_RUN)" ]; then \
+	  signoff run $(HANDOFF_SIGNOFF_CONFIG) --only slack -j $(THREADS) --out $(HANDOFF_SIGNOFF_RUN) \
+	    || test -s $(HANDOFF_SIGNOFF_RUN)/report.json; \
+	else \
+	  echo "handoff: $(HANDOFF_SIGNOFF_RUN) did not time $(HANDOFF_DEF)"; exit 1; \
+	fi
+
+# Check the views as they stand, and never rebuild one. Both checks run, so that one call reports every miss.
 check-views:
+	status=0; \
 	python3 scripts/check_views.py --folder $(HANDOFF_DIR) --def $(HANDOFF_DEF) --config flow/config.mk \
 	  --gds $(HANDOFF_DIR)/vanth_stb.gds --lef $(HANDOFF_DIR)/vanth_stb.lef \
 	  --netlist $(HANDOFF_DIR)/vanth_stb.v --spef $(HANDOFF_DIR)/vanth_stb.spef \
@@ -49,24 +73,58 @@ check-views:
 	    --liberty $(mode):$(corner)=$(HANDOFF_DIR)/vanth_stb_$(mode)_$(corner).lib)) \
 	  --rules $(HANDOFF_DIR)/vanth_stb_rules.txt \
 	  --clock clk_core --clock clk_cfg --untimed scan_en --untimed scan_mode \
-	  --scan-in scan_in --scan-out scan_out --signoff signoff/vanth_stb.toml
+	  --scan-in scan_in --scan-out scan_out --signoff $(HANDOFF_SIGNOFF_CONFIG) || status=1; \
+	python3 scripts/check_handoff_timing.py compare --def $(HANDOFF_DEF) --signoff-run $(HANDOFF_SIGNOFF_RUN) \
+	  --netlist $(HANDOFF_DIR)/vanth_stb.v --spef $(HANDOFF_DIR)/vanth_stb.spef \
+	  $(foreach mode,$(HANDOFF_MODES),--sdc $(mode)=$(HANDOFF_DIR)/vanth_stb_$(mode).sdc) \
+	  $(foreach corner,ss ff,$(foreach library,$(HANDOFF_LIBS_$(corner)),--liberty $(corner)=$(library))) \
+	  --setup-corner ss --hold-corner ff --timer "$(TIMER) -no_init -no_splash -threads 1 -exit" \
+	  --jobs $(if $(filter 1,$(THREADS)),1,2) --work $(HANDOFF_WORK)/ports \
+	  --clock clk_core --clock clk_cfg --untimed scan_en --untimed scan_mode \
+	  --no-hold rst_core_n --no-hold rst_cfg_n --scan scan_in --scan scan_out \
+	  --signoff $(HANDOFF_SIGNOFF_CONFIG) || status=1; \
+	exit $$status
 
 # Stop on a missing input, since the hand-off never rebuilds the layout
-$(HANDOFF_DB) $(HANDOFF_NETLIST) $(HANDOFF_SPEF) $(HANDOFF_GDS) $(HANDOFF_DEF) $(FUNC_SDC) $(SHIFT_SDC):
+$(HANDOFF_DB) $(HANDOFF_NETLIST) $(filter-out $(HANDOFF_EXTRACTED),$(HANDOFF_SPEF)) $(HANDOFF_GDS) $(HANDOFF_DEF) $(FUNC_SDC) $(SHIFT_SDC):
 	@echo "handoff: missing input $@"
 	@exit 1
+
+# Extract the parasitics from the routed DEF
+$(HANDOFF_EXTRACTED): $(HANDOFF_DEF) scripts/handoff_extract.tcl
+	@mkdir -p $(@D)
+	HANDOFF_DEF=$(HANDOFF_DEF) HANDOFF_LEFS="$(HANDOFF_LEFS)" HANDOFF_LIBS="$(HANDOFF_LIBS_tt)" \
+	  HANDOFF_RC=$(FLOW_HOME)/platforms/asap7/setRC.tcl HANDOFF_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
+	  HANDOFF_OUTPUT=$@ $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit scripts/handoff_extract.tcl \
+	  2>&1 | tee $(HANDOFF_WORK)/extract.log
+	test -s $@
+
+# Write each mode's constraints with the budget references measured on the layout, so that they source
+# nothing. All corners are loaded, so that one register serves each clock at every corner, and the clock
+# gates are opened in the libraries as sign-off opens them.
+define handoff_constraints
+$(HANDOFF_DIR)/vanth_stb_$(1).sdc: $(HANDOFF_SDC_$(1)) $(HANDOFF_DEF) $(HANDOFF_SPEF) scripts/handoff_constraints.tcl \
+	  scripts/handoff_liberty.py
+	@mkdir -p $$(@D) $(HANDOFF_WORK)
+	HANDOFF_MODE=$(1) HANDOFF_SDC=$(HANDOFF_SDC_$(1)) HANDOFF_DEF=$(HANDOFF_DEF) HANDOFF_SPEF=$(HANDOFF_SPEF) \
+	  HANDOFF_LEFS="$(HANDOFF_LEFS)" HANDOFF_CORNERS="$(HANDOFF_CORNERS)" \
+	  $(foreach corner,$(HANDOFF_CORNERS),HANDOFF_LIBS_$(corner)="$$$$(python3 scripts/handoff_liberty.py \
+	    --folder $(HANDOFF_WORK)/liberty $(HANDOFF_LIBS_$(corner)))") HANDOFF_OUTPUT=$$@ \
+	  $(OPENROAD) -no_init -no_splash -threads 1 -exit scripts/handoff_constraints.tcl \
+	  2>&1 | tee $(HANDOFF_WORK)/constraints_$(1).log
+	test -s $$@
+endef
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_constraints,$(mode))))
 
 # Write the rules report of the routed layout, which stops on a violation
 $(HANDOFF_RULES): $(HANDOFF_DEF) scripts/rules_report.py
 	$(MAKE) --no-print-directory rules-report CHECK_DEF=$(HANDOFF_DEF)
 	test -s $@
 
-# Copy the layout, netlist, parasitics, mode constraints and rules report
+# Copy the layout, netlist, parasitics and rules report
 $(HANDOFF_DIR)/vanth_stb.gds: $(HANDOFF_GDS)
 $(HANDOFF_DIR)/vanth_stb.v: $(HANDOFF_NETLIST)
 $(HANDOFF_DIR)/vanth_stb.spef: $(HANDOFF_SPEF)
-$(HANDOFF_DIR)/vanth_stb_func.sdc: $(FUNC_SDC)
-$(HANDOFF_DIR)/vanth_stb_shift.sdc: $(SHIFT_SDC)
 $(HANDOFF_DIR)/vanth_stb_rules.txt: $(HANDOFF_RULES)
 $(HANDOFF_COPIES):
 	@mkdir -p $(@D)

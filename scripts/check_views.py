@@ -355,8 +355,12 @@ def check_sdc(mode, path, clocks):
     created = set(re.findall(r"create_clock\s+-name\s+(\S+)", text))
     print(f"views: {mode}: {path}: clocks {' '.join(sorted(created))}")
     fail_list(f"{mode}: SDC creates no clock", sorted(set(clocks) - created))
+    # Stand alone: source nothing from outside the hand-off folder
+    folder = os.path.realpath(os.path.dirname(path))
     for sourced in re.findall(r"^\s*source\s+(\S+)", text, flags=re.M):
-        if not os.path.isfile(sourced):
+        if os.path.dirname(os.path.realpath(os.path.join(folder, sourced))) != folder:
+            fail(f"{mode}: SDC sources {sourced}, which lies outside the hand-off folder")
+        elif not os.path.isfile(os.path.join(folder, sourced)):
             fail(f"{mode}: SDC sources {sourced}, which is missing")
 
 
