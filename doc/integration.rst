@@ -467,7 +467,7 @@ stripes, and every port and clock of each timing model.
      - flat timing with ``read_spef -path``
    * - constraints
      - ``vanth_stb_func.sdc``, ``vanth_stb_shift.sdc``
-     - the block's constraints in each mode
+     - the block's constraints in each mode, standing alone
    * - rules report
      - ``vanth_stb_rules.txt``
      - clock-trunk layers, reserved M7 stripes and padding on the routed
@@ -493,7 +493,66 @@ No port reaches a macro without a register between them, so no port arc rests
 on the macros' typical-only view, and on the layout of run 13 the models'
 minimum period of ``clk_core`` rests on a register path too.
 
-The mode constraints source the sign-off tool's ``sdc.tcl`` for the helper
-that counts port budgets from the block's mean register latency. A core flow
-without that file must replace the helper's result with the reference pin that
-it names in the block's own runs.
+The hand-off constraints stand alone and source no file, so you can read
+them with ``read_sdc`` together with the hand-off netlist and parasitics. Each
+port budget counts from the mean register latency of its clock. The hand-off
+copy names one register clock pin per clock as the ``-reference_pin`` of every
+budget, the register nearest that mean at SS, TT and FF together, so the
+timer takes the right latency at whichever corner you load. On the 1.0 layout
+these are ``u_lines.g_entry[29].line_address[22]$_DFF_P_/CLK`` for
+``clk_core`` (mean 261.1, 198.7 and 164.3 ps at SS, TT and FF) and
+``u_cfg.watermark_q[1]$_DFFE_PP_/CLK`` for ``clk_cfg`` (274.9, 202.9 and
+160.8 ps). The header of each file names the layout that they were measured
+on. The pins exist in the flat netlist only, so with the timing models you
+count the budgets from the block's clock pin plus that mean. The parasitics
+are extracted from the routed DEF with the kit's wire and via resistances, as
+sign-off extracts them.
+
+Before timing the shift mode, drop the condition ``(ENA) + (!ENA * SE)``
+from the clock-gate cells of the kit's SEQ libraries, as sign-off does. With
+``scan_en`` held at 1 the timer cannot decide it and drops every register
+behind a gate.
+
+``make check-views`` times these views in fresh OpenSTA sessions, SS for
+setup and FF for hold, and holds each port item of the sign-off run to within
+1 ps. For the 1.0 layout the run was ``signoff run signoff/vanth_stb.toml
+--only slack`` (signoff 1.6d) on commit f388d84.
+
+.. list-table:: Port slack in ps, sign-off run against the hand-off views, layout of 1.0
+   :header-rows: 1
+
+   * - check, mode, corner
+     - port
+     - sign-off
+     - hand-off views
+     - difference
+   * - recovery, func, SS
+     - ``rst_core_n``
+     - 295.86
+     - 295.87
+     - +0.01
+   * - output setup, func, SS
+     - ``fw0_data[92]``
+     - 215.17
+     - 215.16
+     - -0.01
+   * - output hold, func, FF
+     - ``fw1_data[42]``
+     - 39.96
+     - 39.91
+     - -0.04
+   * - recovery, shift, SS
+     - ``rst_core_n``
+     - 5629.30
+     - 5629.27
+     - -0.03
+   * - output setup, shift, SS
+     - ``tg_addr[12]``
+     - 5518.40
+     - 5518.41
+     - +0.01
+   * - output hold, shift, FF
+     - ``fw1_data[42]``
+     - 39.96
+     - 39.91
+     - -0.04
