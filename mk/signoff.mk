@@ -22,8 +22,8 @@ ECO_LAYOUT_VARS := CHECK_DEF=$(ECO_FINAL)/vanth_stb.def CHECK_SYNTH=build/eco/sy
   LAYOUT_SPEF=$(ECO_FINAL)/vanth_stb.spef FINAL_OUT=$(CURDIR)/$(ECO_FINAL) \
   SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) CHECK_WORK=build/eco/checks REPORT_DIR=build/eco/reports \
   HANDOFF_DB=$(ECO_FINAL)/vanth_stb.odb HANDOFF_NETLIST=$(ECO_FINAL)/vanth_stb.v \
-  HANDOFF_SPEF=$(ECO_FINAL)/vanth_stb.spef HANDOFF_GDS=$(ECO_FINAL)/vanth_stb.gds \
-  HANDOFF_DEF=$(ECO_FINAL)/vanth_stb.def
+  HANDOFF_GDS=$(ECO_FINAL)/vanth_stb.gds HANDOFF_DEF=$(ECO_FINAL)/vanth_stb.def \
+  HANDOFF_SIGNOFF_CONFIG=signoff/vanth_stb_no_forward.toml
 ECO_CHECKS := $(SIGNOFF_CHECKS) check-clock-layers
 
 .PHONY: signoff release eco-checks $(addprefix eco-,$(ECO_CHECKS) handoff check-views compare-models)

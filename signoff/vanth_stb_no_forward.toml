@@ -145,4 +145,11 @@ name = "lef_pin_dropped"
 build = "python3 tests/faults/drop_lef_pin.py build/handoff/vanth_stb.lef dr_ready"
 command = "make eco-check-views"
 says = "DEF ports without a LEF pin (1): dr_ready"
-needs = ["build/eco/final/vanth_stb.def", "build/handoff/vanth_stb.gds", "build/handoff/vanth_stb.lef", "build/handoff/vanth_stb.v", "build/handoff/vanth_stb.spef", "build/handoff/vanth_stb_func_ss.lib", "build/handoff/vanth_stb_func_tt.lib", "build/handoff/vanth_stb_func_ff.lib", "build/handoff/vanth_stb_shift_ss.lib", "build/handoff/vanth_stb_shift_tt.lib", "build/handoff/vanth_stb_shift_ff.lib"]
+needs = ["build/eco/final/vanth_stb.def", "build/handoff/vanth_stb.gds", "build/handoff/vanth_stb.lef", "build/handoff/vanth_stb.v", "build/handoff/vanth_stb.spef", "build/handoff/vanth_stb_func.sdc", "build/handoff/vanth_stb_shift.sdc", "build/handoff/vanth_stb_rules.txt", "build/handoff/vanth_stb_func_ss.lib", "build/handoff/vanth_stb_func_tt.lib", "build/handoff/vanth_stb_func_ff.lib", "build/handoff/vanth_stb_shift_ss.lib", "build/handoff/vanth_stb_shift_tt.lib", "build/handoff/vanth_stb_shift_ff.lib", "build/signoff/handoff/report.json"]
+
+[[fault]]
+name = "handoff_sdc_reference_dropped"
+build = "python3 tests/faults/drop_sdc_reference.py build/handoff/vanth_stb_func.sdc core_clock"
+command = "make eco-check-views"
+says = "at rst_core_n differs from sign-off by"
+needs = ["build/eco/final/vanth_stb.def", "build/handoff/vanth_stb.gds", "build/handoff/vanth_stb.lef", "build/handoff/vanth_stb.v", "build/handoff/vanth_stb.spef", "build/handoff/vanth_stb_func.sdc", "build/handoff/vanth_stb_shift.sdc", "build/handoff/vanth_stb_rules.txt", "build/handoff/vanth_stb_func_ss.lib", "build/handoff/vanth_stb_func_tt.lib", "build/handoff/vanth_stb_func_ff.lib", "build/handoff/vanth_stb_shift_ss.lib", "build/handoff/vanth_stb_shift_tt.lib", "build/handoff/vanth_stb_shift_ff.lib", "build/signoff/handoff/report.json"]
