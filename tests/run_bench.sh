@@ -4,20 +4,31 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 out="${1:-build/tb}"
-period_ns=1.111
-runs=(
-  "+test=workload"
-  "+test=random +seed=1"
-  "+test=random +seed=2"
-  "+test=capability"
-  "+test=contention"
-  "+test=visibility"
-  "+test=flush"
-  "+test=config"
-  "+test=resets"
-  "+test=requests"
-  "+test=ordering"
-)
+source="${2:-.}"
+design="$source/design.json"
+jobs="${VERILATOR_JOBS:-2}"
+
+# Read the RTL, bench files and runs from the design description
+read_design() {
+  python3 - "$design" "$@" <<'PYTHON'
+import json
+import sys
+value = json.load(open(sys.argv[1]))
+for key in sys.argv[2:]:
+    value = value[int(key) if isinstance(value, list) else key]
+print(*(value if isinstance(value, list) else [value]), sep="\n")
+PYTHON
+}
+if [ ! -f "$design" ]; then
+  echo "missing $design"
+  echo "0 passed, 1 failed"
+  exit 1
+fi
+mapfile -t rtl < <(read_design files)
+mapfile -t bench < <(read_design bench files)
+mapfile -t runs < <(read_design bench plusargs)
+period_ns=$(read_design clocks 0 period_ns)
+echo "== $design: ${#rtl[@]} RTL files, ${#runs[@]} runs"
 
 # Check tools and sources
 if ! command -v verilator >/dev/null 2>&1; then
@@ -25,13 +36,11 @@ if ! command -v verilator >/dev/null 2>&1; then
   echo "0 passed, ${#runs[@]} failed"
   exit 1
 fi
-shopt -s nullglob
-rtl=(rtl/*.sv)
 # The invariant checker binds into the RTL, so only this script adds it
-sources=("${rtl[@]}" tb/fakeregfile_64x64.v tb/cells/ICGx1_ASAP7_75t_L.v tb/vanth_stb_tb.sv tb/stb_invariants.sv)
+sources=("${rtl[@]}" "$source/tb/fakeregfile_64x64.v" "$source/tb/cells/ICGx1_ASAP7_75t_L.v" "${bench[@]}" "$source/tb/stb_invariants.sv")
 missing=0
-if [ ${#rtl[@]} -eq 0 ]; then
-  echo "no RTL in rtl/"
+if [ ${#rtl[@]} -eq 0 ] || [ ${#runs[@]} -eq 0 ]; then
+  echo "no RTL or no runs in $design"
   missing=1
 fi
 for f in "${sources[@]}"; do
@@ -48,7 +57,7 @@ fi
 # Build
 mkdir -p "$out"
 echo "== building the testbench in $out"
-if ! verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
+if ! verilator --binary --timing -j "$jobs" -Wno-fatal -Wno-lint -Wno-style \
      --top-module vanth_stb_tb -Mdir "$out/obj" "${sources[@]}" >"$out/build.log" 2>&1; then
   tail -n 30 "$out/build.log"
   echo "build failed, see $out/build.log"
