@@ -184,6 +184,11 @@ The load is answered with retry (status 3) when any of these hold:
    does not hold both all 16 bytes (in ``Y``) and the tag.
 4. The drain takes the load's bank in cycle ``t+2`` (see Bank sharing).
 5. Pipe 1 presents the same granule offset as pipe 0 in cycle ``t``.
+6. ``CTRL.NO_FORWARD`` is 1 for the load (see Refusing to forward) and the
+   block has a line match or a holder of the granule's tag.
+
+The reasons are not exclusive. A load that meets several gets the same retry
+answer and is counted once in ``RETRIES``.
 
 Otherwise the answer is: ``fwN_mask`` the bytes of the granule that ``Y``
 holds (0 when there is no line match), ``fwN_data`` those bytes, and
@@ -191,16 +196,38 @@ holds (0 when there is no line match), ``fwN_data`` those bytes, and
 the tag. A capability load that is not retried has either mask ``16'hFFFF``
 and status 1 or 2, or mask 0 and status 0.
 
-After a retry for reason 2 or 3, the open entries that the load matched (its
-line's open entry and its region's open tag entry) become eligible to drain.
-The draining matches are already leaving, so a replay will in time find the
-granule in the L1D.
+After a retry for reason 2, 3 or 6, the open entries that the load matched
+(its line's open entry and its region's open tag entry) become eligible to
+drain, whatever other reason also applies. The draining matches are already
+leaving, so a replay will in time find the granule in the L1D.
+
+Refusing to forward
+~~~~~~~~~~~~~~~~~~~
+
+While ``CTRL.NO_FORWARD`` is 1, the block forwards nothing from its entries.
+A load with a line match (an open or draining entry that holds its line) or a
+holder of its granule's tag is answered with retry for reason 6, and its
+matched open entries become eligible to drain. A load with neither is
+answered as with the bit at 0, so reasons 1 and 5 still apply to it and
+otherwise it gets mask 0 and status 0. With the bit held at 1, a replayed
+load is therefore answered without retry once its matching entries have
+drained and no other reason applies. With the bit at 0 the block behaves as
+release 1.0.
+
+``NO_FORWARD`` is in byte 0 of ``CTRL`` beside ``FLUSH``, so a write with
+``axi_wstrb[0]`` at 1 sets both. The block reads the bit in the lookup cycle
+``t+1`` of a load presented in cycle ``t``. A write performed at ``clk_cfg`` edge ``E``, which is also
+``clk_core`` edge ``E``, applies to every load presented in cycle ``E`` or
+later. Loads presented in cycle ``E-1`` or earlier are still in the pipes at
+that edge and are answered under the old value.
 
 Bank sharing
 ~~~~~~~~~~~~
 
 A load reads a bank in cycle ``t+2`` only when ``Y`` holds a byte of its
-granule and the load is not already bound for retry for reason 1, 2, 3 or 5.
+granule and the load is not already bound for retry for reason 1, 2, 3, 5 or
+6. A load refused by ``NO_FORWARD`` therefore never meets reason 4 and never
+refuses a bank to the drain.
 Granule ``g`` lives in bank ``g``. The drain reads the granules of
 the lines that it is staging on banks that no load reads, oldest line first.
 It takes bank ``g`` from a load only when the oldest staged line still needs
@@ -318,7 +345,7 @@ start of the cycle:
   (``TIMEOUT`` not 0);
 - ``st_flush`` is 1, or ``CTRL.FLUSH`` is 1;
 - a store is waiting for a free entry of its kind;
-- an entry has been made eligible by a retry (reason 2 or 3).
+- an entry has been made eligible by a retry (reason 2, 3 or 6).
 
 A draining entry takes no further store. A store to its line allocates a new
 open entry, so a line can have one open entry beside draining ones. A store
@@ -392,7 +419,9 @@ Registers
      - ``CTRL``
      - RW
      - 0
-     - bit 0 ``FLUSH``: every entry is eligible to drain while 1
+     - bit 0 ``FLUSH``: every entry is eligible to drain while 1;
+       bit 1 ``NO_FORWARD``: loads that the entries could answer are retried
+       while 1 (see Refusing to forward)
    * - 0x04
      - ``WATERMARK``
      - RW
@@ -477,8 +506,9 @@ asynchronous edge, so a reset of one domain alone cannot upset the other.
        configuration registers keep their values.
    * - ``rst_cfg_n``
      - 8 ``clk_cfg`` cycles
-     - The configuration registers return to their reset values, which the
-       core uses from then on. An AXI4-Lite transfer in progress is dropped,
+     - The configuration registers return to their reset values at the third
+       ``clk_cfg`` rising edge after the fall of the pin, and the core uses
+       them from then on. An AXI4-Lite transfer in progress is dropped,
        so the master must share ``rst_cfg_n``. ``axi_awready``,
        ``axi_wready``, ``axi_arready``, ``axi_bvalid`` and ``axi_rvalid`` are
        0 from the fall of the pin. Buffered stores are kept and drain as
@@ -486,6 +516,10 @@ asynchronous edge, so a reset of one domain alone cannot upset the other.
 
 The minimum length covers the two synchronizer flops, the two flops that
 synchronize assertion, and one edge for the synchronous resets, with margin.
+When ``rst_cfg_n`` clears ``NO_FORWARD``, loads presented in the ``clk_core``
+cycle that ends with the third ``clk_cfg`` edge after the fall, or later, are
+answered as with the bit at 0. Entries that earlier retries made eligible
+stay eligible and drain.
 While a reset is active only its domain's ready and valid outputs are defined.
 The other outputs of the domain are 0 from the third edge after the fall of
 the pin. A load presented while ``rst_core_n`` or its synchronized version is
@@ -529,6 +563,24 @@ the order is stated to be free.
      - loads take the youngest holder's tag; drains apply them in age order
    * - capability load on a partial or untagged granule
      - retry; the matched open entries become eligible to drain
+   * - load with ``NO_FORWARD`` 1 and a line match or a holder of its tag
+     - retry (reason 6), counted once in ``RETRIES``; the matched open
+       entries become eligible to drain; the load reads no bank
+   * - load with ``NO_FORWARD`` 1 and neither a line match nor a holder
+     - answered as with the bit at 0
+   * - reason 6 together with reasons 1, 2, 3 or 5
+     - one retry; the matched open entries become eligible as for reason 6;
+       reason 4 does not arise, because the load reads no bank
+   * - replay of a load refused by ``NO_FORWARD``, bit still 1
+     - retried while a line match or holder remains; answered without retry
+       once they have drained, unless another reason applies
+   * - ``NO_FORWARD`` written at ``clk_cfg`` edge ``E``, load presented in
+       cycle ``t``
+     - ``t >= E``: the new value applies; ``t <= E-1``: the old value applies
+   * - ``rst_cfg_n`` while ``NO_FORWARD`` is 1, loads in flight
+     - loads presented from the ``clk_core`` cycle that ends with the third
+       ``clk_cfg`` edge after the fall see 0; eligible entries still drain and
+       buffered stores are kept
    * - drain and load on one bank
      - the load reads; the drain takes the bank only after two refused cycles,
        and never from a replayed load
@@ -543,3 +595,14 @@ the order is stated to be free.
      - the read returns the value before the write
    * - each reset alone or both
      - as in the table under Resets; the order of the two pins is free
+
+Changes from release 1.0
+------------------------
+
+Release 1.1 adds ``CTRL.NO_FORWARD`` (bit 1), which makes the block retry
+every load that it could answer from its entries, for reason 6. The bit
+resets to 0 with the other configuration registers, and with it at 0 the
+block behaves as release 1.0. ``CTRL`` reads back both bits. Reason 6 joins
+reasons 2 and 3 as a retry that makes entries eligible to drain, and reasons
+1, 2, 3 and 5 as one that keeps a load from reading a bank. Nothing else at
+the ports changes.
