@@ -17,7 +17,10 @@ You run both with ``make model`` from the top, or directly::
 
 Each target generates the verifier, compiles it and runs it with two threads
 under a limit of 300 s. A target fails on an error, on a deadlock and when the
-limit is reached. The verifiers and their logs are written to
+limit is reached. ``make model`` runs three targets: the message model, the
+pipeline model with ``NO_FORWARD`` free and two stores, and the pipeline model
+with ``NO_FORWARD`` held at 0 and three stores (``stb_pipeline_bit_at_0``), as
+it was checked for release 1.0. The verifiers and their logs are written to
 ``build/model``. The target ``as_written`` runs the pipeline model with the
 bank rule as the specification first stated it and passes only when the model
 finds the case described under Findings, so it shows that the model can fail.
@@ -65,11 +68,12 @@ Pipeline model
 ``stb_pipeline.m`` has one rule per clock cycle. It holds the input flop and
 skid slot, the SRAM write stage, the bank rows, the line entries with mask,
 tag, tag-held and write-pending bits, the tag entry, the order queue, the two
-staging slots with their refusal counts, both drain port flops and load pipe
-0 in its compare and read cycles. The inputs of each cycle are one store, one
-load on pipe 0, the bank that pipe 1 reads, both readies and whether the
-sequencer takes an entry. Stalls and bypasses are only those of the
-specification.
+staging slots with their refusal counts, both drain port flops, load pipe 0
+in its compare and read cycles, ``CTRL.NO_FORWARD`` and the eligibility bit of
+each open entry. The inputs of each cycle are one store, one load on pipe 0,
+the bank that pipe 1 reads, both readies, whether the sequencer takes an
+entry, and the value of ``NO_FORWARD`` after the edge. Stalls and bypasses
+are only those of the specification.
 
 .. list-table::
    :header-rows: 1
@@ -82,8 +86,9 @@ specification.
    * - granule
      - two bytes; the image starts at 1 in byte 0 and 0 in byte 1
    * - stores
-     - three per run: full store with tag 1 (data 1), partial store to
-       byte 0 (data 0), tag-only store with tag 0 or 1
+     - two per run with ``NO_FORWARD`` free, three with it held at 0: full
+       store with tag 1 (data 1), partial store to byte 0 (data 0), tag-only
+       store with tag 0 or 1
    * - entries
      - three line entries (two draining beside one open), one tag entry,
        two staging slots
@@ -92,6 +97,10 @@ specification.
        flight; pipe 1: the bank that it reads in a cycle
    * - readies
      - free in every cycle while a beat is offered
+   * - ``NO_FORWARD``
+     - free at every edge; the compare cycle reads the value after the edge
+       before it, so a write at edge ``E`` reaches loads presented in cycle
+       ``E`` and later
 
 A load is checked in its read cycle (``t+2``), because the two later stages
 read no state. Its expected answer is taken when it is presented: the
@@ -106,11 +115,22 @@ older than open ones, and the final images. For deadlock, the environment
 can at any cycle stop offering stores and loads and hold both readies at 1.
 From then on everything held must leave within 40 cycles.
 
+A load whose compare cycle finds a line match or a tag holder while
+``NO_FORWARD`` is 1 is refused. The model checks that it is answered with
+retry and reads no bank, and marks its line's open entry and the open tag
+entry eligible. An open entry that is eligible makes the sequencer take the
+oldest open entry as soon as a slot is free. For the drain of eligible
+entries, the environment can instead at any cycle stop offering stores, hold
+both readies and ``NO_FORWARD`` at 1 and go on offering any loads, replays
+among them. Entries then leave only when a refused load made them eligible,
+and within 40 cycles no load may still be refused and no eligible or
+draining entry may remain.
+
 Results
 -------
 
-Both runs were made with ``make -C model/murphi all as_written`` on two
-threads.
+The runs were made with ``make model`` and ``make -C model/murphi
+as_written`` on two threads, the NO_FORWARD faults on one.
 
 .. list-table::
    :header-rows: 1
@@ -123,23 +143,42 @@ threads.
    * - ``stb_drain_messages``
      - 3,184,217
      - 8,513,013
-     - 52 s
+     - 56 s
      - no error
-   * - ``stb_pipeline``
+   * - ``stb_pipeline``, ``NO_FORWARD`` free, two stores
+     - 272,069
+     - 1,886,031
+     - 91 s
+     - no error
+   * - ``stb_pipeline_bit_at_0``, three stores
      - 859,264
      - 5,690,802
-     - 150 s
+     - 252 s
      - no error
    * - ``stb_pipeline``, bank rule as first written, two stores
-     - 9,907
-     - 37,166
+     - 7,934
+     - 30,604
      - 1 s
      - error: replayed load holds the drain's bank
+   * - ``stb_pipeline``, refused loads read their bank
+     - 16,197
+     - 98,094
+     - 4 s
+     - error: replayed load holds the drain's bank
+   * - ``stb_pipeline``, refused loads mark no entry
+     - 286,314
+     - 1,874,584
+     - 180 s
+     - error: loads still refused after the drain bound
 
 Each model was also run once with a fault put in: the message model without
 its clear beat stops at a data beat taken over a set tag, and the pipeline
 model without write-pending bits stops at a drain read of a byte that the
-bank has not yet written.
+bank has not yet written. The last two rows are such faults in the handling
+of ``NO_FORWARD``, made by editing a copy of the model. The release 1.0
+pipeline model reached the same 859,264 states in 150 s. The checks that
+``NO_FORWARD`` adds to every rule take the rest, so
+``stb_pipeline_bit_at_0`` is the model closest to the 300 s limit.
 
 Findings
 --------
@@ -164,6 +203,11 @@ should move the decision for reasons 2 and 3 ahead of the bank request in
 those of edge ``t+1`` only by a store that makes the answer a retry or by a
 freed entry whose fields stay intact. The models check that rule and pass
 with it.
+
+A load refused by ``NO_FORWARD`` raised no new case. The pipeline model
+passes with the rule of the Vanth-STB interface, section Bank sharing, that
+such a load reads no bank, and it fails when that rule is dropped (see
+Results).
 
 Rules the models had to fix
 ---------------------------
@@ -193,6 +237,11 @@ RTL must do the same.
      - no; both use what is free at the start of the cycle
    * - fields of an entry freed at edge ``t+1``
      - kept, with its row, while a load that matched it is in ``t+2``
+   * - which entries a load refused by ``NO_FORWARD`` makes eligible
+     - those open in its compare cycle ``t+1``, marked from its read cycle
+   * - does a refused load see entries through the tag held bits of ``t+1``
+       or of ``t+2``
+     - ``t+1``, the compare cycle, as for the rest of its lookup
 
 What the models leave out
 -------------------------
@@ -203,7 +252,15 @@ one bank. The drain triggers are free choices rather than the watermark,
 timeout and flush counters. The pipeline model has one load in flight on
 pipe 0, checks pipe 1 only through its bank use (not its answers or reason
 5), has no full store with tag 0 and no plain replay, and stops at three
-stores per run, because four stores passed the five-minute limit. Its
+stores per run, because four stores passed the five-minute limit. With
+``NO_FORWARD`` free it stops at two stores, because three ran past the limit
+(more than eight million states after four and a half minutes on four
+threads), so a refused load never meets three stores in one run. Only loads
+refused by ``NO_FORWARD`` mark entries eligible; the marks of reasons 2 and 3
+stay within the free choice of the sequencer. Pipe 1 reads banks freely
+whatever ``NO_FORWARD`` is, which only adds contention, and ``rst_cfg_n`` is
+not modelled, so the clearing of the bit by that reset is covered by the
+bench alone. Its
 deadlock check holds the readies at 1 and stops new requests, so a livelock
 that needs requests to continue is found only by the assertion on replayed
 loads. Resets, ``st_empty``, data stores with ``st_be`` zero and the

@@ -6,7 +6,7 @@ BUILD ?= ../../build/model
 THREADS ?= 2
 TIME_LIMIT ?= 300
 
-MODELS := stb_drain_messages stb_pipeline
+MODELS := stb_drain_messages stb_pipeline stb_pipeline_bit_at_0
 
 .PHONY: all $(MODELS) as_written clean
 
@@ -25,6 +25,7 @@ $(BUILD)/%: $(BUILD)/%.c
 # the message model checks deadlock itself, the pipeline model through its drain bound
 DEADLOCK_stb_drain_messages := stuck
 DEADLOCK_stb_pipeline := off
+DEADLOCK_stb_pipeline_bit_at_0 := off
 DEADLOCK_stb_pipeline_as_written := off
 
 # run one verifier; an error, a deadlock or the time limit fails the target
@@ -36,10 +37,18 @@ $(MODELS): %: $(BUILD)/%
 	  if [ $$status -ne 0 ] || ! grep -q 'No error found' $(BUILD)/$*.log; then echo "$*: FAILED"; exit 1; fi; \
 	  echo "$*: passed"
 
+# the pipeline model with NO_FORWARD held at 0 and three stores, as checked for release 1.0
+$(BUILD)/stb_pipeline_bit_at_0.m: stb_pipeline.m
+	@mkdir -p $(BUILD)
+	sed -e 's/NO_FORWARD_WRITTEN: true;/NO_FORWARD_WRITTEN: false;/' -e 's/  STORES: 2;/  STORES: 3;/' $< > $@
+
+$(BUILD)/stb_pipeline_bit_at_0.c: $(BUILD)/stb_pipeline_bit_at_0.m
+	$(RUMUR) --threads $(THREADS) --deadlock-detection off --output $@ $<
+
 # check that the pipeline model still finds the replay case with the bank rule as first written
 $(BUILD)/stb_pipeline_as_written.m: stb_pipeline.m
 	@mkdir -p $(BUILD)
-	sed -e 's/RETRIED_LOADS_READ_BANKS: false;/RETRIED_LOADS_READ_BANKS: true;/' -e 's/  STORES: 3;/  STORES: 2;/' $< > $@
+	sed -e 's/RETRIED_LOADS_READ_BANKS: false;/RETRIED_LOADS_READ_BANKS: true;/' -e 's/NO_FORWARD_WRITTEN: true;/NO_FORWARD_WRITTEN: false;/' $< > $@
 
 $(BUILD)/stb_pipeline_as_written.c: $(BUILD)/stb_pipeline_as_written.m
 	$(RUMUR) --threads $(THREADS) --deadlock-detection off --output $@ $<

@@ -1,12 +1,14 @@
 -- Vanth-STB store, load and drain pipelines
 
 const
-  STORES: 3;
+  STORES: 2;
   LINE_ENTRIES: 3;
   SLOTS: 2;
   DRAIN_BOUND: 40;
   -- false: a load already answered with retry for reason 1, 2, 3 or 5 reads no bank
   RETRIED_LOADS_READ_BANKS: false;
+  -- true: NO_FORWARD may be written at any edge; false: it stays 0, as in release 1.0
+  NO_FORWARD_WRITTEN: true;
 
 type
   -- line g holds one modelled granule at offset g, so it lives in bank g
@@ -49,12 +51,14 @@ type
     staged: boolean;
     staged_data: data_t;
     refused: 0..2;
+    request: boolean;
   end;
 
   tag_entry_t: record
     state: entry_state_t;
     held: array [granule_t] of boolean;
     tag: array [granule_t] of boolean;
+    request: boolean;
   end;
 
   -- order queue: 0..LINE_ENTRIES-1 a line entry, LINE_ENTRIES the tag entry
@@ -70,6 +74,10 @@ type
     replay: boolean;
     same_offset: boolean;
     store_in_pipe: boolean;
+    -- refused by NO_FORWARD in the lookup, with the open entries that it matched
+    refused: boolean;
+    open_row: 0..LINE_ENTRIES;
+    tag_open: boolean;
     line_age: array [line_index_t] of age_t;
     tag_age: age_t;
     -- what the answer must give, with the east image of the load's cycle
@@ -103,7 +111,9 @@ var
   tag_entry: tag_entry_t;
   order: order_t;
   sealable: boolean;
+  no_forward: boolean;
   drain_out: boolean;
+  refuse_out: boolean;
   drain_cycles: 0..DRAIN_BOUND;
   step: step_t;
   line_port: line_port_t;
@@ -213,6 +223,22 @@ begin
   return c != NO_LOAD;
 end;
 
+function request_open(): boolean;
+begin
+  for i: line_index_t do
+    if lines[i].state = OPEN then
+      if lines[i].request then return true; endif;
+    endif;
+  endfor;
+  if tag_entry.state = OPEN then return tag_entry.request; endif;
+  return false;
+end;
+
+function any_draining(): boolean;
+begin
+  return draining_count() > 0;
+end;
+
 startstate "reset"
 begin
   taken := 0;
@@ -227,7 +253,9 @@ begin
   undefine tag_entry; tag_entry.state := FREE;
   undefine order; order.count := 0;
   sealable := false;
+  no_forward := false;
   drain_out := false;
+  refuse_out := false;
   undefine drain_cycles;
   step := NOTHING_SENT;
   undefine line_port; line_port.valid := false;
@@ -244,15 +272,20 @@ begin
 endstartstate;
 
 -- each input is one choice, so that no combination is filtered out
-ruleset store_input: 0..8; load_input_0: 0..6; load_input_1: 0..2; ready_input: 0..3; seal: boolean do
+ruleset store_input: 0..8; load_input_0: 0..6; load_input_1: 0..2; ready_input: 0..3; seal: boolean; write_no_forward: boolean do
 rule "cycle"
-  (store_input != 0 -> taken < STORES & !skid.valid)
+  (!NO_FORWARD_WRITTEN -> !write_no_forward)
+  & (store_input != 0 -> taken < STORES & !skid.valid)
   & (load_input_0 != 0 -> (taken < STORES | order.count > 0) & !compare_stage[0].valid & !read_stage[0].valid)
   & (ready_input % 2 = 1 -> line_port.valid)
   & (ready_input >= 2 -> tag_port.valid)
   & (seal -> sealable)
+  & (seal | !sealable | !request_open())
   & (drain_out -> !nothing_held() & store_input = 0 & load_input_0 = 0 & load_input_1 = 0
-                  & ready_input = (line_port.valid ? 1 : 0) + (tag_port.valid ? 2 : 0) & seal = sealable)
+                  & ready_input = (line_port.valid ? 1 : 0) + (tag_port.valid ? 2 : 0) & seal = sealable
+                  & write_no_forward = no_forward)
+  & (refuse_out -> store_input = 0 & ready_input = (line_port.valid ? 1 : 0) + (tag_port.valid ? 2 : 0)
+                   & seal = (request_open() & sealable) & write_no_forward)
 ==>
 var
   dr_accept: boolean;
@@ -360,7 +393,7 @@ begin
         endif;
       endfor;
       if youngest[p] < LINE_ENTRIES then mask[p] := lines[youngest[p]].mask; endif;
-      retry[p] := read_stage[p].store_in_pipe | read_stage[p].same_offset;
+      retry[p] := read_stage[p].store_in_pipe | read_stage[p].same_offset | read_stage[p].refused;
 
       -- older line match with a byte that the youngest lacks
       for i: line_index_t do
@@ -400,6 +433,15 @@ begin
       -- bank request
       if any_byte(mask[p]) & !read_stage[p].same_offset & (RETRIED_LOADS_READ_BANKS | !retry[p]) then
         bank_load[g] := p;
+      endif;
+      assert !(read_stage[p].refused & bank_load[g] = p) "load refused by NO_FORWARD reads a bank";
+
+      -- make the open entries that a refused load matched eligible
+      if read_stage[p].refused then
+        if read_stage[p].open_row < LINE_ENTRIES then
+          if lines[read_stage[p].open_row].state = OPEN then lines[read_stage[p].open_row].request := true; endif;
+        endif;
+        if read_stage[p].tag_open & tag_entry.state = OPEN then tag_entry.request := true; endif;
       endif;
     endif;
   endfor;
@@ -498,6 +540,24 @@ begin
           endif;
         endif;
       endfor;
+
+      -- refuse a load with a line match or a tag holder while NO_FORWARD is 1
+      next_compare[p].refused := false;
+      if no_forward then
+        for i: line_index_t do
+          if next_compare[p].line_age[i] <= LINE_ENTRIES then next_compare[p].refused := true; endif;
+        endfor;
+        if next_compare[p].tag_age <= LINE_ENTRIES then
+          if tag_entry.held[g] then next_compare[p].refused := true; endif;
+        endif;
+      endif;
+      if next_compare[p].refused then
+        next_compare[p].open_row := open_line(g);
+        next_compare[p].tag_open := tag_entry.state = OPEN;
+      else
+        undefine next_compare[p].open_row;
+        undefine next_compare[p].tag_open;
+      endif;
     endif;
   endfor;
 
@@ -593,6 +653,7 @@ begin
           lines[target].tag := false;
           lines[target].held := false;
           lines[target].pending := false;
+          lines[target].request := false;
           for b: byte_t do lines[target].mask[b] := false; endfor;
           append_order(target);
         endif;
@@ -624,6 +685,7 @@ begin
       elsif tag_entry.state = FREE then
         moves := true;
         tag_entry.state := OPEN;
+        tag_entry.request := false;
         for h: granule_t do tag_entry.held[h] := false; tag_entry.tag[h] := false; endfor;
         tag_entry.held[g] := true;
         tag_entry.tag[g] := input_flop.kind = TAG_SET;
@@ -647,10 +709,12 @@ begin
     e := order.entry[draining_count()];
     if e = LINE_ENTRIES then
       tag_entry.state := DRAINING;
+      undefine tag_entry.request;
     else
       lines[e].state := DRAINING;
       lines[e].staged := false;
       lines[e].refused := 0;
+      undefine lines[e].request;
     endif;
   endif;
 
@@ -702,6 +766,13 @@ begin
     assert drain_cycles < DRAIN_BOUND "entries still held after the drain bound with readies at 1";
     drain_cycles := drain_cycles + 1;
   endif;
+  if refuse_out & (request_open() | any_draining() | (read_stage[0].valid & read_stage[0].refused)) then
+    assert drain_cycles < DRAIN_BOUND "loads still refused by NO_FORWARD after the drain bound";
+    drain_cycles := drain_cycles + 1;
+  endif;
+
+  -- a write performed at this edge applies to loads in their lookup from the next cycle
+  no_forward := write_no_forward;
 
   -- forget rows and fields that no load will read
   for i: line_index_t do
@@ -769,9 +840,19 @@ invariant "final images equal the order of stores"
 
 -- hold readies at 1 from here on and offer nothing more
 rule "drain out"
-  !drain_out
+  !drain_out & !refuse_out
 ==>
 begin
   drain_out := true;
+  drain_cycles := 0;
+end;
+
+-- hold readies and NO_FORWARD at 1 and offer no more stores; loads go on, and
+-- entries drain only when a refused load made them eligible
+rule "refuse out"
+  NO_FORWARD_WRITTEN & !drain_out & !refuse_out
+==>
+begin
+  refuse_out := true;
   drain_cycles := 0;
 end;
