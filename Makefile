@@ -58,7 +58,8 @@ test:
 	python3 -m pytest -q tests/model
 	tests/run_bench.sh build/tb
 
-# Continuous integration: function checks, the flow through placement, equivalence and early sign-off
+# Continuous integration: function checks of the release and of the ECO's patched copy, the flow through
+# placement, equivalence and early sign-off
 CI_CORES ?= 8
 ci:
 	@echo "ci: reference model"
@@ -67,6 +68,12 @@ ci:
 	signoff run signoff/vanth_stb.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out build/signoff/ci_function
 	@echo "ci: bench with the RTL invariant checker"
 	tests/run_bench.sh build/tb
+	@echo "ci: sign-off function checks of the NO_FORWARD ECO on its patched copy"
+	$(MAKE) eco-sources eco-synth THREADS=$(CI_CORES)
+	signoff run signoff/vanth_stb_no_forward.toml --only design,bench,coverage,mutants -j $(CI_CORES) --out build/signoff/ci_eco_function
+	@echo "ci: patched bench with the RTL invariant checker, and on the released RTL, where it must fail"
+	$(MAKE) eco-test
+	$(MAKE) eco-bench-on-base
 	@echo "ci: synthesis and placement"
 	$(MAKE) synth THREADS=$(CI_CORES)
 	$(MAKE) place
@@ -75,4 +82,4 @@ ci:
 	$(MAKE) equiv NETLIST=$(CURDIR)/build/place/vanth_stb.v THREADS=$(CI_CORES)
 	@echo "ci: early sign-off on the placed layout"
 	$(MAKE) early
-	@echo "ci: 7 passed, 0 failed"
+	@echo "ci: 10 passed, 0 failed"
