@@ -198,8 +198,9 @@ and status 1 or 2, or mask 0 and status 0.
 
 After a retry for reason 2, 3 or 6, the open entries that the load matched
 (its line's open entry and its region's open tag entry) become eligible to
-drain, whatever other reason also applies. The draining matches are already
-leaving, so a replay will in time find the granule in the L1D.
+drain from cycle ``t+4``, whatever other reason also applies (see When
+entries drain). The draining matches are already leaving, so a replay will in
+time find the granule in the L1D.
 
 Refusing to forward
 ~~~~~~~~~~~~~~~~~~~
@@ -347,10 +348,27 @@ start of the cycle:
 - a store is waiting for a free entry of its kind;
 - an entry has been made eligible by a retry (reason 2, 3 or 6).
 
-A draining entry takes no further store. A store to its line allocates a new
-open entry, so a line can have one open entry beside draining ones. A store
-that compares in the cycle in which the entry begins to drain still lands in
-it.
+A retry of a load presented in cycle ``t`` for reason 2, 3 or 6 requests the
+drain in cycle ``t+3``, so the last condition holds from the start of cycle
+``t+4``. It stays true until each entry that the retry made eligible has
+begun to drain, and an entry that was already draining by then is not
+affected. The entry that begins to drain is still the oldest one that is not
+draining, so an eligible entry waits for every older entry first. When the
+eligible entry is itself the oldest entry that is not draining and at most
+one other entry is draining, it begins to drain in ``t+4``.
+
+An entry that begins to drain in cycle ``c`` offers its first beat in cycle
+``c+2`` when the last beat of the entry before it has been accepted by then.
+
+A store taken in cycle ``s`` compares with the entries in cycle ``s+1``,
+unless stores are waiting for a free entry. A draining entry takes no further
+store. A store to its line allocates a new open entry, so a line can have one
+open entry beside draining ones. A store that compares in the cycle in which
+the entry begins to drain still lands in it. A store to the line of a load retried in ``t`` for reason 2, 3 or 6, whose
+open entry begins to drain in ``t+4``, therefore lands in that entry when it
+is taken in cycle ``t+3`` or earlier, and allocates a new open entry when it
+is taken in ``t+4`` or later. The new entry is not eligible, and it drains
+for a reason of its own.
 
 Configuration port
 ------------------
@@ -550,6 +568,13 @@ the order is stated to be free.
        retry when an older entry holds a byte of the granule that it lacks
    * - store comparing in the cycle its entry begins to drain
      - the store lands in that entry and drains with it
+   * - load retried in ``t`` for reason 2, 3 or 6, store to its line taken
+       in ``s`` (``s > t``), the load's open entry the oldest that is not
+       draining and at most one other draining
+     - ``s <= t+3``: the store lands in the entry, which begins to drain in
+       ``t+4``. ``s >= t+4``: the store allocates a new open entry, which is
+       not eligible. When older entries drain first, the store lands in the
+       eligible entry until the cycle in which that entry begins to drain.
    * - tag-only store and data store to one granule
      - they apply in the order taken; the later one decides the tag
    * - tag-only store to a line that has an open entry

@@ -1,6 +1,30 @@
+diff --git a/tb/stb_invariants.sv b/tb/stb_invariants.sv
+index 366ebb7..831dd95 100644
+--- a/tb/stb_invariants.sv
++++ b/tb/stb_invariants.sv
+@@ -96,4 +96,17 @@ module stb_invariants #(
+       else $error("bank %0d writes from registers that were not loaded at the edge before", g);
+   end
+ 
++  // Read no bank for a load that NO_FORWARD refused in its lookup
++  refused_no_bank0: assert property (@(posedge clk) disable iff (reset_sync || !armed)
++    $past(vanth_stb.u_load0.look_valid && vanth_stb.cfg_no_forward &&
++          (|vanth_stb.u_load0.line_hit || vanth_stb.u_load0.holder[0] || vanth_stb.u_load0.holder[2] || vanth_stb.u_load0.holder[4]))
++      |-> !vanth_stb.u_load0.bank_request)
++    else $error("pipe 0 load refused by NO_FORWARD requests bank %0d", vanth_stb.u_load0.bank_granule);
++
++  refused_no_bank1: assert property (@(posedge clk) disable iff (reset_sync || !armed)
++    $past(vanth_stb.u_load1.look_valid && vanth_stb.cfg_no_forward &&
++          (|vanth_stb.u_load1.line_hit || vanth_stb.u_load1.holder[0] || vanth_stb.u_load1.holder[2] || vanth_stb.u_load1.holder[4]))
++      |-> !vanth_stb.u_load1.bank_request)
++    else $error("pipe 1 load refused by NO_FORWARD requests bank %0d", vanth_stb.u_load1.bank_granule);
++
+ endmodule
+diff --git a/tb/vanth_stb_tb.sv b/tb/vanth_stb_tb.sv
+index 9d11726..48dd4de 100644
 --- a/tb/vanth_stb_tb.sv
 +++ b/tb/vanth_stb_tb.sv
-@@ -7,6 +7,7 @@
+@@ -7,6 +7,7 @@ module vanth_stb_tb;
    localparam int EXP_ANY = 0;
    localparam int EXP_RETRY = 1;
    localparam int EXP_FORWARD = 2;
@@ -8,7 +32,7 @@
  
    // Load origins
    localparam int ORG_DIRECTED = 0;
-@@ -280,6 +281,10 @@
+@@ -280,6 +281,10 @@ module vanth_stb_tb;
      int origin;
      bit allow_retry;
      bit must_retry;
@@ -19,7 +43,7 @@
      logic [127:0] exp_data;
      logic [127:0] l1d_data;
      bit exp_tag;
-@@ -324,6 +329,20 @@
+@@ -324,6 +329,20 @@ module vanth_stb_tb;
    int unsigned retry_hist[int unsigned];
    int max_latency = 0;
  
@@ -40,7 +64,7 @@
    // Drain ports
    int dr_mode = RDY_ONE;
    int tg_mode = RDY_ONE;
-@@ -461,6 +480,10 @@
+@@ -461,6 +480,10 @@ module vanth_stb_tb;
      line_done.delete();
      last_store_line.delete();
      last_store_region.delete();
@@ -51,7 +75,7 @@
      store_q.delete();
      load_q0.delete();
      load_q1.delete();
-@@ -480,6 +503,42 @@
+@@ -480,6 +503,42 @@ module vanth_stb_tb;
      first_ready_load = 1'b0;
    endtask
  
@@ -94,7 +118,7 @@
    // Record a load presented in cycle n
    task automatic record_load(int p, int unsigned n, bit v, logic [47:4] a, bit cap, bit rep, int id, int org, int expect_answer, bit strict);
      flight_t f;
-@@ -497,6 +556,10 @@
+@@ -497,6 +556,10 @@ module vanth_stb_tb;
      f.tc_tag_now = tc_tag_of(gran_key(a));
      f.must_retry = (expect_answer == EXP_RETRY);
      f.allow_retry = !load_quiet(a, cap);
@@ -105,7 +129,7 @@
      if (p == 1 && ld0_valid && ld0_addr[5:4] == a[5:4]) begin
        f.must_retry = 1'b1;
        f.allow_retry = 1'b1;
-@@ -505,7 +568,7 @@
+@@ -505,7 +568,7 @@ module vanth_stb_tb;
        if (org == ORG_ROTATING) f.allow_retry = 1'b0;
        if (org == ORG_ADVERSARIAL || org == ORG_CONSECUTIVE) f.allow_retry = !rep;
      end
@@ -114,7 +138,7 @@
      if (f.must_retry) f.allow_retry = 1'b1;
      if (p == 0) flight0[n % 8] = f;
      else flight1[n % 8] = f;
-@@ -522,6 +585,9 @@
+@@ -522,6 +585,9 @@ module vanth_stb_tb;
      bit due;
      logic [127:0] seen;
      bit tag_seen;
@@ -124,7 +148,7 @@
      due = f.valid && f.cycle + 5 == n;
      if (!fv && (fd != '0 || fm != '0 || fs != '0))
        fail($sformatf("fw%0d outputs are not 0 while fw%0d_valid is 0", p, p));
-@@ -534,6 +600,16 @@
+@@ -534,6 +600,16 @@ module vanth_stb_tb;
        return;
      end
      answers++;
@@ -141,7 +165,7 @@
      if (f.id != 0) begin
        ans_status[f.id] = int'(fs);
        ans_data[f.id] = fd;
-@@ -544,9 +620,10 @@
+@@ -544,9 +620,10 @@ module vanth_stb_tb;
        retries_since_reset++;
        if (in_window) window_retries++;
        if (f.replay) retry_replays++;
@@ -155,7 +179,7 @@
        if (fd != '0 || fm != '0) fail($sformatf("pipe %0d retry answer carries data or mask", p));
        if (ld_replay_on && f.origin != ORG_DIRECTED) begin
          if (p == 0) replay_q0.push_back(f.addr);
-@@ -557,9 +634,9 @@
+@@ -557,9 +634,9 @@ module vanth_stb_tb;
      answers_ok++;
      if (in_window) window_loads_ok++;
      if (int'(n - f.cycle) > max_latency) max_latency = int'(n - f.cycle);
@@ -168,7 +192,7 @@
      if ((fd & ~expand16(fm)) != '0) fail($sformatf("pipe %0d forwards nonzero bytes outside its mask", p));
      seen = (fd & expand16(fm)) | (f.l1d_data & ~expand16(fm));
      if (seen != f.exp_data)
-@@ -580,6 +657,7 @@
+@@ -580,6 +657,7 @@ module vanth_stb_tb;
      is_set = 1'b0;
      tag_beats++;
      last_beat_cycle = n;
@@ -176,7 +200,7 @@
      if (seq_state == SEQ_DATA) begin
        shifted = tg_mask >> (4 * int'(seq_line[9:6]));
        is_set = tg_addr == seq_line[47:10] && tg_mask != '0 && (tg_mask & ~lane_mask(seq_line)) == '0 &&
-@@ -689,6 +767,7 @@
+@@ -689,6 +767,7 @@ module vanth_stb_tb;
      lines_drained++;
      line_cycles.push_back(n);
      last_beat_cycle = n;
@@ -184,7 +208,7 @@
      for (int g = 0; g < 4; g++) gmask[g] = |dr_be[16*g +: 16];
      clear = 4'b0;
      if (dr_be == '0) fail($sformatf("data beat for line %h has no byte enable", {dr_addr, 6'b0}));
-@@ -930,7 +1009,9 @@
+@@ -930,7 +1009,9 @@ module vanth_stb_tb;
          last_store_region[region_key(st_addr[47:10])] = n;
          if (st_tag_only) begin
            ref_tag[gran_key(st_addr)] = st_tag;
@@ -194,7 +218,7 @@
            for (int b = 0; b < 16; b++)
              if (st_be[b]) ref_mem[byte_key(st_addr, b)] = st_data[8*b +: 8];
            ref_tag[gran_key(st_addr)] = (st_be == 16'hFFFF) ? st_tag : 1'b0;
-@@ -1101,7 +1182,7 @@
+@@ -1101,7 +1182,7 @@ module vanth_stb_tb;
  
    function automatic logic [31:0] reg_field_mask(logic [7:0] a);
      case ({a[7:2], 2'b00})
@@ -203,7 +227,7 @@
        REG_WATERMARK: return 32'h7F;
        REG_TIMEOUT: return 32'hFFFF;
        default: return 32'h0;
-@@ -1188,6 +1269,14 @@
+@@ -1188,6 +1269,14 @@ module vanth_stb_tb;
      if (!rst_cfg_n) begin
        if (axi_awready || axi_wready || axi_arready || axi_bvalid || axi_rvalid)
          fail("configuration readies or valids not forced low during rst_cfg_n");
@@ -218,7 +242,7 @@
        if (!cfg_was_low) begin
          reg_events.push_back('{edge_at: e, kind: 1, addr: 8'h0, value: 32'h0});
          if (wr_busy) axi_resp[wr_cur.id] = -1;
-@@ -1276,6 +1365,10 @@
+@@ -1276,6 +1365,10 @@ module vanth_stb_tb;
              bytes = {{8{wr_cur.strb[3]}}, {8{wr_cur.strb[2]}}, {8{wr_cur.strb[1]}}, {8{wr_cur.strb[0]}}};
              new_value = ((old_value & ~bytes) | (wr_cur.data & bytes)) & reg_field_mask(wr_cur.addr);
              reg_events.push_back('{edge_at: e - 1, kind: 0, addr: wr_cur.addr, value: new_value});
@@ -229,7 +253,7 @@
              if (axi_bresp != 2'd0) fail($sformatf("write of offset %h answered with resp %0d", wr_cur.addr, axi_bresp));
            end else if (axi_bresp != 2'd2) begin
              fail($sformatf("write of offset %h answered with resp %0d, expected SLVERR", wr_cur.addr, axi_bresp));
-@@ -1696,6 +1789,7 @@
+@@ -1696,6 +1789,7 @@ module vanth_stb_tb;
      st_gap_pct = 20;
      ld_cap_pct = 30;
      phase("random traffic, ready held");
@@ -237,7 +261,7 @@
      st_mode = ST_RANDOM;
      ld_mode = LD_RANDOM;
      tick(2500);
-@@ -1740,6 +1834,9 @@
+@@ -1740,6 +1834,9 @@ module vanth_stb_tb;
      st_flush = 1'b1;
      tick(800);
      st_flush = 1'b0;
@@ -247,7 +271,7 @@
      drain_all("random");
    endtask
  
-@@ -3011,6 +3108,388 @@
+@@ -3011,6 +3108,486 @@ module vanth_stb_tb;
      drain_all("ordering");
    endtask
  
@@ -308,6 +332,102 @@
 +      if ((st == 3) != (ans_status[ids1[i]] == 3))
 +        fail($sformatf("pipes differ on the load of cycle %0d: status %0d and %0d", c0 + i, st, ans_status[ids1[i]]));
 +    end
++  endtask
++
++  // Wait for the next data beat that the line port accepts
++  task automatic next_data_beat(int limit, string label, output logic [47:6] l, output logic [63:0] be);
++    int k;
++    k = 0;
++    while (!(dr_valid && dr_ready) && k < limit) begin
++      tick(1);
++      k++;
++    end
++    if (!(dr_valid && dr_ready)) fail($sformatf("%s: no data beat within %0d cycles", label, limit));
++    l = dr_addr;
++    be = dr_be;
++    tick(1);
++  endtask
++
++  // A store to the line of a load retried for reason 2, 3 or 6 lands in the
++  // load's open entry only if it compares before that entry begins to drain
++  task automatic run_store_around_refused_load();
++    int reasons[3] = '{3, 6, 2};
++    logic [47:6] la;
++    logic [47:6] l;
++    logic [63:0] be;
++    logic [31:0] d;
++    int id;
++    int base;
++    int unsigned t;
++    int unsigned offer;
++    string outcome;
++    phase("store to the line in t+1 to t+6 of a load retried for reason 2, 3 or 6");
++    foreach (reasons[r]) begin
++      write_no_forward(reasons[r] == 6);
++      for (int k = 1; k <= 6; k++) begin
++        dr_mode = RDY_ZERO;
++        tg_mode = RDY_ZERO;
++        la = 42'hC80000 + 42'(r * 16 + k);
++        base = 1;
++
++        // Seal an older entry of the line for reason 2
++        if (reasons[r] == 2) begin
++          put_store(gaddr(la, 0), 16'h0001, rnd128(), 1'b0, 1'b0, 0);
++          wait_stores();
++          tick(3);
++          seal_with_flush();
++          tick(2);
++          base = 2;
++        end
++        put_store(gaddr(la, 0), reasons[r] == 2 ? 16'h00F0 : 16'h00FF, rnd128(), 1'b0, 1'b0, 0);
++        wait_stores();
++        tick(3);
++
++        // Load in t, store to another granule of the line in t+k
++        t = cyc + 2;
++        id = put_load(0, gaddr(la, 0), reasons[r] == 3, 1'b0, t, EXP_RETRY);
++        put_store(gaddr(la, 2), 16'hFF00, rnd128(), 1'b0, 1'b0, t + k);
++        offer = 0;
++        while (cyc < t + 12) begin
++          if (offer == 0 && (tg_valid || dr_valid)) offer = cyc;
++          tick(1);
++        end
++        wait_stores();
++        if (last_taken_cycle != t + k) fail($sformatf("reason %0d: store taken in cycle %0d, not t+%0d = %0d", reasons[r], last_taken_cycle, k, t + k));
++        expect_answer(id, 3, 16'h0, $sformatf("reason %0d load", reasons[r]));
++        if (reasons[r] != 2 && offer != t + 6)
++          fail($sformatf("reason %0d: first beat of the eligible entry offered in t+%0d, expected t+6", reasons[r], offer - t));
++
++        // Count entries with the ports stalled
++        tick(4);
++        cfg_read(REG_STATUS, d);
++        if (int'(d[6:0]) != base + (k >= 4 ? 1 : 0))
++          fail($sformatf("reason %0d, store in t+%0d: STATUS counts %0d line entries, expected %0d", reasons[r], k, d[6:0], base + (k >= 4 ? 1 : 0)));
++
++        // Release the ports: only the eligible entry and older ones leave
++        dr_mode = RDY_ONE;
++        tg_mode = RDY_ONE;
++        if (reasons[r] == 2) begin
++          next_data_beat(40, "older entry of reason 2", l, be);
++          if (l != la || be != 64'h1) fail($sformatf("reason 2: first data beat line %h be %h", {l, 6'b0}, be));
++        end
++        next_data_beat(40, "eligible entry", l, be);
++        if (l != la || be[15:0] != (reasons[r] == 2 ? 16'h00F0 : 16'h00FF))
++          fail($sformatf("reason %0d: data beat of the eligible entry has line %h be %h", reasons[r], {l, 6'b0}, be));
++        if ((be[47:32] == 16'hFF00) != (k <= 3))
++          fail($sformatf("reason %0d, store in t+%0d: the eligible entry drained with granule 2 enables %h", reasons[r], k, be[47:32]));
++        tick(20);
++        cfg_read(REG_STATUS, d);
++        if (int'(d[6:0]) != (k >= 4 ? 1 : 0))
++          fail($sformatf("reason %0d, store in t+%0d: STATUS counts %0d line entries after the eligible entry drained", reasons[r], k, d[6:0]));
++        if (be[47:32] == 16'hFF00) outcome = "lands in the eligible entry";
++        else outcome = "allocates a new entry";
++        if (reasons[r] != 2) outcome = {outcome, $sformatf(", eligible entry's first beat offered in t+%0d", offer - t)};
++        $display("reason %0d, store taken in t+%0d: %s", reasons[r], k, outcome);
++        ports_release_and_settle();
++      end
++    end
++    write_no_forward(1'b0);
 +  endtask
 +
 +  task automatic run_no_forward();
@@ -603,6 +723,8 @@
 +    wait_empty("replays on the drain's bank");
 +    write_no_forward(1'b0);
 +
++    run_store_around_refused_load();
++
 +    phase("random traffic with NO_FORWARD toggled");
 +    line_pool.delete();
 +    for (int l = 0; l < 8; l++) line_pool.push_back(42'hC70000 + 42'(l * 3));
@@ -636,7 +758,7 @@
    // Start-up reset and run selection
    initial begin
      void'($value$plusargs("test=%s", test_name));
-@@ -3042,6 +3521,7 @@
+@@ -3042,6 +3619,7 @@ module vanth_stb_tb;
        "resets": run_resets();
        "requests": run_requests();
        "ordering": run_ordering();
@@ -644,23 +766,3 @@
        default: fail($sformatf("unknown run %s", test_name));
      endcase
      finish_run();
---- a/tb/stb_invariants.sv
-+++ b/tb/stb_invariants.sv
-@@ -96,4 +96,17 @@
-       else $error("bank %0d writes from registers that were not loaded at the edge before", g);
-   end
- 
-+  // Read no bank for a load that NO_FORWARD refused in its lookup
-+  refused_no_bank0: assert property (@(posedge clk) disable iff (reset_sync || !armed)
-+    $past(vanth_stb.u_load0.look_valid && vanth_stb.cfg_no_forward &&
-+          (|vanth_stb.u_load0.line_hit || vanth_stb.u_load0.holder[0] || vanth_stb.u_load0.holder[2] || vanth_stb.u_load0.holder[4]))
-+      |-> !vanth_stb.u_load0.bank_request)
-+    else $error("pipe 0 load refused by NO_FORWARD requests bank %0d", vanth_stb.u_load0.bank_granule);
-+
-+  refused_no_bank1: assert property (@(posedge clk) disable iff (reset_sync || !armed)
-+    $past(vanth_stb.u_load1.look_valid && vanth_stb.cfg_no_forward &&
-+          (|vanth_stb.u_load1.line_hit || vanth_stb.u_load1.holder[0] || vanth_stb.u_load1.holder[2] || vanth_stb.u_load1.holder[4]))
-+      |-> !vanth_stb.u_load1.bank_request)
-+    else $error("pipe 1 load refused by NO_FORWARD requests bank %0d", vanth_stb.u_load1.bank_granule);
-+
- endmodule
