@@ -526,8 +526,10 @@ asynchronous edge, so a reset of one domain alone cannot upset the other.
      - 8 ``clk_cfg`` cycles
      - The configuration registers return to their reset values at the third
        ``clk_cfg`` rising edge after the fall of the pin, and the core uses
-       them from then on. An AXI4-Lite transfer in progress is dropped,
-       so the master must share ``rst_cfg_n``. ``axi_awready``,
+       them from then on. A read, a write response, and a write whose
+       address or data has not been taken are dropped, so the master must
+       share ``rst_cfg_n``. A write whose address and data have both been
+       taken is still performed (see below). ``axi_awready``,
        ``axi_wready``, ``axi_arready``, ``axi_bvalid`` and ``axi_rvalid`` are
        0 from the fall of the pin. Buffered stores are kept and drain as
        before.
@@ -538,6 +540,20 @@ When ``rst_cfg_n`` clears ``NO_FORWARD``, loads presented in the ``clk_core``
 cycle that ends with the third ``clk_cfg`` edge after the fall, or later, are
 answered as with the bit at 0. Entries that earlier retries made eligible
 stay eligible and drain.
+
+The fall of ``rst_cfg_n`` stops the handshakes at once but not a write that
+is already held. A write whose address and data have both been taken, the
+later of them at the last ``clk_cfg`` edge before the fall, is performed at
+the first ``clk_cfg`` edge after the fall (edge ``E``) and gets no response.
+This holds for every register write. The core uses the written value from the
+``clk_core`` cycle after ``E`` until the reset values return at the third
+``clk_cfg`` edge after the fall, which is ``clk_core`` edge ``E+4``. A
+``NO_FORWARD`` of 1 written this way therefore refuses loads presented in
+the four cycles ``E`` to ``E+3``, and their matched open entries become
+eligible as for any retry for reason 6. A ``FLUSH`` of 1 makes entries begin
+to drain from cycle ``E+1``. Entries that begin to drain, or become eligible,
+in that time stay so after the reset values return.
+
 While a reset is active only its domain's ready and valid outputs are defined.
 The other outputs of the domain are 0 from the third edge after the fall of
 the pin. A load presented while ``rst_core_n`` or its synchronized version is
@@ -602,6 +618,11 @@ the order is stated to be free.
    * - ``NO_FORWARD`` written at ``clk_cfg`` edge ``E``, load presented in
        cycle ``t``
      - ``t >= E``: the new value applies; ``t <= E-1``: the old value applies
+   * - write of a register held in the slave when ``rst_cfg_n`` falls
+     - performed at the first ``clk_cfg`` edge ``E`` after the fall, with no
+       response; its value applies until the reset values return at
+       ``clk_core`` edge ``E+4``, so a ``NO_FORWARD`` of 1 refuses loads of
+       cycles ``E`` to ``E+3``
    * - ``rst_cfg_n`` while ``NO_FORWARD`` is 1, loads in flight
      - loads presented from the ``clk_core`` cycle that ends with the third
        ``clk_cfg`` edge after the fall see 0; eligible entries still drain and

@@ -21,7 +21,7 @@ index 366ebb7..831dd95 100644
 +
  endmodule
 diff --git a/tb/vanth_stb_tb.sv b/tb/vanth_stb_tb.sv
-index 9d11726..48dd4de 100644
+index 9d11726..c6ec32f 100644
 --- a/tb/vanth_stb_tb.sv
 +++ b/tb/vanth_stb_tb.sv
 @@ -7,6 +7,7 @@ module vanth_stb_tb;
@@ -43,7 +43,7 @@ index 9d11726..48dd4de 100644
      logic [127:0] exp_data;
      logic [127:0] l1d_data;
      bit exp_tag;
-@@ -324,6 +329,20 @@ module vanth_stb_tb;
+@@ -324,6 +329,21 @@ module vanth_stb_tb;
    int unsigned retry_hist[int unsigned];
    int max_latency = 0;
  
@@ -52,6 +52,7 @@ index 9d11726..48dd4de 100644
 +  bit nf_value[$] = '{1'b0};
 +  int cfg_low_edges = 0;
 +  int unsigned nf_reset_cycle = 0;
++  int unsigned held_write_core = 0;
 +  int unsigned nf_retries = 0;
 +  bit nf_toggling = 1'b0;
 +
@@ -64,7 +65,7 @@ index 9d11726..48dd4de 100644
    // Drain ports
    int dr_mode = RDY_ONE;
    int tg_mode = RDY_ONE;
-@@ -461,6 +480,10 @@ module vanth_stb_tb;
+@@ -461,6 +481,10 @@ module vanth_stb_tb;
      line_done.delete();
      last_store_line.delete();
      last_store_region.delete();
@@ -75,7 +76,7 @@ index 9d11726..48dd4de 100644
      store_q.delete();
      load_q0.delete();
      load_q1.delete();
-@@ -480,6 +503,42 @@ module vanth_stb_tb;
+@@ -480,6 +504,42 @@ module vanth_stb_tb;
      first_ready_load = 1'b0;
    endtask
  
@@ -118,7 +119,7 @@ index 9d11726..48dd4de 100644
    // Record a load presented in cycle n
    task automatic record_load(int p, int unsigned n, bit v, logic [47:4] a, bit cap, bit rep, int id, int org, int expect_answer, bit strict);
      flight_t f;
-@@ -497,6 +556,10 @@ module vanth_stb_tb;
+@@ -497,6 +557,10 @@ module vanth_stb_tb;
      f.tc_tag_now = tc_tag_of(gran_key(a));
      f.must_retry = (expect_answer == EXP_RETRY);
      f.allow_retry = !load_quiet(a, cap);
@@ -129,7 +130,7 @@ index 9d11726..48dd4de 100644
      if (p == 1 && ld0_valid && ld0_addr[5:4] == a[5:4]) begin
        f.must_retry = 1'b1;
        f.allow_retry = 1'b1;
-@@ -505,7 +568,7 @@ module vanth_stb_tb;
+@@ -505,7 +569,7 @@ module vanth_stb_tb;
        if (org == ORG_ROTATING) f.allow_retry = 1'b0;
        if (org == ORG_ADVERSARIAL || org == ORG_CONSECUTIVE) f.allow_retry = !rep;
      end
@@ -138,7 +139,7 @@ index 9d11726..48dd4de 100644
      if (f.must_retry) f.allow_retry = 1'b1;
      if (p == 0) flight0[n % 8] = f;
      else flight1[n % 8] = f;
-@@ -522,6 +585,9 @@ module vanth_stb_tb;
+@@ -522,6 +586,9 @@ module vanth_stb_tb;
      bit due;
      logic [127:0] seen;
      bit tag_seen;
@@ -148,7 +149,7 @@ index 9d11726..48dd4de 100644
      due = f.valid && f.cycle + 5 == n;
      if (!fv && (fd != '0 || fm != '0 || fs != '0))
        fail($sformatf("fw%0d outputs are not 0 while fw%0d_valid is 0", p, p));
-@@ -534,6 +600,16 @@ module vanth_stb_tb;
+@@ -534,6 +601,16 @@ module vanth_stb_tb;
        return;
      end
      answers++;
@@ -165,7 +166,7 @@ index 9d11726..48dd4de 100644
      if (f.id != 0) begin
        ans_status[f.id] = int'(fs);
        ans_data[f.id] = fd;
-@@ -544,9 +620,10 @@ module vanth_stb_tb;
+@@ -544,9 +621,10 @@ module vanth_stb_tb;
        retries_since_reset++;
        if (in_window) window_retries++;
        if (f.replay) retry_replays++;
@@ -179,7 +180,7 @@ index 9d11726..48dd4de 100644
        if (fd != '0 || fm != '0) fail($sformatf("pipe %0d retry answer carries data or mask", p));
        if (ld_replay_on && f.origin != ORG_DIRECTED) begin
          if (p == 0) replay_q0.push_back(f.addr);
-@@ -557,9 +634,9 @@ module vanth_stb_tb;
+@@ -557,9 +635,9 @@ module vanth_stb_tb;
      answers_ok++;
      if (in_window) window_loads_ok++;
      if (int'(n - f.cycle) > max_latency) max_latency = int'(n - f.cycle);
@@ -192,7 +193,7 @@ index 9d11726..48dd4de 100644
      if ((fd & ~expand16(fm)) != '0) fail($sformatf("pipe %0d forwards nonzero bytes outside its mask", p));
      seen = (fd & expand16(fm)) | (f.l1d_data & ~expand16(fm));
      if (seen != f.exp_data)
-@@ -580,6 +657,7 @@ module vanth_stb_tb;
+@@ -580,6 +658,7 @@ module vanth_stb_tb;
      is_set = 1'b0;
      tag_beats++;
      last_beat_cycle = n;
@@ -200,7 +201,7 @@ index 9d11726..48dd4de 100644
      if (seq_state == SEQ_DATA) begin
        shifted = tg_mask >> (4 * int'(seq_line[9:6]));
        is_set = tg_addr == seq_line[47:10] && tg_mask != '0 && (tg_mask & ~lane_mask(seq_line)) == '0 &&
-@@ -689,6 +767,7 @@ module vanth_stb_tb;
+@@ -689,6 +768,7 @@ module vanth_stb_tb;
      lines_drained++;
      line_cycles.push_back(n);
      last_beat_cycle = n;
@@ -208,7 +209,7 @@ index 9d11726..48dd4de 100644
      for (int g = 0; g < 4; g++) gmask[g] = |dr_be[16*g +: 16];
      clear = 4'b0;
      if (dr_be == '0) fail($sformatf("data beat for line %h has no byte enable", {dr_addr, 6'b0}));
-@@ -930,7 +1009,9 @@ module vanth_stb_tb;
+@@ -930,7 +1010,9 @@ module vanth_stb_tb;
          last_store_region[region_key(st_addr[47:10])] = n;
          if (st_tag_only) begin
            ref_tag[gran_key(st_addr)] = st_tag;
@@ -218,7 +219,7 @@ index 9d11726..48dd4de 100644
            for (int b = 0; b < 16; b++)
              if (st_be[b]) ref_mem[byte_key(st_addr, b)] = st_data[8*b +: 8];
            ref_tag[gran_key(st_addr)] = (st_be == 16'hFFFF) ? st_tag : 1'b0;
-@@ -1101,7 +1182,7 @@ module vanth_stb_tb;
+@@ -1101,7 +1183,7 @@ module vanth_stb_tb;
  
    function automatic logic [31:0] reg_field_mask(logic [7:0] a);
      case ({a[7:2], 2'b00})
@@ -227,7 +228,7 @@ index 9d11726..48dd4de 100644
        REG_WATERMARK: return 32'h7F;
        REG_TIMEOUT: return 32'hFFFF;
        default: return 32'h0;
-@@ -1188,6 +1269,14 @@ module vanth_stb_tb;
+@@ -1188,7 +1270,30 @@ module vanth_stb_tb;
      if (!rst_cfg_n) begin
        if (axi_awready || axi_wready || axi_arready || axi_bvalid || axi_rvalid)
          fail("configuration readies or valids not forced low during rst_cfg_n");
@@ -240,9 +241,25 @@ index 9d11726..48dd4de 100644
 +        nf_reset_cycle = core_at_cfg[e];
 +      end
        if (!cfg_was_low) begin
++        // A write whose address and data were both held at the fall is
++        // still performed at this edge, and holds until the third edge
++        if (wr_busy && aw_held && w_held && !prev_bvalid) begin
++          held_write_core = core_at_cfg[e];
++          if (reg_writable(wr_cur.addr)) begin
++            old_value = reg_value_now(wr_cur.addr);
++            bytes = {{8{wr_cur.strb[3]}}, {8{wr_cur.strb[2]}}, {8{wr_cur.strb[1]}}, {8{wr_cur.strb[0]}}};
++            new_value = ((old_value & ~bytes) | (wr_cur.data & bytes)) & reg_field_mask(wr_cur.addr);
++            reg_events.push_back('{edge_at: e, kind: 0, addr: wr_cur.addr, value: new_value});
++            if ({wr_cur.addr[7:2], 2'b00} == REG_CTRL) begin
++              nf_from.push_back(core_at_cfg[e]);
++              nf_value.push_back(new_value[1]);
++            end
++          end
++        end
          reg_events.push_back('{edge_at: e, kind: 1, addr: 8'h0, value: 32'h0});
          if (wr_busy) axi_resp[wr_cur.id] = -1;
-@@ -1276,6 +1365,10 @@ module vanth_stb_tb;
+         if (rd_busy) axi_resp[rd_cur.id] = -1;
+@@ -1276,6 +1381,10 @@ module vanth_stb_tb;
              bytes = {{8{wr_cur.strb[3]}}, {8{wr_cur.strb[2]}}, {8{wr_cur.strb[1]}}, {8{wr_cur.strb[0]}}};
              new_value = ((old_value & ~bytes) | (wr_cur.data & bytes)) & reg_field_mask(wr_cur.addr);
              reg_events.push_back('{edge_at: e - 1, kind: 0, addr: wr_cur.addr, value: new_value});
@@ -253,7 +270,7 @@ index 9d11726..48dd4de 100644
              if (axi_bresp != 2'd0) fail($sformatf("write of offset %h answered with resp %0d", wr_cur.addr, axi_bresp));
            end else if (axi_bresp != 2'd2) begin
              fail($sformatf("write of offset %h answered with resp %0d, expected SLVERR", wr_cur.addr, axi_bresp));
-@@ -1696,6 +1789,7 @@ module vanth_stb_tb;
+@@ -1696,6 +1805,7 @@ module vanth_stb_tb;
      st_gap_pct = 20;
      ld_cap_pct = 30;
      phase("random traffic, ready held");
@@ -261,7 +278,7 @@ index 9d11726..48dd4de 100644
      st_mode = ST_RANDOM;
      ld_mode = LD_RANDOM;
      tick(2500);
-@@ -1740,6 +1834,9 @@ module vanth_stb_tb;
+@@ -1740,6 +1850,9 @@ module vanth_stb_tb;
      st_flush = 1'b1;
      tick(800);
      st_flush = 1'b0;
@@ -271,7 +288,7 @@ index 9d11726..48dd4de 100644
      drain_all("random");
    endtask
  
-@@ -3011,6 +3108,486 @@ module vanth_stb_tb;
+@@ -3011,6 +3124,589 @@ module vanth_stb_tb;
      drain_all("ordering");
    endtask
  
@@ -428,6 +445,108 @@ index 9d11726..48dd4de 100644
 +      end
 +    end
 +    write_no_forward(1'b0);
++  endtask
++
++  // Let rst_cfg_n fall just after the clk_cfg edge that completes the
++  // handshakes of a write, or just before that edge
++  task automatic write_at_cfg_reset(logic [7:0] a, logic [31:0] value, bit after_handshake, output int unsigned fall_cycle);
++    int id;
++    id = axi_write_start(a, value, 4'hF, 0, 0, 0);
++    @(negedge clk_cfg);
++    while (!(axi_awvalid && axi_wvalid && axi_awready && axi_wready)) @(negedge clk_cfg);
++    if (after_handshake) @(posedge clk_cfg);
++    #0.2;
++    fall_cycle = cyc;
++    cfg_reset_now();
++  endtask
++
++  // A write held at the fall of rst_cfg_n is performed at the next clk_cfg
++  // edge and holds until the synchronized reset two edges later
++  task automatic run_write_at_cfg_reset();
++    logic [47:6] la;
++    logic [47:10] rx;
++    logic [31:0] d;
++    int ids0[64];
++    int ids1[64];
++    int unsigned c0;
++    int unsigned fall;
++    int unsigned offer;
++    int unsigned first;
++    int unsigned last;
++    int refused;
++    int st;
++    bit after;
++    string outcome;
++    phase("register write held in the slave when rst_cfg_n falls");
++    for (int variant = 0; variant < 3; variant++) begin
++      after = variant != 1;
++      write_no_forward(1'b0);
++      dr_mode = RDY_ZERO;
++      tg_mode = RDY_ZERO;
++      la = 42'hC90000 + 42'(variant * 4);
++      rx = 38'h309000 + 38'(variant);
++      put_store(gaddr(la, 0), 16'h0FF0, rnd128(), 1'b0, 1'b0, 0);
++      put_store(region_granule(rx, 8), 16'h0, '0, 1'b1, 1'b1, 0);
++      wait_stores();
++      tick(3);
++
++      // Loads in every cycle across the write and the reset
++      c0 = cyc + 3;
++      load_window(c0, 40, la, rx, ids0, ids1);
++      wait_until_cycle(c0 + 4);
++      held_write_core = 0;
++      write_at_cfg_reset(REG_CTRL, variant == 2 ? 32'h1 : 32'h2, after, fall);
++      offer = 0;
++      for (int i = 0; i < 16; i++) begin
++        if (offer == 0 && (tg_valid || dr_valid)) offer = cyc;
++        tick(1);
++      end
++      @(posedge clk_cfg);
++      #0.2;
++      rst_cfg_n = 1'b1;
++      wait_cfg_up();
++
++      // Find the loads that the held write refused
++      first = 0;
++      last = 0;
++      refused = 0;
++      for (int i = 0; i < 40; i++) begin
++        wait_answer(ids0[i], st);
++        if (st == 3) begin
++          if (refused == 0) first = c0 + i;
++          last = c0 + i;
++          refused++;
++        end
++        if ((st == 3) != (ans_status[ids1[i]] == 3))
++          fail($sformatf("pipes differ on the load of cycle %0d: status %0d and %0d", c0 + i, st, ans_status[ids1[i]]));
++      end
++      if (after)
++        outcome = $sformatf("held, performed at clk_core edge %0d", held_write_core);
++      else
++        outcome = "not taken, dropped";
++      if (refused != 0) outcome = {outcome, $sformatf(", loads of cycles %0d to %0d refused", first, last)};
++      if (offer != 0) outcome = {outcome, $sformatf(", first beat in cycle %0d", offer)};
++      $display("CTRL write of %0d, rst_cfg_n fell in cycle %0d, reset values from clk_core edge %0d: %s",
++               variant == 2 ? 1 : 2, fall, nf_reset_cycle, outcome);
++      if (after && held_write_core != fall + 1) fail($sformatf("held write performed at clk_core edge %0d, fall in cycle %0d", held_write_core, fall));
++      if (!after && held_write_core != 0) fail("a write not taken before rst_cfg_n was performed");
++      if (nf_reset_cycle != fall + (after ? 5 : 4)) fail($sformatf("rst_cfg_n in cycle %0d took effect at clk_core edge %0d", fall, nf_reset_cycle));
++      if (variant == 0 && (refused != 4 || first != held_write_core || last != nf_reset_cycle - 1))
++        fail($sformatf("NO_FORWARD written after the fall refused %0d loads, cycles %0d to %0d", refused, first, last));
++      if (variant != 0 && refused != 0) fail($sformatf("%0d loads refused with NO_FORWARD never written", refused));
++      // The refused loads make the entries eligible, and FLUSH is seen from
++      // the cycle after the edge that performs it
++      if (variant == 0 && offer != first + 6)
++        fail($sformatf("entries of loads refused from cycle %0d: first beat in cycle %0d", first, offer));
++      if (variant == 1 && offer != 0) fail($sformatf("an entry began to drain with no write performed, beat in cycle %0d", offer));
++      if (variant == 2 && offer != held_write_core + 3)
++        fail($sformatf("FLUSH performed at clk_core edge %0d: first beat in cycle %0d", held_write_core, offer));
++      cfg_read(REG_CTRL, d);
++      if (d != 32'h0) fail($sformatf("CTRL reads %h after rst_cfg_n", d));
++      cfg_write(REG_TIMEOUT, 32'd0);
++      cfg_write(REG_WATERMARK, 32'h7F);
++      ports_release_and_settle();
++    end
 +  endtask
 +
 +  task automatic run_no_forward();
@@ -724,6 +843,7 @@ index 9d11726..48dd4de 100644
 +    write_no_forward(1'b0);
 +
 +    run_store_around_refused_load();
++    run_write_at_cfg_reset();
 +
 +    phase("random traffic with NO_FORWARD toggled");
 +    line_pool.delete();
@@ -758,7 +878,7 @@ index 9d11726..48dd4de 100644
    // Start-up reset and run selection
    initial begin
      void'($value$plusargs("test=%s", test_name));
-@@ -3042,6 +3619,7 @@ module vanth_stb_tb;
+@@ -3042,6 +3738,7 @@ module vanth_stb_tb;
        "resets": run_resets();
        "requests": run_requests();
        "ordering": run_ordering();
