@@ -564,6 +564,18 @@ answered. After ``rst_cfg_n`` rises, ``axi_awready``, ``axi_wready`` and
 ``axi_arready`` rise within 6 ``clk_cfg`` cycles. In either case a transfer in
 the first cycle in which the ready is 1 completes normally.
 
+The edge counts in this section hold when the pin falls outside the setup
+window of the synchronizer flops before a clock edge, widened by the delay
+from their asynchronous clear to their output. In silicon a fall inside that
+window can be taken one edge later, so the synchronized reset and every event
+that it times can come one edge later. The configuration registers then
+return to their reset values at the fourth ``clk_cfg`` edge after the fall,
+and ``NO_FORWARD`` clears for loads from the cycle that ends with that edge.
+A handshake at the edge right after such a fall can also still be taken. The
+testbench has no delays, and it lets each reset pin fall at least 0.2 ns after
+a rising clock edge and at least 0.5 ns before the next one, so it checks the
+counts of the first case only.
+
 Requests that meet
 ------------------
 
