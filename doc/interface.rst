@@ -664,3 +664,8 @@ block behaves as release 1.0. ``CTRL`` reads back both bits. Reason 6 joins
 reasons 2 and 3 as a retry that makes entries eligible to drain, and reasons
 1, 2, 3 and 5 as one that keeps a load from reading a bank. Nothing else at
 the ports changes.
+
+In release 1.0 bit 1 of ``CTRL`` read 0 and ignored writes. Software that
+wrote 1 there, for example by writing ``CTRL`` with all bits set, now turns
+forwarding off. Software written for release 1.0 must therefore write 0 to
+bit 1 when it writes byte 0 of ``CTRL``.
