@@ -198,8 +198,9 @@ and status 1 or 2, or mask 0 and status 0.
 
 After a retry for reason 2, 3 or 6, the open entries that the load matched
 (its line's open entry and its region's open tag entry) become eligible to
-drain, whatever other reason also applies. The draining matches are already
-leaving, so a replay will in time find the granule in the L1D.
+drain from cycle ``t+4``, whatever other reason also applies (see When
+entries drain). The draining matches are already leaving, so a replay will in
+time find the granule in the L1D.
 
 Refusing to forward
 ~~~~~~~~~~~~~~~~~~~
@@ -347,10 +348,27 @@ start of the cycle:
 - a store is waiting for a free entry of its kind;
 - an entry has been made eligible by a retry (reason 2, 3 or 6).
 
-A draining entry takes no further store. A store to its line allocates a new
-open entry, so a line can have one open entry beside draining ones. A store
-that compares in the cycle in which the entry begins to drain still lands in
-it.
+A retry of a load presented in cycle ``t`` for reason 2, 3 or 6 requests the
+drain in cycle ``t+3``, so the last condition holds from the start of cycle
+``t+4``. It stays true until each entry that the retry made eligible has
+begun to drain, and an entry that was already draining by then is not
+affected. The entry that begins to drain is still the oldest one that is not
+draining, so an eligible entry waits for every older entry first. When the
+eligible entry is itself the oldest entry that is not draining and at most
+one other entry is draining, it begins to drain in ``t+4``.
+
+An entry that begins to drain in cycle ``c`` offers its first beat in cycle
+``c+2`` when the last beat of the entry before it has been accepted by then.
+
+A store taken in cycle ``s`` compares with the entries in cycle ``s+1``,
+unless stores are waiting for a free entry. A draining entry takes no further
+store. A store to its line allocates a new open entry, so a line can have one
+open entry beside draining ones. A store that compares in the cycle in which
+the entry begins to drain still lands in it. A store to the line of a load retried in ``t`` for reason 2, 3 or 6, whose
+open entry begins to drain in ``t+4``, therefore lands in that entry when it
+is taken in cycle ``t+3`` or earlier, and allocates a new open entry when it
+is taken in ``t+4`` or later. The new entry is not eligible, and it drains
+for a reason of its own.
 
 Configuration port
 ------------------
@@ -508,8 +526,10 @@ asynchronous edge, so a reset of one domain alone cannot upset the other.
      - 8 ``clk_cfg`` cycles
      - The configuration registers return to their reset values at the third
        ``clk_cfg`` rising edge after the fall of the pin, and the core uses
-       them from then on. An AXI4-Lite transfer in progress is dropped,
-       so the master must share ``rst_cfg_n``. ``axi_awready``,
+       them from then on. A read, a write response, and a write whose
+       address or data has not been taken are dropped, so the master must
+       share ``rst_cfg_n``. A write whose address and data have both been
+       taken is still performed (see below). ``axi_awready``,
        ``axi_wready``, ``axi_arready``, ``axi_bvalid`` and ``axi_rvalid`` are
        0 from the fall of the pin. Buffered stores are kept and drain as
        before.
@@ -520,6 +540,20 @@ When ``rst_cfg_n`` clears ``NO_FORWARD``, loads presented in the ``clk_core``
 cycle that ends with the third ``clk_cfg`` edge after the fall, or later, are
 answered as with the bit at 0. Entries that earlier retries made eligible
 stay eligible and drain.
+
+The fall of ``rst_cfg_n`` stops the handshakes at once but not a write that
+is already held. A write whose address and data have both been taken, the
+later of them at the last ``clk_cfg`` edge before the fall, is performed at
+the first ``clk_cfg`` edge after the fall (edge ``E``) and gets no response.
+This holds for every register write. The core uses the written value from the
+``clk_core`` cycle after ``E`` until the reset values return at the third
+``clk_cfg`` edge after the fall, which is ``clk_core`` edge ``E+4``. A
+``NO_FORWARD`` of 1 written this way therefore refuses loads presented in
+the four cycles ``E`` to ``E+3``, and their matched open entries become
+eligible as for any retry for reason 6. A ``FLUSH`` of 1 makes entries begin
+to drain from cycle ``E+1``. Entries that begin to drain, or become eligible,
+in that time stay so after the reset values return.
+
 While a reset is active only its domain's ready and valid outputs are defined.
 The other outputs of the domain are 0 from the third edge after the fall of
 the pin. A load presented while ``rst_core_n`` or its synchronized version is
@@ -529,6 +563,18 @@ and a load presented in the first cycle in which ``st_ready`` is 1 is
 answered. After ``rst_cfg_n`` rises, ``axi_awready``, ``axi_wready`` and
 ``axi_arready`` rise within 6 ``clk_cfg`` cycles. In either case a transfer in
 the first cycle in which the ready is 1 completes normally.
+
+The edge counts in this section hold when the pin falls outside the setup
+window of the synchronizer flops before a clock edge, widened by the delay
+from their asynchronous clear to their output. In silicon a fall inside that
+window can be taken one edge later, so the synchronized reset and every event
+that it times can come one edge later. The configuration registers then
+return to their reset values at the fourth ``clk_cfg`` edge after the fall,
+and ``NO_FORWARD`` clears for loads from the cycle that ends with that edge.
+A handshake at the edge right after such a fall can also still be taken. The
+testbench has no delays, and it lets each reset pin fall at least 0.2 ns after
+a rising clock edge and at least 0.5 ns before the next one, so it checks the
+counts of the first case only.
 
 Requests that meet
 ------------------
@@ -550,6 +596,13 @@ the order is stated to be free.
        retry when an older entry holds a byte of the granule that it lacks
    * - store comparing in the cycle its entry begins to drain
      - the store lands in that entry and drains with it
+   * - load retried in ``t`` for reason 2, 3 or 6, store to its line taken
+       in ``s`` (``s > t``), the load's open entry the oldest that is not
+       draining and at most one other draining
+     - ``s <= t+3``: the store lands in the entry, which begins to drain in
+       ``t+4``. ``s >= t+4``: the store allocates a new open entry, which is
+       not eligible. When older entries drain first, the store lands in the
+       eligible entry until the cycle in which that entry begins to drain.
    * - tag-only store and data store to one granule
      - they apply in the order taken; the later one decides the tag
    * - tag-only store to a line that has an open entry
@@ -577,6 +630,11 @@ the order is stated to be free.
    * - ``NO_FORWARD`` written at ``clk_cfg`` edge ``E``, load presented in
        cycle ``t``
      - ``t >= E``: the new value applies; ``t <= E-1``: the old value applies
+   * - write of a register held in the slave when ``rst_cfg_n`` falls
+     - performed at the first ``clk_cfg`` edge ``E`` after the fall, with no
+       response; its value applies until the reset values return at
+       ``clk_core`` edge ``E+4``, so a ``NO_FORWARD`` of 1 refuses loads of
+       cycles ``E`` to ``E+3``
    * - ``rst_cfg_n`` while ``NO_FORWARD`` is 1, loads in flight
      - loads presented from the ``clk_core`` cycle that ends with the third
        ``clk_cfg`` edge after the fall see 0; eligible entries still drain and
@@ -606,3 +664,8 @@ block behaves as release 1.0. ``CTRL`` reads back both bits. Reason 6 joins
 reasons 2 and 3 as a retry that makes entries eligible to drain, and reasons
 1, 2, 3 and 5 as one that keeps a load from reading a bank. Nothing else at
 the ports changes.
+
+In release 1.0 bit 1 of ``CTRL`` read 0 and ignored writes. Software that
+wrote 1 there, for example by writing ``CTRL`` with all bits set, now turns
+forwarding off. Software written for release 1.0 must therefore write 0 to
+bit 1 when it writes byte 0 of ``CTRL``.
