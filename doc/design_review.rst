@@ -1,12 +1,13 @@
 Vanth-STB design review
 =======================
 
-The plan was reviewed four times against the requirements, each time by
+The plan was reviewed five times against the requirements, each time by
 readers who had no part in it and worked concrete cases through it. The first
 review was of the architecture, the second of the architecture's ordering and
 bank rules, the third of the changed plan (the Vanth-STB plan and the Vanth-STB
-interface) after the second review's fixes, and the fourth of the plan's
-changed clocking, scan order, hold margin and power grid. Each row gives the failing
+interface) after the second review's fixes, the fourth of the plan's
+changed clocking, scan order, hold margin and power grid, and the fifth of
+the release 1.1 change (``CTRL.NO_FORWARD``). Each row gives the failing
 case, its severity, the fix or the reason for none, and the bench run (by its
 ``+test`` name and the phase label it prints) or the layout run that covers
 it.
@@ -292,3 +293,86 @@ outline's sizes.
      - Added: M8 at 6 um a net over the macros' M6 straps, cuts within half
        the halo, 60 mW or 86 mA for the macros at 0.7 V.
      - static drop of the sign-off run (run 13)
+
+Review of the forwarding-off change
+-----------------------------------
+
+The fifth review read the requirements, the changed plan (section Forwarding
+off) and the interface text of ``CTRL.NO_FORWARD`` only. It found seven
+faults, two of them high. Neither high fault was in the RTL: the plan's text
+described the refused bit a stage late (NF-1), and the new OR tree sits on the
+lookup stage's compare path (NF-2), whose slack the ECO's run record now
+gives. The bench phases named below belong to ``+test=no_forward`` of the
+patched bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - NF-1
+     - The plan said a second flop carries the refused bit into ``t+3``. A
+       bit flopped at edge ``t+1`` is valid only in ``t+2``, so the next load
+       would decide which entries become eligible, and a refused load could
+       be retried for ever with ``TIMEOUT`` 0.
+     - high
+     - The plan now says what the RTL does: the refused bit is loaded at edge
+       ``t+1`` behind the match-stage clock gate and ORed into the
+       drain-wanted flop at edge ``t+2``, so both belong to the load in
+       their stage.
+     - "store to the line in t+1 to t+6 of a load retried for reason 2, 3 or
+       6" checks the refused load's own entry drain with its first beat in
+       ``t+6``; a refused load followed at once by an unmatched load on the
+       same pipe is met only in "random traffic with NO_FORWARD toggled"
+   * - NF-2
+     - The OR of 44 line hits and the AND with the bit lengthen the lookup
+       stage's compare path, and the plan gave no slack for it.
+     - medium
+     - The plan names the path, and the ECO's run record gives its slack at
+       SS on the ECO layout.
+     - run 16 (ECO), worst new path
+   * - NF-3
+     - The interface did not say in which cycle a retried load's open
+       entries become eligible, and a store to the line in ``t+3`` or
+       ``t+4`` lands in the entry or allocates a new one depending on it.
+     - medium
+     - Stated under When entries drain: the request is made in ``t+3``, the
+       entry is eligible from ``t+4``, a store taken up to ``t+3`` lands in
+       it and one taken from ``t+4`` allocates a new open entry.
+     - "store to the line in t+1 to t+6 of a load retried for reason 2, 3 or
+       6"
+   * - NF-4
+     - A fall of ``rst_cfg_n`` inside the synchronizer's setup window can be
+       taken one edge later in silicon, so the bit clears at the fourth
+       ``clk_cfg`` edge.
+     - medium
+     - Stated under Resets. The bench has no delays and times its falls at
+       least 0.2 ns after an edge and 0.5 ns before the next.
+     - none (text)
+   * - NF-5
+     - A write held in the slave when ``rst_cfg_n`` falls is still performed,
+       while 1.0's text said a transfer in progress is dropped.
+     - medium
+     - The Resets table now says what the RTL does: a write whose address
+       and data were both taken before the fall is performed at the first
+       edge after it, without a response, and its value holds until the
+       reset values return at the third edge.
+     - "register write held in the slave when rst_cfg_n falls"
+   * - NF-6
+     - Whether the 44 line hits include draining entries was not stated, so
+       a load whose only match is draining could be read either way.
+     - medium
+     - The plan states that open and draining entries alike are ORed.
+     - "line match, tag holder only and neither, bit at 0 then 1"
+   * - NF-7
+     - Software written for 1.0 that wrote 1 to the ignored bit 1 of
+       ``CTRL`` now turns forwarding off.
+     - low
+     - Stated under Changes from release 1.0; the patched register test
+       expects ``CTRL`` to read back both bits.
+     - ``config`` (fails on the 1.0 RTL, as the ECO's record shows)
+
