@@ -367,7 +367,9 @@ patched bench.
        a load whose only match is draining could be read either way.
      - medium
      - The plan states that open and draining entries alike are ORed.
-     - "line match, tag holder only and neither, bit at 0 then 1"
+     - "replays retried until the entry drains" (replays of a line whose
+       only entry is draining are retried until it has left, but not
+       checked cycle by cycle) and the random runs with the bit toggled
    * - NF-7
      - Software written for 1.0 that wrote 1 to the ignored bit 1 of
        ``CTRL`` now turns forwarding off.
