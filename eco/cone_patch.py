@@ -4,9 +4,12 @@
 import argparse
 import gzip
 import hashlib
+import itertools
 import os
 import random
 import re
+import shutil
+import subprocess
 import sys
 from collections import defaultdict
 
@@ -239,11 +242,19 @@ class Netlist:
 # Random patterns shared by both netlists
 
 class Patterns:
-    """Bits for a source name: one segment uniform, two where whole buses or families take 0, 1 or random."""
+    """Bits for a source name, in four segments: uniform; whole families, then whole buses at 0, 1 or
+    random; buses nearly all equal to one shared value with a few bits flipped, so that a comparator
+    of part of a bus is told from one of the whole bus; then the counterexamples of earlier proofs."""
 
     def __init__(self, seed):
         self.seed = seed
-        self.width = 3 * SEGMENT_BITS
+        self.extra = []
+        self.width = 4 * SEGMENT_BITS
+        self.mask = (1 << self.width) - 1
+
+    def add(self, assignment):
+        self.extra.append(assignment)
+        self.width = 4 * SEGMENT_BITS + len(self.extra)
         self.mask = (1 << self.width) - 1
 
     def _bits(self, key):
@@ -260,6 +271,16 @@ class Patterns:
             free = ~(zero | one)
             bits = (self._bits(f"bits:{segment}:{name}") & free) | one
             total |= (bits & ((1 << SEGMENT_BITS) - 1)) << (segment * SEGMENT_BITS)
+        if stem != bus:
+            flips = self._bits(f"flip:{name}")
+            for _ in range(5):
+                flips &= self._bits(f"flip:{name}:{_}")
+            near = self._bits("base") ^ flips
+        else:
+            near = self._bits(f"control:{name}")
+        total |= near << (3 * SEGMENT_BITS)
+        for index, assignment in enumerate(self.extra):
+            total |= assignment.get(name, 0) << (4 * SEGMENT_BITS + index)
         return total
 
 
@@ -377,52 +398,40 @@ def read_locations(def_path):
     return locations
 
 
-def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("--layout", required=True, help="netlist of the routed layout")
-    parser.add_argument("--def", dest="def_path", required=True, help="DEF of the routed layout")
-    parser.add_argument("--patched", required=True, help="synthesized netlist of the patched RTL")
-    parser.add_argument("--liberty", nargs="+", required=True)
-    parser.add_argument("--prefix", default="eco")
-    parser.add_argument("--seed", default="1")
-    parser.add_argument("--out", required=True, help="patch for the layout script (Tcl)")
-    parser.add_argument("--report", required=True)
-    args = parser.parse_args()
+class Patch:
+    def __init__(self):
+        self.changed = []
+        self.cells = {}
+        self.nets = []
+        self.flops = []
+        self.rewired = []
+        self.removed = []
+        self.cuts = []
 
-    cells = read_liberty(args.liberty)
-    say(f"{len(cells)} Liberty cells")
-    layout = read_netlist(args.layout, cells)
-    patched = read_netlist(args.patched, cells)
-    locations = read_locations(args.def_path)
-    patterns = Patterns(args.seed)
+
+def find_patch(layout, patched, cells, locations, patterns, prefix):
+    """Registers whose next state changed, and the least logic that gives the layout the new ones."""
     mask = patterns.mask
-
-    # Simulate both netlists with the same sources
-    say(f"simulating {patterns.width} patterns")
     layout_value, layout_targets, _ = simulate(layout, patterns)
     patched_value, patched_targets, _ = simulate(patched, patterns)
-
-    changed = []
+    patch = Patch()
     for key in sorted(patched_targets):
         if key not in layout_targets:
-            changed.append((key, "new"))
+            patch.changed.append((key, "new"))
         elif layout_targets[key] != patched_targets[key]:
-            changed.append((key, "changed"))
+            patch.changed.append((key, "changed"))
     lost = sorted(key for key in layout_targets if key not in patched_targets)
     if lost:
         fail(f"{len(lost)} points of the layout are gone in the patched netlist, such as {lost[:5]}")
-    for (kind, name), how in changed:
-        say(f"{how} {kind} {name}")
-    unsupported = [key for key, _ in changed if key[0] != "register"]
+    unsupported = [key for key, _ in patch.changed if key[0] != "register"]
     if unsupported:
         fail(f"only registers are patched; these also differ: {unsupported}")
 
     # Index the layout's data nets by signature; clock and constant nets never serve as cut points
-    clock_pins = {"CLK", "GCLK", "rclk", "wclk"}
     clock_nets = set()
     for name, (master, pins) in layout.instances.items():
         for pin, net in pins.items():
-            if pin in clock_pins:
+            if pin in ("CLK", "GCLK", "rclk", "wclk"):
                 clock_nets.add(net)
     by_signature = defaultdict(list)
     for net, signature in layout_value.items():
@@ -444,22 +453,15 @@ def main():
                     if cell.name.startswith("INVx") and cell.name.endswith("_L") and len(cell.inputs) == 1
                     and list(cell.outputs.values()) == ["!A"]),
                    key=lambda cell: cell.area).name
-
-    new_cells = {}
-    new_nets = []
     realized = {}
-    cut_points = []
-    counter = [0]
+    new_registers = {name for (kind, name), how in patch.changed if how == "new"}
 
-    def new_net_name():
-        counter[0] += 1
-        name = f"{args.prefix}_net_{counter[0]}"
-        new_nets.append(name)
+    def new_net():
+        name = f"{prefix}_net_{len(patch.nets) + 1}"
+        patch.nets.append(name)
         return name
 
-    new_registers = {name for (kind, name), how in changed if how == "new"}
-
-    def realize(net, anchor, depth=0):
+    def realize(net, anchor):
         """Name of the layout net that carries the patched netlist's net, copying gates where none does."""
         if net in realized:
             return realized[net]
@@ -469,148 +471,305 @@ def main():
             fail(f"patched net {net} has no driver")
         if driver is None:
             candidates = by_signature.get(signature, [net])
-            chosen = best_net(candidates, anchor) if net in layout.driver else net
-            realized[net] = chosen
-            return chosen
+            realized[net] = best_net(candidates, anchor) if net in layout.driver else net
+            return realized[net]
         master, pins = patched.instances[driver]
         cell = cells[master]
 
         # Registers of both netlists: the same output pin of the same name
         if driver in new_registers:
             name = f"{driver}_{pin}"
-            new_nets.append(name)
+            patch.nets.append(name)
             realized[net] = name
             return name
         if cell.state is not None and driver in layout.instances:
             layout_pins = layout.instances[driver][1]
             if pin in layout_pins and layout_value.get(layout_pins[pin]) == signature:
                 realized[net] = layout_pins[pin]
-                return layout_pins[pin]
+                return realized[net]
 
         # Cut where the layout has the same function, or its complement behind a new inverter
-        if signature is not None and signature in by_signature:
+        if signature in by_signature:
             chosen = best_net(by_signature[signature], anchor)
-            cut_points.append((net, chosen, "equal", len(by_signature[signature])))
+            patch.cuts.append((net, chosen, "equal", len(by_signature[signature])))
             realized[net] = chosen
             return chosen
-        complement = None if signature is None else signature ^ mask
-        if cell.state is None and complement not in by_signature and \
-                all(function is not None for function in cell.outputs.values()) and cell.outputs:
-            # Copy the driving gate, with its inputs realized first
-            name = f"{args.prefix}_{len(new_cells) + 1}"
-            new_cells[name] = None
-            connections = {}
-            for input_pin in cell.inputs:
-                if input_pin in pins:
-                    connections[input_pin] = realize(pins[input_pin], anchor, depth + 1)
-            output = new_net_name()
-            connections[pin] = output
-            new_cells[name] = (master, connections, f"copy of {driver}")
-            realized[net] = output
-            return output
+        complement = signature ^ mask
         if complement in by_signature:
             chosen = best_net(by_signature[complement], anchor)
-            cut_points.append((net, chosen, "complement", len(by_signature[complement])))
-            name = f"{args.prefix}_{len(new_cells) + 1}"
-            output = new_net_name()
-            new_cells[name] = (inverter, {"A": chosen, "Y": output}, f"inverse of {chosen}")
+            patch.cuts.append((net, chosen, "complement", len(by_signature[complement])))
+            output = new_net()
+            patch.cells[f"{prefix}_{len(patch.cells) + 1}"] = (inverter, {"A": chosen, "Y": output})
             realized[net] = output
             return output
-        fail(f"patched net {net} (driven by {driver} {master}) has no equal in the layout and cannot be copied")
+        if cell.state is not None or not cell.outputs or None in cell.outputs.values():
+            fail(f"patched net {net} (driven by {driver} {master}) has no equal in the layout and cannot be copied")
+
+        # Copy the driving gate, with its inputs realized first
+        name = f"{prefix}_{len(patch.cells) + 1}"
+        patch.cells[name] = None
+        connections = {}
+        for input_pin in cell.inputs:
+            if input_pin in pins:
+                connections[input_pin] = realize(pins[input_pin], anchor)
+        output = new_net()
+        connections[pin] = output
+        patch.cells[name] = (master, connections)
+        realized[net] = output
+        return output
 
     # Walk each changed or new register's next state
-    rewired = []
-    flops = []
-    for (kind, name), how in changed:
+    for (kind, name), how in patch.changed:
         master, pins = patched.instances[name]
-        anchor = locations.get(name)
-        if anchor is None:
-            gate = clock_gate_of(patched, pins.get("CLK"))
-            anchor = locations.get(gate)
+        gate = clock_gate_of(patched, pins.get("CLK"))
+        anchor = locations.get(name, locations.get(gate))
         data = realize(pins["D"], anchor)
         if how == "changed":
-            old = layout.instances[name][1]["D"]
-            rewired.append((name, "D", old, data))
+            patch.rewired.append((name, "D", layout.instances[name][1]["D"], data))
         else:
             outputs = {pin: realized.get(net, f"{name}_{pin}") for pin, net in pins.items()
                        if pin in cells[master].outputs}
-            gate = clock_gate_of(patched, pins.get("CLK"))
-            flops.append((name, master, data, outputs, gate))
+            patch.flops.append((name, master, data, outputs, gate))
 
     # Sweep gates of the layout left without loads once the old next states are cut off
     uses = defaultdict(int)
     for net, loads in layout.loads.items():
         uses[net] = len(loads)
-    for name, _, old, _ in rewired:
+    for name, _, old, _ in patch.rewired:
         uses[old] -= 1
-    for master, connections, _ in new_cells.values():
+    for master, connections in patch.cells.values():
         for pin, net in connections.items():
             if pin in cells[master].inputs:
                 uses[net] += 1
-    removed = []
-    outputs_of_ports = set(layout.outputs)
-    queue = [old for _, _, old, _ in rewired]
+    queue = [old for _, _, old, _ in patch.rewired]
+    removed = set()
     while queue:
         net = queue.pop()
-        if uses[net] > 0 or net in outputs_of_ports:
+        if uses[net] > 0 or net in layout.outputs:
             continue
         driver, _ = layout.driver.get(net, (None, None))
-        if driver is None or driver in [name for name, _ in removed]:
+        if driver is None or driver in removed:
             continue
         master, pins = layout.instances[driver]
         cell = cells[master]
         if cell.sequential or any(uses[pins[pin]] > 0 for pin in cell.outputs if pin in pins):
             continue
-        removed.append((driver, master))
+        removed.add(driver)
+        patch.removed.append((driver, master))
         for pin in cell.inputs:
             if pin in pins:
                 uses[pins[pin]] -= 1
                 queue.append(pins[pin])
+    return patch
+
+
+def apply_patch(layout, patch, cells):
+    """The layout's netlist with the patch in it, scan left out."""
+    instances = {name: (master, dict(pins)) for name, (master, pins) in layout.instances.items()}
+    for name, _ in patch.removed:
+        del instances[name]
+    for name, pin, old, new in patch.rewired:
+        instances[name][1][pin] = new
+    for name, (master, connections) in patch.cells.items():
+        instances[name] = (master, dict(connections))
+    for name, master, data, outputs, gate in patch.flops:
+        clock = [pins["GCLK"] for gate_name, (_, pins) in instances.items() if gate_name == gate]
+        instances[name] = (master, dict(outputs, D=data, CLK=clock[0] if clock else None))
+    return Netlist("patched layout", layout.inputs, layout.outputs, instances, cells)
+
+
+# Proof of the patch with ABC: both netlists as combinational logic, each register's stored value an
+# input and its next state an output, compared by name
+
+def blif_name(text):
+    return re.sub(r"[^\w]", "_", text)
+
+
+def truth_rows(function, inputs, cache={}):
+    key = (function, tuple(inputs))
+    if key not in cache:
+        evaluate = eval(f"lambda v, M: {compile_function(function)}")
+        cache[key] = ["".join(map(str, bits)) for bits in itertools.product((0, 1), repeat=len(inputs))
+                      if evaluate(dict(zip(inputs, bits)), 1) & 1]
+    return cache[key]
+
+
+def blif_logic(netlist):
+    """Inputs (BLIF name to source name), outputs and lines of a netlist."""
+    cells = netlist.cells
+    inputs = {}
+    outputs = []
+    lines = []
+
+    def net(name):
+        return "n_" + blif_name(name)
+
+    def gate(ins, out, rows):
+        if ins:
+            lines.append(f".names {' '.join(ins)} {out}\n" + "".join(f"{row} 1\n" for row in rows))
+        else:
+            lines.append(f".names {out}\n" + ("1\n" if rows else ""))
+
+    for port in netlist.inputs:
+        if port in HELD_INPUTS:
+            gate([], net(port), [""] if HELD_INPUTS[port] else [])
+        else:
+            inputs[net(port)] = port
+    for port in netlist.outputs:
+        if not SCAN_PORTS.match(port):
+            gate([net(port)], "po_" + blif_name(port), ["1"])
+            outputs.append("po_" + blif_name(port))
+    for name, (master, pins) in netlist.instances.items():
+        cell = cells[master]
+        if cell.state is not None:
+            stored = "reg_" + blif_name(name)
+            inputs[stored] = name
+            probe = {pin: 0 for pin in cell.inputs}
+            probe["D"] = 1
+            invert = "D" in cell.inputs and eval(f"lambda v, M: {compile_function(cell.next_state)}")(probe, 1) == 0
+            for pin, function in cell.outputs.items():
+                if pin in pins and function:
+                    inverted = invert != (function.strip("()") == cell.state[1])
+                    gate([stored], net(pins[pin]), ["0" if inverted else "1"])
+            if not cell.latch:
+                ins = [pin for pin in cell.inputs if pin in pins and pin not in ("CLK", "RESETN", "SETN")]
+                following = "nx_" + blif_name(name)
+                gate([net(pins[pin]) for pin in ins], following + "_raw", truth_rows(cell.next_state, ins))
+                gate([following + "_raw"], following, ["0" if invert else "1"])
+                outputs.append(following)
+        elif cell.clock_gate:
+            enable = "en_" + blif_name(name)
+            lines.append(f".names {net(pins['ENA'])} {net(pins['SE'])} {enable}\n1- 1\n-1 1\n")
+            outputs.append(enable)
+        elif not cell.outputs or None in cell.outputs.values():
+            for pin, target in pins.items():
+                if pin.split("[")[0] in cell.outputs:
+                    source = "mac_" + blif_name(f"{name}/{pin}")
+                    inputs[source] = f"{name}/{pin}"
+                    gate([source], net(target), ["1"])
+                elif pin.split("[")[0] in cell.inputs and "clk" not in pin:
+                    gate([net(target)], "mi_" + blif_name(f"{name}/{pin}"), ["1"])
+                    outputs.append("mi_" + blif_name(f"{name}/{pin}"))
+        else:
+            for pin, function in cell.outputs.items():
+                if pin in pins:
+                    ins = [input_pin for input_pin in cell.inputs if input_pin in pins]
+                    gate([net(pins[input_pin]) for input_pin in ins], net(pins[pin]), truth_rows(function, ins))
+    return inputs, outputs, lines
+
+
+def prove(first, second, work):
+    """None if every common output is equal, or else a counterexample as source names set to 1."""
+    abc = shutil.which("yosys-abc")
+    if abc is None:
+        fail("yosys-abc is not on the path, so the patch cannot be proved")
+    logic = [blif_logic(first), blif_logic(second)]
+    names = {}
+    for inputs, _, _ in logic:
+        names.update(inputs)
+    common = [output for output in logic[0][1] if output in set(logic[1][1])]
+    ordered = sorted(names)
+    os.makedirs(work, exist_ok=True)
+    for index, (inputs, outputs, lines) in enumerate(logic):
+        with open(os.path.join(work, f"netlist{index}.blif"), "w") as handle:
+            handle.write(".model top\n.inputs " + " ".join(ordered) + "\n.outputs " + " ".join(common) + "\n")
+            handle.write("".join(lines) + ".end\n")
+    result = subprocess.run([abc, "-c", "cec -n netlist0.blif netlist1.blif"], cwd=work,
+                            capture_output=True, text=True)
+    text = result.stdout + result.stderr
+    if "Networks are equivalent" in text:
+        return None
+    if "NOT EQUIVALENT" not in text:
+        fail(f"the proof of the patch ended without an answer:\n{text[-2000:]}")
+    ones = {ordered[int(index)] for index in re.findall(r"\bpi(\d+)=1\b", text)}
+    differing = [common[int(index)] if index.isdigit() and int(index) < len(common) else index
+                 for index in re.findall(r"Output po(\d+): Value", text)]
+    say(f"proof: outputs differ ({', '.join(differing)}), counterexample with {len(ones)} sources at 1")
+    return {names[name]: 1 for name in ones}
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--layout", required=True, help="netlist of the routed layout")
+    parser.add_argument("--def", dest="def_path", required=True, help="DEF of the routed layout")
+    parser.add_argument("--patched", required=True, help="synthesized netlist of the patched RTL")
+    parser.add_argument("--liberty", nargs="+", required=True)
+    parser.add_argument("--prefix", default="eco")
+    parser.add_argument("--seed", default="1")
+    parser.add_argument("--rounds", type=int, default=20, help="most proofs, each adding its counterexample")
+    parser.add_argument("--out", required=True, help="patch for the layout script (Tcl)")
+    parser.add_argument("--report", required=True)
+    args = parser.parse_args()
+
+    cells = read_liberty(args.liberty)
+    say(f"{len(cells)} Liberty cells")
+    layout = read_netlist(args.layout, cells)
+    patched = read_netlist(args.patched, cells)
+    locations = read_locations(args.def_path)
+    patterns = Patterns(args.seed)
+    work = os.path.join(os.path.dirname(os.path.abspath(args.out)), "proof")
+
+    # Choose cut points by simulation, prove the patched layout equal to the patched netlist, and
+    # simulate again with each counterexample until the proof holds
+    for round_index in range(args.rounds):
+        say(f"round {round_index + 1}: simulating {patterns.width} patterns")
+        patch = find_patch(layout, patched, cells, locations, patterns, args.prefix)
+        say(f"round {round_index + 1}: {len(patch.changed)} registers changed, {len(patch.cells)} gates, "
+            f"{len(patch.cuts)} cut points")
+        counterexample = prove(apply_patch(layout, patch, cells), patched, work)
+        if counterexample is None:
+            say(f"round {round_index + 1}: the patched layout is proved equal to the patched netlist")
+            break
+        patterns.add(counterexample)
+    else:
+        fail(f"no patch was proved in {args.rounds} rounds")
 
     # Write the patch for the layout script
     with open(args.out, "w") as handle:
         handle.write("# Cone patch, written by eco/cone_patch.py\n")
         handle.write(f"# layout {args.layout}\n# patched {args.patched}\n\n")
         handle.write("set eco_nets {\n")
-        for net in new_nets:
+        for net in patch.nets:
             handle.write(f"  {{{net}}}\n")
         handle.write("}\n\nset eco_cells {\n")
-        for name, (master, connections, why) in new_cells.items():
+        for name, (master, connections) in patch.cells.items():
             pairs = " ".join(f"{pin} {{{net}}}" for pin, net in connections.items())
             handle.write(f"  {{{name} {master} {{{pairs}}}}}\n")
         handle.write("}\n\nset eco_flops {\n")
-        for name, master, data, outputs, gate in flops:
+        for name, master, data, outputs, gate in patch.flops:
             pairs = " ".join(f"{pin} {{{net}}}" for pin, net in outputs.items())
             handle.write(f"  {{{{{name}}} {master} {{{data}}} {{{pairs}}} {{{gate}}}}}\n")
         handle.write("}\n\nset eco_rewired {\n")
-        for name, pin, old, new in rewired:
+        for name, pin, old, new in patch.rewired:
             handle.write(f"  {{{{{name}}} {pin} {{{old}}} {{{new}}}}}\n")
         handle.write("}\n\nset eco_removed {\n")
-        for name, master in removed:
+        for name, master in patch.removed:
             handle.write(f"  {{{{{name}}} {master}}}\n")
         handle.write("}\n")
 
     lines = [f"Cone patch of {args.patched} onto {args.layout}",
-             f"{patterns.width} patterns, seed {args.seed}", ""]
-    for (kind, name), how in changed:
+             f"{patterns.width} patterns, seed {args.seed}, {len(patterns.extra)} of them counterexamples",
+             f"proof: the patched layout equals the patched netlist in every register's next state, "
+             f"clock gate enable, macro input and output (ABC cec, scan_en = 0, scan_mode = 0)", ""]
+    for (kind, name), how in patch.changed:
         lines.append(f"{how:8} {kind} {name}")
     lines.append("")
     kinds = defaultdict(int)
-    for master, _, _ in new_cells.values():
+    for master, _ in patch.cells.values():
         kinds[master] += 1
-    for _, master, _, _, _ in flops:
+    for _, master, _, _, _ in patch.flops:
         kinds[master] += 1
-    lines.append(f"new cells: {len(new_cells) + len(flops)} ({len(flops)} registers)")
+    lines.append(f"new cells: {len(patch.cells) + len(patch.flops)} ({len(patch.flops)} registers)")
     for master in sorted(kinds):
         lines.append(f"  {kinds[master]:4} {master}")
-    lines.append(f"cut points: {len(cut_points)}")
-    for net, chosen, how, count in cut_points:
+    lines.append(f"cut points: {len(patch.cuts)}")
+    for net, chosen, how, count in patch.cuts:
         lines.append(f"  {net} -> {chosen} ({how}, {count} candidates)")
-    lines.append(f"rewired: {len(rewired)}")
-    for name, pin, old, new in rewired:
+    lines.append(f"rewired: {len(patch.rewired)}")
+    for name, pin, old, new in patch.rewired:
         lines.append(f"  {name}/{pin}: {old} -> {new}")
-    lines.append(f"dead gates removed: {len(removed)}")
-    for name, master in removed:
+    lines.append(f"dead gates removed: {len(patch.removed)}")
+    for name, master in patch.removed:
         lines.append(f"  {name} {master}")
     with open(args.report, "w") as handle:
         handle.write("\n".join(lines) + "\n")

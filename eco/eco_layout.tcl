@@ -324,7 +324,7 @@ for {set pass 0} {$pass < 3} {incr pass} {
 }
 
 # Size the new cells on estimated wires, with a margin for the routes to come
-repair_timing -setup -setup_margin 30 -sequence {size vt_swap} -skip_gate_cloning -skip_placing_again
+repair_timing -setup -setup_margin 50 -sequence {size vt_swap swap remap} -skip_gate_cloning -skip_placing_again
 unset_dont_touch [get_cells *]
 foreach inst [$block getInsts] {
   if {![dict exists $start_insts $inst] && [lsearch -exact $new_cells $inst] < 0} {
@@ -544,45 +544,120 @@ note "fill: $added_fill fill cells added in the gaps"
 # Give clock nets their layer classes again, so that changed leaves stay on M2 to M4
 source $::env(ECO_CLOCK_NETS)
 
-# Route the touched nets again
-set touched [lsort -unique $touched]
-global_route -start_incremental
-set rerouted 0
-foreach name $touched {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} {
-    continue
-  }
-  if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+# Route nets again: their old wires go, the router makes new ones around the rest
+proc route_again {names} {
+  set block [ord::get_db_block]
+  global_route -start_incremental
+  set count 0
+  foreach name [lsort -unique $names] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      continue
+    }
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
-    odb::dbNet_destroy $net
-    continue
+    if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+      odb::dbNet_destroy $net
+      continue
+    }
+    incr count
   }
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  incr rerouted
+  global_route -end_incremental
+  detailed_route -output_drc $::env(ECO_REPORTS)/route_drc.rpt -droute_end_iter 64 -verbose 1
+  return $count
 }
-global_route -end_incremental
-detailed_route -output_drc $::env(ECO_REPORTS)/route_drc.rpt -droute_end_iter 64 -verbose 1
-note "routing: $rerouted nets routed again"
 
-# Extract, and judge the new paths at the slow and fast corners
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(ECO_RCX_RULES)
-write_spef $::env(ECO_OUT)/vanth_stb.spef
-read_spef $::env(ECO_OUT)/vanth_stb.spef
+# Extract the routed layout and time it with its own parasitics
+proc extract_and_time {} {
+  extract_parasitics -ext_model_file $::env(ECO_RCX_RULES)
+  write_spef $::env(ECO_OUT)/vanth_stb.spef
+  read_spef $::env(ECO_OUT)/vanth_stb.spef
+}
 
-set new_pins [get_pins -of_objects [get_cells [lmap inst $new_cells {$inst getName}]]]
-foreach {corner kind} {slow max fast min} {
-  set path [find_timing_paths -through $new_pins -path_delay $kind -corner $corner -sort_by_slack]
-  if {[llength $path] > 0} {
-    set path [lindex $path 0]
-    note "worst new path at $corner ($kind): slack [format %.1f [get_property $path slack]] ps,\
-      [get_full_name [get_property $path startpoint]] to [get_full_name [get_property $path endpoint]]"
+# Worst path through the new cells at one corner
+proc worst_new_path {cells corner kind} {
+  set pins [get_pins -of_objects [get_cells [lmap inst $cells {$inst getName}]]]
+  set paths [find_timing_paths -through $pins -path_delay $kind -corner $corner -sort_by_slack]
+  if {[llength $paths] == 0} {
+    return [list 1e9 "" ""]
   }
+  set path [lindex $paths 0]
+  return [list [get_property $path slack] [get_full_name [get_property $path startpoint]] \
+    [get_full_name [get_property $path endpoint]]]
+}
+
+proc cell_state {cells} {
+  set state [dict create]
+  foreach inst $cells {
+    set pins {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL"} {
+        lappend pins [[$iterm getMTerm] getName] [[$iterm getNet] getName]
+      }
+    }
+    dict set state $inst [list [[$inst getMaster] getName] $pins]
+  }
+  return $state
+}
+
+set setup_aim 15.0
+set rerouted [route_again $touched]
+note "routing: $rerouted nets routed again"
+define_process_corner -ext_model_index 0 X
+extract_and_time
+
+# Where a new path still misses setup, swap the cells on it to a faster threshold voltage on extracted
+# wires, each in its own footprint so that nothing moves, and route their nets once more. Registers,
+# clock gates and the tree are held, and so are fill and taps.
+lassign [worst_new_path $new_cells slow max] slack
+if {$slack < $setup_aim} {
+  note "repair: worst new path at slow [format %.1f $slack] ps after routing"
+  set masters [dict create]
+  foreach inst [$block getInsts] {
+    dict set masters $inst [[$inst getMaster] getName]
+  }
+  set held {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(SDF|DFF|DLL|ICG|FILLER|DECAP|TAPCELL)} $master] || [[$inst getMaster] isBlock]} {
+      lappend held [$inst getName]
+    }
+  }
+  dict for {layers nets} $::net_layers {
+    foreach net $nets {
+      set driver [$net getFirstDriverInst]
+      if {$driver ne "NULL"} {
+        lappend held [$driver getName]
+      }
+    }
+  }
+  set_dont_touch [get_cells $held]
+  repair_timing -setup -setup_margin $setup_aim -sequence vt_swap -match_cell_footprint -skip_placing_again
+  unset_dont_touch [get_cells $held]
+  set nets {}
+  set resized {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $masters $inst] && [dict get $masters $inst] ne [[$inst getMaster] getName]} {
+      lappend resized [list [$inst getName] [dict get $masters $inst] [[$inst getMaster] getName]]
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [lsearch {POWER GROUND} [$iterm getSigType]] < 0} {
+          lappend nets [[$iterm getNet] getName]
+        }
+      }
+    }
+  }
+  note "repair: [llength $resized] cells sized in place, [route_again $nets] nets routed again"
+  foreach entry $resized {
+    note "  resized [join $entry {  }]"
+  }
+  extract_and_time
+}
+
+# Judge the new paths and the whole design at the slow and fast corners
+foreach {corner kind} {slow max fast min} {
+  lassign [worst_new_path $new_cells $corner $kind] slack from to
+  note "worst new path at $corner ($kind): slack [format %.1f $slack] ps, $from to $to"
   note "whole design at $corner ($kind): worst slack [format %.1f [worst_slack -corner $corner -$kind]] ps"
 }
 

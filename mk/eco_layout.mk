@@ -9,7 +9,7 @@ ECO_FINAL := $(ECO_BUILD)/final
 ECO_REPORTS := $(ECO_BUILD)/reports
 ECO_WORK := $(ECO_BUILD)/work
 ECO_FAST_LIBS = $(call handoff_libs,FF)
-ECO_SCRIPTS := eco/cone_patch.py eco/eco_layout.tcl eco/eco_image.tcl flow/clock_nets.tcl flow/wire_rc.tcl \
+ECO_SCRIPTS := eco/cone_patch.py eco/eco_layout.tcl flow/clock_nets.tcl flow/wire_rc.tcl \
 	tools/net_layers.tcl mk/eco_layout.mk
 ASAP7_DIR := $(FLOW_HOME)/platforms/asap7
 ECO_GDS_CELLS := $(ASAP7_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(ASAP7_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
@@ -53,8 +53,7 @@ $(ECO_FINAL)/vanth_stb.gds: $(ECO_FINAL)/vanth_stb.def
 	  2>&1 | tee $(ECO_REPORTS)/gds.log
 	test -s $@
 
-# Picture of the new cells
-$(ECO_FINAL)/eco_cells.png: $(ECO_FINAL)/vanth_stb.def
-	QT_QPA_PLATFORM=offscreen ECO_DEF=$< ECO_LEFS="$(KIT_LEFS)" ECO_IMAGE=$@ \
-	  $(OPENROAD) -no_init -no_splash -exit eco/eco_image.tcl 2>&1 | tee $(ECO_REPORTS)/image.log
-	test -s $@
+# Picture of the new and resized cells
+$(ECO_FINAL)/eco_cells.png: $(ECO_FINAL)/vanth_stb.def eco/eco_image.py
+	python3 eco/eco_image.py --start $(ECO_START_DEF) --def $< --out $@ \
+	  --lef $(filter-out %tech_1x_201209.lef,$(KIT_LEFS))
