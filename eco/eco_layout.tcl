@@ -12,6 +12,9 @@ read_db $::env(ECO_START_DB)
 read_sdc $::env(ECO_START_SDC)
 source $::env(ECO_WIRE_RC)
 
+# Bar the flow's weak cells and flops from the repairs
+set_dont_use $::env(ECO_DONT_USE)
+
 set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -221,7 +224,7 @@ proc hang_on_leaf {flop gate_name} {
 set start_insts [dict create]
 foreach inst [$block getInsts] {
   if {[lsearch -exact $new_cells $inst] < 0} {
-    dict set start_insts $inst 1
+    dict set start_insts [$inst getName] 1
   }
 }
 set_dont_touch [get_cells *]
@@ -327,7 +330,7 @@ for {set pass 0} {$pass < 3} {incr pass} {
 repair_timing -setup -setup_margin 50 -sequence {size vt_swap swap remap} -skip_gate_cloning -skip_placing_again
 unset_dont_touch [get_cells *]
 foreach inst [$block getInsts] {
-  if {![dict exists $start_insts $inst] && [lsearch -exact $new_cells $inst] < 0} {
+  if {![dict exists $start_insts [$inst getName]] && [lsearch -exact $new_cells $inst] < 0} {
     lappend new_cells $inst
     dict set target $inst [centre $inst]
   }
@@ -484,10 +487,14 @@ foreach entry $new_flops {
     [format %.1f [expr {double($distance) / $dbu}]] um from its buffer"
 }
 
-# Stitch each new register into the chain between the nearest pair of flops of its clock
+# Stitch each new register into the chain between the nearest pair of flops of its clock. A pair on
+# the register's own clock leaf costs less, because a shift path across leaves gets their skew as
+# hold time to cover.
+set other_leaf_price [expr {50 * $dbu}]
 foreach entry $new_flops {
   lassign $entry flop gate_name
-  set clock [clock_port [[$flop findITerm CLK] getNet]]
+  set leaf [[$flop findITerm CLK] getNet]
+  set clock [clock_port $leaf]
   lassign [centre $flop] x y
   set best ""
   set best_distance -1
@@ -497,6 +504,9 @@ foreach entry $new_flops {
     }
     lassign [centre $inst] flop_x flop_y
     set distance [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
+    if {[[$inst findITerm CLK] getNet] ne $leaf} {
+      incr distance $other_leaf_price
+    }
     if {$best_distance >= 0 && $distance >= $best_distance} {
       continue
     }
@@ -507,6 +517,12 @@ foreach entry $new_flops {
     if {[clock_port [[$inst findITerm CLK] getNet]] ne $clock ||
         [clock_port [[[$next getInst] findITerm CLK] getNet]] ne $clock} {
       continue
+    }
+    if {[[[$next getInst] findITerm CLK] getNet] ne $leaf} {
+      incr distance $other_leaf_price
+      if {$best_distance >= 0 && $distance >= $best_distance} {
+        continue
+      }
     }
     set best [list $inst $next]
     set best_distance $distance
@@ -519,7 +535,9 @@ foreach entry $new_flops {
   [$flop findITerm SE] connect [[$before findITerm SE] getNet]
   lappend touched [$shift_net getName] [[[$before findITerm SE] getNet] getName]
   lappend chains_changed [list [$flop getName] [$before getName] [[$next getInst] getName] $clock]
-  note "scan: [$flop getName] ($clock) stitched between [$before getName] and [[$next getInst] getName]"
+  note "scan: [$flop getName] ($clock) stitched between [$before getName] and [[$next getInst] getName],\
+    [expr {[[$before findITerm CLK] getNet] eq $leaf ? "on" : "off"}] its leaf before and\
+    [expr {[[[$next getInst] findITerm CLK] getNet] eq $leaf ? "on" : "off"}] it after"
 }
 
 # Fill the gaps left beside the new cells, widest fill first, and join the supplies
@@ -678,6 +696,16 @@ foreach lib [$db getLibs] {
 write_verilog -remove_cells $physical $::env(ECO_OUT)/vanth_stb.v
 write_sdc $::env(ECO_OUT)/vanth_stb.sdc
 
+set added [dict create]
+foreach inst [$block getInsts] {
+  if {![dict exists $start_insts [$inst getName]]} {
+    dict incr added [[$inst getMaster] getName]
+  }
+}
+note "added cells: [tcl::mathop::+ 0 {*}[dict values $added]], fill included"
+foreach master [lsort [dict keys $added]] {
+  note "  [format %4d [dict get $added $master]]  $master"
+}
 note "removed cells: [llength $removed]"
 foreach entry $removed {
   note "  [join $entry {  }]"

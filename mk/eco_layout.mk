@@ -33,7 +33,7 @@ $(ECO_BUILD)/patch/cone_patch.tcl: $(ECO_BUILD)/layout_inputs.sha256
 $(ECO_FINAL)/vanth_stb.def: $(ECO_BUILD)/patch/cone_patch.tcl
 	@mkdir -p $(@D) $(ECO_REPORTS)
 	rm -f $(ECO_FINAL)/vanth_stb.*
-	ECO_THREADS=$(THREADS) ECO_SLOW_LIBS="$(SLOW_LIBS)" ECO_FAST_LIBS="$(ECO_FAST_LIBS)" \
+	ECO_THREADS=$(THREADS) ECO_DONT_USE='$(FLOW_DONT_USE)' ECO_SLOW_LIBS="$(SLOW_LIBS)" ECO_FAST_LIBS="$(ECO_FAST_LIBS)" \
 	  ECO_START_DB=$(ECO_START_DB) ECO_START_SDC=$(ECO_START_SDC) ECO_PATCH=$< \
 	  ECO_WIRE_RC=flow/wire_rc.tcl PLATFORM_DIR=$(ASAP7_DIR) ECO_RCX_RULES=$(ASAP7_DIR)/rcx_patterns.rules \
 	  ECO_CLOCK_NETS=flow/clock_nets.tcl NET_LAYERS_TCL=tools/net_layers.tcl \
