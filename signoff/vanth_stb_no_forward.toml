@@ -12,8 +12,10 @@ gds = "build/eco/final/vanth_stb.gds"
 start = "build/final/vanth_stb.def"
 keep = ["placement", "clock_tree", "pins", "pin_order", "outline"]
 layers = ["M8", "M9"]
-except = []
-reason = "NO_FORWARD is added as a functional ECO on the routed release 1.0 layout"
+# Gates left dead by the replaced next states, then the three new registers on their clock gates' trees
+except = ["_056241_", "_062814_", "_063497_", "_064023_", "_064024_", "_083001_", "_084888_", "_084889_",
+  "u_cfg.no_forward_q$_DFFE_PP_", "u_load0.match_refused$_DFF_P_", "u_load1.match_refused$_DFF_P_"]
+reason = "NO_FORWARD is added as a functional ECO on the routed release 1.0 layout. The eight gates drove only the old next states of u_cfg.rdata_q[1], u_load1.match_retry and u_load1.read_drain_wanted and are removed as dead. The three registers are the new CTRL bit and the two refusal flops, each on a leaf of its own clock gate's tree. Fill cells under the new cells are removed and the gaps refilled, as build/eco/reports/patch.txt lists."
 
 # Bounds of the change
 [[goal]]
