@@ -162,3 +162,12 @@ passed wherever it ran). Area is the standard-cell area in um2.
      - 0
      - 0
      - 8,691
+   * - 15 (run 15 record)
+     - 6a9159d
+     - release 1.1 NO_FORWARD layout ECO, sign-off by groups
+     - +26.9
+     - 0
+     - +11.6
+     - not run (incremental)
+     - 0
+     - 8,697
