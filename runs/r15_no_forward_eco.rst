@@ -62,7 +62,7 @@ own leaf.
      - 8 dead gates (and 94 fill), 12 VT swaps, 0
    * - nets routed again (sign-off)
      -
-     - 284
+     - 279
    * - cell area
      - 8,691 um2
      - 8,697 um2
