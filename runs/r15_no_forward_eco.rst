@@ -80,10 +80,10 @@ report and the clock layer check are clean.
 Not passed or not run
 ---------------------
 
-- bench fails on the patched RTL in ``test=config``: the bench expects CTRL
-  to read ``00000001`` after it writes all ones, and bit 1 now reads back. The
-  bench and reference model need NO_FORWARD as a patch of their own; the
-  layout is not at fault (rtl passes).
+- bench failed in this run on ``test=config``, because commit 6a9159d did
+  not yet hold the bench and reference model patches (they came in with the
+  merge of the specification, and the bench passed on the patched copy in
+  CI and in run 16). The layout was not at fault: rtl passed.
 - goals met cells_added (70, at most 150) and cells_moved (0), and every
   bench figure; die_area_um2 needs placement in the same run.
 - drc ran on its default 51 of the die's 252 windows, which need not hold
