@@ -113,9 +113,12 @@ Where the new cells sit
 
 .. image:: r16_eco_cells.png
 
-Most new cells sit beside the two load pipes' match stages, west of the
-macro band, where the line-hit and tag-holder signals meet. The CTRL bit and
-its read-data gates sit at the south edge by the configuration slave.
+The picture outlines the new cells and the 12 resized ones. Most new cells
+sit west of the macro band, between 26 and 68 um east and 78 and 110 um north
+of the core's corner, where the two load pipes' line-hit and tag-holder
+signals meet. The CTRL bit and its read-data gates sit near the south edge by
+the configuration pins. The outlined cells east of the macro band are cells of
+1.0 on the worst new path, resized in place.
 
 Not run or open
 ---------------
