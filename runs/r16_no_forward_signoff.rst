@@ -115,7 +115,7 @@ Where the new cells sit
 
 The picture outlines the new cells and the 12 resized ones. Most new cells
 sit west of the macro band, between 26 and 68 um east and 78 and 110 um north
-of the core's corner, where the two load pipes' line-hit and tag-holder
+of the die's lower left corner, where the two load pipes' line-hit and tag-holder
 signals meet. The CTRL bit and its read-data gates sit near the south edge by
 the configuration pins. The outlined cells east of the macro band are cells of
 1.0 on the worst new path, resized in place.
