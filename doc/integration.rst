@@ -8,14 +8,16 @@ closed at 900 MHz on ``clk_core`` and 450 MHz on ``clk_cfg``. The ports and
 their cycle behaviour are specified in the Vanth-STB interface, and this page
 covers what you need to place, clock, power and time it.
 
-The figures on this page were measured on the layout of run 13 (commit
-7641c9a), which passed the whole sign-off and is the layout of release 1.0
-(Vanth-STB runs, runs 13 and 14). The clock and port figures come from
-``make clock-report`` and the power figures from ``make power-report``, both
-run by ``make signoff`` on that layout. When you rebuild the layout,
-for example with your own clock tree settings, run both targets again. They
-rewrite ``build/reports/clock_report.txt`` and
-``build/reports/power_report.txt``, whose headers name the layout and the
+This page describes release 1.1. Its figures were measured on the ECO
+layout of run 16 (commit 37435e9), which ``make eco-layout`` makes from the
+routed layout of release 1.0 and whose sign-off passed every check except the
+record of its figures in the runs table. The last section lists what the ECO
+changed. The clock and port figures come from
+``make eco-clock-report`` and the power figures from
+``make eco-power-report``, both run by ``make eco-checks`` on that layout.
+When you rebuild the layout, run both targets again. They rewrite
+``build/eco/reports/clock_report.txt`` and
+``build/eco/reports/power_report.txt``, whose headers name the layout and the
 checkout that made them.
 
 Outline and pins
@@ -38,9 +40,10 @@ Outline and pins
      - no pins
 
 Every signal pin sits on the edge that faces the logic it talks to. The
-positions below are those of run 13's layout, along the edge from the lower left
-corner. The pins are placed before the clock tree is built, so a new clock tree
-leaves them where they are. The LEF abstract of the hand-off holds the exact
+positions below are those of the layout of run 16, unchanged from release
+1.0, along the edge from the lower left corner. The pins are placed
+before the clock tree is built, so a new clock tree leaves them where they
+are. The LEF abstract of the hand-off holds the exact
 shapes.
 
 .. list-table::
@@ -140,50 +143,51 @@ buffer beside every clock pin (Vanth-STB plan, section Clocks and resets). The b
 input, so drive each clock pin at least that strongly.
 
 Latency is the delay of the rising edge from the pin to a clock pin inside the
-block, midway between the early and late arrival with 5% OCV, from the flow's
-parasitics. Skew is the largest minus the smallest latency.
+block, midway between the early and late arrival with 5% OCV, from the
+parasitics that the ECO extracts from its routed layout. Skew is the largest
+minus the smallest latency.
 
-.. list-table:: Insertion delay in ps, layout of run 13
+.. list-table:: Insertion delay in ps, layout of run 16
    :header-rows: 1
 
    * - corner
-     - ``clk_core`` registers (10,814): min, mean, max
+     - ``clk_core`` registers (10,816): min, mean, max
      - skew
      - ``clk_core`` macros (16 pins): min, mean, max
-     - ``clk_cfg`` registers (91): min, mean, max
+     - ``clk_cfg`` registers (92): min, mean, max
      - skew
    * - SS
-     - 253.7, 266.7, 283.9
+     - 253.8, 266.8, 284.0
      - 30.2
-     - 142.0, 200.9, 259.8
-     - 273.0, 276.3, 278.1
+     - 142.1, 201.0, 259.9
+     - 273.0, 276.4, 278.1
      - 5.1
    * - TT
-     - 194.4, 202.5, 213.6
+     - 194.4, 202.6, 213.7
      - 19.3
-     - 111.1, 156.4, 201.7
-     - 201.1, 203.9, 205.6
+     - 111.2, 156.4, 201.7
+     - 201.1, 204.0, 205.6
      - 4.5
    * - FF
-     - 159.6, 167.0, 174.7
-     - 15.0
-     - 94.0, 132.2, 170.2
-     - 158.9, 161.6, 162.9
+     - 159.7, 167.0, 174.7
+     - 15.1
+     - 94.1, 132.2, 170.3
+     - 158.9, 161.7, 162.9
      - 4.0
 
 The macros' write clock pins make the low end of the macro column and their
 read clock pins the high end.
 
 Balance your tree to each instance's ``clk_core`` pin with the block's mean
-register latency counted as the sink's own delay (266.7 ps at SS, 202.5 ps at
+register latency counted as the sink's own delay (266.8 ps at SS, 202.6 ps at
 TT and 167.0 ps at FF), because every port budget below is counted from that
 mean. The same holds for ``clk_cfg``. The block's own skew at its port
-registers is 11.9 ps at SS against a sign-off bar of 55.6 ps (Vanth-STB
-runs, run 13).
+registers is 11.9 ps at SS against a sign-off bar of 55.6 ps (sign-off of
+run 16).
 
-``clk_cfg``'s registers are clocked 9.6 ps later than ``clk_core``'s on
-average at SS, 1.3 ps later at TT and 5.4 ps earlier at FF. Between any two
-registers of the two clocks the offset ranges from -10.9 to +24.3 ps at SS. The block times
+``clk_cfg``'s registers are clocked 9.7 ps later than ``clk_core``'s on
+average at SS, 1.4 ps later at TT and 5.4 ps earlier at FF. Between any two
+registers of the two clocks the offset ranges from -11.0 to +24.3 ps at SS. The block times
 every path between the two clocks as one ``clk_core`` period with the edges
 aligned at its pins, so any phase error between the pins comes straight out
 of those paths. Keep it within the uncertainty of the constraints (30 ps for
@@ -191,9 +195,9 @@ setup, 8 ps for hold).
 
 The largest clock slew on the tree is 90.2 ps at SS (the input of the macros'
 write root buffer), 85.0 ps at TT and 83.6 ps at FF, in both modes. The
-constraints set no limit on clock paths, so the clock report judges none.
-Sign-off holds the registers' clock pins to 60 ps at TT, where they reach
-30.2 ps.
+constraints set no transition limit on clock paths, so the clock report
+judges none of these. Sign-off holds the registers' clock pins to 60 ps at
+TT, where they reach 30.2 ps.
 
 In scan shift your test controller drives both clock pins at 100 MHz with
 aligned edges.
@@ -227,7 +231,7 @@ are 0 on every port. The block's figures are the worst slack through each group
 of ports with those budgets, in functional mode. An input may arrive up to the
 setup slack later than its budget, and an output is ready that much earlier.
 
-.. list-table:: Port budgets and slack in ps, layout of run 13
+.. list-table:: Port budgets and slack in ps, layout of run 16
    :header-rows: 1
 
    * - ports
@@ -238,68 +242,72 @@ setup slack later than its budget, and an output is ready that much earlier.
    * - store inputs
      - ``clk_core``
      - input 450
-     - 211.0
-     - 16.2
+     - 211.6
+     - 17.5
    * - ``st_ready``, ``st_empty``
      - ``clk_core``
      - output 450
-     - 313.2
-     - 46.3
+     - 313.9
+     - 51.4
    * - load pipe 0, 1
      - ``clk_core``
      - input 555
-     - 263.3, 269.6
-     - 18.3, 18.5
+     - 263.9, 270.1
+     - 19.3, 19.5
    * - forwarded data 0, 1
      - ``clk_core``
      - output 500
-     - 184.2, 199.4
-     - 26.7, 23.6
+     - 184.9, 200.1
+     - 31.7, 28.6
    * - ``dr_ready``
      - ``clk_core``
      - input 500
-     - 118.5
-     - 29.7
+     - 118.8
+     - 30.8
    * - line drain outputs
      - ``clk_core``
      - output 445
-     - 216.0
-     - 29.2
+     - 216.7
+     - 38.6
    * - ``tg_ready``
      - ``clk_core``
      - input 500
-     - 145.6
-     - 29.0
+     - 146.3
+     - 30.1
    * - tag drain outputs
      - ``clk_core``
      - output 390
-     - 200.6
-     - 36.7
+     - 201.3
+     - 33.9
    * - AXI4-Lite inputs
      - ``clk_cfg``
      - input 1,000
-     - 856.3
-     - 11.7
+     - 845.2
+     - 12.2
    * - AXI4-Lite outputs
      - ``clk_cfg``
      - output 1,000
-     - 956.3
-     - 36.0
+     - 943.8
+     - 36.3
    * - ``scan_en``, ``scan_mode``, ``scan_in``
      - ``clk_core``
      - input 444
-     - 399.9
-     - 13.9
+     - 400.5
+     - 15.0
    * - ``scan_out``
      - ``clk_core``
      - output 444
-     - 424.8
-     - 28.7
+     - 425.5
+     - 33.5
    * - resets
      - own clock
      - input 444, 889
-     - 286.5
+     - 287.1
      - not timed
+
+These figures come from the clock report on the ECO's own parasitics.
+Sign-off extracts its own and finds the worst hold of the block at an
+AXI4-Lite input, 11.6 ps at FF (``axi_wdata[15]``).
 
 The load pipes must never present the same granule offset (address bits 5:4)
 in one cycle, which is the L1D's own bank rule. A load answered with retry
@@ -325,13 +333,13 @@ Power and IR drop
 -----------------
 
 The workload power below is the bench's sustained workload run (one store and
-two loads every cycle, lines draining), on the final netlist, with the
-activity of the sign-off run on run 13's layout. Each macro counts its Liberty
-power plus the 2.5 mW of the specification. The macros have a typical view
-only, so every figure that includes them is an estimate. The typical corner
-gives 71.37 mW here against sign-off's 71.45 mW.
+two loads every cycle, lines draining), on the netlist of the ECO layout,
+with the activity of the sign-off run on that layout. Each macro counts its
+Liberty power plus the 2.5 mW of the specification. The macros have a typical
+view only, so every figure that includes them is an estimate. The typical
+corner gives 71.39 mW here against sign-off's 71.46 mW.
 
-.. list-table:: Workload power in mW, layout of run 13
+.. list-table:: Workload power in mW, layout of run 16
    :header-rows: 1
 
    * - corner
@@ -341,23 +349,23 @@ gives 71.37 mW here against sign-off's 71.45 mW.
      - leakage (estimate)
      - cell leakage
    * - SS, 0.63 V, 100 C
-     - 70.19
-     - 10.33
+     - 70.21
+     - 10.34
      - 59.87
-     - 1.893
-     - 0.861
+     - 1.895
+     - 0.864
    * - TT, 0.70 V, 25 C
-     - 71.37
-     - 11.50
+     - 71.39
+     - 11.52
      - 59.87
-     - 1.125
+     - 1.126
      - 0.094
    * - FF, 0.77 V, 0 C
-     - 74.83
-     - 14.96
+     - 74.85
+     - 14.98
      - 59.87
      - 1.084
-     - 0.052
+     - 0.053
 
 For 128 instances this is about 9.1 W at TT under the workload, of which
 7.7 W is the macros' estimate.
@@ -365,12 +373,12 @@ For 128 instances this is about 9.1 W at TT under the workload, of which
 The specification allows 2% static drop per rail, and the plan shares it
 equally between the block and your grid above the M9 straps (Vanth-STB plan,
 section Floorplan). At the typical workload
-power, with ideal supplies at every strap, sign-off measured the drops below
-(Vanth-STB runs, runs 11 and 13). Both rails are within the block's share, so
+power, with ideal supplies at every strap, the sign-off of run 16 measured the
+drops below. Both rails are within the block's share, so
 your grid may drop 1% (7.0 mV at 0.70 V) on each. Both figures rest on the
 macros' power estimate.
 
-.. list-table:: Static drop, layout of run 13
+.. list-table:: Static drop, layout of run 16
    :header-rows: 1
 
    * - rail
@@ -403,7 +411,7 @@ lockup latch (``scan_lockup_0``, chain 4) sits where a chain passes from
    * - chains
      - 8, from ``scan_in[k]`` to ``scan_out[k]``
    * - lengths
-     - 1,362 or 1,363 flops
+     - 1,362 to 1,364 flops
    * - shift
      - 100 MHz on both clock pins, edges aligned
    * - ``scan_en``
@@ -414,8 +422,8 @@ lockup latch (``scan_lockup_0``, chain 4) sits where a chain passes from
    * - functional mode
      - ``scan_en`` and ``scan_mode`` at 0
 
-In shift the block has 4.71 ns of setup slack at SS and 11.7 ps of hold slack
-at FF (Vanth-STB runs, run 13).
+In shift the block has 4.71 ns of setup slack at SS and 11.6 ps of hold slack
+at FF (sign-off of run 16).
 
 Estimates
 ---------
@@ -432,9 +440,9 @@ corner. These figures rest on it and are estimates:
 Hand-off views
 --------------
 
-``make handoff`` writes the views below into ``build/handoff`` from the routed
-database, and ``make check-views`` checks them against the layout without
-building anything: the abstract's die, pins, edges, supply pins and open M7
+``make eco-handoff`` writes the views below into ``build/handoff`` from the
+ECO layout, and ``make eco-check-views`` checks them against that layout
+without building anything: the abstract's die, pins, edges, supply pins and open M7
 stripes, and every port and clock of each timing model.
 
 .. list-table::
@@ -476,21 +484,22 @@ stripes, and every port and clock of each timing model.
 Each timing model is written in a session of its own, with one corner loaded,
 from the functional or shift constraints without their driving cells. Run 10
 compared every model with flat timing of the final netlist and parasitics, port
-group by port group (``make compare-models``), and was repeated on the layout
-of run 13. Input setup and hold agreed exactly and clock to output within
-0.8 ps, with two exceptions that you must allow for:
+group by port group (``make compare-models``). Repeated on the views of the
+layout of run 16 (``make eco-compare-models``), input setup and hold agreed
+exactly and clock to output within 0.8 ps, with two exceptions that you must
+allow for:
 
 - The models' delay arcs carry no derate, while their setup and hold arcs
   already hold the block's derated paths. Apply the core's 5% cell derate to
   the block's cell as to any other cell. Without it, clock to output was up
-  to 32 ps optimistic.
+  to 32 ps optimistic in run 10.
 - The models turn each reset input into a setup arc against its clock and
-  credit it with the synchronizer's clock latency (240 ps at SS). The block's
+  credit it with the synchronizer's clock latency (235 ps at SS). The block's
   constraints bound the reset with a maximum delay that gives no such credit,
   so time the reset pins flat if you keep that bound.
 
 No port reaches a macro without a register between them, so no port arc rests
-on the macros' typical-only view, and on the layout of run 13 the models'
+on the macros' typical-only view, and on the layout of run 16 the models'
 minimum period of ``clk_core`` rests on a register path too.
 
 The hand-off constraints stand alone and source no file, so you can read
@@ -498,11 +507,11 @@ them with ``read_sdc`` together with the hand-off netlist and parasitics. Each
 port budget counts from the mean register latency of its clock. The hand-off
 copy names one register clock pin per clock as the ``-reference_pin`` of every
 budget, the register nearest that mean at SS, TT and FF together, so the
-timer takes the right latency at whichever corner you load. On the 1.0 layout
-these are ``u_lines.g_entry[29].line_address[22]$_DFF_P_/CLK`` for
-``clk_core`` (mean 261.1, 198.7 and 164.3 ps at SS, TT and FF) and
-``u_cfg.watermark_q[1]$_DFFE_PP_/CLK`` for ``clk_cfg`` (274.9, 202.9 and
-160.8 ps). The header of each file names the layout that they were measured
+timer takes the right latency at whichever corner you load. On the layout of
+run 16 these are ``u_lines.g_entry[9].held[1]$_DFF_P_/CLK`` for
+``clk_core`` (mean 261.2, 198.8 and 164.3 ps at SS, TT and FF) and
+``u_cfg.watermark_q[2]$_DFFE_PP_/CLK`` for ``clk_cfg`` (275.1, 203.0 and
+160.9 ps). The header of each file names the layout that they were measured
 on. The pins exist in the flat netlist only, so with the timing models you
 count the budgets from the block's clock pin plus that mean. The parasitics
 are extracted from the routed DEF with the kit's wire and via resistances, as
@@ -513,12 +522,13 @@ from the clock-gate cells of the kit's SEQ libraries, as sign-off does. With
 ``scan_en`` held at 1 the timer cannot decide it and drops every register
 behind a gate.
 
-``make check-views`` times these views in fresh OpenSTA sessions, SS for
+``make eco-check-views`` times these views in fresh OpenSTA sessions, SS for
 setup and FF for hold, and holds each port item of the sign-off run to within
-1 ps. For the 1.0 layout the run was ``signoff run signoff/vanth_stb.toml
---only slack`` (signoff 1.6d) on commit f388d84.
+1 ps. For the layout of run 16 the run was ``signoff run
+signoff/vanth_stb_no_forward.toml --only slack`` (signoff 1.6d), made by
+``make eco-handoff``.
 
-.. list-table:: Port slack in ps, sign-off run against the hand-off views, layout of 1.0
+.. list-table:: Port slack in ps, sign-off run against the hand-off views, layout of run 16
    :header-rows: 1
 
    * - check, mode, corner
@@ -528,31 +538,85 @@ setup and FF for hold, and holds each port item of the sign-off run to within
      - difference
    * - recovery, func, SS
      - ``rst_core_n``
-     - 295.86
-     - 295.87
-     - +0.01
+     - 295.44
+     - 295.81
+     - +0.37
    * - output setup, func, SS
      - ``fw0_data[92]``
-     - 215.17
-     - 215.16
-     - -0.01
+     - 215.51
+     - 215.13
+     - -0.38
+   * - hold, func, FF
+     - ``axi_wdata[15]``
+     - 11.60
+     - 11.64
+     - +0.04
    * - output hold, func, FF
      - ``fw1_data[42]``
-     - 39.96
-     - 39.91
-     - -0.04
+     - 40.20
+     - 40.16
+     - -0.05
    * - recovery, shift, SS
      - ``rst_core_n``
-     - 5629.30
-     - 5629.27
-     - -0.03
+     - 5628.80
+     - 5629.21
+     - +0.41
    * - output setup, shift, SS
      - ``tg_addr[12]``
-     - 5518.40
-     - 5518.41
-     - +0.01
+     - 5518.80
+     - 5518.38
+     - -0.42
+   * - hold, shift, FF
+     - ``axi_wdata[15]``
+     - 11.60
+     - 11.64
+     - +0.04
    * - output hold, shift, FF
      - ``fw1_data[42]``
-     - 39.96
-     - 39.91
-     - -0.04
+     - 40.20
+     - 40.16
+     - -0.05
+
+Changes from release 1.0
+------------------------
+
+Release 1.1 adds ``CTRL.NO_FORWARD`` (bit 1), with which software makes the
+block retry every load that it could answer from its entries (Vanth-STB
+interface, section Refusing to forward).
+
+The change was made as a functional ECO on the routed layout of release 1.0.
+It adds 70 cells (67 gates and 3 registers) in fill sites beside their loads,
+with 57 fill cells in the gaps left over, and removes 8 gates that the patch
+leaves dead and the 94 fill cells under the new cells. It swaps 12 cells of
+1.0 on the new path from LVT to SLVT in their own footprint, and routes 279
+nets again. No cell of 1.0 moves. The outline, pins and M8 and M9 straps are
+those of 1.0, and the clock tree gains only the three new sinks. The three new
+registers are scan flops on existing clock leaves, which makes chains 2, 3
+and 4 one flop longer.
+
+The block has no spare cells, so a change after tape-out cannot be made in
+metal alone. The new cells of this ECO sit in fill sites, which changes the
+base layers as well.
+
+.. list-table:: Release 1.0 (run 13) against release 1.1 (run 16)
+   :header-rows: 1
+
+   * - figure
+     - release 1.0
+     - release 1.1
+   * - worst setup slack, SS
+     - +81.0 ps
+     - +26.9 ps, ``u_load0.look_address[5]`` to ``u_load0.match_retry``
+   * - worst hold slack, FF
+     - +11.7 ps
+     - +11.6 ps, ``axi_wdata[15]`` to ``u_cfg.w_data[15]``
+   * - placed cells, cell area
+     - 58,315, 8,691 um2
+     - 58,377, 8,697 um2
+   * - scan chain lengths
+     - 1,362 to 1,363 flops
+     - 1,362 to 1,364 flops
+
+The hand-off changes too. Its constraints now stand alone instead of sourcing
+a file of the sign-off tool, and its parasitics are extracted with the kit's
+wire and via resistances, as sign-off extracts them (see Hand-off views).
