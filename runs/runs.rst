@@ -171,3 +171,24 @@ passed wherever it ran). Area is the standard-cell area in um2.
      - not run (incremental)
      - 0
      - 8,697
+   * - 16 (run 16 record)
+     - 37435e9
+     - release 1.1 ECO layout, whole sign-off (all but the record) and every
+       project check
+     - +26.9
+     - 0
+     - +11.6
+     - not run (incremental)
+     - 0
+     - 8,697
+   * - 17 (run 17 record)
+     - 37435e9, clean clone
+     - make release with --record: 1.0 rebuilt and signed off, the ECO, its
+       sign-off (SIGNOFF PASS) and checks; cut off by a machine shutdown
+       during the release bars
+     - +26.9
+     - 0
+     - +11.6
+     - not run (incremental)
+     - 0
+     - 8,697
