@@ -192,3 +192,13 @@ passed wherever it ran). Area is the standard-cell area in um2.
      - not run (incremental)
      - 0
      - 8,697
+   * - 19 (run 19 record)
+     - 07fe192
+     - probe: the view check's port comparison on hand-off constraints with
+       a line that matches no port; it failed as it should
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run

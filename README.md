@@ -75,7 +75,9 @@ Closed:
   per clock as the reference of every port budget, and read with the
   hand-off netlist, parasitics and libraries in a fresh timer session they
   give every port item of sign-off within 0.42 ps on the ECO layout. The
-  view check holds this and has a planted fault.
+  view check holds this and has a planted fault, and its failure on a
+  constraint that matches nothing was seen once on a bad input (run 19, by
+  hand).
 - The project's own checks pass on the ECO layout, and sign-off's faults
   check plants twelve faults under them (run 16, run 17). The 1.0
   configuration's thirteen faults pass on the 1.0 layout.
@@ -116,8 +118,6 @@ Open:
   it reads the activity that the same sign-off run writes, which a planted
   copy does not have. It was seen to fail by hand on a sign-off figure
   changed by 20%.
-- The hand-off view check's failure on a constraint that matches nothing
-  has not been seen to fail on a bad input.
 - A refused load followed at once by an unmatched load on the same pipe is
   met only in random traffic, not in a directed bench case (design review
   NF-1).
