@@ -192,6 +192,16 @@ passed wherever it ran). Area is the standard-cell area in um2.
      - not run (incremental)
      - 0
      - 8,697
+   * - 18 (run 18 record)
+     - 07fe192, clean clone
+     - make release with --record: 1.0 rebuilt and signed off, the ECO, its
+       sign-off and checks, and the release bars (SIGNOFF PASS), release 1.1
+     - +26.9
+     - 0
+     - +11.6
+     - not run (incremental)
+     - 0
+     - 8,697
    * - 19 (run 19 record)
      - 07fe192
      - probe: the view check's port comparison on hand-off constraints with

@@ -25,15 +25,15 @@ where).
 
 ## Targets and results
 
-Figures are from run 17 (runs/r17_release.rst): `make release
-SIGNOFF_FLAGS=--record` on a clean checkout of commit 37435e9 rebuilt the
-1.0 layout, checked it against the 1.0 DEF, signed it off, applied the ECO,
-signed off the ECO layout with `--record` and ran the project checks on it.
-The machine was shut down while that run's last step, the sign-off with the
-release bars, was running, so the release run is repeated on this commit.
-Run 16 signed off the same ECO layout beforehand.
+Figures are from the release run (run 18, runs/r18_release.rst): `make
+release SIGNOFF_FLAGS=--record` on a clean checkout of commit 07fe192
+rebuilt the 1.0 layout, checked it against the 1.0 DEF, signed it off,
+applied the ECO, signed off the ECO layout with `--record` and ran the
+project checks on it, and then passed the sign-off with the release bars on
+the ECO layout. Runs 16 and 17 gave the same figures and layouts; later
+commits add run records only.
 
-| target | specification | release 1.0 (run 14) | release 1.1 (runs 16 and 17) |
+| target | specification | release 1.0 (run 14) | release 1.1 (run 18) |
 |---|---|---|---|
 | stores per 1,000 cycles | at least 1,000 | 1,000 | 1,000 |
 | load lookups without retry per 1,000 cycles | at least 2,000 | 2,000 | 2,000 |
@@ -54,9 +54,11 @@ Run 16 signed off the same ECO layout beforehand.
 
 Closed:
 
-- Release 1.1 sign-off: run 17 gave SIGNOFF PASS for release 1.0's
-  configuration and for the ECO's, the latter with `--record`, and passed
-  every project check on the ECO layout, on a clean checkout of 37435e9.
+- Release 1.1: `make release` on a clean checkout of 07fe192 passed both
+  sign-off runs (SIGNOFF PASS for release 1.0's configuration and for the
+  ECO's, the latter with `--record`), every project check on the ECO
+  layout, and the ECO's sign-off with the release bars (SIGNOFF PASS, its
+  record matching runs/signoff.csv), with nothing open (run 18).
 - `make signoff` fails unless the rebuilt 1.0 final DEF has the SHA-256 of
   run 14's (bc58bf6e...639110cb), so 1.0 stays rebuildable.
 - The ECO adds 67 gates and 3 scan flops, removes 8 gates that it leaves
@@ -79,7 +81,7 @@ Closed:
   constraint that matches nothing was seen once on a bad input (run 19, by
   hand).
 - The project's own checks pass on the ECO layout, and sign-off's faults
-  check plants twelve faults under them (run 16, run 17). The 1.0
+  check plants twelve faults under them (runs 16 to 18). The 1.0
   configuration's thirteen faults pass on the 1.0 layout.
 - Hold was closed at its causes in 1.0 (runs/r12_hold_closure.rst), and the
   ECO keeps it: +11.6 ps, with the registers' clock skew at 30.2 ps at SS.
@@ -92,8 +94,6 @@ Closed:
 
 Open:
 
-- The ECO's sign-off with the release bars (`make release`) has not yet
-  finished on a clean checkout: run 17 was cut off in that step.
 - The block has no spare cells, so a change after tape-out cannot be made in
   metal alone. The 1.1 ECO changes the base layers too.
 - The constraints set no clock transition limit, so the clock report judges
