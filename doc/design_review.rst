@@ -324,10 +324,15 @@ patched bench.
        ``t+1`` behind the match-stage clock gate and ORed into the
        drain-wanted flop at edge ``t+2``, so both belong to the load in
        their stage.
-     - "store to the line in t+1 to t+6 of a load retried for reason 2, 3 or
-       6" checks the refused load's own entry drain with its first beat in
-       ``t+6``; a refused load followed at once by an unmatched load on the
-       same pipe is met only in "random traffic with NO_FORWARD toggled"
+     - "refused load beside an unmatched load on the same pipe": on each
+       pipe, a load refused on a line match in ``t`` with an unmatched load
+       in ``t+1``, the two in the other order, and a load refused on a tag
+       holder alone in ``t`` with an unmatched load in ``t+1``. Each case
+       checks that the refused load's own entry offers its first beat in
+       ``t+6`` and that a younger line entry stays. The phase fails on two
+       mutants of the refusal flop's timing (run 20). "store to the line in
+       t+1 to t+6 of a load retried for reason 2, 3 or 6" also checks the
+       first beat in ``t+6``
    * - NF-2
      - The OR of 44 line hits and the AND with the bit lengthen the lookup
        stage's compare path, and the plan gave no slack for it.

@@ -212,3 +212,13 @@ passed wherever it ran). Area is the standard-cell area in um2.
      - not run
      - not run
      - not run
+   * - 20 (run 20 record)
+     - the commit adding the record
+     - patched bench only: a directed case for a refused load beside an
+       unmatched load (NF-1), on the patched copy and on two mutants
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run

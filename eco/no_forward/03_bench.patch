@@ -21,7 +21,7 @@ index 366ebb7..831dd95 100644
 +
  endmodule
 diff --git a/tb/vanth_stb_tb.sv b/tb/vanth_stb_tb.sv
-index 9d11726..c6ec32f 100644
+index 9d11726..72614bd 100644
 --- a/tb/vanth_stb_tb.sv
 +++ b/tb/vanth_stb_tb.sv
 @@ -7,6 +7,7 @@ module vanth_stb_tb;
@@ -43,7 +43,15 @@ index 9d11726..c6ec32f 100644
      logic [127:0] exp_data;
      logic [127:0] l1d_data;
      bit exp_tag;
-@@ -324,6 +329,21 @@ module vanth_stb_tb;
+@@ -297,6 +302,7 @@ module vanth_stb_tb;
+   int ans_status[int];
+   logic [127:0] ans_data[int];
+   logic [15:0] ans_mask[int];
++  int unsigned ans_load_cycle[int];
+   int ld_mode = LD_OFF;
+   int ld_cap_pct = 25;
+   int ld_same_offset_pct = 3;
+@@ -324,6 +330,21 @@ module vanth_stb_tb;
    int unsigned retry_hist[int unsigned];
    int max_latency = 0;
  
@@ -65,7 +73,7 @@ index 9d11726..c6ec32f 100644
    // Drain ports
    int dr_mode = RDY_ONE;
    int tg_mode = RDY_ONE;
-@@ -461,6 +481,10 @@ module vanth_stb_tb;
+@@ -461,6 +482,10 @@ module vanth_stb_tb;
      line_done.delete();
      last_store_line.delete();
      last_store_region.delete();
@@ -76,7 +84,7 @@ index 9d11726..c6ec32f 100644
      store_q.delete();
      load_q0.delete();
      load_q1.delete();
-@@ -480,6 +504,42 @@ module vanth_stb_tb;
+@@ -480,6 +505,42 @@ module vanth_stb_tb;
      first_ready_load = 1'b0;
    endtask
  
@@ -119,7 +127,7 @@ index 9d11726..c6ec32f 100644
    // Record a load presented in cycle n
    task automatic record_load(int p, int unsigned n, bit v, logic [47:4] a, bit cap, bit rep, int id, int org, int expect_answer, bit strict);
      flight_t f;
-@@ -497,6 +557,10 @@ module vanth_stb_tb;
+@@ -497,6 +558,10 @@ module vanth_stb_tb;
      f.tc_tag_now = tc_tag_of(gran_key(a));
      f.must_retry = (expect_answer == EXP_RETRY);
      f.allow_retry = !load_quiet(a, cap);
@@ -130,7 +138,7 @@ index 9d11726..c6ec32f 100644
      if (p == 1 && ld0_valid && ld0_addr[5:4] == a[5:4]) begin
        f.must_retry = 1'b1;
        f.allow_retry = 1'b1;
-@@ -505,7 +569,7 @@ module vanth_stb_tb;
+@@ -505,7 +570,7 @@ module vanth_stb_tb;
        if (org == ORG_ROTATING) f.allow_retry = 1'b0;
        if (org == ORG_ADVERSARIAL || org == ORG_CONSECUTIVE) f.allow_retry = !rep;
      end
@@ -139,7 +147,7 @@ index 9d11726..c6ec32f 100644
      if (f.must_retry) f.allow_retry = 1'b1;
      if (p == 0) flight0[n % 8] = f;
      else flight1[n % 8] = f;
-@@ -522,6 +586,9 @@ module vanth_stb_tb;
+@@ -522,6 +587,9 @@ module vanth_stb_tb;
      bit due;
      logic [127:0] seen;
      bit tag_seen;
@@ -149,7 +157,7 @@ index 9d11726..c6ec32f 100644
      due = f.valid && f.cycle + 5 == n;
      if (!fv && (fd != '0 || fm != '0 || fs != '0))
        fail($sformatf("fw%0d outputs are not 0 while fw%0d_valid is 0", p, p));
-@@ -534,6 +601,16 @@ module vanth_stb_tb;
+@@ -534,19 +602,31 @@ module vanth_stb_tb;
        return;
      end
      answers++;
@@ -166,7 +174,11 @@ index 9d11726..c6ec32f 100644
      if (f.id != 0) begin
        ans_status[f.id] = int'(fs);
        ans_data[f.id] = fd;
-@@ -544,9 +621,10 @@ module vanth_stb_tb;
+       ans_mask[f.id] = fm;
++      ans_load_cycle[f.id] = f.cycle;
+     end
+     if (fs == 2'd3) begin
+       retries++;
        retries_since_reset++;
        if (in_window) window_retries++;
        if (f.replay) retry_replays++;
@@ -180,7 +192,7 @@ index 9d11726..c6ec32f 100644
        if (fd != '0 || fm != '0) fail($sformatf("pipe %0d retry answer carries data or mask", p));
        if (ld_replay_on && f.origin != ORG_DIRECTED) begin
          if (p == 0) replay_q0.push_back(f.addr);
-@@ -557,9 +635,9 @@ module vanth_stb_tb;
+@@ -557,9 +637,9 @@ module vanth_stb_tb;
      answers_ok++;
      if (in_window) window_loads_ok++;
      if (int'(n - f.cycle) > max_latency) max_latency = int'(n - f.cycle);
@@ -193,7 +205,7 @@ index 9d11726..c6ec32f 100644
      if ((fd & ~expand16(fm)) != '0) fail($sformatf("pipe %0d forwards nonzero bytes outside its mask", p));
      seen = (fd & expand16(fm)) | (f.l1d_data & ~expand16(fm));
      if (seen != f.exp_data)
-@@ -580,6 +658,7 @@ module vanth_stb_tb;
+@@ -580,6 +660,7 @@ module vanth_stb_tb;
      is_set = 1'b0;
      tag_beats++;
      last_beat_cycle = n;
@@ -201,7 +213,7 @@ index 9d11726..c6ec32f 100644
      if (seq_state == SEQ_DATA) begin
        shifted = tg_mask >> (4 * int'(seq_line[9:6]));
        is_set = tg_addr == seq_line[47:10] && tg_mask != '0 && (tg_mask & ~lane_mask(seq_line)) == '0 &&
-@@ -689,6 +768,7 @@ module vanth_stb_tb;
+@@ -689,6 +770,7 @@ module vanth_stb_tb;
      lines_drained++;
      line_cycles.push_back(n);
      last_beat_cycle = n;
@@ -209,7 +221,7 @@ index 9d11726..c6ec32f 100644
      for (int g = 0; g < 4; g++) gmask[g] = |dr_be[16*g +: 16];
      clear = 4'b0;
      if (dr_be == '0) fail($sformatf("data beat for line %h has no byte enable", {dr_addr, 6'b0}));
-@@ -930,7 +1010,9 @@ module vanth_stb_tb;
+@@ -930,7 +1012,9 @@ module vanth_stb_tb;
          last_store_region[region_key(st_addr[47:10])] = n;
          if (st_tag_only) begin
            ref_tag[gran_key(st_addr)] = st_tag;
@@ -219,7 +231,7 @@ index 9d11726..c6ec32f 100644
            for (int b = 0; b < 16; b++)
              if (st_be[b]) ref_mem[byte_key(st_addr, b)] = st_data[8*b +: 8];
            ref_tag[gran_key(st_addr)] = (st_be == 16'hFFFF) ? st_tag : 1'b0;
-@@ -1101,7 +1183,7 @@ module vanth_stb_tb;
+@@ -1101,7 +1185,7 @@ module vanth_stb_tb;
  
    function automatic logic [31:0] reg_field_mask(logic [7:0] a);
      case ({a[7:2], 2'b00})
@@ -228,7 +240,7 @@ index 9d11726..c6ec32f 100644
        REG_WATERMARK: return 32'h7F;
        REG_TIMEOUT: return 32'hFFFF;
        default: return 32'h0;
-@@ -1188,7 +1270,30 @@ module vanth_stb_tb;
+@@ -1188,7 +1272,30 @@ module vanth_stb_tb;
      if (!rst_cfg_n) begin
        if (axi_awready || axi_wready || axi_arready || axi_bvalid || axi_rvalid)
          fail("configuration readies or valids not forced low during rst_cfg_n");
@@ -259,7 +271,7 @@ index 9d11726..c6ec32f 100644
          reg_events.push_back('{edge_at: e, kind: 1, addr: 8'h0, value: 32'h0});
          if (wr_busy) axi_resp[wr_cur.id] = -1;
          if (rd_busy) axi_resp[rd_cur.id] = -1;
-@@ -1276,6 +1381,10 @@ module vanth_stb_tb;
+@@ -1276,6 +1383,10 @@ module vanth_stb_tb;
              bytes = {{8{wr_cur.strb[3]}}, {8{wr_cur.strb[2]}}, {8{wr_cur.strb[1]}}, {8{wr_cur.strb[0]}}};
              new_value = ((old_value & ~bytes) | (wr_cur.data & bytes)) & reg_field_mask(wr_cur.addr);
              reg_events.push_back('{edge_at: e - 1, kind: 0, addr: wr_cur.addr, value: new_value});
@@ -270,7 +282,7 @@ index 9d11726..c6ec32f 100644
              if (axi_bresp != 2'd0) fail($sformatf("write of offset %h answered with resp %0d", wr_cur.addr, axi_bresp));
            end else if (axi_bresp != 2'd2) begin
              fail($sformatf("write of offset %h answered with resp %0d, expected SLVERR", wr_cur.addr, axi_bresp));
-@@ -1696,6 +1805,7 @@ module vanth_stb_tb;
+@@ -1696,6 +1807,7 @@ module vanth_stb_tb;
      st_gap_pct = 20;
      ld_cap_pct = 30;
      phase("random traffic, ready held");
@@ -278,7 +290,7 @@ index 9d11726..c6ec32f 100644
      st_mode = ST_RANDOM;
      ld_mode = LD_RANDOM;
      tick(2500);
-@@ -1740,6 +1850,9 @@ module vanth_stb_tb;
+@@ -1740,6 +1852,9 @@ module vanth_stb_tb;
      st_flush = 1'b1;
      tick(800);
      st_flush = 1'b0;
@@ -288,7 +300,7 @@ index 9d11726..c6ec32f 100644
      drain_all("random");
    endtask
  
-@@ -3011,6 +3124,589 @@ module vanth_stb_tb;
+@@ -3011,6 +3126,698 @@ module vanth_stb_tb;
      drain_all("ordering");
    endtask
  
@@ -363,6 +375,114 @@ index 9d11726..c6ec32f 100644
 +    l = dr_addr;
 +    be = dr_be;
 +    tick(1);
++  endtask
++
++  // A load refused by NO_FORWARD makes its own open entries eligible, whatever
++  // load follows or precedes it on the same pipe: an unmatched load in the
++  // next or the previous cycle neither takes that over nor adds an entry
++  task automatic run_refused_beside_unmatched();
++    logic [47:6] la;
++    logic [47:6] lc;
++    logic [47:6] lu;
++    logic [47:10] rx;
++    logic [47:6] l;
++    logic [63:0] be;
++    logic [31:0] d;
++    logic [31:0] r0;
++    int id_r;
++    int id_u;
++    int unsigned t;
++    int unsigned t_r;
++    int unsigned offer;
++    int unsigned tags0;
++    bit tag;
++    bit offer_line;
++    bit offer_tag;
++    logic [47:10] offer_region;
++    phase("refused load beside an unmatched load on the same pipe");
++    write_no_forward(1'b1);
++    for (int p = 0; p < 2; p++) begin
++      for (int v = 0; v < 3; v++) begin
++        // v 0: refused on a line match in t, unmatched in t+1
++        // v 1: unmatched in t, refused on a line match in t+1
++        // v 2: refused on a tag holder only in t, unmatched in t+1
++        dr_mode = RDY_ZERO;
++        tg_mode = RDY_ZERO;
++        la = 42'hC90000 + 42'(p * 64 + v * 8);
++        lc = la + 42'd1;
++        lu = la + 42'd2;
++        rx = 38'h324100 + 38'(p * 4 + v);
++        // The refused load's entry is older than a line entry that must stay
++        if (v == 2) begin
++          tag = !init_tag(gran_key(region_granule(rx, 4)));
++          put_store(region_granule(rx, 4), 16'h0, '0, tag, 1'b1, 0);
++        end else begin
++          put_store(gaddr(la, 0), 16'h00FF, rnd128(), 1'b0, 1'b0, 0);
++        end
++        wait_stores();
++        put_store(gaddr(lc, 0), 16'h0FF0, rnd128(), 1'b0, 1'b0, 0);
++        wait_stores();
++        tick(3);
++        cfg_read(REG_RETRIES, r0);
++        t = cyc + 2;
++        t_r = v == 1 ? t + 1 : t;
++        if (v == 1) begin
++          id_u = put_load(p, gaddr(lu, 1), 1'b0, 1'b0, t, EXP_NO_FORWARD);
++          id_r = put_load(p, gaddr(la, 1), 1'b0, 1'b0, t + 1, EXP_NO_FORWARD);
++        end else begin
++          id_r = put_load(p, v == 2 ? region_granule(rx, 4) : gaddr(la, 1), 1'b0, 1'b0, t, EXP_NO_FORWARD);
++          id_u = put_load(p, gaddr(lu, 1), 1'b0, 1'b0, t + 1, EXP_NO_FORWARD);
++        end
++        offer = 0;
++        offer_line = 1'b0;
++        offer_tag = 1'b0;
++        offer_region = '0;
++        while (cyc < t + 14) begin
++          if (offer == 0 && (tg_valid || dr_valid)) begin
++            offer = cyc;
++            offer_line = dr_valid;
++            offer_tag = tg_valid;
++            offer_region = tg_addr;
++          end
++          tick(1);
++        end
++        expect_answer(id_r, 3, 16'h0, $sformatf("pipe %0d variant %0d: refused load", p, v));
++        expect_answer(id_u, 0, 16'h0, $sformatf("pipe %0d variant %0d: unmatched load", p, v));
++        if (ans_load_cycle[id_r] != t_r || ans_load_cycle[id_u] != (v == 1 ? t : t + 1))
++          fail($sformatf("pipe %0d variant %0d: loads presented in cycles %0d and %0d, not back to back from %0d",
++                         p, v, ans_load_cycle[id_r], ans_load_cycle[id_u], t));
++        // The first beat of either kind of entry is a tag beat of its region:
++        // a line entry's clear beat, or a tag entry's only beat
++        if (offer == 0)
++          fail($sformatf("pipe %0d variant %0d: no beat offered by t+%0d", p, v, t + 14 - t_r));
++        else if (offer != t_r + 6 || offer_line || !offer_tag || offer_region != (v == 2 ? rx : la[47:10]))
++          fail($sformatf("pipe %0d variant %0d: first beat offered in t+%0d (line port %0d, tag port %0d, region %h), expected a tag beat of region %h in t+6",
++                         p, v, offer - t_r, offer_line, offer_tag, {offer_region, 10'b0}, {v == 2 ? rx : la[47:10], 10'b0}));
++        expect_retries(r0, 1, $sformatf("pipe %0d variant %0d", p, v));
++
++        // Release the ports: the refused load's entry leaves, the younger
++        // line entry stays
++        tags0 = tag_beats;
++        dr_mode = RDY_ONE;
++        tg_mode = RDY_ONE;
++        if (v != 2) begin
++          next_data_beat(20, "refused load's entry", l, be);
++          if (l != la || be[15:0] != 16'h00FF)
++            fail($sformatf("pipe %0d variant %0d: first data beat has line %h be %h", p, v, {l, 6'b0}, be));
++        end
++        tick(20);
++        if (v == 2 && tag_beats == tags0) fail($sformatf("pipe %0d variant %0d: the tag entry did not drain", p, v));
++        cfg_read(REG_STATUS, d);
++        if (d[6:0] != 7'd1 || d[11:8] != 4'd0)
++          fail($sformatf("pipe %0d variant %0d: STATUS %h after the refused load's entry drained, expected the younger line entry alone", p, v, d));
++        expect_no_drain(40, $sformatf("pipe %0d variant %0d: younger line entry", p, v));
++        if (offer != 0)
++          $display("pipe %0d variant %0d: refused load of cycle %0d, unmatched load of cycle %0d, first beat of the refused load's entry in t+%0d",
++                   p, v, ans_load_cycle[id_r], ans_load_cycle[id_u], offer - t_r);
++        ports_release_and_settle();
++      end
++    end
++    write_no_forward(1'b0);
 +  endtask
 +
 +  // A store to the line of a load retried for reason 2, 3 or 6 lands in the
@@ -842,6 +962,7 @@ index 9d11726..c6ec32f 100644
 +    wait_empty("replays on the drain's bank");
 +    write_no_forward(1'b0);
 +
++    run_refused_beside_unmatched();
 +    run_store_around_refused_load();
 +    run_write_at_cfg_reset();
 +
@@ -878,7 +999,7 @@ index 9d11726..c6ec32f 100644
    // Start-up reset and run selection
    initial begin
      void'($value$plusargs("test=%s", test_name));
-@@ -3042,6 +3738,7 @@ module vanth_stb_tb;
+@@ -3042,6 +3849,7 @@ module vanth_stb_tb;
        "resets": run_resets();
        "requests": run_requests();
        "ordering": run_ordering();

@@ -73,6 +73,12 @@ Closed:
   on the 1.0 RTL and passes on the patched copy with full line and branch
   coverage, the pipeline ordering model checks the bit as a free input, and
   a fifth design review of the change is answered in doc/design_review.rst.
+- A refused load beside an unmatched load on the same pipe, in either order
+  and for a line match or a tag holder, has a directed bench case (design
+  review NF-1): the refused load's own entry offers its first beat in
+  `t+6` and a younger entry stays. It passes on the patched copy and fails
+  on two mutants that carry the refusal a load late or drop it under a
+  following load (runs/r20_nf1_directed.rst).
 - The hand-off constraints stand alone: they name one register clock pin
   per clock as the reference of every port budget, and read with the
   hand-off netlist, parasitics and libraries in a fresh timer session they
@@ -118,9 +124,6 @@ Open:
   it reads the activity that the same sign-off run writes, which a planted
   copy does not have. It was seen to fail by hand on a sign-off figure
   changed by 20%.
-- A refused load followed at once by an unmatched load on the same pipe is
-  met only in random traffic, not in a directed bench case (design review
-  NF-1).
 
 ## Using the repository
 
