@@ -54,8 +54,8 @@ Each case checks:
 Results
 -------
 
-All on 2026-12-24, on the working tree that became the commit adding this
-record, with the bench built by tests/run_bench.sh (Verilator 5.046).
+All on 2026-12-24, on the working tree that became commit 9acabe2, which
+adds this record, with the bench built by tests/run_bench.sh (Verilator 5.046).
 
 ``make eco-test``: the reference model's tests and the patched bench with the
 RTL invariant checker passed all 12 runs ("12 passed, 0 failed");
@@ -126,5 +126,6 @@ lines, already fail on both. The phase adds the directed case that the
 review asked for and the check that an unmatched neighbour makes no entry
 eligible; it does not raise the mutation count of these two mutants.
 
-Not run here: the sign-off mutation check of the ECO's configuration and
-the whole sign-off; the bench's other runs are unchanged.
+Not run in this record: the sign-off mutation check of the ECO's
+configuration and the whole sign-off; run 21 ran both on 9acabe2 and passed
+(runs/r21_release.rst).

@@ -213,7 +213,7 @@ passed wherever it ran). Area is the standard-cell area in um2.
      - not run
      - not run
    * - 20 (run 20 record)
-     - the commit adding the record
+     - 9acabe2
      - patched bench only: a directed case for a refused load beside an
        unmatched load (NF-1), on the patched copy and on two mutants
      - not run
@@ -222,3 +222,13 @@ passed wherever it ran). Area is the standard-cell area in um2.
      - not run
      - not run
      - not run
+   * - 21 (run 21 record)
+     - 9acabe2, clean clone
+     - make release with --record: 1.0 rebuilt and signed off, the ECO, its
+       sign-off and checks, and the release bars (SIGNOFF PASS), release 1.1
+     - +26.9
+     - 0
+     - +11.6
+     - not run (incremental)
+     - 0
+     - 8,697

@@ -25,15 +25,16 @@ where).
 
 ## Targets and results
 
-Figures are from the release run (run 18, runs/r18_release.rst): `make
-release SIGNOFF_FLAGS=--record` on a clean checkout of commit 07fe192
+Figures are from the release run (run 21, runs/r21_release.rst): `make
+release SIGNOFF_FLAGS=--record` on a clean checkout of commit 9acabe2
 rebuilt the 1.0 layout, checked it against the 1.0 DEF, signed it off,
 applied the ECO, signed off the ECO layout with `--record` and ran the
 project checks on it, and then passed the sign-off with the release bars on
-the ECO layout. Runs 16 and 17 gave the same figures and layouts; later
-commits add run records only.
+the ECO layout. 9acabe2 is run 18's commit 07fe192 with a directed bench
+case added to the patch set (run 20); runs 16 to 18 gave the same figures
+and layouts, and later commits add run records only.
 
-| target | specification | release 1.0 (run 14) | release 1.1 (run 18) |
+| target | specification | release 1.0 (run 14) | release 1.1 (run 21) |
 |---|---|---|---|
 | stores per 1,000 cycles | at least 1,000 | 1,000 | 1,000 |
 | load lookups without retry per 1,000 cycles | at least 2,000 | 2,000 | 2,000 |
@@ -54,11 +55,14 @@ commits add run records only.
 
 Closed:
 
-- Release 1.1: `make release` on a clean checkout of 07fe192 passed both
+- Release 1.1: `make release` on a clean checkout of 9acabe2 passed both
   sign-off runs (SIGNOFF PASS for release 1.0's configuration and for the
   ECO's, the latter with `--record`), every project check on the ECO
   layout, and the ECO's sign-off with the release bars (SIGNOFF PASS, its
-  record matching runs/signoff.csv), with nothing open (run 18).
+  record matching runs/signoff.csv), with nothing open (run 21; run 18 did
+  the same on 07fe192). The clone of run 21 stood where the locked files
+  were not beside it, so its `lock` check compared nothing; `signoff lock`
+  in the working checkout passed.
 - `make signoff` fails unless the rebuilt 1.0 final DEF has the SHA-256 of
   run 14's (bc58bf6e...639110cb), so 1.0 stays rebuildable.
 - The ECO adds 67 gates and 3 scan flops, removes 8 gates that it leaves
