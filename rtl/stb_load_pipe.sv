@@ -6,6 +6,7 @@ module stb_load_pipe #(
   input  logic                      reset_sync,
   input  logic                      reset_now,
   input  logic                      scan_en,
+  input  logic                      no_forward,
 
   // Load port
   input  logic                      ld_valid,
@@ -73,6 +74,7 @@ module stb_load_pipe #(
   logic                match_cap;
   logic                match_replay;
   logic                match_retry;
+  logic                match_refused;
   logic [5:0]          match_holder;
   logic                match_tag_open;
   logic [2:0]          match_tag_row;
@@ -118,6 +120,7 @@ module stb_load_pipe #(
   logic [5:0]          holder;
   logic [2:0]          tag_open_row;
   logic                store_conflict;
+  logic                forward_refused;
 
   // Read stage signals
   logic                youngest_bytes;
@@ -226,6 +229,9 @@ module stb_load_pipe #(
   // Retry on a store of the line still in the input pipeline
   assign store_conflict = (store_valid & (store_line == look_address[47:6])) | (skid_valid & (skid_line == look_address[47:6]));
 
+  // Refuse to forward while NO_FORWARD is set and the block holds the line or the tag
+  assign forward_refused = no_forward & (|line_hit | holder[0] | holder[2] | holder[4]);
+
   stb_clock_gate u_match_gate (
     .clk        (clk),
     .enable     (look_valid),
@@ -242,7 +248,8 @@ module stb_load_pipe #(
     match_granule <= look_granule;
     match_cap <= look_cap;
     match_replay <= look_replay;
-    match_retry <= store_conflict | bank_clash;
+    match_retry <= store_conflict | bank_clash | forward_refused;
+    match_refused <= forward_refused;
     match_holder <= holder;
     match_tag_open <= |tag_open_hit;
     match_tag_row <= tag_open_row;
@@ -252,7 +259,7 @@ module stb_load_pipe #(
   assign tag_known = match_holder[0] | match_holder[2] | match_holder[4];
   assign tag_set = match_holder[0] ? match_holder[1] : (match_holder[2] ? match_holder[3] : match_holder[5]);
 
-  // Decide retry reasons 1, 2, 3 and 5 before the bank request
+  // Decide retry reasons 1, 2, 3, 5 and 6 before the bank request
   assign youngest_bytes = |match_mask;
   assign other_bytes = |(match_older_mask & ~match_mask);
   assign holds_byte = youngest_bytes | (|match_older_mask);
@@ -277,7 +284,7 @@ module stb_load_pipe #(
 
   always_ff @(posedge read_clk) begin
     read_mask <= match_mask;
-    read_drain_wanted <= drain_wanted;
+    read_drain_wanted <= drain_wanted | match_refused;
     read_tag_known <= tag_known;
     read_tag_set <= tag_set;
     read_retry <= bound_retry | bank_taken;

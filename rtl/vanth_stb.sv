@@ -201,6 +201,7 @@ module vanth_stb #(
 
   // Configuration
   logic        cfg_flush;
+  logic        cfg_no_forward;
   logic [6:0]  cfg_watermark;
   logic [15:0] cfg_timeout;
 
@@ -356,6 +357,7 @@ module vanth_stb #(
     .reset_sync       (core_reset_sync),
     .reset_now        (core_reset_now),
     .scan_en          (scan_en),
+    .no_forward       (cfg_no_forward),
     .ld_valid         (ld0_valid),
     .ld_addr          (ld0_addr),
     .ld_cap           (ld0_cap),
@@ -403,6 +405,7 @@ module vanth_stb #(
     .reset_sync       (core_reset_sync),
     .reset_now        (core_reset_now),
     .scan_en          (scan_en),
+    .no_forward       (cfg_no_forward),
     .ld_valid         (ld1_valid),
     .ld_addr          (ld1_addr),
     .ld_cap           (ld1_cap),
@@ -573,6 +576,7 @@ module vanth_stb #(
     .tag_count       (tag_count),
     .empty           (st_empty),
     .cfg_flush       (cfg_flush),
+    .cfg_no_forward  (cfg_no_forward),
     .cfg_watermark   (cfg_watermark),
     .cfg_timeout     (cfg_timeout)
   );
