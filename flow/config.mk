@@ -37,6 +37,8 @@ export DIE_AREA = 0 0 132.732 172.530
 export CORE_AREA = 2.160 2.160 130.572 170.370
 export PRE_FLOORPLAN_TCL = $(VANTH_FLOW)/outline.tcl
 export FOOTPRINT_TCL = $(VANTH_FLOW)/floorplan.tcl
+# Release 1.1's outline, rows, macros and pins, which this layout keeps so that it drops in for 1.1
+export VANTH_START_DEF = $(VANTH_FLOW)/vanth_stb_start.def
 export POST_FLOORPLAN_TCL = $(VANTH_FLOW)/scan_swap.tcl
 export MACRO_ROWS_HALO_X = 1.0
 export MACRO_ROWS_HALO_Y = 1.0

@@ -14,6 +14,11 @@ set core_y [expr {double([$core yMin]) / $dbu}]
 set core_width [expr {double([$core dx]) / $dbu}]
 set core_height [expr {double([$core dy]) / $dbu}]
 
+# Read the start layout
+set start [open $::env(VANTH_START_DEF)]
+set start_text [read $start]
+close $start
+
 # Find the macros, in bank order
 set macros [dict create]
 foreach inst [$block getInsts] {
@@ -67,36 +72,53 @@ dict for {name inst} $macros {
   odb::dbBox_create $inst $halo_dbu $halo_dbu $halo_dbu $halo_dbu
 }
 
-# Assign every port to its edge
-set edges {
-  left   {st_* ld0_* ld1_*}
-  right  {fw0_* fw1_* dr_* tg_*}
-  bottom {axi_* clk_* rst_* scan_*}
+# Hold the macros to the start layout
+set start_macros [regexp -all -inline {\n\s*- (\S+) \S+ \+ FIXED \( (-?\d+) (-?\d+) \) (\S+)} $start_text]
+if {[llength $start_macros] != 40} {
+  error "floorplan: expected eight macros in $::env(VANTH_START_DEF)"
 }
-set sides [dict create left {} right {} bottom {}]
-foreach bterm [$block getBTerms] {
-  set port [$bterm getName]
-  set side ""
-  foreach {edge patterns} $edges {
-    foreach pattern $patterns {
-      if {[string match $pattern $port]} {
-        set side $edge
-      }
-    }
+foreach {- name x y orient} $start_macros {
+  set inst [$block findInst [string map {\\ {}} $name]]
+  if {$inst eq "NULL"} {
+    error "floorplan: start macro $name is not in the netlist"
   }
-  if {$side eq ""} {
-    error "floorplan: port $port has no edge"
+  set orient [dict get {N R0 FN MY S R180 FS MX} $orient]
+  if {[$inst getLocation] ne [list $x $y] || [$inst getOrient] ne $orient} {
+    error "floorplan: [$inst getName] at [$inst getLocation] [$inst getOrient], start layout has $x $y $orient"
   }
-  dict lappend sides $side $port
 }
-dict for {side ports} $sides {
-  puts "floorplan: [llength $ports] ports on the $side edge"
-  set_io_pin_constraint -pin_names $ports -region $side:*
-}
+puts "floorplan: eight macros where the start layout has them"
 
-# Place the pins
-place_pins -hor_layers {M4 M6} -ver_layers M5 \
-  -corner_avoidance 2 -min_distance 2 -min_distance_in_tracks
+# Place the pins where the start layout has them, so that the block drops in for the one it replaces.
+# Supply pins come from the power grid.
+if {![regexp {\nPINS \d+ ;(.*)\nEND PINS} $start_text -> pin_section]} {
+  error "floorplan: no pin section in $::env(VANTH_START_DEF)"
+}
+set pin_pattern {\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ PLACED \( (-?\d+) (-?\d+) \) N}
+set placed 0
+foreach statement [split $pin_section ";"] {
+  if {![regexp {^\s*-\s+(\S+)} $statement -> port] || [string match "*+ SPECIAL*" $statement]} {
+    continue
+  }
+  if {![regexp $pin_pattern $statement -> layer x1 y1 x2 y2 x y]} {
+    error "floorplan: unread pin $port in $::env(VANTH_START_DEF)"
+  }
+  set bterm [$block findBTerm $port]
+  if {$bterm eq "NULL"} {
+    error "floorplan: start pin $port is no port of the netlist"
+  }
+  set bpin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $bpin [$tech findLayer $layer] [expr {$x + $x1}] [expr {$y + $y1}] \
+    [expr {$x + $x2}] [expr {$y + $y2}]
+  $bpin setPlacementStatus PLACED
+  incr placed
+}
+foreach bterm [$block getBTerms] {
+  if {[[$bterm getNet] getSigType] ni {POWER GROUND} && [llength [$bterm getBPins]] == 0} {
+    error "floorplan: port [$bterm getName] has no pin in the start layout"
+  }
+}
+puts "floorplan: $placed pins placed from $::env(VANTH_START_DEF)"
 
 # Reserve 16 of every 64 M7 tracks, counted from the block origin, for the core's own routes
 set die [$block getDieArea]

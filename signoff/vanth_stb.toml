@@ -7,6 +7,11 @@ synth = "build/synth/vanth_stb.v"
 def = "build/final/vanth_stb.def"
 gds = "build/final/vanth_stb.gds"
 
+# Release 2.0 drops in for 1.1: same outline, core, pins and pin order, held against 1.1's final layout
+[frozen]
+start = "flow/vanth_stb_start.def"
+keep = ["pins", "pin_order", "outline"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/vanth_stb_func.sdc"]
