@@ -149,9 +149,10 @@ Forwarding off
 ~~~~~~~~~~~~~~
 
 ``CTRL.NO_FORWARD`` lets the core turn forwarding off, for example while it
-debugs a forwarding fault or runs a memory-ordering test. It is added in
-release 1.1 as a functional ECO on the routed 1.0 layout, so the change is
-kept to a few gates beside registers that 1.0 already has.
+debugs a forwarding fault or runs a memory-ordering test. Release 1.1 added it
+as a functional ECO on the routed 1.0 layout. From release 2.0 it is part of
+the RTL and is synthesized and placed with the rest of the design, and the
+function is exactly that of 1.1.
 
 The bit is a flop of the settings register on ``clk_cfg``, next to ``FLUSH``
 and written by the same byte strobe. Each load pipe reads it in the lookup
@@ -169,22 +170,15 @@ as the stage registers beside them, so they always belong to the load in
 their stage.
 
 The path from the ``NO_FORWARD`` flop to the retry flops is timed as one
-``clk_core`` cycle, as every path from the configuration registers is. The
-path that matters is the one from the line compare through the new OR tree,
-which is shorter than the existing path from the compare through the
-youngest-match select to the mask flops, and its slack at SS is given in the
-ECO's run record. A
+``clk_core`` cycle, as every path from the configuration registers is. A
 write performed at ``clk_cfg`` edge ``E`` therefore applies to loads
 presented in cycle ``E`` or later, and a reset of ``clk_cfg`` alone clears
 the bit at the third ``clk_cfg`` edge after the fall of ``rst_cfg_n``, with
 the other settings.
 
-The ECO adds three flops (``u_cfg.no_forward_q`` and ``u_loadN.match_refused``
-on each pipe), the two OR trees, a few gates and the ``CTRL`` read-data bit.
-The new flops are scan flops on existing leaves of their gated clocks
-(the settings gate and each pipe's match-stage gate) and are stitched into
-the nearest chain of their clock. Cells go into fill sites next to their
-loads, and no cell of 1.0 moves.
+The change adds three flops (``u_cfg.no_forward_q`` and
+``u_loadN.match_refused`` on each pipe), the two OR trees, a few gates and the
+``CTRL`` read-data bit.
 
 Drain
 -----
@@ -322,6 +316,13 @@ configuration block and test logic sit beside the south pins.
 Pins: stores and load addresses on the west edge, drains and forwarded data on
 the east edge, the AXI4-Lite port, clocks, resets and test ports on the south
 edge.
+
+Release 2.0 replaces 1.1 at integration without moving a wire, so it keeps
+1.1's die, core, rows, macro places and every pin's shape, layer and place. A
+start layout generated from the 1.1 final layout holds them (die, rows, tracks,
+the eight macros and the pins). The floorplan places the pins from it, stops if
+a macro is placed anywhere else, and sign-off's frozen check holds the final
+layout's pins, pin order and outline to it.
 
 The manufacturability rules are applied by script at build time from the kit.
 Clock trunk nets, from the root to the last buffer above each leaf cluster,
