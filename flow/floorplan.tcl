@@ -90,7 +90,8 @@ foreach {- name x y orient} $start_macros {
 puts "floorplan: eight macros where the start layout has them"
 
 # Place the pins where the start layout has them, so that the block drops in for the one it replaces.
-# Supply pins come from the power grid.
+# Supply pins come from the power grid. The pins are fixed, because pin placement after the global
+# placement would move them otherwise.
 if {![regexp {\nPINS \d+ ;(.*)\nEND PINS} $start_text -> pin_section]} {
   error "floorplan: no pin section in $::env(VANTH_START_DEF)"
 }
@@ -110,7 +111,7 @@ foreach statement [split $pin_section ";"] {
   set bpin [odb::dbBPin_create $bterm]
   odb::dbBox_create $bpin [$tech findLayer $layer] [expr {$x + $x1}] [expr {$y + $y1}] \
     [expr {$x + $x2}] [expr {$y + $y2}]
-  $bpin setPlacementStatus PLACED
+  $bpin setPlacementStatus FIRM
   incr placed
 }
 foreach bterm [$block getBTerms] {
