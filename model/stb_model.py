@@ -101,6 +101,7 @@ class Answer:
     mask: int = 0
     data: bytes = bytes(GRANULE)
     reason: int = 0
+    reasons: frozenset = frozenset()
 
 
 @dataclass
@@ -148,7 +149,11 @@ class Registers:
     def reset(self):
         self.values = {CTRL: 0, WATERMARK: self.line_entries - 8, TIMEOUT: 64}
 
-    fields = {CTRL: 0x1, WATERMARK: 0x7F, TIMEOUT: 0xFFFF}
+    fields = {CTRL: 0x3, WATERMARK: 0x7F, TIMEOUT: 0xFFFF}
+
+    @property
+    def no_forward(self):
+        return bool(self.values[CTRL] & 2)
 
     def write(self, offset, data, strb=0xF):
         offset &= 0xFC
@@ -278,25 +283,27 @@ class StoreBuffer:
             older_bytes |= set(e.granule_bytes(granule))
         holds_any = bool(held_bytes) or bool(older_bytes) or holder is not None
 
-        reason = 0
+        # Collect every reason; 4 only for a load that would read its bank
+        reasons = set()
         if line in in_pipeline:
-            reason = 1
-        elif older_bytes - set(held_bytes):
-            reason = 2
-        elif cap and holds_any and not (len(held_bytes) == GRANULE and holder is not None):
-            reason = 3
-        elif bank_taken and held_bytes:
-            reason = 4
-        elif same_offset:
-            reason = 5
-        if reason:
+            reasons.add(1)
+        if older_bytes - set(held_bytes):
+            reasons.add(2)
+        if cap and holds_any and not (len(held_bytes) == GRANULE and holder is not None):
+            reasons.add(3)
+        if same_offset:
+            reasons.add(5)
+        if self.registers.no_forward and (matches or holder is not None):
+            reasons.add(6)
+        if bank_taken and held_bytes and not reasons:
+            reasons.add(4)
+        if reasons:
             self.retries += 1
-            if reason in (2, 3):
-                for e in matches:
-                    e.drain_request = True
-                for e in holders:
-                    e.drain_request = True
-            return Answer(STATUS_RETRY, reason=reason)
+            if reasons & {2, 3, 6}:
+                for e in (self.open_line(line), self.open_region(region_of(granule))):
+                    if e is not None:
+                        e.drain_request = True
+            return Answer(STATUS_RETRY, reason=min(reasons), reasons=frozenset(reasons))
 
         mask = 0
         data = bytearray(GRANULE)
