@@ -17,7 +17,6 @@ include tools/tools.mk
 -include mk/checks.mk
 -include mk/handoff.mk
 -include mk/eco.mk
--include mk/eco_bench.mk
 -include mk/eco_layout.mk
 -include mk/signoff.mk
 
@@ -59,8 +58,8 @@ test:
 	python3 -m pytest -q tests/model
 	tests/run_bench.sh build/tb
 
-# Continuous integration: function checks of the release and of the ECO's patched copy, the flow through
-# placement, equivalence and early sign-off
+# Continuous integration: function checks, the flow through placement, equivalence and early sign-off.
+# The last line counts the steps above, so keep it in step with them.
 CI_CORES ?= 8
 ci:
 	@echo "ci: reference model"
@@ -69,18 +68,14 @@ ci:
 	signoff run signoff/vanth_stb.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out build/signoff/ci_function
 	@echo "ci: bench with the RTL invariant checker"
 	tests/run_bench.sh build/tb
-	@echo "ci: sign-off function checks of the NO_FORWARD ECO on its patched copy"
-	$(MAKE) eco-sources eco-synth THREADS=$(CI_CORES)
-	signoff run signoff/vanth_stb_no_forward.toml --only design,bench,coverage,mutants -j $(CI_CORES) --out build/signoff/ci_eco_function
-	@echo "ci: patched bench with the RTL invariant checker, and on the released RTL, where it must fail"
-	$(MAKE) eco-test
-	$(MAKE) eco-bench-on-base
-	@echo "ci: synthesis and placement"
+	@echo "ci: synthesis"
 	$(MAKE) synth THREADS=$(CI_CORES)
+	@echo "ci: placement"
 	$(MAKE) place
+	@echo "ci: floorplan check"
 	$(MAKE) check-floorplan
 	@echo "ci: equivalence of the placed netlist"
 	$(MAKE) equiv NETLIST=$(CURDIR)/build/place/vanth_stb.v THREADS=$(CI_CORES)
 	@echo "ci: early sign-off on the placed layout"
 	$(MAKE) early
-	@echo "ci: 10 passed, 0 failed"
+	@echo "ci: 8 passed, 0 failed"

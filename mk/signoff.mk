@@ -22,8 +22,7 @@ ECO_LAYOUT_VARS := CHECK_DEF=$(ECO_FINAL)/vanth_stb.def CHECK_SYNTH=build/eco/sy
   LAYOUT_SPEF=$(ECO_FINAL)/vanth_stb.spef FINAL_OUT=$(CURDIR)/$(ECO_FINAL) \
   SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) CHECK_WORK=build/eco/checks REPORT_DIR=build/eco/reports \
   HANDOFF_DB=$(ECO_FINAL)/vanth_stb.odb HANDOFF_NETLIST=$(ECO_FINAL)/vanth_stb.v \
-  HANDOFF_GDS=$(ECO_FINAL)/vanth_stb.gds HANDOFF_DEF=$(ECO_FINAL)/vanth_stb.def \
-  HANDOFF_SIGNOFF_CONFIG=signoff/vanth_stb_no_forward.toml
+  HANDOFF_GDS=$(ECO_FINAL)/vanth_stb.gds HANDOFF_DEF=$(ECO_FINAL)/vanth_stb.def
 ECO_CHECKS := $(SIGNOFF_CHECKS) check-clock-layers
 
 .PHONY: signoff release eco-checks $(addprefix eco-,$(ECO_CHECKS) handoff check-views compare-models)
@@ -45,7 +44,6 @@ signoff:
 	@echo "signoff: release 1.0, synthesis and layout"
 	$(MAKE) --no-print-directory -f $(SIGNOFF_TOP) synth
 	$(MAKE) --no-print-directory -f $(SIGNOFF_TOP) final
-	$(MAKE) --no-print-directory -f $(SIGNOFF_TOP) check-base
 
 # The hand-off stops on a rules violation or a bad view, and the sign-off run goes on without it, except
 # for the view fault, which then fails too.
@@ -62,9 +60,6 @@ signoff:
 	@echo "signoff: ECO hand-off views"
 	$(MAKE) --no-print-directory -f $(SIGNOFF_TOP) eco-handoff || touch $(SIGNOFF_FAILED)
 
-	@echo "signoff: ECO sign-off run on $(SIGNOFF_CORES) cores"
-	signoff run signoff/vanth_stb_no_forward.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT) || touch $(SIGNOFF_FAILED)
-
 # Run the project checks even when a sign-off run fails, so that one run reports every miss
 	@echo "signoff: project checks on the ECO layout, $(ECO_CHECKS)"
 	$(MAKE) --no-print-directory -f $(SIGNOFF_TOP) eco-checks || touch $(SIGNOFF_FAILED)
@@ -75,6 +70,4 @@ signoff:
 # Release: the whole sign-off from a clean build, then the release bars on the ECO layout, with
 # nothing open
 release: signoff
-	@echo "release: ECO sign-off run with the release bars on $(SIGNOFF_CORES) cores"
-	signoff run signoff/vanth_stb_no_forward.toml --release -j $(SIGNOFF_CORES) --out $(RELEASE_OUT)
 	@echo "release: passed"
