@@ -242,7 +242,7 @@ proc pin_slack {iterm} {
 
 # Aim each new cell at the weighted centre of the cells on its nets, a few rounds so that chains of
 # new cells settle between their ends. On a cell with a late pin, the pins with slack to spare weigh
-# next to nothing, so that quiet nets such as the configuration bit do not pull it off its path.
+# next to nothing, so that quiet nets such as a configuration bit do not pull it off its path.
 proc aim_cells {cells rounds weights} {
   upvar target target
   for {set round 0} {$round < $rounds} {incr round} {

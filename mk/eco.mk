@@ -1,7 +1,8 @@
-# Functional ECO on the released layout
+# Functional ECO on the final layout
 
-ECO_NAME := no_forward
-ECO_PATCHES := $(sort $(wildcard eco/$(ECO_NAME)/*.patch))
+# Patch set in eco/ECO_NAME/, applied only when named on the command line
+ECO_NAME ?=
+ECO_PATCHES = $(if $(ECO_NAME),$(sort $(wildcard eco/$(ECO_NAME)/*.patch)))
 ECO_BUILD := build/eco
 ECO_SRC := $(ECO_BUILD)/src
 # Everything that a patch of the set may touch is copied
@@ -9,14 +10,20 @@ ECO_COPIED := design.json rtl tb model tests/model
 ECO_RTL_FILES = $(addprefix $(ECO_SRC)/,$(RTL_FILES))
 ECO_SYNTH_DIR := $(CURDIR)/$(ECO_BUILD)/synth
 
-.PHONY: eco-sources eco-synth
+.PHONY: eco-patch-set
+
+# Stop every ECO step when no patch set is named, or when the named one holds no patch
+eco-patch-set:
+	@if [ -z "$(ECO_NAME)" ]; then \
+	  echo "eco: FAIL  no patch set given; name one with ECO_NAME=NAME to apply eco/NAME/*.patch"; exit 1; fi
+	@if [ -z "$(ECO_PATCHES)" ]; then \
+	  echo "eco: FAIL  patch set $(ECO_NAME) has no eco/$(ECO_NAME)/*.patch"; exit 1; fi
+	@echo "eco: patch set $(ECO_NAME), $(words $(ECO_PATCHES)) patches"
+
+$(ECO_BUILD)/sources.sha256: eco-patch-set FORCE
+	$(call content_stamp,$(ECO_PATCHES) scripts/eco_design.py $(shell find $(ECO_COPIED) -type f | sort),$(ECO_NAME))
 
 # Patched copy of the RTL, bench and reference model, and a design description that names it
-eco-sources: $(ECO_SRC)/design.json
-
-$(ECO_BUILD)/sources.sha256: FORCE
-	$(call content_stamp,$(ECO_PATCHES) scripts/eco_design.py $(shell find $(ECO_COPIED) -type f | sort),)
-
 $(ECO_SRC)/design.json: $(ECO_BUILD)/sources.sha256
 	@echo "eco: applying $(words $(ECO_PATCHES)) patches to a copy in $(ECO_SRC)"
 	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)/tests
@@ -26,27 +33,9 @@ $(ECO_SRC)/design.json: $(ECO_BUILD)/sources.sha256
 	mv $(ECO_SRC)/design.json $(ECO_SRC)/design.patched.json
 	python3 scripts/eco_design.py --design $(ECO_SRC)/design.patched.json --source $(ECO_SRC) --out $@
 
-# Synthesis of the patched RTL, with the settings of the released netlist
-eco-synth: $(ECO_SYNTH_DIR)/vanth_stb.v
-
+# Synthesis of the patched RTL, with the settings of the final layout's netlist
 $(ECO_SYNTH_DIR)/vanth_stb.v: $(ECO_SRC)/design.json $(FUNC_SDC) tools/synth.tcl tools/tools.mk
 	@echo "eco: synthesis of the patched RTL"
 	mkdir -p $(ECO_SYNTH_DIR)
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) synth SYNTH_DIR=$(ECO_SYNTH_DIR) \
 	  RTL_FILES="$(ECO_RTL_FILES)"
-
-# Released layout that the ECO starts from: the final DEF of release 1.0 (run 14), which make must
-# rebuild exactly from the released RTL and scripts
-BASE_DEF := build/final/vanth_stb.def
-BASE_DEF_SHA256 := bc58bf6e95cd0d5bbbc8d387855fb455d9ca8e0aa677b393df2536bb639110cb
-
-.PHONY: check-base
-
-check-base:
-	@test -s $(BASE_DEF) || { echo "check-base: FAIL  $(BASE_DEF) is missing"; exit 1; }
-	@sum=$$(sha256sum $(BASE_DEF) | cut -d' ' -f1); \
-	if [ "$$sum" = "$(BASE_DEF_SHA256)" ]; then \
-	  echo "check-base: PASS  $(BASE_DEF) equals the release 1.0 layout ($$sum)"; \
-	else \
-	  echo "check-base: FAIL  $(BASE_DEF) has SHA-256 $$sum, release 1.0 has $(BASE_DEF_SHA256)"; exit 1; \
-	fi

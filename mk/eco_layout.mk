@@ -1,5 +1,6 @@
-# Functional ECO on the routed release layout
+# Layout ECO on the routed final layout
 
+# Start from the layout that make final builds
 ECO_START_DEF := build/final/vanth_stb.def
 ECO_START_NETLIST := build/final/vanth_stb.v
 ECO_START_DB := $(FLOW_RESULTS)/6_final.odb
@@ -16,7 +17,7 @@ ECO_GDS_CELLS := $(ASAP7_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(ASAP7_DIR)/gds/
 
 .PHONY: eco-layout
 
-eco-layout: $(ECO_FINAL)/vanth_stb.gds $(ECO_FINAL)/eco_cells.png
+eco-layout: eco-patch-set $(ECO_FINAL)/vanth_stb.gds $(ECO_FINAL)/eco_cells.png
 
 # The layout is made again only when the content of an input changes
 $(ECO_BUILD)/layout_inputs.sha256: $(ECO_START_DEF) $(ECO_START_DB) $(ECO_PATCHED) FORCE
