@@ -669,3 +669,6 @@ In release 1.0 bit 1 of ``CTRL`` read 0 and ignored writes. Software that
 wrote 1 there, for example by writing ``CTRL`` with all bits set, now turns
 forwarding off. Software written for release 1.0 must therefore write 0 to
 bit 1 when it writes byte 0 of ``CTRL``.
+
+Release 2.0 behaves exactly as release 1.1 at every port and register,
+cycle for cycle, ``NO_FORWARD`` included.
