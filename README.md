@@ -138,16 +138,26 @@ reference model's tests.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command of CI: reference model tests, the sign-off function checks (bench, coverage, mutants) of 1.0 and of the ECO's patched copy, both benches with the RTL invariant checker, the patched bench on the 1.0 RTL (which must fail), synthesis, placement, the floorplan check, equivalence of the placed netlist and the early sign-off |
-| `make test`, `make eco-test` | reference model tests and the bench in Verilator with the RTL invariant checker, on the RTL or on the ECO's patched copy |
+| `make ci` | the test command of CI: reference model tests, the sign-off function checks (lock, design, bench, coverage, mutants), the bench with the RTL invariant checker, synthesis, placement, the floorplan check, equivalence of the placed netlist and the early sign-off |
+| `make test` | reference model tests and every run of the bench in Verilator with the RTL invariant checker |
 | `make model` | the Murphi ordering models (outside CI) |
 | `make synth`, `make place`, `make cts`, `make route`, `make final` | the 1.0 flow stage by stage |
-| `make eco-sources`, `make eco-synth`, `make eco-layout` | the patched copy, its synthesis, and the layout ECO on the routed 1.0 database |
+| `make eco-layout ECO_NAME=NAME` | a layout ECO on the routed final database: the patch set in eco/NAME/ applied to a copy of the sources, its synthesis, the cone patch and its proof, placement in fill, clock and scan hookup and incremental routing (it stops when no patch set is named) |
 | `make signoff` | rebuilds 1.0 from a clean checkout to GDS and checks it against the 1.0 DEF, signs it off, applies the ECO, signs off the ECO layout and runs the project's own checks on it (`SIGNOFF_FLAGS=--record` renews the ECO's rows of runs/signoff.csv) |
 | `make release` | `make signoff`, then the ECO's sign-off with the release bars |
 | `make handoff`, `make check-views` | GDS, LEF, Liberty of each mode and corner, netlist, SPEF, SDC and the rules report for integration, and their check; `make eco-handoff` writes them from the ECO layout |
 | `make compare-models` | the timing models against flat timing, port group by port group (`make eco-compare-models` on the ECO's views) |
 | `make clock-report`, `make power-report` | clock insertion delay, skew and slew, and workload power, at SS, TT and FF (`make eco-checks` runs every project check on the ECO layout) |
+
+## Earlier releases
+
+Releases 1.0 and 1.1 are rebuilt from commit 05d31a1 with `make release` on
+a clean clone. It rebuilds the 1.0 layout and stops unless its final DEF has
+the SHA-256 of release 1.0 (bc58bf6e...639110cb), applies the 1.1 ECO to
+that layout, which gives the ECO DEF of release 1.1 (SHA-256
+ae8204a1...8a65f739), and signs off both. Clone it where the locked files
+stand beside it, as they stand beside this checkout, because otherwise the
+sign-off's `lock` check has nothing to compare.
 
 ## Documents
 
