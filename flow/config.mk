@@ -50,7 +50,8 @@ export MAX_ROUTING_LAYER = M7
 # Clock nets get their own ranges by class before routing (clock_nets.tcl), inside this one
 export MIN_CLK_ROUTING_LAYER = M2
 
-# Placement
+# Placement, with the spare cells fixed on their grid first
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(VANTH_FLOW)/spare_cells.tcl
 export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1

@@ -36,7 +36,7 @@ flow-tool:
 # Take in a new netlist, SDC or flow setting, and drop the databases made from the old ones. The stock
 # flow does not track its hooks, and the whole layout to placement takes about a minute.
 FLOW_SETTINGS = $(VANTH_ROOT)/flow/config.mk $(VANTH_ROOT)/flow/flow.mk $(addprefix $(VANTH_ROOT)/flow/,outline.tcl floorplan.tcl \
-  scan_swap.tcl pdn.tcl scan_stitch.tcl padding.tcl wire_rc.tcl)
+  scan_swap.tcl pdn.tcl spare_cells.tcl scan_stitch.tcl padding.tcl wire_rc.tcl)
 
 # Drop only the databases of a later stage whose hooks changed, so that the flow restarts there
 CTS_SETTINGS = $(addprefix $(VANTH_ROOT)/flow/,cts_prepare.tcl cts_finish.tcl scan_reorder.tcl hold_classes.tcl) \
