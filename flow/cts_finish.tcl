@@ -2,6 +2,16 @@
 
 set block [ord::get_db_block]
 
+# Make the spare flops dont_touch, now that the tree is built without them
+set spare_flops 0
+foreach inst [$block getInsts] {
+  if {[string match spare_*_flop [$inst getName]]} {
+    $inst setDoNotTouch 1
+    incr spare_flops
+  }
+}
+puts "cts finish: $spare_flops spare flops made dont_touch"
+
 # Collect the nets of a clock's free tree, through buffers and inverters but no clock gate, with
 # the count of inverters above each
 proc tree_nets {root} {
@@ -69,6 +79,9 @@ proc register_arrival {scene} {
   foreach inst [[ord::get_db_block] getInsts] {
     set clock [$inst findITerm CLK]
     if {$clock eq "NULL" || [$clock getNet] eq "NULL" || [$inst findITerm SI] eq "NULL"} {
+      continue
+    }
+    if {[string match spare_* [$inst getName]]} {
       continue
     }
     if {[incr index] % 10 != 0} {

@@ -117,11 +117,14 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Collect the scan flops with their clock and centre
+# Collect the scan flops with their clock and centre, leaving the spare flops out of the chains
 set flops {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master findMTerm SI] eq "NULL" || [$master findMTerm SE] eq "NULL"} {
+    continue
+  }
+  if {[string match spare_* [$inst getName]]} {
     continue
   }
   set clock [clock_port [[$inst findITerm CLK] getNet]]
