@@ -503,7 +503,8 @@ def main():
         if ended and flops and flops[-1] in first_stages:
             problems.append(f"chain {k} ends on synchronizer stage {flops[-1]}")
         lengths.append(len(flops) if ended else 0)
-    scan_flops = [inst for inst in components if is_scan_flop(inst)]
+    # Spare flops stay off the chains and the scan_en tree
+    scan_flops = [inst for inst in components if is_scan_flop(inst) and not inst.startswith("spare_")]
     missing = len(scan_flops) - len(stitched)
     spread_ok = len(lengths) == CHAINS and min(lengths) > 0 and max(lengths) <= (1 + CHAIN_SPREAD) * min(lengths)
     item("scan chains", spread_ok and not problems and missing == 0,
