@@ -295,7 +295,7 @@ again by leaf cluster, in the tree's own order, so that neighbours in a chain
 share their clock path and only the shift paths between clusters need hold
 buffers. The flops keep
 their chain, so the lengths and the lockup latches do not change. The synchronizer flops
-with asynchronous clear are the only flops left out of the chains. A lockup
+with asynchronous clear and the spare flops are the only flops left out of the chains. A lockup
 latch separates flops of the two clocks in a chain. The scan ports are in the
 RTL, with ``scan_out`` tied to 0 until insertion. In shift mode both clock pins
 run at 100 MHz.
@@ -346,6 +346,140 @@ core's grid above the M9 pins. The drop is solved at the typical corner
 (7.0 mV at 0.7 V), with each macro at its Liberty power of 5 mW plus the
 specification's 2.5 mW, 60 mW or about 86 mA for the eight macros.
 
+Spare cells
+-----------
+
+The block carries spare cells so that the next functional change can be made
+in metal alone, with every base-layer shape kept. A change takes the inputs it
+needs off a spare's tie net and wires the spare's output, on the routing
+layers only. The spares are grouped in clusters, each of which holds the
+cells that the block's changes are made of. Release 1.1's change used OR,
+AO and OA gates, inverters, buffers and scan flops, and NAND2 and NOR2 are
+added because any function can be built from them. Every spare is LVT, the
+block's main flavour, to keep leakage low. A metal-only change cannot resize a
+cell, so the inverters, buffer, OR2 and OA21 are the x2 drives, which drive a
+net of the grid's distance without a further buffer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - master
+     - per cluster
+   * - ``flop``
+     - ``SDFHx1_ASAP7_75t_L``
+     - 1
+   * - ``inv0``, ``inv1``
+     - ``INVx2_ASAP7_75t_L``
+     - 2
+   * - ``buf``
+     - ``BUFx2_ASAP7_75t_L``
+     - 1
+   * - ``nand2``
+     - ``NAND2x1_ASAP7_75t_L``
+     - 1
+   * - ``nor2``
+     - ``NOR2x1_ASAP7_75t_L``
+     - 1
+   * - ``or2``
+     - ``OR2x2_ASAP7_75t_L``
+     - 1
+   * - ``ao21``
+     - ``AO21x1_ASAP7_75t_L``
+     - 1
+   * - ``ao22``
+     - ``AO22x1_ASAP7_75t_L``
+     - 1
+   * - ``oa21``
+     - ``OA21x2_ASAP7_75t_L``
+     - 1
+   * - ``tie``
+     - ``TIELOx1_ASAP7_75t_L``
+     - 1
+
+A cluster is named by its grid column and row, each of two digits, and its
+cells are ``spare_<col>_<row>_<kind>``. Every input of every cell of the
+cluster, the flop's ``D``, ``SE``, ``SI`` and ``CLK`` included, is on the
+cluster's tie net ``spare_<col>_<row>_tielo``, and every output is left
+without a net. The spare flops are in no scan chain and on no clock net, so
+a change that uses one also connects it to a clock leaf and a chain. No other
+instance or net name of the block begins with ``spare_``.
+
+The cells of a cluster stand side by side in one row, west to east in the
+order of the table with the tie between the buffer and the NAND2, 4.482 um
+(83 sites) long. ``AO22x1`` has four signal inputs, so it has a free site on
+each side, as the padding rule gives every such cell.
+
+Grid
+~~~~
+
+The clusters stand on a grid of 8 columns by 10 rows over the core, one at
+the centre of each grid cell, so 16.05 um apart east to west and 16.82 um
+apart south to north. Each is centred on its point, in the row nearest it, on
+the row's sites and in the row's orientation. A point whose cluster would
+overlap a macro or its 1 um halo moves, in its own row, to the nearer side of
+the macro column. These are columns 4 and 6 in rows 1 to 8, moved 3.55 um west
+and 2.58 um east. A cluster that meets a tap, an end cap or another placed
+cell moves to the nearest free span within 1.0 um of its point (the east-west
+and north-south offsets added). A point with no such span is dropped, and the
+flow reports it.
+
+Any point of the core lies within half a column pitch and half a row pitch of
+a grid point, which is 8.03 + 8.41 = 16.44 um in Manhattan distance. The moved
+points keep that bound, because the macro between a moved point and its
+place holds no logic. A scan of the core at 0.2 um steps finds the largest
+distance to a grid point at a corner of the core, 16.44 um. Within a cluster,
+the centre of each cell lies at most 2.05 um from the cluster's centre (the
+``OA21x2`` at the east end). The largest Manhattan distance, between cell centres, from any
+logic cell to the nearest spare of each kind is therefore 16.44 + 2.05 +
+1.0 = 19.5 um.
+
+A logic cell here is every placed standard cell that is not a spare, a spare's
+tie, a tap, fill, a decap cell, or a clock-tree buffer or inverter. The
+distance is Manhattan because a metal-only reroute runs along the routing
+grid. At the bound, the wire to a spare and the wire back each add about 3.7 fF
+(the kit's M2 figures), which costs its driver about 10 ps at SS (an
+``INVx2`` or ``OR2x2`` driving 4.3 fF instead of 0.6 fF).
+
+Cost
+~~~~
+
+The 80 clusters hold 880 instances: 160 inverters, 80 of each of the seven
+other gates, 80 flops and 80 ties. That is 1.5% of release 1.1's 58,377 placed instances,
+within the usual 1 to 2%. A change as large as release 1.1's (67 gates and
+3 flops, most of them within an area of 42 by 32 um) finds about 12 clusters,
+108 gates and 12 flops, within 10 um of that area. A denser grid would cost
+area in an outline that is frozen, and a sparser one would lengthen the
+reroutes past the bound above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - one cluster
+     - 80 clusters
+   * - instances
+     - 11
+     - 880
+   * - cell area
+     - 1.181 um2
+     - 94.5 um2 (1.1% of release 1.1's 8,697 um2)
+   * - leakage at TT
+     - 12.2 nW
+     - 0.98 uW
+
+The leakage is the Liberty's mean over the input states of each LVT cell. It
+is 0.09% of the block's 1.13 mW at TT in release 1.1's sign-off, most of which
+is the macros' 1.03 mW, and about 1% of the standard cells' 95 uW. Over the
+128 copies on the die, the spares leak about 125 uW.
+
+The spares are placed by the flow after the macros, taps and power grid and
+before global placement, fixed, and connected to the supplies. The gates, the
+ties and the tie nets are dont_touch from the start. The flops are made
+dont_touch only once the clock tree is built, because the tree builder stops
+on a dont_touch register. So no repair, resize, buffer removal, scan step or
+legalization of the flow moves, sizes, buffers or removes a spare.
+
 Sizes
 -----
 
@@ -358,7 +492,8 @@ macros take 1,873 um2.
 
 The outline is a rectangle 1.3 times as tall as wide, sized for 46% starting
 utilization of cells and macros, with a margin of 2.16 um between die and
-core, and frozen at RTL freeze:
+core, and frozen at RTL freeze. Release 2.0 keeps release 1.1's die and core,
+so the spare cells come on top of the 46%:
 
 .. list-table::
    :header-rows: 1
@@ -372,8 +507,10 @@ core, and frozen at RTL freeze:
    * - macro band
      - two columns of 8.36 um with a 15 um channel, at 56% to 81% of the
        core width
-   * - starting utilization
-     - 46.0%
+   * - starting utilization, without the spare cells
+     - 46.0% (8,069 um2 of cells and 1,873 um2 of macros)
+   * - starting utilization, with the spare cells
+     - 46.5% (94.5 um2 more)
 
 The macro band is 2 x 8.36 um of macros and the 15 um channel, from 72 um to
 104 um of the core's width, and leaves about 72 um of core width to its west
