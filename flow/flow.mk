@@ -97,10 +97,11 @@ final: route $(STAMPS)/final
 	$(ORFS) finish
 	mkdir -p $(FINAL_OUT)
 	for kind in def gds v sdc; do cp $(FLOW_RESULTS)/6_final.$$kind $(FINAL_OUT)/vanth_stb.$$kind; done
-	rm -f $(FINAL_OUT)/vanth_stb.png
+	rm -f $(FINAL_OUT)/vanth_stb.png $(FINAL_OUT)/vanth_stb_spares.png
 	$(ORFS) run RUN_SCRIPT=$(VANTH_ROOT)/flow/final_image.tcl RUN_LOG_NAME_STEM=6_8_final_image \
 	  OPENROAD_EXE=$(shell command -v $(OPENROAD)) VANTH_FINAL=$(FINAL_OUT)
 	test -s $(FINAL_OUT)/vanth_stb.png
+	test -s $(FINAL_OUT)/vanth_stb_spares.png
 	$(check_clock_layers)
 
 # Clock routing layers of the final layout, also run alone on a layout that is already built
