@@ -159,8 +159,9 @@ for {set row_index 0} {$row_index < $rows} {incr row_index} {
 
     set span [free_span $block $taken $x $y $length $shift $site_width $row_height]
     if {$span eq ""} {
-      puts [format "spare cells: grid point %s at %.3f %.3f um dropped, no free span of %.3f um within %.1f um" \
-        $prefix [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [expr {double($length) / $dbu}] $max_shift]
+      puts [format "spare cells: grid point %s at %.3f %.3f um dropped, no free span of %.3f um within\
+        %.1f um" $prefix [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [expr {double($length) / $dbu}] \
+        $max_shift]
       incr dropped
       continue
     }
@@ -218,7 +219,7 @@ set cells 0
 set area 0.0
 foreach {kind name} $cluster {
   set master [$db findMaster $name]
-  set number [dict get $count $kind]
+  set number [expr {[dict exists $count $kind] ? [dict get $count $kind] : 0}]
   incr cells $number
   set area [expr {$area + $number * double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   puts [format "spare cells:   %-6s %-22s %4d" $kind $name $number]
