@@ -397,8 +397,9 @@ net of the grid's distance without a further buffer.
      - ``TIELOx1_ASAP7_75t_L``
      - 1
 
-A cluster is named by its grid column and row, each of two digits, and its
-cells are ``spare_<col>_<row>_<kind>``. Every input of every cell of the
+A cluster is named by its grid column and row, each of two digits and counted
+from 0 at the south-west corner of the core, and its cells are
+``spare_<col>_<row>_<kind>``. Every input of every cell of the
 cluster, the flop's ``D``, ``SE``, ``SI`` and ``CLK`` included, is on the
 cluster's tie net ``spare_<col>_<row>_tielo``, and every output is left
 without a net. The spare flops are in no scan chain and on no clock net, so
