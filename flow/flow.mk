@@ -36,7 +36,7 @@ flow-tool:
 # Take in a new netlist, SDC or flow setting, and drop the databases made from the old ones. The stock
 # flow does not track its hooks, and the whole layout to placement takes about a minute.
 FLOW_SETTINGS = $(VANTH_ROOT)/flow/config.mk $(VANTH_ROOT)/flow/flow.mk $(addprefix $(VANTH_ROOT)/flow/,outline.tcl floorplan.tcl \
-  vanth_stb_start.def scan_swap.tcl pdn.tcl scan_stitch.tcl padding.tcl wire_rc.tcl)
+  vanth_stb_start.def scan_swap.tcl pdn.tcl spare_cells.tcl scan_stitch.tcl padding.tcl wire_rc.tcl)
 
 # Drop only the databases of a later stage whose hooks changed, so that the flow restarts there
 CTS_SETTINGS = $(addprefix $(VANTH_ROOT)/flow/,cts_prepare.tcl cts_finish.tcl scan_reorder.tcl hold_classes.tcl) \
@@ -97,10 +97,11 @@ final: route $(STAMPS)/final
 	$(ORFS) finish
 	mkdir -p $(FINAL_OUT)
 	for kind in def gds v sdc; do cp $(FLOW_RESULTS)/6_final.$$kind $(FINAL_OUT)/vanth_stb.$$kind; done
-	rm -f $(FINAL_OUT)/vanth_stb.png
+	rm -f $(FINAL_OUT)/vanth_stb.png $(FINAL_OUT)/vanth_stb_spares.png
 	$(ORFS) run RUN_SCRIPT=$(VANTH_ROOT)/flow/final_image.tcl RUN_LOG_NAME_STEM=6_8_final_image \
 	  OPENROAD_EXE=$(shell command -v $(OPENROAD)) VANTH_FINAL=$(FINAL_OUT)
 	test -s $(FINAL_OUT)/vanth_stb.png
+	test -s $(FINAL_OUT)/vanth_stb_spares.png
 	$(check_clock_layers)
 
 # Clock routing layers of the final layout, also run alone on a layout that is already built
