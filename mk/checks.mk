@@ -8,6 +8,9 @@ CHECK_SPEF ?= $(firstword $(wildcard build/final/vanth_stb.spef $(FLOW_RESULTS)/
 CHECK_WORK := build/checks
 REPORT_DIR := build/reports
 
+SPARE_SETTINGS := flow/spare_cells.tcl
+SPECIFICATION := doc/plan.rst
+
 .PHONY: checks scan-shift four-state rules-report design-figures clock-report power-report
 
 checks: scan-shift four-state rules-report design-figures clock-report power-report
@@ -25,11 +28,11 @@ four-state:
 rules-report:
 	$(OPENROAD) -no_init -python -exit scripts/rules_report.py --def $(CHECK_DEF) --report $(REPORT_DIR)/rules.txt
 
-# Outline, utilization, Vt mix, chains, pin edges and port-register clocks
+# Outline, utilization, Vt mix, spares, chains, pin edges and port-register clocks
 design-figures:
 	$(OPENROAD) -no_init -python -exit scripts/design_figures.py --def $(CHECK_DEF) --netlist $(CHECK_SYNTH) \
 	  --liberty $(SLOW_LIBS) --sdc $(FUNC_SDC) $(if $(CHECK_SPEF),--spef $(CHECK_SPEF)) \
-	  --report $(REPORT_DIR)/design_figures.txt
+	  --spare-settings $(SPARE_SETTINGS) --specification $(SPECIFICATION) --report $(REPORT_DIR)/design_figures.txt
 
 # Routed layout of the flow, its netlist and parasitics, and the kit's LEF for a DEF
 LAYOUT_DB ?= $(FLOW_RESULTS)/6_final.odb

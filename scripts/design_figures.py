@@ -7,8 +7,11 @@ import statistics
 import sys
 from collections import Counter, defaultdict
 
+import numpy
+
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from layout_db import BUFFER, CELL_LEFS, PHYSICAL_ONLY, TECH_LEF, clock_nets, micron, read_layout, say
+from spare_cells import TIE_KIND, centre, check_ties, classify, count_kinds, find_clusters, read_settings
 
 ASPECT = 1.3
 ASPECT_TOLERANCE = 0.005
@@ -58,9 +61,14 @@ def start_utilization(netlist, tech, core_area):
     return area, missing, sum(cells.values())
 
 
+def cell_area(inst):
+    return inst.getMaster().getWidth() * inst.getMaster().getHeight()
+
+
 def trace_chains(block):
     """Follow each chain from scan_in[k] through SI pins and lockup latches to scan_out[k]."""
     lengths = []
+    on_chain = set()
     limit = len(block.getInsts())
     for k in range(CHAINS):
         port = block.findBTerm(f"scan_in[{k}]")
@@ -100,6 +108,7 @@ def trace_chains(block):
             inst = stops[0].getInst()
             if stops[0].getMTerm().getName() == "SI":
                 flops += 1
+                on_chain.add(inst.getName())
                 net = inst.findITerm("QN").getNet()
             else:
                 net = inst.findITerm("Q").getNet()
@@ -107,7 +116,7 @@ def trace_chains(block):
                 flops = 0
                 break
         lengths.append(flops)
-    return lengths
+    return lengths, on_chain
 
 
 def port_registers(block):
@@ -154,6 +163,8 @@ def main():
     parser.add_argument("--liberty", nargs="+", required=True, help="slow-corner Liberty, macro last")
     parser.add_argument("--sdc", required=True, help="functional constraints")
     parser.add_argument("--spef", help="extracted parasitics of the final layout")
+    parser.add_argument("--spare-settings", required=True, help="spare-cell settings of the flow")
+    parser.add_argument("--specification", required=True, help="specification with the spare-cell distance bound")
     parser.add_argument("--tech-lef", default=TECH_LEF)
     parser.add_argument("--lef", nargs="+", default=CELL_LEFS)
     parser.add_argument("--report", default="build/reports/design_figures.txt")
@@ -163,6 +174,7 @@ def main():
         if not os.path.isfile(path):
             say(f"FAIL  input {path} not found")
             return 1
+    settings = read_settings(args.spare_settings, args.specification)
     tech, design, block = read_layout(args.def_file, args.tech_lef, args.lef, args.liberty)
     units = block.getDbUnitsPerMicron()
 
@@ -173,37 +185,82 @@ def main():
     figure("outline aspect", f"{width:.3f} x {height:.3f} um, {aspect:.4f}", f"{ASPECT} +- {ASPECT_TOLERANCE:.1%}",
            abs(aspect - ASPECT) <= ASPECT * ASPECT_TOLERANCE)
 
-    # Utilization
+    # Cells by class, spares apart
+    classes = classify(block)
+    figure("cells", ", ".join(f"{len(classes[kind])} {kind}" for kind in
+                              ("logic", "clock tree", "spare", "macro", "tap", "fill", "unplaced")), "none", None)
+    if classes["unplaced"]:
+        figure("unplaced cells", f"{len(classes['unplaced'])}, such as {classes['unplaced'][0].getName()}", "none",
+               False)
+
+    # Utilization with and without the spares
     core = block.getCoreArea()
     core_area = core.dx() * core.dy()
     area, missing, count = start_utilization(args.netlist, tech, core_area)
+    spare_area = sum(cell_area(inst) for inst in classes["spare"])
     value = 100.0 * area / core_area
     figure("start utilization", f"{value:.1f}% ({count} cells of {args.netlist}, flops as scan flops, "
            f"over {core_area / units ** 2:.0f} um2)", f"{START_UTILIZATION:.0f}% +- {START_TOLERANCE:.0f}",
            not missing and abs(value - START_UTILIZATION) <= START_TOLERANCE)
     if missing:
         say(f"FAIL  no LEF for {sorted(missing)[:5]}")
-    placed = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in block.getInsts()
-                 if not PHYSICAL_ONLY.match(inst.getMaster().getName()))
-    figure("final utilization", f"{100.0 * placed / core_area:.1f}% (fill and decap left out)", "none", None)
+    figure("start utilization with spares", f"{100.0 * (area + spare_area) / core_area:.1f}% "
+           f"({len(classes['spare'])} spare cells, {spare_area / units ** 2:.1f} um2)", "none", None)
+    placed = sum(cell_area(inst) for kind in ("logic", "clock tree", "macro", "tap") for inst in classes[kind])
+    figure("final utilization", f"{100.0 * (placed + spare_area) / core_area:.1f}% with spares, "
+           f"{100.0 * placed / core_area:.1f}% without (fill and decap left out)", "none", None)
 
-    # Vt mix
-    flavours = Counter()
-    for inst in block.getInsts():
-        master = inst.getMaster()
-        if master.isBlock() or PHYSICAL_ONLY.match(master.getName()) or master.getType() == "CORE_WELLTAP":
-            continue
-        flavours[master.getName().rsplit("_", 1)[-1]] += 1
+    # Vt mix of the logic, spares left out
+    flavours = Counter(inst.getMaster().getName().rsplit("_", 1)[-1] for kind in ("logic", "clock tree")
+                       for inst in classes[kind])
     total = sum(flavours.values())
     share = 100.0 * flavours["SL"] / total if total else 100.0
-    figure("SLVT share", f"{share:.1f}% of {total} cells ({flavours['SL']} SLVT, {flavours['L']} LVT)",
-           f"at most {SLVT_LIMIT:.0f}%", total > 0 and share <= SLVT_LIMIT)
+    figure("SLVT share", f"{share:.1f}% of {total} cells ({flavours['SL']} SLVT, {flavours['L']} LVT, "
+           f"{len(classes['spare'])} spares apart)", f"at most {SLVT_LIMIT:.0f}%", total > 0 and share <= SLVT_LIMIT)
 
-    # Scan chains
-    lengths = trace_chains(block)
+    # Spare count by kind
+    clusters, problems = find_clusters(block, settings.masters)
+    counts = count_kinds(clusters)
+    for kind in settings.masters:
+        wanted = settings.clusters * settings.per_cluster.get(kind, 1)
+        figure(f"spare {kind}", f"{counts[kind]} {settings.masters[kind]} in {len(clusters)} clusters",
+               f"{wanted} ({settings.clusters} clusters x {settings.per_cluster.get(kind, 1)})", counts[kind] == wanted)
+
+    # Spare ties and open outputs
+    problems += check_ties(block, clusters)
+    for problem in problems:
+        say(f"FAIL  spare: {problem}")
+    figure("spare connections", f"{len(problems)} wrong, first: {problems[0]}" if problems else "all as tied",
+           "inputs on the cluster's tie net, outputs open", not problems)
+
+    # Largest distance from a logic cell to the nearest spare of each kind
+    logic = numpy.array([centre(inst) for inst in classes["logic"]], dtype=float) / units
+    for kind in settings.masters:
+        if kind == TIE_KIND:
+            continue
+        spares = numpy.array([centre(cluster.cells[kind]) for cluster in clusters.values() if kind in cluster.cells],
+                             dtype=float).reshape(-1, 2) / units
+        bound = settings.distance[kind]
+        if len(logic) == 0 or len(spares) == 0:
+            figure(f"spare distance {kind}", f"{len(logic)} logic cells, {len(spares)} spares", f"at most {bound} um",
+                   False)
+            continue
+        nearest = numpy.full(len(logic), numpy.inf)
+        for x, y in spares:
+            numpy.minimum(nearest, numpy.abs(logic[:, 0] - x) + numpy.abs(logic[:, 1] - y), out=nearest)
+        worst = int(numpy.argmax(nearest))
+        figure(f"spare distance {kind}", f"{nearest[worst]:.1f} um Manhattan, from {classes['logic'][worst].getName()} "
+               f"at ({logic[worst][0]:.1f}, {logic[worst][1]:.1f})", f"at most {bound:.1f} um", nearest[worst] <= bound)
+
+    # Scan chains, spare flops left out
+    lengths, on_chain = trace_chains(block)
     spread = max(lengths) / min(lengths) - 1 if min(lengths) > 0 else float("inf")
     figure("scan chains", f"{len(lengths)} chains of {min(lengths)} to {max(lengths)} flops, spread {spread:.1%}",
            f"{CHAINS} within {CHAIN_SPREAD:.0%}", min(lengths) > 0 and spread <= CHAIN_SPREAD)
+    spare_flops = sorted(inst.getName() for inst in classes["spare"] if REGISTER.match(inst.getMaster().getName()))
+    chained = [name for name in spare_flops if name in on_chain]
+    figure("spare flops off the chains", f"{len(spare_flops) - len(chained)} of {len(spare_flops)}"
+           + (f", {chained[0]} is on a chain" if chained else ""), "all", not chained)
 
     # Pin edges
     edges = defaultdict(Counter)
