@@ -13,6 +13,7 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 BENCH = os.path.join(ROOT, "tests", "scan", "scan_shift_tb.sv")
 MACRO_MODEL = os.path.join(ROOT, "tb", "fakeregfile_64x64.v")
 CHAINS = 8
+SPARE_PREFIX = "spare_"
 EXTRA_CYCLES = 256
 
 
@@ -96,10 +97,16 @@ def trace_chains(netlist):
         say(f"trace: chain {k}: {len(flops)} flops, {latches} lockup latches, "
             f"{'inverting' if inverting else 'not inverting'}")
 
-    off_chain = sorted(scan_flops - on_chain)
+    # Spare flops stay out of the chains, every other scan flop is on one
+    spares = {name for name in scan_flops if name.startswith(SPARE_PREFIX)}
+    chained = sorted(spares & on_chain)
+    if chained:
+        fail(f"trace: {len(chained)} spare flops are on a chain, such as {chained[:3]}")
+    off_chain = sorted(scan_flops - spares - on_chain)
     if off_chain:
         fail(f"trace: {len(off_chain)} scan flops are on no chain, such as {off_chain[:3]}")
-    say(f"trace: all {len(scan_flops)} scan flops are on the {CHAINS} chains")
+    say(f"trace: all {len(scan_flops) - len(spares)} scan flops are on the {CHAINS} chains, "
+        f"{len(spares)} spare flops on none")
     return chains
 
 
