@@ -10,10 +10,11 @@ REPORT_DIR := build/reports
 
 SPARE_SETTINGS := flow/spare_cells.tcl
 SPECIFICATION := doc/plan.rst
+SPARE_MAP ?= $(REPORT_DIR)/spare_map.csv
 
-.PHONY: checks scan-shift four-state rules-report design-figures clock-report power-report
+.PHONY: checks scan-shift four-state rules-report design-figures spare-map clock-report power-report
 
-checks: scan-shift four-state rules-report design-figures clock-report power-report
+checks: scan-shift four-state rules-report design-figures spare-map clock-report power-report
 
 # Shift a random pattern through all eight chains of the layout's netlist
 scan-shift:
@@ -33,6 +34,11 @@ design-figures:
 	$(OPENROAD) -no_init -python -exit scripts/design_figures.py --def $(CHECK_DEF) --netlist $(CHECK_SYNTH) \
 	  --liberty $(SLOW_LIBS) --sdc $(FUNC_SDC) $(if $(CHECK_SPEF),--spef $(CHECK_SPEF)) \
 	  --spare-settings $(SPARE_SETTINGS) --specification $(SPECIFICATION) --report $(REPORT_DIR)/design_figures.txt
+
+# Map of the spare cells, which stops on a spare without its tie or left on logic
+spare-map:
+	$(OPENROAD) -no_init -python -exit scripts/spare_map.py --def $(CHECK_DEF) --settings $(SPARE_SETTINGS) \
+	  --output $(SPARE_MAP)
 
 # Routed layout of the flow, its netlist and parasitics, and the kit's LEF for a DEF
 LAYOUT_DB ?= $(FLOW_RESULTS)/6_final.odb

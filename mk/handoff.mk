@@ -13,6 +13,7 @@ HANDOFF_DEF ?= build/final/vanth_stb.def
 HANDOFF_EXTRACTED := $(HANDOFF_WORK)/vanth_stb.spef
 HANDOFF_SPEF ?= $(HANDOFF_EXTRACTED)
 HANDOFF_RULES ?= $(REPORT_DIR)/rules.txt
+HANDOFF_SPARES ?= $(REPORT_DIR)/spare_map.csv
 HANDOFF_SCRIPTS := scripts/handoff_views.tcl scripts/handoff_stripes.tcl
 # Sign-off configuration of the layout, and the run whose port slack the hand-off must repeat. The
 # hand-off makes its own run with the slack checks alone when none is named.
@@ -37,7 +38,7 @@ TIMER ?= sta
 HANDOFF_MODELS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
 	$(HANDOFF_DIR)/vanth_stb_$(mode)_$(corner).lib))
 HANDOFF_CONSTRAINTS := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/vanth_stb_$(mode).sdc)
-HANDOFF_COPIES := $(addprefix $(HANDOFF_DIR)/vanth_stb,.gds .v .spef _rules.txt)
+HANDOFF_COPIES := $(addprefix $(HANDOFF_DIR)/vanth_stb,.gds .v .spef _rules.txt _spares.csv)
 HANDOFF_VIEWS := $(HANDOFF_COPIES) $(HANDOFF_DIR)/vanth_stb.lef $(HANDOFF_CONSTRAINTS) $(HANDOFF_MODELS)
 
 .PHONY: handoff check-views handoff-signoff
@@ -71,7 +72,7 @@ check-views:
 	  $(foreach mode,$(HANDOFF_MODES),--sdc $(mode)=$(HANDOFF_DIR)/vanth_stb_$(mode).sdc) \
 	  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
 	    --liberty $(mode):$(corner)=$(HANDOFF_DIR)/vanth_stb_$(mode)_$(corner).lib)) \
-	  --rules $(HANDOFF_DIR)/vanth_stb_rules.txt \
+	  --rules $(HANDOFF_DIR)/vanth_stb_rules.txt --spares $(HANDOFF_DIR)/vanth_stb_spares.csv \
 	  --clock clk_core --clock clk_cfg --untimed scan_en --untimed scan_mode \
 	  --scan-in scan_in --scan-out scan_out --signoff $(HANDOFF_SIGNOFF_CONFIG) || status=1; \
 	python3 scripts/check_handoff_timing.py compare --def $(HANDOFF_DEF) --signoff-run $(HANDOFF_SIGNOFF_RUN) \
@@ -121,11 +122,17 @@ $(HANDOFF_RULES): $(HANDOFF_DEF) scripts/rules_report.py
 	$(MAKE) --no-print-directory rules-report CHECK_DEF=$(HANDOFF_DEF)
 	test -s $@
 
-# Copy the layout, netlist, parasitics and rules report
+# Write the spare-cell map of the routed layout, which stops on a spare without its tie or left on logic
+$(HANDOFF_SPARES): $(HANDOFF_DEF) scripts/spare_map.py scripts/spare_cells.py $(SPARE_SETTINGS)
+	$(MAKE) --no-print-directory spare-map CHECK_DEF=$(HANDOFF_DEF) SPARE_MAP=$@
+	test -s $@
+
+# Copy the layout, netlist, parasitics, rules report and spare map
 $(HANDOFF_DIR)/vanth_stb.gds: $(HANDOFF_GDS)
 $(HANDOFF_DIR)/vanth_stb.v: $(HANDOFF_NETLIST)
 $(HANDOFF_DIR)/vanth_stb.spef: $(HANDOFF_SPEF)
 $(HANDOFF_DIR)/vanth_stb_rules.txt: $(HANDOFF_RULES)
+$(HANDOFF_DIR)/vanth_stb_spares.csv: $(HANDOFF_SPARES)
 $(HANDOFF_COPIES):
 	@mkdir -p $(@D)
 	test -s $<

@@ -2,6 +2,7 @@
 """Vanth-STB hand-off view checks"""
 
 import argparse
+import csv
 import os
 import re
 import statistics
@@ -17,6 +18,7 @@ SETUP_TYPES = {"setup_rising", "recovery_rising"}
 HOLD_TYPES = {"hold_rising", "removal_rising"}
 DELAY_TYPES = {"rising_edge", "combinational"}
 RULES_SECTIONS = ("clock trunks:", "clock leaves:", "reserved stripes:", "padding:")
+SPARE_COLUMNS = ("instance", "master", "kind", "cluster", "x_um", "y_um", "orientation", "tie_net", "tie_cell")
 
 failures = []
 
@@ -377,6 +379,48 @@ def check_rules(path):
         fail(f"rules report {path} is not clean: {len(violations)} violations, verdict {verdicts}")
 
 
+def read_spares(path):
+    """Return each spare component of a DEF as {name: (master, x, y, orientation)}."""
+    spares = {}
+    inside = False
+    component = re.compile(r"^\s*-\s+(spare_\S+)\s+(\S+)\s.*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)")
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("COMPONENTS "):
+                inside = True
+            elif line.startswith("END COMPONENTS"):
+                break
+            elif inside:
+                found = component.match(line)
+                if found:
+                    name, master, x, y, orientation = found.groups()
+                    spares[name] = (master, int(x), int(y), orientation)
+    return spares
+
+
+def check_spare_map(path, layout, units):
+    with open(path, newline="") as handle:
+        rows = list(csv.DictReader(handle))
+    missing = [column for column in SPARE_COLUMNS if rows and column not in rows[0]]
+    if not rows or missing:
+        fail(f"spare map {path} has {len(rows)} rows and lacks columns {missing}")
+        return
+    placed = read_spares(layout)
+    mapped = {row["instance"]: row for row in rows}
+    fail_list("spare cells of the DEF missing from the map", sorted(set(placed) - set(mapped)))
+    fail_list("map rows that are no spare cell of the DEF", sorted(set(mapped) - set(placed)))
+    moved = []
+    for name in sorted(set(placed) & set(mapped)):
+        master, x, y, orientation = placed[name]
+        row = mapped[name]
+        if (row["master"], row["orientation"]) != (master, orientation) \
+                or round(float(row["x_um"]) * units) != x or round(float(row["y_um"]) * units) != y:
+            moved.append(name)
+    fail_list("map rows whose master or place differs from the DEF", moved)
+    clusters = {row["cluster"] for row in rows}
+    print(f"views: {path}: {len(rows)} spare cells in {len(clusters)} clusters, {len(placed)} in the DEF")
+
+
 # Timing models
 
 def read_liberty(path):
@@ -545,6 +589,7 @@ def main():
     parser.add_argument("--liberty", action="append", default=[], metavar="MODE:CORNER=FILE",
                         help="timing model of a mode and corner, slowest corner first and fastest last")
     parser.add_argument("--rules", help="rules report of the routed layout")
+    parser.add_argument("--spares", help="spare-cell map of the routed layout")
     parser.add_argument("--clock", action="append", default=[], help="clock port")
     parser.add_argument("--untimed", action="append", default=[], metavar="PORT",
                         help="port held by case analysis, which has no arc")
@@ -570,7 +615,7 @@ def main():
         fail("the DEF has no signal ports")
     guarded("outline", check_outline, args.config, die, units)
 
-    named = [args.gds, args.lef, args.netlist, args.spef, args.rules]
+    named = [args.gds, args.lef, args.netlist, args.spef, args.rules, args.spares]
     if readable(args.gds, "GDS"):
         guarded("GDS", check_gds, args.gds, die, units)
     if readable(args.lef, "LEF"):
@@ -581,6 +626,8 @@ def main():
         guarded("SPEF", check_spef, args.spef, ports)
     if readable(args.rules, "rules report"):
         guarded("rules report", check_rules, args.rules)
+    if readable(args.spares, "spare map") and units:
+        guarded("spare map", check_spare_map, args.spares, args.layout, units)
 
     modes = []
     for entry in args.sdc:
