@@ -110,6 +110,20 @@ says = "FAIL  outline aspect"
 needs = ["build/final/vanth_stb.def", "build/synth/vanth_stb.v", "build/flow/results/asap7/vanth_stb/base/6_final.spef"]
 
 [[fault]]
+name = "figures_spare_removed"
+build = "python3 tests/faults/spare_removed.py --kind ao21"
+command = "make design-figures"
+says = "FAIL  spare ao21:"
+needs = ["build/final/vanth_stb.def", "build/synth/vanth_stb.v", "build/flow/results/asap7/vanth_stb/base/6_final.spef"]
+
+[[fault]]
+name = "figures_spare_on_logic"
+build = "python3 tests/faults/spare_on_logic.py --pin input"
+command = "make design-figures"
+says = "FAIL  spare connections:"
+needs = ["build/final/vanth_stb.def", "build/synth/vanth_stb.v", "build/flow/results/asap7/vanth_stb/base/6_final.spef"]
+
+[[fault]]
 name = "clock_layers_trunk_on_m4"
 build = "python3 tests/faults/clock_trunk_on_m4.py"
 command = "make check-clock-layers"
@@ -135,11 +149,11 @@ name = "lef_pin_dropped"
 build = "python3 tests/faults/drop_lef_pin.py build/handoff/vanth_stb.lef dr_ready"
 command = "make check-views"
 says = "DEF ports without a LEF pin (1): dr_ready"
-needs = ["build/final/vanth_stb.def", "build/handoff/vanth_stb.gds", "build/handoff/vanth_stb.lef", "build/handoff/vanth_stb.v", "build/handoff/vanth_stb.spef", "build/handoff/vanth_stb_func.sdc", "build/handoff/vanth_stb_shift.sdc", "build/handoff/vanth_stb_rules.txt", "build/handoff/vanth_stb_func_ss.lib", "build/handoff/vanth_stb_func_tt.lib", "build/handoff/vanth_stb_func_ff.lib", "build/handoff/vanth_stb_shift_ss.lib", "build/handoff/vanth_stb_shift_tt.lib", "build/handoff/vanth_stb_shift_ff.lib", "build/signoff/handoff/report.json"]
+needs = ["build/final/vanth_stb.def", "build/handoff/vanth_stb.gds", "build/handoff/vanth_stb.lef", "build/handoff/vanth_stb.v", "build/handoff/vanth_stb.spef", "build/handoff/vanth_stb_func.sdc", "build/handoff/vanth_stb_shift.sdc", "build/handoff/vanth_stb_rules.txt", "build/handoff/vanth_stb_spares.csv", "build/handoff/vanth_stb_func_ss.lib", "build/handoff/vanth_stb_func_tt.lib", "build/handoff/vanth_stb_func_ff.lib", "build/handoff/vanth_stb_shift_ss.lib", "build/handoff/vanth_stb_shift_tt.lib", "build/handoff/vanth_stb_shift_ff.lib", "build/signoff/handoff/report.json"]
 
 [[fault]]
 name = "handoff_sdc_reference_dropped"
 build = "python3 tests/faults/drop_sdc_reference.py build/handoff/vanth_stb_func.sdc core_clock"
 command = "make check-views"
 says = "at rst_core_n differs from sign-off by"
-needs = ["build/final/vanth_stb.def", "build/handoff/vanth_stb.gds", "build/handoff/vanth_stb.lef", "build/handoff/vanth_stb.v", "build/handoff/vanth_stb.spef", "build/handoff/vanth_stb_func.sdc", "build/handoff/vanth_stb_shift.sdc", "build/handoff/vanth_stb_rules.txt", "build/handoff/vanth_stb_func_ss.lib", "build/handoff/vanth_stb_func_tt.lib", "build/handoff/vanth_stb_func_ff.lib", "build/handoff/vanth_stb_shift_ss.lib", "build/handoff/vanth_stb_shift_tt.lib", "build/handoff/vanth_stb_shift_ff.lib", "build/signoff/handoff/report.json"]
+needs = ["build/final/vanth_stb.def", "build/handoff/vanth_stb.gds", "build/handoff/vanth_stb.lef", "build/handoff/vanth_stb.v", "build/handoff/vanth_stb.spef", "build/handoff/vanth_stb_func.sdc", "build/handoff/vanth_stb_shift.sdc", "build/handoff/vanth_stb_rules.txt", "build/handoff/vanth_stb_spares.csv", "build/handoff/vanth_stb_func_ss.lib", "build/handoff/vanth_stb_func_tt.lib", "build/handoff/vanth_stb_func_ff.lib", "build/handoff/vanth_stb_shift_ss.lib", "build/handoff/vanth_stb_shift_tt.lib", "build/handoff/vanth_stb_shift_ff.lib", "build/signoff/handoff/report.json"]

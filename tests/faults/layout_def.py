@@ -154,18 +154,36 @@ class Layout:
 
     def move_pin(self, inst, pin, source, target):
         """Take a component pin off one net and put it on another."""
-        start, header_end, _ = self.nets[source]
+        self.disconnect_pin(inst, pin, source)
+        self.connect_pin(inst, pin, target)
+
+    def disconnect_pin(self, inst, pin, net):
+        start, header_end, _ = self.nets[net]
         pattern = re.compile(rf"\s*\(\s*{re.escape(inst)}\s+{re.escape(pin)}\s*\)")
         for index in range(start, header_end + 1):
             line, count = pattern.subn("", self.lines[index], count=1)
             if count:
                 self.lines[index] = line
-                break
-        else:
-            fail(f"{inst} {pin} is not on net {source}")
-        index = self.nets[target][0]
+                return
+        fail(f"{inst} {pin} is not on net {net}")
+
+    def connect_pin(self, inst, pin, net):
+        index = self.nets[net][0]
         self.lines[index] = re.sub(r"^(\s*-\s+\S+)", lambda found: f"{found.group(1)} ( {inst} {pin} )",
                                    self.lines[index], count=1)
+
+    def remove_component(self, name):
+        """Delete a component and take its pins off their nets."""
+        for (inst, pin), net in self.nets_by_pin().items():
+            if inst == name:
+                self.disconnect_pin(inst, pin, net)
+        self.lines[self.components.pop(name)] = ""
+        for index, line in enumerate(self.lines):
+            found = re.match(r"COMPONENTS (\d+) ;", line)
+            if found:
+                self.lines[index] = f"COMPONENTS {int(found.group(1)) - 1} ;"
+                return
+        fail("no COMPONENTS section in the layout")
 
     def add_routing(self, net, text):
         """Append a wire to a routed net, before the semicolon that ends it."""
