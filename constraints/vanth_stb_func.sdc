@@ -9,6 +9,8 @@ create_clock -name clk_core -period $core_period [get_ports clk_core]
 create_clock -name clk_cfg -period $cfg_period [get_ports clk_cfg]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
+# Limit the slew at every pin of the clock trees, at every corner
+set_max_transition 60 -clock_path [all_clocks]
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
