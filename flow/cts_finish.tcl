@@ -37,11 +37,17 @@ proc rising_arrival {pin clock {scene slow}} {
   return $late
 }
 
-# Clock the macros' read ports and their write ports each from a root buffer of their own, with a
-# strong buffer beside every clock pin. The root's input is the net of the register tree whose
-# arrival, with the two buffers' delay as built and a price on distance, comes nearest the port's
-# target. The tree builder would put the macros on a tree of their own, and sixteen buffers
-# hung straight on the tree delayed the clock gates beside their taps by up to 40 ps.
+# Clock the macros' read ports and their write ports each from a root buffer of their own, which
+# drives a buffer at the middle of each macro column, with a strong buffer beside every clock pin. The
+# root's input is a net of the register tree, driven within the tap reach of the root, whose arrival
+# with the buffers' delay as built and a price on distance comes nearest the port's target. The tree
+# builder would put the macros on a tree of their own, and sixteen buffers hung straight on the tree
+# delayed the clock gates beside their taps by up to 40 ps.
+#
+# The column buffers and the tap reach keep every net of the macro branch short enough for the clock
+# transition limit. One root driving all eight pin buffers spread 140 um of wire over both columns,
+# and the write root, hung on the tree's first net from the south pin, made that net 133 um long and
+# saw 90 ps at the slow corner.
 #
 # The read ports are clocked with the registers, because their address paths bind setup. The write
 # ports are clocked earlier by the write advance, because their data, mask and address come straight
@@ -57,8 +63,10 @@ source $::env(CLOCK_TREE_REPAIR_TCL)
 estimate_parasitics -placement
 set write_advance 75.0
 set root_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set column_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
 set pin_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
 set ::distance_price 0.3
+set ::tap_reach 50.0
 set dbu [$block getDbUnitsPerMicron]
 
 # Mean late arrival of the registers of clk_core, from every tenth scan register
@@ -97,14 +105,17 @@ foreach entry [tree_nets $core_root] {
   lappend taps [list $net $x $y [get_pins [$driver getName]/Y]]
 }
 
-# Tap that brings a port nearest its target, given the delay of its two buffers and their wires
+# Tap within reach that brings a port nearest its target, given the delay of its buffers and their wires
 proc best_tap {taps scene delays target root_x root_y} {
   set best {}
   set best_cost -1
   foreach tap $taps {
     lassign $tap net x y pin
-    set arrival [rising_arrival $pin clk_core $scene]
     set distance [expr {(abs($x - $root_x) + abs($y - $root_y)) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+    if {$distance > $::tap_reach} {
+      continue
+    }
+    set arrival [rising_arrival $pin clk_core $scene]
     set cost [expr {abs($arrival + $delays - $target) + $::distance_price * $distance}]
     if {$best_cost < 0 || $cost < $best_cost} {
       set best [list $net $arrival]
@@ -118,8 +129,9 @@ proc best_tap {taps scene delays target root_x root_y} {
 # at the fast corner, where their hold binds
 set registers(slow) [register_arrival slow]
 set registers(fast) [register_arrival fast]
-foreach {port scene delays} {rclk slow 140.0 wclk fast 85.0} {
+foreach {port scene delays} {rclk slow 180.0 wclk fast 110.0} {
   set pins {}
+  set columns [dict create]
   set sum_x 0
   set sum_y 0
   foreach entry $::macro_clock_pins {
@@ -132,6 +144,7 @@ foreach {port scene delays} {rclk slow 140.0 wclk fast 85.0} {
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
     lappend pins [list $iterm $x $y]
+    dict lappend columns $x [list $iterm $x $y]
     incr sum_x $x
     incr sum_y $y
   }
@@ -153,17 +166,34 @@ foreach {port scene delays} {rclk slow 140.0 wclk fast 85.0} {
   $root setLocation $root_x $root_y
   $root setPlacementStatus PLACED
   set index 0
-  foreach entry $pins {
-    lassign $entry iterm x y
-    set buffer [odb::dbInst_create $block $pin_master macro_${port}_buffer_$index]
-    set net [odb::dbNet_create $block macro_${port}_net_$index]
-    [$buffer findITerm A] connect $root_net
-    [$buffer findITerm Y] connect $net
-    $iterm connect $net
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    $buffer setDoNotTouch 1
-    incr index
+  set column 0
+  dict for {column_x entries} $columns {
+    set column_y 0
+    foreach entry $entries {
+      incr column_y [lindex $entry 2]
+    }
+    set column_y [expr {$column_y / [llength $entries]}]
+    set column_buffer [odb::dbInst_create $block $column_master macro_${port}_column_$column]
+    set column_net [odb::dbNet_create $block macro_${port}_column_net_$column]
+    [$column_buffer findITerm A] connect $root_net
+    [$column_buffer findITerm Y] connect $column_net
+    $column_buffer setLocation $column_x $column_y
+    $column_buffer setPlacementStatus PLACED
+    $column_buffer setDoNotTouch 1
+    incr column
+
+    foreach entry $entries {
+      lassign $entry iterm x y
+      set buffer [odb::dbInst_create $block $pin_master macro_${port}_buffer_$index]
+      set net [odb::dbNet_create $block macro_${port}_net_$index]
+      [$buffer findITerm A] connect $column_net
+      [$buffer findITerm Y] connect $net
+      $iterm connect $net
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      $buffer setDoNotTouch 1
+      incr index
+    }
   }
 
   # Measure the buffers' delay as built and pick the tap again with it
@@ -243,6 +273,66 @@ if {$gap >= 10.0} {
 # Time the built tree: port budgets now count from the registers' mean clock arrival
 source $::env(VANTH_FLOW_SDC)
 estimate_parasitics -placement
+
+# Size up each buffer or inverter of the clock trees whose loads see more than the build target at the
+# slow corner, one drive step a round. The target stays 10 ps inside the constraints' 60 ps limit,
+# which the routed tree must meet, because some pins came out up to 5 ps slower once routed. A clock
+# gate cannot be sized, so the nets that gates drive are only reported.
+set slew_target 50.0
+set ladders {
+  BUF {2 3 4 4f 5 6f 8 10 12 12f 16f 24}
+  INV {1 2 3 4 5 6 8 11 13}
+}
+set resized [dict create]
+set stuck [dict create]
+for {set round 0} {$round < 6} {incr round} {
+  set drivers [dict create]
+  foreach pin [get_pins -hierarchical *] {
+    if {![sta::is_clock $pin] || [get_property $pin direction] ne "input"
+        || [get_property $pin slew_max] <= $slew_target} {
+      continue
+    }
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {$driver eq ""} {
+      dict set stuck [get_full_name $pin] "on a port's net"
+    } else {
+      dict set drivers [get_full_name [$driver instance]] 1
+    }
+  }
+  set changed 0
+  foreach name [dict keys $drivers] {
+    set master [[$block findInst $name] getMaster]
+    if {![regexp {^(BUF|INV)x([0-9a-z]+)_(ASAP7_75t_\w+)$} [$master getName] -> kind drive flavour]} {
+      dict set stuck $name "is [$master getName], no buffer or inverter"
+      continue
+    }
+    set ladder [dict get $ladders $kind]
+    set step [lsearch -exact $ladder $drive]
+    if {$step < 0 || $step == [llength $ladder] - 1} {
+      dict set stuck $name "is [$master getName], the strongest of its kind"
+      continue
+    }
+    [$block findInst $name] swapMaster [[ord::get_db] findMaster ${kind}x[lindex $ladder [expr {$step + 1}]]_$flavour]
+    dict set resized $name 1
+    incr changed
+  }
+  if {$changed == 0} {
+    break
+  }
+  estimate_parasitics -placement
+}
+dict for {name reason} $stuck {
+  puts "cts finish: $name drives a clock pin over the slew target and $reason"
+}
+set worst_slew 0.0
+foreach pin [get_pins -hierarchical *] {
+  if {[sta::is_clock $pin] && [get_property $pin slew_max] > $worst_slew} {
+    set worst_slew [get_property $pin slew_max]
+    set worst_pin [get_full_name $pin]
+  }
+}
+puts [format "cts finish: %d clock tree cells sized up, largest clock slew %.1f ps at %s" \
+  [dict size $resized] $worst_slew $worst_pin]
 
 puts "cts finish: clock latency and skew after the tree"
 catch {report_clock_latency}
