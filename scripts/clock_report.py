@@ -9,13 +9,39 @@ import sys
 import time
 
 SESSION = re.compile(r"^session (\S+) (\S+)$")
-SINK = re.compile(r"^sink (\S+) (register|macro) (\S+) (-?[0-9.]+) (-?[0-9.]+)$")
-SLEW = re.compile(r"^slew (port|pin) (\S+) (-?[0-9.]+(?:e[-+]?[0-9]+)?)$")
+SINK = re.compile(r"^sink (\S+) (register|macro|spare) (\S+) (-?[0-9.]+) (-?[0-9.]+)$")
+SLEW = re.compile(r"^slew (port|buffer|gate|register|macro|output|other) (\S+) (-?[0-9.]+(?:e[-+]?[0-9]+)?)$")
 CELL = re.compile(r"^cell (\S+) (\S+)$")
 SLACK = r"(-?[0-9.]+(?:e[-+]?[0-9]+)?|INF|-INF)"
 PORT = re.compile(rf"^port (\S+) (input|output) {SLACK} {SLACK}$")
 NETLIST_INSTANCE = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(", re.M)
 MAX_TRANSITION = re.compile(r"^\s*set_max_transition\b(.*)$")
+
+# Pin classes of the tree, in the order of the report
+CLASSES = {
+    "port": "clock port",
+    "buffer": "tree buffer input",
+    "gate": "clock gate input",
+    "register": "register clock pin",
+    "macro": "macro clock pin",
+    "output": "tree cell output",
+    "other": "other clock input",
+}
+
+# Release 1.1, from the layout of run 16, which runs 18 and 21 rebuilt unchanged, as the release 1.1
+# integration notes give it: mean latency and skew of each sink group, and the largest slew on the tree
+RELEASE_1_1 = {
+    ("SS", "clk_core", "register"): (266.8, 30.2),
+    ("SS", "clk_core", "macro"): (201.0, 117.8),
+    ("SS", "clk_cfg", "register"): (276.4, 5.1),
+    ("TT", "clk_core", "register"): (202.6, 19.3),
+    ("TT", "clk_core", "macro"): (156.4, 90.5),
+    ("TT", "clk_cfg", "register"): (204.0, 4.5),
+    ("FF", "clk_core", "register"): (167.0, 15.1),
+    ("FF", "clk_core", "macro"): (132.2, 76.2),
+    ("FF", "clk_cfg", "register"): (161.7, 4.0),
+}
+RELEASE_1_1_SLEW = {"SS": 90.2, "TT": 85.0, "FF": 83.6}
 
 failures = []
 
@@ -48,7 +74,7 @@ def read_session(path, mode, corner):
             clock, kind, pin, early, late = match.groups()
             sinks.append((clock, kind, pin, (float(early) + float(late)) / 2))
         elif match := SLEW.match(line):
-            slews.append((match.group(2), float(match.group(3))))
+            slews.append((match.group(1), match.group(2), float(match.group(3))))
         elif match := CELL.match(line):
             cells[match.group(1).replace("\\", "")] = match.group(2)
         elif match := PORT.match(line):
@@ -79,7 +105,10 @@ def clock_slew_limit(sdc):
                 limits.append(float(words[0]))
             except (IndexError, ValueError):
                 fail(f"{sdc} line {number}: no number in {line.strip()}")
-    return min(limits) if limits else None
+    if not limits:
+        fail(f"{sdc} sets no transition limit on clock paths (set_max_transition -clock_path)")
+        return None
+    return min(limits)
 
 
 def netlist_instances(path):
@@ -108,6 +137,7 @@ def main():
     parser.add_argument("--spef", required=True)
     parser.add_argument("--netlist", required=True, help="the layout's netlist, which must hold the same tree")
     parser.add_argument("--slew-limit", type=float, help="clock slew limit in ps, in place of the SDC's")
+    parser.add_argument("--worst", type=int, default=3, help="worst pins listed in each class")
     parser.add_argument("--report", default="build/reports/clock_report.txt")
     args = parser.parse_args()
 
@@ -149,11 +179,17 @@ def main():
             groups.setdefault((clock, kind), []).append(latency)
         for (clock, kind), values in sorted(groups.items()):
             low, mean, high = spread(values)
+            before = RELEASE_1_1.get((corner, clock, kind))
             latency_rows.append((corner, clock, f"{kind} clock pins", len(values), f"{low:.1f}", f"{mean:.1f}",
-                                 f"{high:.1f}", f"{high - low:.1f}"))
+                                 f"{high:.1f}", f"{high - low:.1f}",
+                                 *((f"{before[0]:.1f}", f"{before[1]:.1f}") if before else ("-", "-"))))
         for clock in sorted({clock for clock, kind in groups}):
             if (clock, "register") not in groups:
                 fail(f"{first_mode} at {corner}: {clock} reaches no register")
+        spares = sum(len(values) for (clock, kind), values in groups.items() if kind == "spare")
+        if spares:
+            say(f"clock report: {first_mode} at {corner}: {spares} spare clock pins on a clock, "
+                "left out of the register figures")
         core = groups.get(("clk_core", "register"))
         config = groups.get(("clk_cfg", "register"))
         macro = groups.get(("clk_core", "macro"))
@@ -180,22 +216,37 @@ def main():
         holds = [number(min(hold for setup, hold in by_corner[corner])) for corner in found]
         port_rows.append((group, direction, count, *setups, *holds))
 
-    # Largest slew on the tree, against the mode's clock limit
+    # Every clock pin against the mode's limit, with the worst pin of each class
     slew_rows = []
+    class_rows = []
     for mode, sdc in modes.items():
         limit = args.slew_limit if args.slew_limit is not None else clock_slew_limit(sdc)
-        source = "option" if args.slew_limit is not None else ("SDC" if limit is not None else "none in the SDC")
+        source = "option" if args.slew_limit is not None else "SDC"
         for corner in args.corners:
-            if (mode, corner) not in sessions:
+            if (mode, corner) not in sessions or limit is None:
                 continue
             slews = sessions[(mode, corner)][1]
-            pin, worst = max(slews, key=lambda entry: entry[1])
-            over = [entry for entry in slews if limit is not None and entry[1] > limit]
-            verdict = "-" if limit is None else ("FAIL" if over else "PASS")
-            slew_rows.append((mode, corner, len(slews), f"{worst:.1f}", pin,
-                              "-" if limit is None else f"{limit:.1f}", source, len(over), verdict))
+            _, pin, worst = max(slews, key=lambda entry: entry[2])
+            over = sorted((entry for entry in slews if entry[2] > limit), key=lambda entry: -entry[2])
+            before = f"{RELEASE_1_1_SLEW[corner]:.1f}" if corner in RELEASE_1_1_SLEW else "-"
+            slew_rows.append((mode, corner, len(slews), f"{worst:.1f}", pin, before, f"{limit:.1f}", source,
+                              len(over), "FAIL" if over else "PASS"))
+            say(f"clock report: {mode} at {corner}: {len(slews)} clock pins against {limit:.1f} ps, "
+                f"largest {worst:.1f} ps at {pin}, {len(over)} over")
+            for kind, title in CLASSES.items():
+                members = [entry for entry in slews if entry[0] == kind]
+                if not members:
+                    if kind in ("port", "buffer", "gate", "register", "macro"):
+                        fail(f"{mode} at {corner}: no {title} on the clock paths")
+                    continue
+                members.sort(key=lambda entry: -entry[2])
+                count = sum(1 for entry in members if entry[2] > limit)
+                for rank, (_, name, value) in enumerate(members[:args.worst]):
+                    class_rows.append((mode, corner, title if rank == 0 else "", len(members) if rank == 0 else "",
+                                       f"{value:.1f}", name, count if rank == 0 else ""))
             if over:
-                fail(f"{mode} at {corner}: {len(over)} clock pins over {limit:.1f} ps, worst {pin} {worst:.1f} ps")
+                names = ", ".join(f"{name} {value:.1f} ps" for _, name, value in over[:5])
+                fail(f"{mode} at {corner}: {len(over)} clock pins over {limit:.1f} ps, worst {names}")
 
     # Write the tables
     commit = subprocess.run(["git", "rev-parse", "--short", "HEAD"], capture_output=True, text=True).stdout.strip()
@@ -210,14 +261,20 @@ def main():
         handle.write(f"checkout   {commit or 'unknown'}\n")
         handle.write("Latency is the rising edge's, midway between early and late arrival, in ps, "
                      f"{first_mode} mode.\n\n")
+        handle.write("Release 1.1 is the layout of run 16, which runs 18 and 21 rebuilt unchanged, as its "
+                     "integration notes give it.\n\n")
         write_table(handle, "Insertion delay and skew",
-                    ("corner", "clock", "sinks", "count", "min", "mean", "max", "skew"), latency_rows)
+                    ("corner", "clock", "sinks", "count", "min", "mean", "max", "skew", "1.1 mean", "1.1 skew"),
+                    latency_rows)
         write_table(handle, "Phase of the sinks (ps)", ("corner", "relation", "mean", "range"), phase_rows)
         write_table(handle, f"Worst slack through the ports, {first_mode} mode (ps)",
                     ("ports", "direction", "count", *[f"setup {corner}" for corner in found],
                      *[f"hold {corner}" for corner in found]), port_rows)
-        write_table(handle, "Largest clock slew on the tree (ps)",
-                    ("mode", "corner", "pins", "largest", "pin", "limit", "limit from", "over", "result"), slew_rows)
+        write_table(handle, "Clock slew against the limit (ps)",
+                    ("mode", "corner", "pins", "largest", "pin", "1.1 largest", "limit", "limit from", "over",
+                     "result"), slew_rows)
+        write_table(handle, f"Worst clock pins by class (ps), {args.worst} a class",
+                    ("mode", "corner", "class", "pins", "slew", "pin", "over"), class_rows)
         for message in failures:
             handle.write(f"FAIL  {message}\n")
         handle.write(f"\n{'FAIL' if failures else 'PASS'}\n")

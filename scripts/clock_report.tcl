@@ -69,7 +69,13 @@ foreach pin [get_pins -hierarchical *] {
   if {$passes} {
     continue
   }
-  set kind [expr {[get_property $inst ref_name] in $macro_cells ? "macro" : "register"}]
+  if {[get_property $inst ref_name] in $macro_cells} {
+    set kind macro
+  } elseif {[string match spare_* [get_full_name $inst]]} {
+    set kind spare
+  } else {
+    set kind register
+  }
   with_output_to_variable text {report_arrival -digits 3 $pin}
   foreach clock [get_clocks *] {
     set name [get_name $clock]
@@ -86,7 +92,7 @@ foreach pin [get_pins -hierarchical *] {
 }
 puts "clock report: $sinks clock sinks"
 
-# Write the largest slew at every pin of the tree, the clock ports included
+# Write the largest slew at every pin of the tree by class, the clock ports included
 set tree_pins 0
 foreach clock [get_clocks *] {
   foreach port [get_property $clock sources] {
@@ -95,10 +101,25 @@ foreach clock [get_clocks *] {
   }
 }
 foreach pin [get_pins -hierarchical *] {
-  if {[sta::is_clock $pin]} {
-    puts $file "slew pin [get_full_name $pin] [get_property $pin slew_max]"
-    incr tree_pins
+  if {![sta::is_clock $pin]} {
+    continue
   }
+  set cell [get_lib_cells -of_objects [$pin instance]]
+  if {[get_property $pin direction] ne "input"} {
+    set class output
+  } elseif {[get_property [$pin instance] ref_name] in $macro_cells} {
+    set class macro
+  } elseif {[get_property $cell is_clock_gate]} {
+    set class gate
+  } elseif {[get_property $cell is_buffer] || [get_property $cell is_inverter]} {
+    set class buffer
+  } elseif {[get_property $pin is_register_clock]} {
+    set class register
+  } else {
+    set class other
+  }
+  puts $file "slew $class [get_full_name $pin] [get_property $pin slew_max]"
+  incr tree_pins
 }
 puts "clock report: $tree_pins pins of the tree"
 

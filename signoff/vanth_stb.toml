@@ -127,7 +127,7 @@ needs = ["build/place/vanth_stb.def"]
 name = "clock_report_slew_over_limit"
 patch = "tests/faults/clock_slew_limit.patch"
 command = "make clock-report"
-says = "clock pins over 50.0 ps"
+says = "clock pins over 20.0 ps"
 needs = ["build/flow/results/asap7/vanth_stb/base/6_final.odb", "build/flow/results/asap7/vanth_stb/base/6_final.spef", "build/flow/results/asap7/vanth_stb/base/6_final.v"]
 
 [[fault]]
