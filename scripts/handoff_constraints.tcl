@@ -31,6 +31,15 @@ close $handle
 set ::clock_tree_built 1
 source $source
 
+# Stop on constraints without the clock transition limit, which the integrator's clocks must meet too
+set limits [regexp -all -inline -line {^\s*set_max_transition\M[^#]*-clock_path.*$} $text]
+if {![llength $limits]} {
+  error "handoff: $source sets no transition limit on clock paths"
+}
+foreach limit $limits {
+  puts "handoff: carries [string trim $limit]"
+}
+
 # Take each budget reference that the constraints measured, with the mean it stands for at each corner
 set references [regexp -all -inline -line {^set (\w+) \[at_mean_arrival (\w+)\]$} $text]
 if {![llength $references]} {
