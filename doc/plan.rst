@@ -248,13 +248,14 @@ Its small tree is balanced to ``clk_core`` at the registers that cross.
 The tree builder takes the registers and clock gates, with a skew target of
 30 ps, and the built tree is evened out once more before anything else is
 hung on it. The macros are clocked apart from the tree builder, each port
-kind through a root buffer on the register tree and a strong buffer beside
-every clock pin:
+kind through a root buffer on the register tree, a buffer at the middle of
+each macro column and a strong buffer beside every clock pin. The root takes
+its clock from a tree net whose driver lies within 50 um of it:
 
 - The read ports are aimed at the registers' mean arrival at the slow corner,
   because the read address paths bind setup there.
-- The write ports are clocked as early as the clock port's own net allows,
-  about 45 ps ahead of the registers at the fast corner. Their data, mask and
+- The write ports are clocked as early as a tree net within that reach allows,
+  about 50 ps ahead of the registers at the fast corner. Their data, mask and
   address come straight from registers that switch about 31 ps after their
   clock, and the macro's typical view asks for 50 ps of hold at every corner,
   so a write pin clocked with the registers needs 40 ps or more of delay cells
@@ -266,6 +267,38 @@ every clock pin:
 Hanging each macro pin's buffer straight on the tree loaded the tree's nets
 with their wires and delayed the clock gates beside the taps by up to 40 ps.
 The two root buffers keep that load off the tree.
+
+Every pin of the clock paths is held to a transition of at most 60 ps at
+SS, and so at every corner. This covers the clock ports, the inputs of the
+tree's buffers and inverters, the clock gates, the registers' clock pins and
+the macros' clock pins, and the inputs of the macros' root and column buffers.
+The constraints of both modes set it with ``set_max_transition 60 -clock_path``
+on all clocks. Three bounds set the figure:
+
+- The kit characterises its cells for input transitions from 5 to 320 ps,
+  with table points at 40 and 80 ps, and the macro's clock pins from 9 to
+  227 ps. A 60 ps edge is timed well inside every table.
+- Between 20 and 90 ps of input transition, a clock buffer's delay at SS
+  grows by about 1.5 ps for every 10 ps (``BUFx12f`` driving 25 fF, from 30.4
+  to 40.8 ps), and a scan flop's clock-to-output by about 1.7 ps. At 60 ps a
+  stage costs at most about 7 ps more than at the tree's sharpest edges of
+  about 20 ps, which keeps the spread of slew between branches a small part of
+  the 30 ps skew target. A 90 ps edge cost 10 ps a stage.
+- Sign-off holds the registers' clock pins to 60 ps at TT. On this tree the
+  slews at SS are about 20% above those at TT, so the same figure at SS keeps
+  the registers well under sign-off's bar.
+
+The tree is built to the limit at SS with 10 ps to spare for routing. The
+tree builder aims the registers' clock pins at 33 ps, the library's own pace,
+since the limit alone let it aim at 46 ps. Its root is a ``BUFx16f``, because
+the ``BUFx8`` that it chose drove the 85 um trunk from the south pin to the
+first branch, with the write root on it, at 85 ps. The column buffers and the 50 um reach keep every net
+of the macro branch short. Before them, one root drove all eight pin buffers
+over 140 um of wire, and the write root on the tree's first net made that net
+133 um long and saw 90 ps. Once the macros and the ``clk_cfg`` delay stand,
+each tree buffer or inverter whose loads see more than 50 ps is sized up one
+step at a time. The clock gates are ``ICGx1`` cells, which keep their size, so
+a gate's output net is left as the tree builder made it.
 
 Hold repair aims at a margin of 12 ps over the sign-off's hold check. The
 margin comes from the gap between the flow's final hold target and the
