@@ -193,11 +193,18 @@ aligned at its pins, so any phase error between the pins comes straight out
 of those paths. Keep it within the uncertainty of the constraints (30 ps for
 setup, 8 ps for hold).
 
-The largest clock slew on the tree is 90.2 ps at SS (the input of the macros'
-write root buffer), 85.0 ps at TT and 83.6 ps at FF, in both modes. The
-constraints set no transition limit on clock paths, so the clock report
-judges none of these. Sign-off holds the registers' clock pins to 60 ps at
-TT, where they reach 30.2 ps.
+From release 2.0 the constraints of both modes hold every pin of the block's
+clock paths, the ``clk_core`` and ``clk_cfg`` pins included, to a transition
+of 60 ps at every corner (``set_max_transition 60 -clock_path [all_clocks]``),
+and the hand-off constraints carry the same line. Deliver each clock to its
+pin within that limit at SS. The block was timed with a ``BUFx2_ASAP7_75t_L``
+driving each clock pin, which gives about 20 ps at SS, and each 10 ps more at
+a pin delays that whole tree by about 2 ps, which the insertion delay figures
+do not include. ``make clock-report`` writes the insertion delay, skew and
+slew of both clocks at SS, TT and FF in both modes to
+``build/reports/clock_report.txt``, beside release 1.1's figures, and fails
+on any clock pin over the limit. Release 1.1 set no limit, and its largest
+clock slew was 90.2 ps at SS, at the input of the macros' write root buffer.
 
 In scan shift your test controller drives both clock pins at 100 MHz with
 aligned edges.
