@@ -7,6 +7,7 @@ set max_shift 1.0
 # Cluster, west to east along one row
 set cluster {
   flop  SDFHx1_ASAP7_75t_L
+  icg   ICGx1_ASAP7_75t_L
   inv0  INVx2_ASAP7_75t_L
   inv1  INVx2_ASAP7_75t_L
   buf   BUFx2_ASAP7_75t_L
@@ -194,6 +195,11 @@ for {set row_index 0} {$row_index < $rows} {incr row_index} {
     $net setDoNotTouch 1
     incr placed
   }
+}
+
+# Stop on a dropped point, because the distance bound of the grid assumes every cluster
+if {$dropped > 0} {
+  error "spare cells: $dropped grid points dropped"
 }
 
 # Connect the supplies and check that every spare reached them
