@@ -389,7 +389,9 @@ needs off a spare's tie net and wires the spare's output, on the routing
 layers only. The spares are grouped in clusters, each of which holds the
 cells that the block's changes are made of. Release 1.1's change used OR,
 AO and OA gates, inverters, buffers and scan flops, and NAND2 and NOR2 are
-added because any function can be built from them. Every spare is LVT, the
+added because any function can be built from them. A clock gate stands
+beside the flop, so that a change that adds a register clocks it from a gate
+of its own instead of loading a gated leaf of the tree. Every spare is LVT, the
 block's main flavour, to keep leakage low. A metal-only change cannot resize a
 cell, so the inverters, buffer, OR2 and OA21 are the x2 drives, which drive a
 net of the grid's distance without a further buffer.
@@ -402,6 +404,9 @@ net of the grid's distance without a further buffer.
      - per cluster
    * - ``flop``
      - ``SDFHx1_ASAP7_75t_L``
+     - 1
+   * - ``icg``
+     - ``ICGx1_ASAP7_75t_L``
      - 1
    * - ``inv0``, ``inv1``
      - ``INVx2_ASAP7_75t_L``
@@ -434,16 +439,22 @@ net of the grid's distance without a further buffer.
 A cluster is named by its grid column and row, each of two digits and counted
 from 0 at the south-west corner of the core, and its cells are
 ``spare_<col>_<row>_<kind>``. Every input of every cell of the
-cluster, the flop's ``D``, ``SE``, ``SI`` and ``CLK`` included, is on the
-cluster's tie net ``spare_<col>_<row>_tielo``, and every output is left
-without a net. The spare flops are in no scan chain and on no clock net, so
-a change that uses one also connects it to a clock leaf and a chain. No other
+cluster, the flop's ``D``, ``SE``, ``SI`` and ``CLK`` and the clock gate's
+``CLK``, ``ENA`` and ``SE`` included, is on the cluster's tie net
+``spare_<col>_<row>_tielo``, and every output is left without a net. The
+spare flops are in no scan chain and on no clock net. A change that uses one
+connects the cluster's clock gate to the nearest clock net of the register's
+domain that has room under the clock transition limit (the clock report gives
+each pin's slew at SS), clocks the flop from the gate, and stitches it into
+the nearest chain. No other
 instance or net name of the block begins with ``spare_``.
 
 The cells of a cluster stand side by side in one row, west to east in the
-order of the table with the tie between the buffer and the NAND2, 4.482 um
-(83 sites) long. ``AO22x1`` has four signal inputs, so it has a free site on
-each side, as the padding rule gives every such cell.
+order of the table with the tie between the buffer and the NAND2, 5.454 um
+(101 sites) long. ``AO22x1`` has four signal inputs, so it has a free site on
+each side, as the padding rule gives every such cell. The clock pins of the
+flop and the clock gate are clock inputs, so the flop has three signal inputs
+and no padding, as for the block's other scan flops.
 
 Grid
 ~~~~
@@ -453,37 +464,45 @@ the centre of each grid cell, so 16.05 um apart east to west and 16.82 um
 apart south to north. Each is centred on its point, in the row nearest it, on
 the row's sites and in the row's orientation. A point whose cluster would
 overlap a macro or its 1 um halo moves, in its own row, to the nearer side of
-the macro column. These are columns 4 and 6 in rows 1 to 8, moved 3.55 um west
-and 2.58 um east. A cluster that meets a tap, an end cap or another placed
+the macro column. These are columns 4 and 6 in rows 1 to 8, moved 4.03 um west
+and 3.06 um east. A cluster that meets a tap, an end cap or another placed
 cell moves to the nearest free span within 1.0 um of its point (the east-west
-and north-south offsets added). A point with no such span is dropped, and the
-flow reports it.
+and north-south offsets added). A point with no such span would break the
+bound below, so the flow stops on it.
 
 Any point of the core lies within half a column pitch and half a row pitch of
 a grid point, which is 8.03 + 8.41 = 16.44 um in Manhattan distance. The moved
 points keep that bound, because the macro between a moved point and its
 place holds no logic. A scan of the core at 0.2 um steps finds the largest
 distance to a grid point at a corner of the core, 16.44 um. Within a cluster,
-the centre of each cell lies at most 2.05 um from the cluster's centre (the
-``OA21x2`` at the east end). The largest Manhattan distance, between cell centres, from any
-logic cell to the nearest spare of each kind is therefore 16.44 + 2.05 +
-1.0 = 19.5 um.
+the centre of each cell lies at most 2.54 um from the cluster's centre (the
+``OA21x2`` at the east end). The largest Manhattan distance, between cell
+centres, from any logic cell to the nearest spare of each kind is therefore
+16.44 + 2.54 + 1.0 = 20.0 um.
 
 A logic cell here is every placed standard cell that is not a spare, a spare's
 tie, a tap, fill, a decap cell, or a clock-tree buffer or inverter. The
 distance is Manhattan because a metal-only reroute runs along the routing
 grid. At the bound, the wire to a spare and the wire back each add about 3.7 fF
-(the kit's M2 figures), which costs its driver about 10 ps at SS (an
-``INVx2`` or ``OR2x2`` driving 4.3 fF instead of 0.6 fF).
+(the kit's M2 figures). By the kit's SS tables, an ``OR2x2`` that drives
+4.3 fF instead of 0.6 fF is about 10 ps slower and an ``INVx2`` about 14 ps,
+while the x1 gates pay 17 to 21 ps. The weakest driver that the flow allows
+pays over 50 ps to reach a spare at the bound, so a change on a path with
+less slack than that needs the spare's input from a stronger driver.
 
 Cost
 ~~~~
 
-The 80 clusters hold 880 instances: 160 inverters, 80 of each of the seven
-other gates, 80 flops and 80 ties. That is 1.5% of release 1.1's 58,377 placed instances,
-within the usual 1 to 2%. A change as large as release 1.1's (67 gates and
-3 flops, most of them within an area of 42 by 32 um) finds about 12 clusters,
-108 gates and 12 flops, within 10 um of that area. A denser grid would cost
+The 80 clusters hold 960 instances: 160 inverters, 80 of each of the seven
+other gates, 80 clock gates, 80 flops and 80 ties. That is 1.6% of release
+1.1's 58,377 placed instances, within the usual 1 to 2%. The grid is sized
+for changes of a few gates and registers near one another, such as a bit
+added to a register or a condition added to a control path, which find the
+clusters within the bound. A change of release 1.1's size does not fit. Its
+two 47-input OR trees would take 92 two-input gates, more than the 16
+clusters around them hold of the OR-capable kinds, and would add about six
+gate levels to the lookup stage at 35 to 50 ps each, far past its slack.
+Such a change needs new cells in the base layers. A denser grid would cost
 area in an outline that is frozen, and a sparser one would lengthen the
 reroutes past the bound above.
 
@@ -494,26 +513,27 @@ reroutes past the bound above.
      - one cluster
      - 80 clusters
    * - instances
-     - 11
-     - 880
+     - 12
+     - 960
    * - cell area
-     - 1.181 um2
-     - 94.5 um2 (1.1% of release 1.1's 8,697 um2)
+     - 1.443 um2
+     - 115.5 um2 (1.3% of release 1.1's 8,697 um2)
    * - leakage at TT
-     - 12.2 nW
-     - 0.98 uW
+     - 13.8 nW
+     - 1.10 uW
 
 The leakage is the Liberty's mean over the input states of each LVT cell. It
-is 0.09% of the block's 1.13 mW at TT in release 1.1's sign-off, most of which
-is the macros' 1.03 mW, and about 1% of the standard cells' 95 uW. Over the
-128 copies on the die, the spares leak about 125 uW.
+is 0.1% of the block's 1.13 mW at TT in release 1.1's sign-off, most of which
+is the macros' 1.03 mW, and about 1.2% of the standard cells' 95 uW. Over the
+128 copies on the die, the spares leak about 140 uW.
 
 The spares are placed by the flow after the macros, taps and power grid and
 before global placement, fixed, and connected to the supplies. The gates, the
 ties and the tie nets are dont_touch from the start. The flops are made
 dont_touch only once the clock tree is built, because the tree builder stops
-on a dont_touch register. So no repair, resize, buffer removal, scan step or
-legalization of the flow moves, sizes, buffers or removes a spare.
+on a dont_touch register. The scan stitching and its checks leave every
+``spare_`` flop out, so no repair, resize, buffer removal, scan step or
+legalization of the flow moves, sizes, buffers, stitches or removes a spare.
 
 Sizes
 -----
@@ -545,7 +565,7 @@ so the spare cells come on top of the 46%:
    * - starting utilization, without the spare cells
      - 46.0% (8,069 um2 of cells and 1,873 um2 of macros)
    * - starting utilization, with the spare cells
-     - 46.5% (94.5 um2 more)
+     - 46.6% (115.5 um2 more)
 
 The macro band is 2 x 8.36 um of macros and the 15 um channel, from 72 um to
 104 um of the core's width, and leaves about 72 um of core width to its west
