@@ -538,8 +538,9 @@ legalization of the flow moves, sizes, buffers, stitches or removes a spare.
 Sizes
 -----
 
-Each line entry costs about 780 cells in synthesis, and the design at 44
-entries synthesizes to about 52,000 cells with 10,900 flops. The cell area
+Each line entry costs about 810 cells in synthesis (49,797 cells at 44
+entries against 53,041 at 48 in the first synthesis). The release 2.0 RTL at
+44 entries synthesizes to 52,008 cells with 10,907 flops (run 23). The cell area
 is about 8,070 um2 with each flop counted at the size of its scan flop,
 larger than the first estimate of 7,000 um2 because each flop with only an
 inverted output keeps an inverter to hold the RTL's polarity. The eight
@@ -571,4 +572,5 @@ The macro band is 2 x 8.36 um of macros and the 15 um channel, from 72 um to
 104 um of the core's width, and leaves about 72 um of core width to its west
 for the entry array and about 25 um to its east for the merge and the drain
 staging. Placement,
-clock tree and hold repair raise the utilization to about 53%.
+clock tree and hold repair raise the utilization to 49.7% in the final layout
+of release 2.0, or 50.2% with the spare cells (run 23).
