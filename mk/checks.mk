@@ -10,6 +10,7 @@ REPORT_DIR := build/reports
 
 SPARE_SETTINGS := flow/spare_cells.tcl
 SPECIFICATION := doc/plan.rst
+START_DEF := flow/vanth_stb_start.def
 SPARE_MAP ?= $(REPORT_DIR)/spare_map.csv
 
 .PHONY: checks scan-shift four-state rules-report design-figures spare-map clock-report power-report
@@ -29,10 +30,10 @@ four-state:
 rules-report:
 	$(OPENROAD) -no_init -python -exit scripts/rules_report.py --def $(CHECK_DEF) --report $(REPORT_DIR)/rules.txt
 
-# Outline, utilization, Vt mix, spares, chains, pin edges and port-register clocks
+# Outline, supply pins, utilization, Vt mix, spares, chains, pin edges and port-register clocks
 design-figures:
 	$(OPENROAD) -no_init -python -exit scripts/design_figures.py --def $(CHECK_DEF) --netlist $(CHECK_SYNTH) \
-	  --liberty $(SLOW_LIBS) --sdc $(FUNC_SDC) $(if $(CHECK_SPEF),--spef $(CHECK_SPEF)) \
+	  --liberty $(SLOW_LIBS) --sdc $(FUNC_SDC) $(if $(CHECK_SPEF),--spef $(CHECK_SPEF)) --start $(START_DEF) \
 	  --spare-settings $(SPARE_SETTINGS) --specification $(SPECIFICATION) --report $(REPORT_DIR)/design_figures.txt
 
 # Map of the spare cells, which stops on a spare without its tie or left on logic

@@ -67,6 +67,7 @@ handoff-signoff:
 check-views:
 	status=0; \
 	python3 scripts/check_views.py --folder $(HANDOFF_DIR) --def $(HANDOFF_DEF) --config flow/config.mk \
+	  --start $(START_DEF) \
 	  --gds $(HANDOFF_DIR)/vanth_stb.gds --lef $(HANDOFF_DIR)/vanth_stb.lef \
 	  --netlist $(HANDOFF_DIR)/vanth_stb.v --spef $(HANDOFF_DIR)/vanth_stb.spef \
 	  $(foreach mode,$(HANDOFF_MODES),--sdc $(mode)=$(HANDOFF_DIR)/vanth_stb_$(mode).sdc) \

@@ -190,7 +190,7 @@ def read_lef(path):
     return macro, closed, size, origin, pins, obstructions
 
 
-def check_lef(path, ports, tracks, die, units):
+def check_lef(path, ports, tracks, die, units, start_ports):
     macro, closed, size, origin, pins, obstructions = read_lef(path)
     print(f"views: {path}: macro {macro}, size {size}, {len(pins)} pins, obstructions on {len(obstructions)} layers")
     if macro != "vanth_stb" or not closed:
@@ -231,14 +231,25 @@ def check_lef(path, ports, tracks, die, units):
         sides[side] = sides.get(side, 0) + 1
     print(f"views: LEF signal pins by edge: {', '.join(f'{side} {count}' for side, count in sorted(sides.items()))}")
 
-    # Supplies on M9 only
+    # Supplies on M9 only, shape for shape those of the start layout
     for supply, use in (("VDD", "POWER"), ("VSS", "GROUND")):
         pin = pins.get(supply)
         layers = {shape[0] for shape in pin["shapes"]} if pin else set()
         if pin is None or pin["use"] != use or layers != {"M9"}:
             fail(f"LEF supply pin {supply} is not a {use} pin on M9 only")
+            continue
+        print(f"views: LEF {supply}: {len(pin['shapes'])} shapes on M9")
+        start = start_ports.get(supply)
+        if start is None or start["use"] != use or not start["shapes"]:
+            fail(f"the start layout has no {use} pin {supply} to hold the LEF to")
+            continue
+        missing = [shape for shape in start["shapes"] if shape not in pin["shapes"]]
+        added = [shape for shape in pin["shapes"] if shape not in start["shapes"]]
+        if sorted(pin["shapes"]) != start["shapes"]:
+            fail(f"LEF supply pin {supply} differs from the start layout: {len(pin['shapes'])} shapes against "
+                 f"{len(start['shapes'])}, first missing {missing[:1]}, first added {added[:1]}")
         else:
-            print(f"views: LEF {supply}: {len(pin['shapes'])} shapes on M9")
+            print(f"views: LEF {supply}: all {len(pin['shapes'])} shapes equal to the start layout's")
     for needed in ("M1", "M2", "M3", "M4", "M5", "M6", "M7"):
         if needed not in obstructions:
             fail(f"LEF has no obstruction on {needed}")
@@ -581,6 +592,7 @@ def main():
     parser.add_argument("--folder", help="hand-off folder, which must hold nothing but the views named here")
     parser.add_argument("--def", dest="layout", required=True, help="routed DEF, the reference port list")
     parser.add_argument("--config", required=True, help="flow settings with the frozen DIE_AREA")
+    parser.add_argument("--start", required=True, help="start layout, whose supply pins the abstract keeps")
     parser.add_argument("--gds")
     parser.add_argument("--lef")
     parser.add_argument("--netlist")
@@ -614,12 +626,15 @@ def main():
     if not signals:
         fail("the DEF has no signal ports")
     guarded("outline", check_outline, args.config, die, units)
+    start_ports = {}
+    if readable(args.start, "start layout"):
+        start_ports = (guarded("start layout", read_def, args.start) or ({},))[0]
 
     named = [args.gds, args.lef, args.netlist, args.spef, args.rules, args.spares]
     if readable(args.gds, "GDS"):
         guarded("GDS", check_gds, args.gds, die, units)
     if readable(args.lef, "LEF"):
-        guarded("LEF", check_lef, args.lef, ports, tracks, die, units)
+        guarded("LEF", check_lef, args.lef, ports, tracks, die, units, start_ports)
     if readable(args.netlist, "netlist"):
         guarded("netlist", check_netlist, args.netlist, ports)
     if readable(args.spef, "SPEF"):

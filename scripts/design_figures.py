@@ -61,6 +61,47 @@ def start_utilization(netlist, tech, core_area):
     return area, missing, sum(cells.values())
 
 
+def start_supply_pins(path):
+    """Supply pin shapes of the start layout by net: use and sorted (layer, x1, y1, x2, y2) in DEF units."""
+    with open(path) as handle:
+        text = handle.read()
+    section = re.search(r"^PINS \d+ ;(.*?)^END PINS", text, re.S | re.M)
+    if not section:
+        return None
+    pins = {}
+    for statement in section.group(1).split(";"):
+        use = re.search(r"\+ USE (POWER|GROUND)", statement)
+        if not use:
+            continue
+        name = statement.split()[1]
+        place = re.search(r"\+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) (\S+)", statement)
+        if not place or place.group(3) != "N":
+            raise ValueError(f"supply pin {name} of {path} is not placed unturned")
+        x, y = int(place.group(1)), int(place.group(2))
+        shapes = [(layer, int(x1) + x, int(y1) + y, int(x2) + x, int(y2) + y) for layer, x1, y1, x2, y2 in
+                  re.findall(r"\+ LAYER (\w+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", statement)]
+        pins[name] = (use.group(1), sorted(shapes))
+    return pins
+
+
+def layout_supply_pins(block):
+    """Supply pin shapes of the layout, in the form of start_supply_pins."""
+    pins = {}
+    for bterm in block.getBTerms():
+        if bterm.getSigType() not in ("POWER", "GROUND"):
+            continue
+        shapes = [(box.getTechLayer().getName(), box.xMin(), box.yMin(), box.xMax(), box.yMax())
+                  for bpin in bterm.getBPins() for box in bpin.getBoxes()]
+        pins[bterm.getName()] = (bterm.getSigType(), sorted(shapes))
+    return pins
+
+
+def shape_text(block, shape):
+    layer, *box = shape
+    return f"{layer} ({micron(block, box[0]):.3f}, {micron(block, box[1]):.3f}) " \
+           f"({micron(block, box[2]):.3f}, {micron(block, box[3]):.3f})"
+
+
 def cell_area(inst):
     return inst.getMaster().getWidth() * inst.getMaster().getHeight()
 
@@ -165,12 +206,13 @@ def main():
     parser.add_argument("--spef", help="extracted parasitics of the final layout")
     parser.add_argument("--spare-settings", required=True, help="spare-cell settings of the flow")
     parser.add_argument("--specification", required=True, help="specification with the spare-cell distance bound")
+    parser.add_argument("--start", required=True, help="start layout, whose supply pins the layout keeps")
     parser.add_argument("--tech-lef", default=TECH_LEF)
     parser.add_argument("--lef", nargs="+", default=CELL_LEFS)
     parser.add_argument("--report", default="build/reports/design_figures.txt")
     args = parser.parse_args()
 
-    for path in [args.netlist, args.sdc] + ([args.spef] if args.spef else []):
+    for path in [args.netlist, args.sdc, args.start] + ([args.spef] if args.spef else []):
         if not os.path.isfile(path):
             say(f"FAIL  input {path} not found")
             return 1
@@ -184,6 +226,31 @@ def main():
     aspect = height / width
     figure("outline aspect", f"{width:.3f} x {height:.3f} um, {aspect:.4f}", f"{ASPECT} +- {ASPECT_TOLERANCE:.1%}",
            abs(aspect - ASPECT) <= ASPECT * ASPECT_TOLERANCE)
+
+    # Supply pins against the start layout, shape by shape
+    try:
+        start_pins = start_supply_pins(args.start)
+    except ValueError as error:
+        start_pins = None
+        say(f"FAIL  {error}")
+    layout_pins = layout_supply_pins(block)
+    if not start_pins:
+        figure("supply pins", f"none read from {args.start}", "those of the start layout", False)
+    for net in sorted(set(start_pins or {}) | set(layout_pins)):
+        use, start_shapes = (start_pins or {}).get(net, ("none", []))
+        layout_use, shapes = layout_pins.get(net, ("none", []))
+        layers = ", ".join(sorted({shape[0] for shape in shapes})) or "no layer"
+        missing = [shape for shape in start_shapes if shape not in shapes]
+        extra = [shape for shape in shapes if shape not in start_shapes]
+        if use == layout_use and shapes == start_shapes:
+            value = f"{len(shapes)} shapes on {layers}, as in the start layout"
+        else:
+            value = f"{layout_use} with {len(shapes)} shapes on {layers}, start {use} with {len(start_shapes)}"
+            if missing:
+                value += f", first missing {shape_text(block, missing[0])}"
+            if extra:
+                value += f", first added {shape_text(block, extra[0])}"
+        figure(f"supply pins {net}", value, "equal to the start layout's", use == layout_use and shapes == start_shapes)
 
     # Cells by class, spares apart
     classes = classify(block)

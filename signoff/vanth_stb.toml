@@ -129,6 +129,13 @@ says = "FAIL  spare connections:"
 needs = ["build/final/vanth_stb.def", "build/synth/vanth_stb.v", "build/flow/results/asap7/vanth_stb/base/6_final.spef"]
 
 [[fault]]
+name = "figures_supply_strap_moved"
+build = "python3 tests/faults/supply_strap_shifted.py --def build/final/vanth_stb.def --net VDD"
+command = "make design-figures"
+says = "FAIL  supply pins VDD"
+needs = ["build/final/vanth_stb.def", "build/synth/vanth_stb.v", "build/flow/results/asap7/vanth_stb/base/6_final.spef"]
+
+[[fault]]
 name = "clock_layers_trunk_on_m4"
 build = "python3 tests/faults/clock_trunk_on_m4.py"
 command = "make check-clock-layers"
@@ -161,4 +168,11 @@ name = "handoff_sdc_reference_dropped"
 build = "python3 tests/faults/drop_sdc_reference.py build/handoff/vanth_stb_func.sdc core_clock"
 command = "make check-views"
 says = "at rst_core_n differs from sign-off by"
+needs = ["build/final/vanth_stb.def", "build/handoff/vanth_stb.gds", "build/handoff/vanth_stb.lef", "build/handoff/vanth_stb.v", "build/handoff/vanth_stb.spef", "build/handoff/vanth_stb_func.sdc", "build/handoff/vanth_stb_shift.sdc", "build/handoff/vanth_stb_rules.txt", "build/handoff/vanth_stb_spares.csv", "build/handoff/vanth_stb_func_ss.lib", "build/handoff/vanth_stb_func_tt.lib", "build/handoff/vanth_stb_func_ff.lib", "build/handoff/vanth_stb_shift_ss.lib", "build/handoff/vanth_stb_shift_tt.lib", "build/handoff/vanth_stb_shift_ff.lib", "build/signoff/handoff/report.json"]
+
+[[fault]]
+name = "lef_supply_strap_moved"
+build = "python3 tests/faults/supply_strap_shifted.py --lef build/handoff/vanth_stb.lef --net VDD"
+command = "make check-views"
+says = "LEF supply pin VDD differs from the start layout"
 needs = ["build/final/vanth_stb.def", "build/handoff/vanth_stb.gds", "build/handoff/vanth_stb.lef", "build/handoff/vanth_stb.v", "build/handoff/vanth_stb.spef", "build/handoff/vanth_stb_func.sdc", "build/handoff/vanth_stb_shift.sdc", "build/handoff/vanth_stb_rules.txt", "build/handoff/vanth_stb_spares.csv", "build/handoff/vanth_stb_func_ss.lib", "build/handoff/vanth_stb_func_tt.lib", "build/handoff/vanth_stb_func_ff.lib", "build/handoff/vanth_stb_shift_ss.lib", "build/handoff/vanth_stb_shift_tt.lib", "build/handoff/vanth_stb_shift_ff.lib", "build/signoff/handoff/report.json"]
