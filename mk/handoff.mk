@@ -203,3 +203,17 @@ $(COMPARE_WORK)/model_$(1)_$(2).txt: $(HANDOFF_DIR)/vanth_stb_$(1)_$(2).lib $(CO
 endef
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
 	$(eval $(call compare_session,$(mode),$(corner)))))
+
+# Timing models and abstract against another release's hand-off folder, named by OTHER_VIEWS. The
+# comparison reads the views as they stand and rebuilds none.
+OTHER_VIEWS ?=
+OTHER_RELEASE ?= other
+THIS_RELEASE ?= this
+
+.PHONY: compare-releases
+
+compare-releases:
+	@test -n "$(OTHER_VIEWS)" || { echo "compare-releases: FAIL  no other release named; give OTHER_VIEWS=FOLDER"; exit 1; }
+	python3 scripts/compare_views.py --views $(HANDOFF_DIR) --other $(OTHER_VIEWS) \
+	  --this-name "$(THIS_RELEASE)" --other-name "$(OTHER_RELEASE)" --modes $(HANDOFF_MODES) \
+	  --corners $(HANDOFF_CORNERS) --clock clk_core --clock clk_cfg --report $(REPORT_DIR)/compare_releases.txt

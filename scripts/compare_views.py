@@ -1,0 +1,375 @@
+#!/usr/bin/env python3
+"""Hand-off views of two releases side by side"""
+
+import argparse
+import bisect
+import os
+import re
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import check_views
+
+OPEN_GROUP = re.compile(r'^(\w+)\s*\(\s*"?([^")]*)"?\s*\)\s*\{')
+ATTRIBUTE = re.compile(r'^(\w+)\s*:\s*"?([^";]*)"?\s*;')
+COMPLEX = re.compile(r'^(\w+)\s*\((.*)\)\s*;$')
+NUMBER = re.compile(r'-?\d+(?:\.\d+)?(?:[eE][-+]?\d+)?')
+DELAY_TABLES = ("cell_rise", "cell_fall")
+CONSTRAINT_TABLES = ("rise_constraint", "fall_constraint")
+SETUP_TYPES = {"setup_rising", "recovery_rising"}
+HOLD_TYPES = {"hold_rising", "removal_rising"}
+DELAY_TYPES = {"rising_edge", "combinational"}
+GROUPS = ("st_", "ld0_", "ld1_", "fw0_", "fw1_", "dr_", "tg_", "axi_", "scan_", "rst_")
+
+
+def say(message):
+    print(message, flush=True)
+
+
+# Liberty
+
+def read_liberty(path):
+    """Return the templates and pins of a one-cell timing model."""
+    with open(path) as handle:
+        text = re.sub(r"/\*.*?\*/", "", handle.read(), flags=re.S)
+    text = re.sub(r"\\\s*\n", " ", text)
+    templates = {}
+    pins = {}
+    stack = []
+    template = pin = arc = table = None
+    for number, raw in enumerate(text.splitlines(), 1):
+        line = raw.strip()
+        if not line:
+            continue
+        opened = OPEN_GROUP.match(line)
+        if opened:
+            kind, name = opened.groups()
+            stack.append(kind)
+            if kind == "lu_table_template":
+                template = templates.setdefault(name, {})
+            elif kind == "pin" and "cell" in stack[:-1]:
+                pin = pins.setdefault(name, {"direction": "", "clock": False, "attributes": {}, "arcs": []})
+            elif kind == "timing" and pin is not None:
+                arc = {"related_pin": "", "timing_type": "combinational", "early": False, "tables": {}}
+                pin["arcs"].append(arc)
+            elif arc is not None:
+                table = arc["tables"].setdefault(kind, {"template": name})
+            if line.endswith("}"):
+                stack.pop()
+                table = None
+            continue
+        if line.startswith("}"):
+            if not stack:
+                raise ValueError(f"{path}:{number}: a group closes that never opened")
+            kind = stack.pop()
+            if kind == "lu_table_template":
+                template = None
+            elif kind == "pin":
+                pin = None
+            elif kind == "timing":
+                arc = None
+            else:
+                table = None
+            continue
+        attribute = ATTRIBUTE.match(line)
+        if attribute:
+            key, value = attribute.groups()
+            value = value.strip()
+            if template is not None:
+                template[key] = value
+            elif arc is not None:
+                if key == "sdf_cond":
+                    arc["early"] = True
+                elif table is None:
+                    arc[key] = value
+            elif pin is not None:
+                if key == "direction":
+                    pin["direction"] = value
+                elif key == "clock":
+                    pin["clock"] = value == "true"
+                else:
+                    pin["attributes"][key] = value
+            continue
+        complex_attribute = COMPLEX.match(line)
+        if complex_attribute:
+            key, body = complex_attribute.groups()
+            if key == "values":
+                rows = [[float(value) for value in NUMBER.findall(row)] for row in re.findall(r'"([^"]*)"', body)]
+                target = table
+            else:
+                rows = [float(value) for value in NUMBER.findall(body)]
+                target = template if template is not None else table
+            if target is not None and key in ("values", "index_1", "index_2"):
+                target[key] = rows
+            continue
+        if stack and stack[-1] in ("library", "cell", "pin", "timing", "lu_table_template") \
+                and not line.startswith(("define", "library_features", "voltage_map", "capacitive_load_unit")):
+            raise ValueError(f"{path}:{number}: unread line '{line[:60]}'")
+    if stack:
+        raise ValueError(f"{path}: groups {' '.join(stack)} never close")
+    return templates, pins
+
+
+def interpolate(axis, point):
+    """Return the two indices and the weight of the second for a point on an axis, extrapolating at its ends."""
+    if len(axis) == 1:
+        return 0, 0, 0.0
+    upper = min(max(bisect.bisect_left(axis, point), 1), len(axis) - 1)
+    lower = upper - 1
+    return lower, upper, (point - axis[lower]) / (axis[upper] - axis[lower])
+
+
+def lookup(table, templates, point):
+    """Value of a table at the operating point, by bilinear interpolation over the template's axes."""
+    template = templates.get(table["template"], {})
+    values = table.get("values")
+    if not values:
+        raise ValueError(f"table of template {table['template']} has no values")
+    axes = []
+    for index in (1, 2):
+        variable = template.get(f"variable_{index}")
+        if variable is None:
+            break
+        if variable not in point:
+            raise ValueError(f"template {table['template']} has variable {variable}, which has no operating point")
+        axes.append((table.get(f"index_{index}") or template.get(f"index_{index}"), point[variable]))
+    if not axes:
+        return values[0][0]
+    if len(axes) == 1:
+        row = values[0] if len(values) == 1 else [row[0] for row in values]
+        low, high, weight = interpolate(axes[0][0], axes[0][1])
+        return row[low] + weight * (row[high] - row[low])
+    low1, high1, weight1 = interpolate(*axes[0])
+    low2, high2, weight2 = interpolate(*axes[1])
+
+    def along(row):
+        return values[row][low2] + weight2 * (values[row][high2] - values[row][low2])
+    return along(low1) + weight1 * (along(high1) - along(low1))
+
+
+def arc_values(pin, templates, point, types, tables, early=None):
+    found = []
+    for arc in pin["arcs"]:
+        if arc["timing_type"] not in types or (early is not None and arc["early"] != early):
+            continue
+        for name in tables:
+            if name in arc["tables"]:
+                found.append(lookup(arc["tables"][name], templates, point))
+    return found
+
+
+def number(text):
+    try:
+        return float(text)
+    except (TypeError, ValueError):
+        return None
+
+
+def model_figures(path, clocks, groups, point):
+    """Clock pin and port group figures of one model, as {(item, figure): value or None}."""
+    templates, pins = read_liberty(path)
+    figures = {}
+    for clock in clocks:
+        pin = pins.get(clock)
+        if pin is None or not pin["clock"]:
+            raise ValueError(f"{path} has no clock pin {clock}")
+        latency_min = arc_values(pin, templates, point, {"min_clock_tree_path"}, DELAY_TABLES)
+        latency_max = arc_values(pin, templates, point, {"max_clock_tree_path"}, DELAY_TABLES)
+        period = arc_values(pin, templates, point, {"minimum_period"}, CONSTRAINT_TABLES)
+        figures[(clock, "capacitance (fF)")] = number(pin["attributes"].get("capacitance"))
+        figures[(clock, "max_transition (ps)")] = number(pin["attributes"].get("max_transition"))
+        figures[(clock, "latency min (ps)")] = min(latency_min) if latency_min else None
+        figures[(clock, "latency max (ps)")] = max(latency_max) if latency_max else None
+        figures[(clock, "minimum period (ps)")] = max(period) if period else None
+    for group in groups:
+        members = [pin for name, pin in pins.items() if name.startswith(group) and name not in clocks]
+        inputs = [pin for pin in members if pin["direction"] == "input"]
+        outputs = [pin for pin in members if pin["direction"] == "output"]
+        capacitance = [number(pin["attributes"].get("capacitance")) for pin in inputs]
+        setup = [value for pin in inputs for value in arc_values(pin, templates, point, SETUP_TYPES, CONSTRAINT_TABLES)]
+        hold = [value for pin in inputs for value in arc_values(pin, templates, point, HOLD_TYPES, CONSTRAINT_TABLES)]
+        early = [value for pin in outputs
+                 for value in arc_values(pin, templates, point, DELAY_TYPES, DELAY_TABLES, early=True)]
+        late = [value for pin in outputs
+                for value in arc_values(pin, templates, point, DELAY_TYPES, DELAY_TABLES, early=False)]
+        figures[(group, "pins in, out")] = f"{len(inputs)}, {len(outputs)}"
+        figures[(group, "input capacitance max (fF)")] = max(capacitance) if None not in capacitance and capacitance else None
+        figures[(group, "setup worst (ps)")] = max(setup) if setup else None
+        figures[(group, "hold worst (ps)")] = max(hold) if hold else None
+        figures[(group, "clock to output min (ps)")] = min(early) if early else None
+        figures[(group, "clock to output max (ps)")] = max(late) if late else None
+    return figures, pins
+
+
+def shown(value):
+    if value is None:
+        return "-"
+    if isinstance(value, str):
+        return value
+    return f"{value:.2f}"
+
+
+def change(other, this):
+    if isinstance(other, float) and isinstance(this, float):
+        return f"{this - other:+.2f}"
+    if other == this:
+        return "0" if other is not None else ""
+    return "differs"
+
+
+# Abstracts
+
+def compare_lefs(other_path, this_path, lines):
+    other = check_views.read_lef(other_path)
+    this = check_views.read_lef(this_path)
+    if check_views.failures:
+        raise ValueError("; ".join(check_views.failures))
+    (other_macro, other_closed, other_size, _, other_pins, other_obstructions) = other
+    (this_macro, this_closed, this_size, _, this_pins, this_obstructions) = this
+    if not (other_closed and this_closed):
+        raise ValueError("a LEF holds no complete macro")
+    lines.append(f"abstract: macro {other_macro} against {this_macro}, size {other_size} against {this_size} um"
+                 + (", equal" if other_size == this_size else ", DIFFERENT"))
+    only_other = sorted(set(other_pins) - set(this_pins))
+    only_this = sorted(set(this_pins) - set(other_pins))
+    common = sorted(set(other_pins) & set(this_pins))
+    moved = [name for name in common if sorted(other_pins[name]["shapes"]) != sorted(this_pins[name]["shapes"])]
+    turned = [name for name in common if (other_pins[name]["direction"], other_pins[name]["use"])
+              != (this_pins[name]["direction"], this_pins[name]["use"])]
+    lines.append(f"abstract: {len(other_pins)} pins against {len(this_pins)}, {len(common)} in both, "
+                 f"{len(only_other)} only in the other release, {len(only_this)} only in this one")
+    lines.append(f"abstract: {len(common) - len(moved)} of {len(common)} common pins have equal shapes and layers, "
+                 f"{len(moved)} differ{': ' + ' '.join(moved[:12]) if moved else ''}")
+    lines.append(f"abstract: {len(turned)} pins changed direction or use{': ' + ' '.join(turned[:12]) if turned else ''}")
+    for name in only_other[:12] + only_this[:12]:
+        lines.append(f"abstract: pin {name} is in one release only")
+    for supply in ("VDD", "VSS"):
+        if supply in common:
+            count = len(this_pins[supply]["shapes"])
+            lines.append(f"abstract: {supply} {count} shapes on "
+                         f"{', '.join(sorted({shape[0] for shape in this_pins[supply]['shapes']}))}, "
+                         + ("equal" if supply not in moved else "DIFFERENT"))
+    layers = sorted(set(other_obstructions) | set(this_obstructions))
+    counts = ", ".join(f"{layer} {len(other_obstructions.get(layer, []))}/{len(this_obstructions.get(layer, []))}"
+                       for layer in layers)
+    lines.append(f"abstract: obstruction rectangles by layer, other/this: {counts}")
+
+
+# Clock transition limit
+
+def sdc_clock_limit(path):
+    with open(path) as handle:
+        found = re.findall(r"^\s*set_max_transition\s+(\S+)\s+-clock_path", handle.read(), flags=re.M)
+    return [float(value) for value in found]
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--views", required=True, help="this release's hand-off folder")
+    parser.add_argument("--other", help="the other release's hand-off folder")
+    parser.add_argument("--this-name", default="this")
+    parser.add_argument("--other-name", default="other")
+    parser.add_argument("--modes", nargs="+", default=["func", "shift"])
+    parser.add_argument("--corners", nargs="+", default=["ss", "tt", "ff"])
+    parser.add_argument("--clock", action="append", default=[])
+    parser.add_argument("--group", action="append", default=[], help="port prefix, one per group")
+    parser.add_argument("--slew", type=float, default=20.0, help="transition at every input pin, ps")
+    parser.add_argument("--load", type=float, default=5.0, help="load on every output pin, fF")
+    parser.add_argument("--report", required=True)
+    args = parser.parse_args()
+
+    if not args.other:
+        say("compare: FAIL  no other release's view folder was given")
+        return 1
+    clocks = args.clock or ["clk_core", "clk_cfg"]
+    groups = args.group or list(GROUPS)
+    point = {"input_net_transition": args.slew, "related_pin_transition": args.slew,
+             "constrained_pin_transition": args.slew, "total_output_net_capacitance": args.load}
+    folders = {"other": args.other, "this": args.views}
+    names = {"other": args.other_name, "this": args.this_name}
+    for key, folder in folders.items():
+        say(f"compare: {names[key]} views in {os.path.abspath(folder)}")
+
+    lines = [f"Hand-off views of {names['this']} ({os.path.abspath(args.views)}) against {names['other']} "
+             f"({os.path.abspath(args.other)})", "",
+             "No tolerance is stated for a change between releases, so this report judges nothing.",
+             f"Every table is read at {args.slew:g} ps on every input pin, clock pins included, and at {args.load:g} fF "
+             "on every output pin.",
+             "Setup and hold are the largest constraint in the group, clock to output the smallest early arc and the "
+             "largest late arc,",
+             "and input capacitance the largest of the group's input pins. Latency is the clock pin's clock tree "
+             "path, early and late.", ""]
+    problems = []
+
+    # Abstracts
+    lefs = {key: os.path.join(folder, "vanth_stb.lef") for key, folder in folders.items()}
+    if all(os.path.isfile(path) for path in lefs.values()):
+        try:
+            compare_lefs(lefs["other"], lefs["this"], lines)
+        except (OSError, ValueError) as error:
+            problems.append(f"abstracts could not be read: {error}")
+    else:
+        problems.append(f"abstract missing: {' '.join(path for path in lefs.values() if not os.path.isfile(path))}")
+    lines.append("")
+
+    # Timing models, mode by mode and corner by corner
+    header = ("mode", "corner", "item", "figure", names["other"], names["this"], "change")
+    rows = []
+    limits = {}
+    for mode in args.modes:
+        sdc = os.path.join(args.views, f"vanth_stb_{mode}.sdc")
+        limits[mode] = sdc_clock_limit(sdc) if os.path.isfile(sdc) else None
+        for corner in args.corners:
+            figures = {}
+            for key, folder in folders.items():
+                path = os.path.join(folder, f"vanth_stb_{mode}_{corner}.lib")
+                try:
+                    figures[key], pins = model_figures(path, clocks, groups, point)
+                except (OSError, ValueError, IndexError, KeyError) as error:
+                    problems.append(f"{mode} {corner}: {path} could not be read: {type(error).__name__}: {error}")
+                    continue
+                say(f"compare: read {path}, {len(pins)} pins")
+            if len(figures) < 2:
+                continue
+            for item, figure in figures["this"]:
+                other = figures["other"].get((item, figure))
+                this = figures["this"][(item, figure)]
+                rows.append((mode, corner, item, figure, shown(other), shown(this), change(other, this)))
+    widths = [max(len(str(row[index])) for row in rows + [header]) for index in range(len(header))]
+    for row in [header] + rows:
+        lines.append("  ".join(str(cell).ljust(widths[index]) for index, cell in enumerate(row)).rstrip())
+    lines.append("")
+
+    # Clock transition limit of the constraints against the models' clock pins
+    for mode in args.modes:
+        limit = limits.get(mode)
+        if limit is None:
+            problems.append(f"{mode}: no hand-off constraints to read the clock transition limit from")
+            continue
+        if not limit:
+            lines.append(f"clock transition limit: {names['this']} {mode} constraints set none")
+            continue
+        carried = [(row[1], row[2], row[5]) for row in rows if row[0] == mode and row[3] == "max_transition (ps)"]
+        above = [entry for entry in carried if entry[2] == "-" or float(entry[2]) > min(limit)]
+        lines.append(f"clock transition limit: {names['this']} {mode} constraints set {min(limit):g} ps on the clock "
+                     f"paths; the models' clock pins carry it at {len(carried) - len(above)} of {len(carried)} "
+                     "corner and clock pairs"
+                     + (f", max_transition elsewhere is {', '.join(sorted({entry[2] for entry in above}))} ps"
+                        if above else ""))
+
+    os.makedirs(os.path.dirname(os.path.abspath(args.report)), exist_ok=True)
+    with open(args.report, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    for line in lines:
+        say(line)
+    say(f"compare: report written to {args.report}")
+    for problem in problems:
+        say(f"compare: FAIL  {problem}")
+    if problems:
+        return 1
+    say(f"compare: {len(rows)} figures compared, {len(args.modes) * len(args.corners)} models a release")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
