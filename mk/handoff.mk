@@ -209,6 +209,10 @@ $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
 OTHER_VIEWS ?=
 OTHER_RELEASE ?= other
 THIS_RELEASE ?= this
+# Input transition (ps) and output load (fF) at which every table is read: the driver and load of the constraints
+COMPARE_SLEW ?= 20
+COMPARE_LOAD ?= 5
+COMPARE_REPORT ?= $(REPORT_DIR)/compare_releases.txt
 
 .PHONY: compare-releases
 
@@ -216,4 +220,5 @@ compare-releases:
 	@test -n "$(OTHER_VIEWS)" || { echo "compare-releases: FAIL  no other release named; give OTHER_VIEWS=FOLDER"; exit 1; }
 	python3 scripts/compare_views.py --views $(HANDOFF_DIR) --other $(OTHER_VIEWS) \
 	  --this-name "$(THIS_RELEASE)" --other-name "$(OTHER_RELEASE)" --modes $(HANDOFF_MODES) \
-	  --corners $(HANDOFF_CORNERS) --clock clk_core --clock clk_cfg --report $(REPORT_DIR)/compare_releases.txt
+	  --corners $(HANDOFF_CORNERS) --clock clk_core --clock clk_cfg --slew $(COMPARE_SLEW) --load $(COMPARE_LOAD) \
+	  --report $(COMPARE_REPORT)

@@ -340,6 +340,17 @@ def main():
         lines.append("  ".join(str(cell).ljust(widths[index]) for index, cell in enumerate(row)).rstrip())
     lines.append("")
 
+    # Range of each figure's change over every mode, corner and item
+    lines.append(f"Change from {names['other']} to {names['this']}, smallest and largest over every mode, corner and "
+                 "item:")
+    for figure in dict.fromkeys(row[3] for row in rows):
+        changes = [(float(row[6]), f"{row[0]} {row[1]} {row[2]}") for row in rows
+                   if row[3] == figure and re.fullmatch(r"[-+]\d+\.\d+", row[6])]
+        if changes:
+            low, high = min(changes), max(changes)
+            lines.append(f"  {figure}: {low[0]:+.2f} ({low[1]}) to {high[0]:+.2f} ({high[1]})")
+    lines.append("")
+
     # Clock transition limit of the constraints against the models' clock pins
     for mode in args.modes:
         limit = limits.get(mode)
@@ -354,7 +365,7 @@ def main():
         lines.append(f"clock transition limit: {names['this']} {mode} constraints set {min(limit):g} ps on the clock "
                      f"paths; the models' clock pins carry it at {len(carried) - len(above)} of {len(carried)} "
                      "corner and clock pairs"
-                     + (f", max_transition elsewhere is {', '.join(sorted({entry[2] for entry in above}))} ps"
+                     + (f", and give max_transition {', '.join(sorted({entry[2] for entry in above}))} ps instead"
                         if above else ""))
 
     os.makedirs(os.path.dirname(os.path.abspath(args.report)), exist_ok=True)
