@@ -263,6 +263,18 @@ def sdc_clock_limit(path):
     return [float(value) for value in found]
 
 
+def sdc_latencies(path):
+    """Mean register latency of each clock and corner, from the header of a hand-off SDC."""
+    found = {}
+    if not os.path.isfile(path):
+        return found
+    with open(path) as handle:
+        for clock, figures in re.findall(r"^# Mean (\w+) register latency (.*)$", handle.read(), flags=re.M):
+            for corner, value in re.findall(r"(\w+) (-?[\d.]+) ps", figures):
+                found[(clock, corner.lower())] = float(value)
+    return found
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--views", required=True, help="this release's hand-off folder")
@@ -298,7 +310,7 @@ def main():
              "Setup and hold are the largest constraint in the group, clock to output the smallest early arc and the "
              "largest late arc,",
              "and input capacitance the largest of the group's input pins. Latency is the clock pin's clock tree "
-             "path, early and late.", ""]
+             "path, early and late,", "and the mean register latency that of the hand-off constraints' header.", ""]
     problems = []
 
     # Abstracts
@@ -331,6 +343,10 @@ def main():
                 say(f"compare: read {path}, {len(pins)} pins")
             if len(figures) < 2:
                 continue
+            for key, folder in folders.items():
+                means = sdc_latencies(os.path.join(folder, f"vanth_stb_{mode}.sdc"))
+                for clock in clocks:
+                    figures[key][(clock, "mean register latency (ps)")] = means.get((clock, corner))
             for item, figure in figures["this"]:
                 other = figures["other"].get((item, figure))
                 this = figures["this"][(item, figure)]
