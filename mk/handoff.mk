@@ -67,6 +67,7 @@ handoff-signoff:
 check-views:
 	status=0; \
 	python3 scripts/check_views.py --folder $(HANDOFF_DIR) --def $(HANDOFF_DEF) --config flow/config.mk \
+	  --start $(START_DEF) \
 	  --gds $(HANDOFF_DIR)/vanth_stb.gds --lef $(HANDOFF_DIR)/vanth_stb.lef \
 	  --netlist $(HANDOFF_DIR)/vanth_stb.v --spef $(HANDOFF_DIR)/vanth_stb.spef \
 	  $(foreach mode,$(HANDOFF_MODES),--sdc $(mode)=$(HANDOFF_DIR)/vanth_stb_$(mode).sdc) \
@@ -202,3 +203,22 @@ $(COMPARE_WORK)/model_$(1)_$(2).txt: $(HANDOFF_DIR)/vanth_stb_$(1)_$(2).lib $(CO
 endef
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
 	$(eval $(call compare_session,$(mode),$(corner)))))
+
+# Timing models and abstract against another release's hand-off folder, named by OTHER_VIEWS. The
+# comparison reads the views as they stand and rebuilds none.
+OTHER_VIEWS ?=
+OTHER_RELEASE ?= other
+THIS_RELEASE ?= this
+# Input transition (ps) and output load (fF) at which every table is read: the driver and load of the constraints
+COMPARE_SLEW ?= 20
+COMPARE_LOAD ?= 5
+COMPARE_REPORT ?= $(REPORT_DIR)/compare_releases.txt
+
+.PHONY: compare-releases
+
+compare-releases:
+	@test -n "$(OTHER_VIEWS)" || { echo "compare-releases: FAIL  no other release named; give OTHER_VIEWS=FOLDER"; exit 1; }
+	python3 scripts/compare_views.py --views $(HANDOFF_DIR) --other $(OTHER_VIEWS) \
+	  --this-name "$(THIS_RELEASE)" --other-name "$(OTHER_RELEASE)" --modes $(HANDOFF_MODES) \
+	  --corners $(HANDOFF_CORNERS) --clock clk_core --clock clk_cfg --slew $(COMPARE_SLEW) --load $(COMPARE_LOAD) \
+	  --report $(COMPARE_REPORT)
