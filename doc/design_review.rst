@@ -1,13 +1,14 @@
 Vanth-STB design review
 =======================
 
-The plan was reviewed five times against the requirements, each time by
+The plan was reviewed six times against the requirements, each time by
 readers who had no part in it and worked concrete cases through it. The first
 review was of the architecture, the second of the architecture's ordering and
 bank rules, the third of the changed plan (the Vanth-STB plan and the Vanth-STB
 interface) after the second review's fixes, the fourth of the plan's
-changed clocking, scan order, hold margin and power grid, and the fifth of
-the release 1.1 change (``CTRL.NO_FORWARD``). Each row gives the failing
+changed clocking, scan order, hold margin and power grid, the fifth of
+the release 1.1 change (``CTRL.NO_FORWARD``), and the sixth of the release 2.0
+plan (spare cells, the clock transition limit and the drop-in for 1.1). Each row gives the failing
 case, its severity, the fix or the reason for none, and the bench run (by its
 ``+test`` name and the phase label it prints) or the layout run that covers
 it.
@@ -383,3 +384,132 @@ patched bench.
        expects ``CTRL`` to read back both bits.
      - ``config`` (fails on the 1.0 RTL, as the ECO's record shows)
 
+Review of the release 2.0 plan
+------------------------------
+
+The sixth review read the requirements and the Vanth-STB plan as changed for
+release 2.0, and checked cell figures against the kit's SS Liberty and LEF.
+It ran no tool. Serious findings are rated high here, the others medium or
+low. Runs 23 and 24 are the layout runs of release 2.0 (runs/r23_release_2_0.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - SP-1
+     - The spare mix cannot rebuild a change of release 1.1's size near its
+       area: its two 47-input OR trees need 92 two-input gates, more than the
+       clusters around them hold, and six more gate levels on the lookup
+       stage. Kinds such as a clock gate are missing.
+     - high
+     - The plan states what the grid is sized for (changes of a few gates and
+       registers) and that a change of 1.1's size needs base layers. Each
+       cluster gains a clock gate. A MUX2, XOR and delay cell were not
+       added, because a MUX2 and XOR are built from the NAND2, NOR2 and AO
+       spares of one or two clusters and a buffer serves as a hold delay.
+     - design figures, spare counts by kind (run 23). No trial mapping of a
+       change onto the spares was run.
+   * - SP-2
+     - A spare flop can only join an existing gated leaf, whose slew it
+       raises by about 45 ps at the bound and whose flops it delays against
+       a 12 ps hold margin.
+     - high
+     - A clock gate in each cluster (``spare_<col>_<row>_icg``); the plan
+       says a change clocks the flop from it and connects the gate to the
+       nearest clock net with room under the limit.
+     - design figures, ``spare icg`` 80 of 80 (run 23), and the clock report's
+       slew per pin, largest 52 ps at SS against 60 (run 23). No trial
+       hookup was routed.
+   * - SP-3
+     - Scan stitching runs before the spare flops are dont_touch, so it may
+       take them into chains, and an unclocked spare flop may fail the
+       early sign-off as an unconstrained endpoint.
+     - high
+     - The stitching and the floorplan check leave every ``spare_`` flop
+       out; stitching a spare fails the figures and the scan shift.
+     - design figures ``spare flops off the chains`` 80 of 80, scan shift and
+       the early sign-off in CI, and sign-off's ``constrained`` and ``equiv``
+       (run 24)
+   * - SP-4
+     - The reroute cost of about 10 ps holds only for the x2 kinds; the x1
+       gates pay 17 to 21 ps and the weakest allowed driver over 50 ps.
+     - low
+     - The plan gives the cost by kind.
+     - none (text)
+   * - SP-5
+     - A dropped grid point breaks the distance bound, and the flow only
+       reports it.
+     - medium
+     - The flow stops on a dropped point, and the figures measure the
+       distance on the final layout, not on the grid.
+     - design figures, spare distance by kind, 16.4 to 18.6 um against
+       20.0 (run 23)
+   * - SP-6
+     - Whether the spare flop counts four signal inputs (and is padded) is
+       not stated.
+     - low
+     - The plan states that its clock pin is a clock input, so it has three
+       signal inputs and no padding, as the block's other scan flops.
+     - rules report, padding (run 23)
+   * - CT-1
+     - Clock gates are not sized, so a gate net that routing lengthens by
+       5 um goes over 60 ps and nothing repairs it.
+     - high
+     - None in the flow. The clock report judges every clock pin of the
+       routed layout, each register clock pin on a gate's net included, and
+       ``make signoff`` fails on any pin over the limit.
+     - clock report, largest 52.0 ps at SS (run 23)
+   * - CT-2
+     - The limit is said to hold at SS and so at every corner, and only
+       sign-off's register check at TT would catch a miss elsewhere.
+     - high
+     - The clock report judges every clock pin at SS, TT and FF in both
+       modes, and ``make signoff`` fails on any over.
+     - clock report (run 23) and its planted fault
+       ``clock_report_slew_over_limit``
+   * - DI-1
+     - 2.0 rebuilds the tree, so its insertion delay and port arcs differ
+       from 1.1's and a core path timed against 1.1's model can fail.
+     - high
+     - A new base tape-out cannot keep 1.1's tree. The integration notes give
+       2.0's insertion delay and timing-model arcs beside 1.1's, and say that
+       the core is timed again with 2.0's models.
+     - ``make compare-releases`` (run 24)
+   * - DI-2
+     - The supply pins are outside the drop-in check.
+     - high
+     - An own check holds the final layout's VDD and VSS pin shapes, and the
+       hand-off LEF's, to the start layout's, with a planted fault.
+     - design figures, supply pins (run 24)
+   * - DI-3
+     - The limit covers the clock ports, whose driver the integrator sets,
+       and the stronger root raises the clock pins' capacitance.
+     - medium
+     - The integration notes state the limit at the clock pins and the
+       pins' capacitance from the models.
+     - ``make compare-releases`` (run 24)
+   * - GEN-1
+     - The plan gives two cell counts and a cost per entry that do not agree.
+     - low
+     - The plan quotes the first synthesis and run 23 apart.
+     - none (text)
+   * - GEN-2
+     - The plan's final utilization of about 53% disagrees with 1.1's final
+       cell area.
+     - low
+     - The plan gives run 23's final utilization, 49.7% or 50.2% with the
+       spares.
+     - design figures (run 23)
+   * - GEN-3
+     - The spares serve no function in 2.0, against the rule that every cell
+       serves the function.
+     - low
+     - Accepted. The spares serve the next functional change, are counted
+       apart from the logic in every figure, and the floorplan check and
+       design figures give utilization with and without them.
+     - design figures (run 23)
