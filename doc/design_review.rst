@@ -423,7 +423,7 @@ low. Runs 23 and 24 are the layout runs of release 2.0 (runs/r23_release_2_0.rst
        says a change clocks the flop from it and connects the gate to the
        nearest clock net with room under the limit.
      - design figures, ``spare icg`` 80 of 80 (run 23), and the clock report's
-       slew per pin, largest 52 ps at SS against 60 (run 23). No trial
+       slew per pin, largest 54.4 ps at SS against 60 (run 23). No trial
        hookup was routed.
    * - SP-3
      - Scan stitching runs before the spare flops are dont_touch, so it may
@@ -463,7 +463,8 @@ low. Runs 23 and 24 are the layout runs of release 2.0 (runs/r23_release_2_0.rst
      - None in the flow. The clock report judges every clock pin of the
        routed layout, each register clock pin on a gate's net included, and
        ``make signoff`` fails on any pin over the limit.
-     - clock report, largest 52.0 ps at SS (run 23)
+     - clock report, largest 54.4 ps at SS, 54.0 ps at a clock gate's
+       input (run 23)
    * - CT-2
      - The limit is said to hold at SS and so at every corner, and only
        sign-off's register check at TT would catch a miss elsewhere.

@@ -232,3 +232,23 @@ passed wherever it ran). Area is the standard-cell area in um2.
      - not run (incremental)
      - 0
      - 8,697
+   * - 22 (run 22 record)
+     - 599842e to 35284ba
+     - first layouts of release 2.0: pins moved by the stock pin placement
+       (frozen failed), then pins fixed, spares and the clock limit
+     - +62.7 (first layout)
+     - 0
+     - +11.6 (first layout)
+     - not read
+     - 0
+     - 8,636
+   * - 23 (run 23 record)
+     - 9dfa3a4
+     - release 2.0 layout, whole sign-off with --record (all but the
+       hand-off faults passed), hand-off views and project checks
+     - +94.1
+     - 0
+     - +6.7
+     - 16 gcell edges at global route, cleared in detailed routing
+     - 0
+     - 8,865

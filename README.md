@@ -37,7 +37,7 @@ it. Release 1.1's are from run 21 (commit 9acabe2).
 | forwarding latency | at most 5 cycles | 5 | 5 |
 | setup slack, SS 0.63 V 100 C, OCV, func and shift | at least 0 | +26.9 ps (shift +4.71 ns) | +94.1 ps (shift +4.69 ns) |
 | hold slack, SS, TT and FF | at least 0 | +11.6 ps | +6.7 ps |
-| clock transition on every clock pin, SS | at most 60 ps (from 2.0) | 90 ps (no limit) | 52 ps |
+| clock transition on every clock pin, SS | at most 60 ps (from 2.0) | 90 ps (no limit) | 54.4 ps |
 | SLVT share of instances | at most 35% | 1.4% | 1.5% |
 | outline aspect, starting utilization | 1.3, 46% | 1.2998, 46.0% | 1.2998, 46.0% (46.6% with the spares) |
 | scan chains | 8, within 10% | 8 of 1,362 to 1,364 flops | 8 of 1,362 or 1,363 flops |
@@ -79,7 +79,7 @@ Closed:
 - The clock transition limit of 60 ps stands in both modes' constraints and
   the hand-off constraints. The tree is built to 50 ps at SS, and the clock
   report judges every clock pin at SS, TT and FF in both modes: largest
-  52.0 ps at SS.
+  54.4 ps at SS, at a leaf buffer's input.
 - The design review of the 2.0 plan (spares, the limit, the drop-in) is
   answered in doc/design_review.rst.
 - The hand-off constraints stand alone, and `make compare-models` and
