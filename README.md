@@ -82,9 +82,13 @@ Closed:
   54.4 ps at SS, at a leaf buffer's input.
 - The design review of the 2.0 plan (spares, the limit, the drop-in) is
   answered in doc/design_review.rst.
-- The hand-off constraints stand alone, and `make compare-models` and
-  `make compare-releases` compare the timing models with flat timing and
-  with release 1.1's models.
+- The hand-off views of the 2.0 layout pass `make check-views` (14 views,
+  the spare map and the supply pins included), and their constraints stand
+  alone and carry the clock transition limit. `make compare-models` finds
+  the timing models within 1.0 ps of flat timing on every port group but
+  the reset arcs (+226.3 ps, the synchronizer's latency credited by the
+  model), with no port arc resting on the typical-only SRAM view, and
+  `make compare-releases` gives 2.0's models against 1.1's (run 23).
 - The block's own static drop is 0.63%, within the plan's 1% for the block.
 - CI runs the function checks, the bench with the RTL invariant checker,
   synthesis, placement with the spares, the floorplan check, equivalence of
