@@ -4,21 +4,22 @@ Vanth-STB integration notes
 Vanth-STB is the store buffer of one core. You place it once per core, 128
 times on the die, with the load-store unit and DTLB to its west and the L1D and
 tag cache to its east. It is a flat ASAP7 block with eight 64x64 SRAM macros,
-closed at 900 MHz on ``clk_core`` and 450 MHz on ``clk_cfg``. The ports and
-their cycle behaviour are specified in the Vanth-STB interface, and this page
-covers what you need to place, clock, power and time it.
+closed at 900 MHz on ``clk_core`` and 450 MHz on ``clk_cfg``. Release 2.0
+replaces release 1.1 without moving a wire, and adds spare cells for a change
+in metal alone and a transition limit on the clock paths. The ports and their
+cycle behaviour are specified in the Vanth-STB interface, and this page covers
+what you need to place, clock, power and time the block.
 
-This page describes release 1.1. Its figures were measured on the ECO
-layout of run 16 (commit 37435e9), which ``make eco-layout`` makes from the
-routed layout of release 1.0 and whose sign-off passed every check except the
-record of its figures in the runs table. The last section lists what the ECO
-changed. The clock and port figures come from
-``make eco-clock-report`` and the power figures from
-``make eco-power-report``, both run by ``make eco-checks`` on that layout.
-When you rebuild the layout, run both targets again. They rewrite
-``build/eco/reports/clock_report.txt`` and
-``build/eco/reports/power_report.txt``, whose headers name the layout and the
-checkout that made them.
+Every figure on this page was measured on the layout of run 23, built from
+commit 9dfa3a4 (final DEF SHA-256 181b71df...8441e6b). The release run 24
+rebuilt it from a clean clone with the same SHA-256. The clock, power, design
+figure and rules reports are those that ``make checks-all`` wrote to
+``build/reports`` on that layout. Slack, IR drop and sign-off power come from
+run 23's sign-off. The views, the spare map and the model comparisons come
+from ``make handoff``, ``make compare-models`` and ``make compare-releases``
+on the same layout. When you rebuild the layout, ``make checks-all`` and
+``make handoff`` rewrite the reports and views, and the header of each report
+names the layout and checkout that made it.
 
 Outline and pins
 ----------------
@@ -39,12 +40,11 @@ Outline and pins
    * - north edge
      - no pins
 
-Every signal pin sits on the edge that faces the logic it talks to. The
-positions below are those of the layout of run 16, unchanged from release
-1.0, along the edge from the lower left corner. The pins are placed
-before the clock tree is built, so a new clock tree leaves them where they
-are. The LEF abstract of the hand-off holds the exact
-shapes.
+Every signal pin sits on the edge that faces the logic it talks to. The pins
+are those of release 1.1, shape for shape, and are placed fixed before
+placement, so the clock tree and repair leave them where they are. Positions
+are along the edge from the lower left corner. The LEF abstract of the
+hand-off holds the exact shapes.
 
 .. list-table::
    :header-rows: 1
@@ -114,19 +114,20 @@ vertical, 2.0 um wide and 13 per net, on a pitch of 10 um for each net, so the
 two nets alternate every 5 um. Their centres are at x = 4.16 + 10k um for
 ``VSS`` and x = 9.16 + 10k um for ``VDD`` (k = 0 to 12), and they run the
 height of the core, from y = 2.151 to 170.379 um. Below them the block has
-horizontal M8 straps, 2.0 um wide on a pitch of 6 um for each net, M7 straps of 0.288 um on tracks 28
-(``VDD``) and 52 (``VSS``) of every 64, M5 and M6 straps, and M1 and M2 rails.
-Connect your grid to all 26 straps, because the drop figures below assume a
-supply at every strap.
+horizontal M8 straps, 2.0 um wide on a pitch of 6 um for each net, M7 straps
+of 0.288 um on tracks 28 (``VSS``) and 52 (``VDD``) of every 64, M5 and M6
+straps, and M1 and M2 rails. Connect your grid to all 26 straps, because the
+drop figures below assume a supply at every strap.
 
-A quarter of the M7 tracks are reserved for your own routes, and the block
+A quarter of the M7 tracks are reserved for your routes, and the block
 places no shape in them. They are tracks 0 to 15 of every 64, counted from the
 block origin. At the M7 pitch of 0.064 um, with the first track at
 x = 0.016 um, stripe k covers the tracks from x = 4.096k + 0.016 to
 4.096k + 0.976 um, and 33 stripes cross the block. Place each instance
 unmirrored in x (R0 or MX), with its first M7 track on one of your M7 tracks,
 so that the stripes fall on whole tracks of yours. The rules report (``make
-rules-report``) confirms on every layout that no block shape lies in them.
+rules-report``) confirms that no block shape lies in them, and on run 23's
+layout it is clean.
 
 Clocks
 ------
@@ -136,18 +137,51 @@ Clocks
 edges must be aligned with every second rising edge of ``clk_core`` at the
 block's pins. Each pin drives one tree of the block. The ``clk_cfg`` tree is
 delayed at its root so that its registers are clocked with those of
-``clk_core``. The eight macros are clocked from the ``clk_core`` tree, their
-read ports through one root buffer with the registers' mean latency and their
-write ports through another that comes about 45 ps earlier at FF, with a
-buffer beside every clock pin (Vanth-STB plan, section Clocks and resets). The block was timed with a ``BUFx2_ASAP7_75t_L`` driving each
-input, so drive each clock pin at least that strongly.
+``clk_core``. The eight macros are clocked from the ``clk_core`` tree through
+two root buffers, one for the read ports and one for the write ports, which
+are clocked earlier (Vanth-STB plan, section Clocks and resets).
+
+The constraints of both modes hold every pin of the block's clock paths, the
+two clock pins included, to a transition of 60 ps at every corner
+(``set_max_transition 60 -clock_path [all_clocks]``), and the hand-off
+constraints carry the same line. Deliver each clock to its pin within 60 ps
+at SS in both modes, shift clocks from your test path included.
+
+.. list-table:: Clock pins
+   :header-rows: 1
+
+   * - pin
+     - capacitance at SS, TT, FF (fF)
+     - transition at the pin as timed, SS
+     - transition limit
+   * - ``clk_core``
+     - 2.50, 2.68, 2.95
+     - 19.9 ps
+     - 60 ps
+   * - ``clk_cfg``
+     - 1.65, 1.67, 1.72
+     - 15.1 ps
+     - 60 ps
+
+The capacitance is that of the timing models. The block was timed with a
+``BUFx2_ASAP7_75t_L`` driving each clock pin in both modes, which gives the
+transitions in the table. A slower edge delays the whole tree, and the
+figures below do not include it. Between 20 and 60 ps at the pin, the
+latency of the ``clk_core`` tree grows by 8.4 to 10.3 ps at SS and that of
+the ``clk_cfg`` tree by 10.5 to 12.0 ps (the SS models' clock tree tables).
+
+The timing models do not carry the limit. Their clock pins give the
+library's ``max_transition`` of about 319 ps, because the view writer does
+not turn ``set_max_transition -clock_path`` into a pin limit, so a timer that
+reads only the models will not flag a slow clock edge. Check the transition
+at the ``clk_core`` and ``clk_cfg`` pins of all 128 instances yourself.
 
 Latency is the delay of the rising edge from the pin to a clock pin inside the
-block, midway between the early and late arrival with 5% OCV, from the
-parasitics that the ECO extracts from its routed layout. Skew is the largest
-minus the smallest latency.
+block, midway between the early and late arrival with 5% OCV, on the
+parasitics of the routed layout. Skew is the largest minus the smallest
+latency.
 
-.. list-table:: Insertion delay in ps, layout of run 16
+.. list-table:: Insertion delay in ps, layout of run 23
    :header-rows: 1
 
    * - corner
@@ -157,54 +191,83 @@ minus the smallest latency.
      - ``clk_cfg`` registers (92): min, mean, max
      - skew
    * - SS
-     - 253.8, 266.8, 284.0
-     - 30.2
-     - 142.1, 201.0, 259.9
-     - 273.0, 276.4, 278.1
-     - 5.1
+     - 244.2, 262.2, 277.5
+     - 33.3
+     - 184.9, 227.7, 271.2
+     - 255.4, 257.3, 260.2
+     - 4.8
    * - TT
-     - 194.4, 202.6, 213.7
-     - 19.3
-     - 111.2, 156.4, 201.7
-     - 201.1, 204.0, 205.6
-     - 4.5
+     - 183.6, 197.0, 210.3
+     - 26.7
+     - 141.6, 174.4, 207.9
+     - 187.1, 188.8, 191.5
+     - 4.4
    * - FF
-     - 159.7, 167.0, 174.7
-     - 15.1
-     - 94.1, 132.2, 170.3
-     - 158.9, 161.7, 162.9
+     - 149.4, 160.5, 175.3
+     - 26.0
+     - 117.3, 144.6, 172.7
+     - 146.8, 148.6, 150.8
      - 4.0
 
 The macros' write clock pins make the low end of the macro column and their
-read clock pins the high end.
+read clock pins the high end. The write pins are clocked 75.5 ps ahead of the
+registers' mean at SS and 41.6 ps ahead at FF, and the read pins 6.5 to
+9.7 ps after it.
 
-Balance your tree to each instance's ``clk_core`` pin with the block's mean
-register latency counted as the sink's own delay (266.8 ps at SS, 202.6 ps at
-TT and 167.0 ps at FF), because every port budget below is counted from that
-mean. The same holds for ``clk_cfg``. The block's own skew at its port
-registers is 11.9 ps at SS against a sign-off bar of 55.6 ps (sign-off of
-run 16).
+Balance your tree to each instance's clock pins with the block's mean
+register latency counted as the sink's own delay, because every port budget
+counts from that mean. Take it from the hand-off views, whose parasitics are
+extracted as sign-off extracts them. There it is 258.5, 194.7 and 159.1 ps
+for ``clk_core``, and 256.0, 187.8 and 147.9 ps for ``clk_cfg``, at SS, TT
+and FF, which is 0.7 to 3.7 ps below the means of the table above. The skew
+at the block's port registers is 14.3 ps for ``clk_core`` at SS against a
+sign-off bar of 55.6 ps, and 2.9 ps for ``clk_cfg`` against 111.1 ps.
 
-``clk_cfg``'s registers are clocked 9.7 ps later than ``clk_core``'s on
-average at SS, 1.4 ps later at TT and 5.4 ps earlier at FF. Between any two
-registers of the two clocks the offset ranges from -11.0 to +24.3 ps at SS. The block times
-every path between the two clocks as one ``clk_core`` period with the edges
-aligned at its pins, so any phase error between the pins comes straight out
-of those paths. Keep it within the uncertainty of the constraints (30 ps for
-setup, 8 ps for hold).
+``clk_cfg``'s registers are clocked 5.0 ps earlier than ``clk_core``'s on
+average at SS, 8.2 ps earlier at TT and 11.9 ps earlier at FF. Between any
+two registers of the two clocks the offset ranges from -28.6 to +16.0 ps over
+the three corners. The block times every path between the two clocks as one
+``clk_core`` period with the edges aligned at its pins, so any phase error
+between the pins comes straight out of those paths. Keep it within the
+uncertainty of the constraints (30 ps for setup, 8 ps for hold).
 
-From release 2.0 the constraints of both modes hold every pin of the block's
-clock paths, the ``clk_core`` and ``clk_cfg`` pins included, to a transition
-of 60 ps at every corner (``set_max_transition 60 -clock_path [all_clocks]``),
-and the hand-off constraints carry the same line. Deliver each clock to its
-pin within that limit at SS. The block was timed with a ``BUFx2_ASAP7_75t_L``
-driving each clock pin, which gives about 20 ps at SS, and each 10 ps more at
-a pin delays that whole tree by about 2 ps, which the insertion delay figures
-do not include. ``make clock-report`` writes the insertion delay, skew and
-slew of both clocks at SS, TT and FF in both modes to
-``build/reports/clock_report.txt``, beside release 1.1's figures, and fails
-on any clock pin over the limit. Release 1.1 set no limit, and its largest
-clock slew was 90.2 ps at SS, at the input of the macros' write root buffer.
+``make clock-report`` judges each of the 13,212 pins on the clock paths
+against the limit at SS, TT and FF in both modes, and fails on any pin over
+it. On run 23's layout none is over. The largest transition is 54.4 ps at
+SS and 47.3 and 46.2 ps at TT and FF, and the two modes give the same
+figures.
+
+.. list-table:: Largest clock transition at SS, layout of run 23
+   :header-rows: 1
+
+   * - pins
+     - count
+     - largest (ps)
+     - at
+   * - clock ports
+     - 2
+     - 19.9
+     - ``clk_core``
+   * - tree buffer inputs
+     - 1,004
+     - 54.4
+     - ``clkbuf_leaf_0__011441_/A``
+   * - clock gate inputs
+     - 139
+     - 54.0
+     - ``u_tags.g_entry[0].u_region_gate.u_cell/CLK``
+   * - register clock pins
+     - 10,908
+     - 43.8
+     - ``u_load0.out_status[1]$_DFF_P_/CLK``
+   * - macro clock pins
+     - 16
+     - 24.7
+     - ``g_bank[0].u_bank.u_high/wclk``
+   * - tree cell outputs
+     - 1,143
+     - 50.2
+     - ``clkbuf_2_0__f__011425_/Y``
 
 In scan shift your test controller drives both clock pins at 100 MHz with
 aligned edges.
@@ -213,8 +276,8 @@ Resets
 ------
 
 ``rst_core_n`` and ``rst_cfg_n`` are asserted asynchronously and released
-through a synchronizer in their own domain. Each must stay low for at least 8
-cycles of its own clock (Vanth-STB interface, section Resets). The block
+through a synchronizer in their domain. Each must stay low for at least 8
+cycles of its clock (Vanth-STB interface, section Resets). The block
 forces its ready and valid outputs to 0 from the fall of the pin, so you must
 reset the load-store unit, the L1D and the tag cache from the same
 ``rst_core_n``, and the AXI4-Lite master from the same ``rst_cfg_n``.
@@ -238,7 +301,7 @@ are 0 on every port. The block's figures are the worst slack through each group
 of ports with those budgets, in functional mode. An input may arrive up to the
 setup slack later than its budget, and an output is ready that much earlier.
 
-.. list-table:: Port budgets and slack in ps, layout of run 16
+.. list-table:: Port budgets and slack in ps, layout of run 23
    :header-rows: 1
 
    * - ports
@@ -249,75 +312,77 @@ setup slack later than its budget, and an output is ready that much earlier.
    * - store inputs
      - ``clk_core``
      - input 450
-     - 211.6
-     - 17.5
+     - 211.1
+     - 18.8
    * - ``st_ready``, ``st_empty``
      - ``clk_core``
      - output 450
-     - 313.9
-     - 51.4
+     - 351.3
+     - 60.6
    * - load pipe 0, 1
      - ``clk_core``
      - input 555
-     - 263.9, 270.1
-     - 19.3, 19.5
+     - 251.2, 260.5
+     - 24.8, 22.5
    * - forwarded data 0, 1
      - ``clk_core``
      - output 500
-     - 184.9, 200.1
-     - 31.7, 28.6
+     - 226.2, 167.0
+     - 29.2, 29.5
    * - ``dr_ready``
      - ``clk_core``
      - input 500
-     - 118.8
-     - 30.8
+     - 112.4
+     - 43.6
    * - line drain outputs
      - ``clk_core``
      - output 445
-     - 216.7
-     - 38.6
+     - 178.3
+     - 29.0
    * - ``tg_ready``
      - ``clk_core``
      - input 500
-     - 146.3
-     - 30.1
+     - 147.1
+     - 20.1
    * - tag drain outputs
      - ``clk_core``
      - output 390
-     - 201.3
-     - 33.9
+     - 187.5
+     - 28.3
    * - AXI4-Lite inputs
      - ``clk_cfg``
      - input 1,000
-     - 845.2
-     - 12.2
+     - 873.2
+     - 12.3
    * - AXI4-Lite outputs
      - ``clk_cfg``
      - output 1,000
-     - 943.8
-     - 36.3
+     - 969.2
+     - 42.5
    * - ``scan_en``, ``scan_mode``, ``scan_in``
      - ``clk_core``
      - input 444
-     - 400.5
-     - 15.0
+     - 357.1
+     - 9.9
    * - ``scan_out``
      - ``clk_core``
      - output 444
-     - 425.5
-     - 33.5
+     - 447.4
+     - 34.9
    * - resets
      - own clock
      - input 444, 889
-     - 287.1
+     - 302.8
      - not timed
 
-These figures come from the clock report on the ECO's own parasitics.
-Sign-off extracts its own and finds the worst hold of the block at an
-AXI4-Lite input, 11.6 ps at FF (``axi_wdata[15]``).
+These figures come from the clock report on the flow's parasitics. Hold is
+worst at FF on every group except the scan inputs, which have 7.5 ps at TT.
+Sign-off extracts the parasitics again and finds the worst hold of the block
+at the scan inputs too, 6.7 ps at TT from ``scan_in[4]`` to the scan input of
+``u_cfg.bresp_error``.
 
 The load pipes must never present the same granule offset (address bits 5:4)
-in one cycle, which is the L1D's own bank rule. A load answered with retry
+in one cycle, which is the L1D's bank rule. A load answered with retry
 must be replayed with ``ldN_replay`` at 1. The stated throughput (one store
 and two load lookups per cycle, one line and one tag line every four cycles)
 was measured under the rotating load pattern of the Vanth-STB interface,
@@ -340,13 +405,13 @@ Power and IR drop
 -----------------
 
 The workload power below is the bench's sustained workload run (one store and
-two loads every cycle, lines draining), on the netlist of the ECO layout,
-with the activity of the sign-off run on that layout. Each macro counts its
-Liberty power plus the 2.5 mW of the specification. The macros have a typical
-view only, so every figure that includes them is an estimate. The typical
-corner gives 71.39 mW here against sign-off's 71.46 mW.
+two loads every cycle, lines draining), on the netlist of the layout, with the
+activity of run 23's sign-off. Each macro counts its Liberty power plus the
+2.5 mW of the specification. The macros have a typical view only, so every
+figure that includes them is an estimate. The typical corner gives 71.32 mW
+here against sign-off's 71.40 mW.
 
-.. list-table:: Workload power in mW, layout of run 16
+.. list-table:: Workload power in mW, layout of run 23
    :header-rows: 1
 
    * - corner
@@ -356,36 +421,35 @@ corner gives 71.39 mW here against sign-off's 71.46 mW.
      - leakage (estimate)
      - cell leakage
    * - SS, 0.63 V, 100 C
-     - 70.21
-     - 10.34
+     - 70.18
+     - 10.31
      - 59.87
-     - 1.895
-     - 0.864
+     - 1.925
+     - 0.894
    * - TT, 0.70 V, 25 C
-     - 71.39
-     - 11.52
+     - 71.32
+     - 11.45
      - 59.87
-     - 1.126
-     - 0.094
+     - 1.130
+     - 0.099
    * - FF, 0.77 V, 0 C
-     - 74.85
-     - 14.98
+     - 74.75
+     - 14.88
      - 59.87
-     - 1.084
-     - 0.053
+     - 1.086
+     - 0.055
 
 For 128 instances this is about 9.1 W at TT under the workload, of which
 7.7 W is the macros' estimate.
 
 The specification allows 2% static drop per rail, and the plan shares it
 equally between the block and your grid above the M9 straps (Vanth-STB plan,
-section Floorplan). At the typical workload
-power, with ideal supplies at every strap, the sign-off of run 16 measured the
-drops below. Both rails are within the block's share, so
-your grid may drop 1% (7.0 mV at 0.70 V) on each. Both figures rest on the
-macros' power estimate.
+section Floorplan). At the typical workload power, with ideal supplies at
+every strap, run 23's sign-off measured the drops below. Both rails are
+within the block's share, so your grid may drop 1% (7.0 mV at 0.70 V) on
+each. Both figures rest on the macros' power estimate.
 
-.. list-table:: Static drop, layout of run 16
+.. list-table:: Static drop, layout of run 23
    :header-rows: 1
 
    * - rail
@@ -405,10 +469,10 @@ Scan
 ----
 
 The block has full scan with eight chains, stitched by location and ordered
-again by clock leaf cluster once the clock tree is built. The only
-flops left out are the four synchronizer flops with asynchronous clear. One
-lockup latch (``scan_lockup_0``, chain 4) sits where a chain passes from
-``clk_cfg`` flops to ``clk_core`` flops.
+again by clock leaf cluster once the clock tree is built. The four
+synchronizer flops with asynchronous clear and the 80 spare flops are left
+out. One lockup latch (``scan_lockup_0``, in chain 4) separates the flops of
+the two clocks.
 
 .. list-table::
    :header-rows: 1
@@ -418,7 +482,9 @@ lockup latch (``scan_lockup_0``, chain 4) sits where a chain passes from
    * - chains
      - 8, from ``scan_in[k]`` to ``scan_out[k]``
    * - lengths
-     - 1,362 to 1,364 flops
+     - 1,362 flops in chain 0, 1,363 in chains 1 to 7
+   * - polarity
+     - chain 0 shifts its data out as shifted in, chains 1 to 7 invert it
    * - shift
      - 100 MHz on both clock pins, edges aligned
    * - ``scan_en``
@@ -429,8 +495,135 @@ lockup latch (``scan_lockup_0``, chain 4) sits where a chain passes from
    * - functional mode
      - ``scan_en`` and ``scan_mode`` at 0
 
-In shift the block has 4.71 ns of setup slack at SS and 11.6 ps of hold slack
-at FF (sign-off of run 16).
+``make scan-shift`` shifted a random pattern through all eight chains of the
+layout's netlist with these lengths and polarities. In shift the block has
+4.69 ns of setup slack at SS and 6.7 ps of hold slack at TT (run 23's
+sign-off).
+
+Spare cells
+-----------
+
+The block carries 960 spare cells, so that a change after tape-out can be
+made in the metal and via layers alone, with every base-layer shape kept.
+They stand in 80 clusters of 12 cells on a grid of 8 columns by 10 rows over
+the core, 16.05 um apart east to west and 16.82 um apart south to north. The
+grid keeps a spare of each kind within 20.0 um of every logic cell, measured
+between cell centres along the routing grid, and the design figures measure
+that distance on the final layout.
+
+.. list-table:: Spare cells, layout of run 23
+   :header-rows: 1
+
+   * - kind
+     - master
+     - cells
+     - largest distance from a logic cell (um)
+   * - ``flop``
+     - ``SDFHx1_ASAP7_75t_L``
+     - 80
+     - 17.9
+   * - ``icg``
+     - ``ICGx1_ASAP7_75t_L``
+     - 80
+     - 16.8
+   * - ``inv0``, ``inv1``
+     - ``INVx2_ASAP7_75t_L``
+     - 160
+     - 16.5, 16.4
+   * - ``buf``
+     - ``BUFx2_ASAP7_75t_L``
+     - 80
+     - 16.4
+   * - ``nand2``
+     - ``NAND2x1_ASAP7_75t_L``
+     - 80
+     - 16.7
+   * - ``nor2``
+     - ``NOR2x1_ASAP7_75t_L``
+     - 80
+     - 17.0
+   * - ``or2``
+     - ``OR2x2_ASAP7_75t_L``
+     - 80
+     - 17.3
+   * - ``ao21``
+     - ``AO21x1_ASAP7_75t_L``
+     - 80
+     - 17.6
+   * - ``ao22``
+     - ``AO22x1_ASAP7_75t_L``
+     - 80
+     - 18.1
+   * - ``oa21``
+     - ``OA21x2_ASAP7_75t_L``
+     - 80
+     - 18.6
+   * - ``tie``
+     - ``TIELOx1_ASAP7_75t_L``
+     - 80
+     -
+
+A cluster is named by its grid column and row, two digits each and counted
+from the south-west corner of the core, and its cells are
+``spare_<col>_<row>_<kind>``. Every input of the cluster, the flop's clock
+and the clock gate's ``CLK``, ``ENA`` and ``SE`` included, is on the
+cluster's tie net ``spare_<col>_<row>_tielo``, and every output is open. The
+spare flops are on no clock net and in no scan chain. The spares are fixed,
+and no repair or resize of the flow touches them. They add 115.5 um2 of
+cells, which raise the starting utilization from 46.0% to 46.6% and the
+final one from 49.7% to 50.2%.
+
+The spare map of the hand-off (``vanth_stb_spares.csv``, written by ``make
+spare-map``) has one row for each spare, the tie first in each cluster. The
+script writes no map when a spare has lost its tie or drives a net.
+
+.. list-table:: Columns of the spare map
+   :header-rows: 1
+
+   * - column
+     - content
+   * - ``instance``
+     - instance name, as in the netlist and DEF
+   * - ``master``
+     - library cell
+   * - ``kind``
+     - kind of the table above
+   * - ``cluster``
+     - grid column and row (``<col>_<row>``)
+   * - ``x_um``, ``y_um``
+     - placed origin of the cell in um from the block origin, as in the DEF
+   * - ``orientation``
+     - the row's orientation (``N`` or ``FS``)
+   * - ``tie_net``
+     - the cluster's tie net
+   * - ``tie_cell``
+     - the cluster's ``TIELOx1`` cell
+
+A metal-only change uses a spare as follows:
+
+1. Take the nearest spare of the kind from the map, by its place against
+   that of the logic that changes.
+2. Move each input that the new function needs from the tie net to its
+   logic net, and leave the other inputs on the tie. An input that must be 1
+   takes the output of a spare inverter whose input stays on the tie.
+3. Route the output to its loads on M2 to M7, outside the reserved M7
+   stripes.
+4. For a new register, connect the cluster's clock gate to the nearest clock
+   net of the register's domain that has room under the 60 ps limit
+   (``make clock-report`` measures the slew at each pin), clock the flop
+   from the gate, put both ``SE`` pins on ``scan_en``, and stitch the flop
+   into the nearest chain. The new clock wires keep the layer rules of the
+   rules report.
+   ``SDFHx1`` has only an inverted output, so a true output takes a spare
+   inverter.
+5. Extract and sign off the changed layout, and hand off new views.
+
+Only wires and vias change, so the base layers, the pins and the abstract
+stay those of release 2.0. At the 20 um bound each wire to or from a spare
+adds about 3.7 fF, which costs 10 to 14 ps at SS on the x2 cells and 17 to
+21 ps on the x1 gates (Vanth-STB plan, section Grid). The spares suit a
+change of a few gates and registers near one another. A change the size of
+release 1.1's does not fit them and needs new cells in the base layers.
 
 Estimates
 ---------
@@ -438,8 +631,10 @@ Estimates
 The SRAM macros have a typical-only view, timed with a 10% derate at every
 corner. These figures rest on it and are estimates:
 
-- the timing of every path through a macro, among them the forwarded data and
-  the line drain data
+- the timing of every path through a macro, among them the forwarded data
+  and the line drain data
+- the models' minimum period of ``clk_core`` (1,017.7 ps at SS), which rests
+  on a path into a macro's read address with 93.3 ps of slack at SS
 - the latency at the macro clock pins at SS and FF, which depends on the
   macros' pin capacitance
 - the macros' power and leakage, and so the power totals and the static drop
@@ -447,10 +642,12 @@ corner. These figures rest on it and are estimates:
 Hand-off views
 --------------
 
-``make eco-handoff`` writes the views below into ``build/handoff`` from the
-ECO layout, and ``make eco-check-views`` checks them against that layout
-without building anything: the abstract's die, pins, edges, supply pins and open M7
-stripes, and every port and clock of each timing model.
+``make handoff`` writes the views below into ``build/handoff`` from the final
+layout and then checks them with ``make check-views``, which reads them as
+they stand and rebuilds nothing. The check compares the abstract's die,
+pins, edges, supply pins and open M7 stripes with the layout and the start
+layout, and checks every port and clock of each timing model, the rules
+report and the spare map's count. On run 23's layout it passed on all 14 views.
 
 .. list-table::
    :header-rows: 1
@@ -487,55 +684,56 @@ stripes, and every port and clock of each timing model.
      - ``vanth_stb_rules.txt``
      - clock-trunk layers, reserved M7 stripes and padding on the routed
        layout
+   * - spare map
+     - ``vanth_stb_spares.csv``
+     - the spare cells for a metal-only change (see Spare cells)
 
-Each timing model is written in a session of its own, with one corner loaded,
-from the functional or shift constraints without their driving cells. Run 10
-compared every model with flat timing of the final netlist and parasitics, port
-group by port group (``make compare-models``). Repeated on the views of the
-layout of run 16 (``make eco-compare-models``), input setup and hold agreed
-exactly and clock to output within 0.8 ps, with two exceptions that you must
-allow for:
+Each timing model is written in a separate session, with one corner loaded,
+from the functional or shift constraints without their driving cells. ``make
+compare-models`` times each model against flat timing of the hand-off
+netlist and parasitics, port group by port group, with the constraints'
+derates on both. On run 23's views input setup and hold agreed within
+0.6 ps and clock to output within 1.0 ps. Allow for two things when you use
+the models:
 
 - The models' delay arcs carry no derate, while their setup and hold arcs
   already hold the block's derated paths. Apply the core's 5% cell derate to
-  the block's cell as to any other cell. Without it, clock to output was up
-  to 32 ps optimistic in run 10.
+  the block's cell as to any other cell, as the comparison does.
 - The models turn each reset input into a setup arc against its clock and
-  credit it with the synchronizer's clock latency (235 ps at SS). The block's
-  constraints bound the reset with a maximum delay that gives no such credit,
-  so time the reset pins flat if you keep that bound.
+  credit it with the synchronizer's clock latency, 226.3 ps at SS. The
+  block's constraints bound the reset with a maximum delay that gives no such
+  credit, so time the reset pins flat if you keep that bound.
 
-No port reaches a macro without a register between them, so no port arc rests
-on the macros' typical-only view, and on the layout of run 16 the models'
-minimum period of ``clk_core`` rests on a register path too.
+No port reaches a macro without a register between them, so no port arc
+rests on the macros' typical-only view.
 
 The hand-off constraints stand alone and source no file, so you can read
-them with ``read_sdc`` together with the hand-off netlist and parasitics. Each
-port budget counts from the mean register latency of its clock. The hand-off
-copy names one register clock pin per clock as the ``-reference_pin`` of every
-budget, the register nearest that mean at SS, TT and FF together, so the
-timer takes the right latency at whichever corner you load. On the layout of
-run 16 these are ``u_lines.g_entry[9].held[1]$_DFF_P_/CLK`` for
-``clk_core`` (mean 261.2, 198.8 and 164.3 ps at SS, TT and FF) and
-``u_cfg.watermark_q[2]$_DFFE_PP_/CLK`` for ``clk_cfg`` (275.1, 203.0 and
-160.9 ps). The header of each file names the layout that they were measured
-on. The pins exist in the flat netlist only, so with the timing models you
-count the budgets from the block's clock pin plus that mean. The parasitics
-are extracted from the routed DEF with the kit's wire and via resistances, as
-sign-off extracts them.
+them with ``read_sdc`` together with the hand-off netlist and parasitics. The
+hand-off copy names one register clock pin per clock as the
+``-reference_pin`` of every budget, the register nearest the mean latency
+given under Clocks at SS, TT and FF together, so that the timer takes the
+right latency at whichever corner you load. On run 23's layout these are
+``u_tags.g_entry[3].tags[15]$_DFF_P_/CLK`` for ``clk_core`` and
+``u_cfg.aw_offset[3]$_DFF_P_/CLK`` for ``clk_cfg``, and the header of each
+file names the layout that they were measured on. The pins exist in the flat
+netlist only, so with the timing models you count the budgets from the
+block's clock pin plus that mean. The parasitics are extracted from the
+routed DEF with the kit's wire and via resistances, as sign-off extracts
+them.
 
 Before timing the shift mode, drop the condition ``(ENA) + (!ENA * SE)``
 from the clock-gate cells of the kit's SEQ libraries, as sign-off does. With
 ``scan_en`` held at 1 the timer cannot decide it and drops every register
 behind a gate.
 
-``make eco-check-views`` times these views in fresh OpenSTA sessions, SS for
-setup and FF for hold, and holds each port item of the sign-off run to within
-1 ps. For the layout of run 16 the run was ``signoff run
-signoff/vanth_stb_no_forward.toml --only slack`` (signoff 1.6d), made by
-``make eco-handoff``.
+``make check-views`` also times these views in fresh OpenSTA sessions, SS
+for setup and FF for hold, and holds each port item of a sign-off run on the
+same layout to within 1 ps. For run 23's layout that run was ``signoff run
+signoff/vanth_stb.toml --only slack`` (signoff 1.6d), made by ``make
+handoff``. The worst setup paths of both modes end inside the block and have
+no port item.
 
-.. list-table:: Port slack in ps, sign-off run against the hand-off views, layout of run 16
+.. list-table:: Port slack in ps, sign-off against the hand-off views, layout of run 23
    :header-rows: 1
 
    * - check, mode, corner
@@ -545,85 +743,207 @@ signoff/vanth_stb_no_forward.toml --only slack`` (signoff 1.6d), made by
      - difference
    * - recovery, func, SS
      - ``rst_core_n``
-     - 295.44
-     - 295.81
-     - +0.37
+     - 309.91
+     - 309.33
+     - -0.58
    * - output setup, func, SS
-     - ``fw0_data[92]``
-     - 215.51
-     - 215.13
-     - -0.38
-   * - hold, func, FF
-     - ``axi_wdata[15]``
-     - 11.60
-     - 11.64
-     - +0.04
-   * - output hold, func, FF
-     - ``fw1_data[42]``
-     - 40.20
-     - 40.16
-     - -0.05
+     - ``fw1_status[1]``
+     - 191.61
+     - 192.19
+     - +0.58
    * - recovery, shift, SS
      - ``rst_core_n``
-     - 5628.80
-     - 5629.21
-     - +0.41
+     - 5643.30
+     - 5642.73
+     - -0.57
    * - output setup, shift, SS
-     - ``tg_addr[12]``
-     - 5518.80
-     - 5518.38
-     - -0.42
-   * - hold, shift, FF
-     - ``axi_wdata[15]``
-     - 11.60
-     - 11.64
-     - +0.04
-   * - output hold, shift, FF
-     - ``fw1_data[42]``
-     - 40.20
-     - 40.16
-     - -0.05
+     - ``tg_mask[20]``
+     - 5514.10
+     - 5514.66
+     - +0.56
+   * - hold, func and shift, FF
+     - ``scan_in[4]``
+     - 7.53
+     - 8.13
+     - +0.60
+   * - output hold, func and shift, FF
+     - ``fw0_data[28]``
+     - 42.05
+     - 41.45
+     - -0.60
 
-Changes from release 1.0
+Changes from release 1.1
 ------------------------
 
-Release 1.1 adds ``CTRL.NO_FORWARD`` (bit 1), with which software makes the
-block retry every load that it could answer from its entries (Vanth-STB
-interface, section Refusing to forward).
+Release 2.0 replaces release 1.1 without moving a wire. The die, the core,
+every signal pin and both supply pins are those of 1.1, shape for shape and
+on the same layers. The abstracts of the two releases have the same size and
+the same 1,492 pins, the 13 M9 straps of ``VDD`` and of ``VSS`` included, so
+you can swap the abstract in place. The block behaves at its ports as release
+1.1 does (Vanth-STB interface). ``CTRL.NO_FORWARD``, which release 1.1 added
+to release 1.0 as an ECO, is now part of the RTL.
 
-The change was made as a functional ECO on the routed layout of release 1.0.
-It adds 70 cells (67 gates and 3 registers) in fill sites beside their loads,
-with 57 fill cells in the gaps left over, and removes 8 gates that the patch
-leaves dead and the 94 fill cells under the new cells. It swaps 12 cells of
-1.0 on the new path from LVT to SLVT in their own footprint, and routes 279
-nets again. No cell of 1.0 moves. The outline, pins and M8 and M9 straps are
-those of 1.0, and the clock tree gains only the three new sinks. The three new
-registers are scan flops on existing clock leaves, which makes chains 2, 3
-and 4 one flop longer.
+The logic, placement, clock tree and routing inside the outline are built
+again. Three changes concern you:
 
-The block has no spare cells, so a change after tape-out cannot be made in
-metal alone. The new cells of this ECO sit in fill sites, which changes the
-base layers as well.
+- 960 spare cells for a change in metal alone, and their map in the hand-off
+  (see Spare cells).
+- The 60 ps transition limit on every clock path, the clock pins included,
+  which the timing models do not carry (see Clocks). Release 1.1 set no
+  limit, and its largest clock transition was 90.2 ps at SS, at the input of
+  the macros' write root buffer.
+- A new clock tree and new timing models. The ``clk_core`` tree's root is a
+  ``BUFx16f_ASAP7_75t_L`` where 1.1 had a ``BUFx8_ASAP7_75t_SL``.
 
-.. list-table:: Release 1.0 (run 13) against release 1.1 (run 16)
+.. list-table:: Insertion delay in ps, release 1.1 (layout of run 16) / release 2.0 (run 23)
+   :header-rows: 1
+
+   * - corner
+     - ``clk_core`` registers, mean
+     - ``clk_core`` registers, skew
+     - ``clk_core`` macros, mean
+     - ``clk_cfg`` registers, mean
+     - ``clk_cfg`` registers, skew
+   * - SS
+     - 266.8 / 262.2
+     - 30.2 / 33.3
+     - 201.0 / 227.7
+     - 276.4 / 257.3
+     - 5.1 / 4.8
+   * - TT
+     - 202.6 / 197.0
+     - 19.3 / 26.7
+     - 156.4 / 174.4
+     - 204.0 / 188.8
+     - 4.5 / 4.4
+   * - FF
+     - 167.0 / 160.5
+     - 15.1 / 26.0
+     - 132.2 / 144.6
+     - 161.7 / 148.6
+     - 4.0 / 4.0
+
+The tables below compare the hand-off views of release 1.1 (run 21, commit
+9acabe2) with those of run 23, as ``make compare-releases
+OTHER_VIEWS=FOLDER`` reports them. Every table of the models is read with a
+20 ps transition at each input pin and 5 fF on each output pin, the driver
+and load of the block's constraints. No tolerance is set for these changes,
+so you must time the core again with the 2.0 models in both modes and at
+every corner.
+
+.. list-table:: Clock pins, functional mode, 1.1 / 2.0
    :header-rows: 1
 
    * - figure
-     - release 1.0
-     - release 1.1
-   * - worst setup slack, SS
-     - +81.0 ps
-     - +26.9 ps, ``u_load0.look_address[5]`` to ``u_load0.match_retry``
-   * - worst hold slack, FF
-     - +11.7 ps
-     - +11.6 ps, ``axi_wdata[15]`` to ``u_cfg.w_data[15]``
-   * - placed cells, cell area
-     - 58,315, 8,691 um2
-     - 58,377, 8,697 um2
-   * - scan chain lengths
-     - 1,362 to 1,363 flops
-     - 1,362 to 1,364 flops
+     - corner
+     - ``clk_core``
+     - ``clk_cfg``
+   * - pin capacitance (fF)
+     - SS, TT, FF
+     - 1.07 / 2.50, 1.14 / 2.68, 1.24 / 2.95
+     - 1.52 / 1.65, 1.55 / 1.67, 1.60 / 1.72
+   * - clock tree latency, early to late (ps)
+     - SS
+     - 240.6 to 292.7 / 229.8 to 287.4
+     - 264.2 to 321.5 / 244.8 to 300.1
+   * - mean register latency (ps)
+     - SS, TT, FF
+     - 261.2, 198.8, 164.3 / 258.5, 194.7, 159.1
+     - 275.1, 203.0, 160.9 / 256.0, 187.8, 147.9
 
-The hand-off changes too. Its constraints now stand alone instead of sourcing
-a file of the sign-off tool, and its parasitics are extracted with the kit's
-wire and via resistances, as sign-off extracts them (see Hand-off views).
+.. list-table:: Port groups, functional mode at SS, 1.1 / 2.0 in ps (capacitance in fF)
+   :header-rows: 1
+
+   * - ports
+     - worst setup
+     - worst hold
+     - clock to output, min
+     - clock to output, max
+     - largest input capacitance
+   * - ``st_*``
+     - 87.2 / 86.9
+     - 226.1 / 215.7
+     - 383.4 / 396.1
+     - 489.4 / 458.5
+     - 18.73 / 18.29
+   * - ``ld0_*``
+     - -23.5 / -11.3
+     - 184.8 / 158.6
+     -
+     -
+     - 1.86 / 2.89
+   * - ``ld1_*``
+     - -31.0 / -19.2
+     - 179.9 / 160.0
+     -
+     -
+     - 1.98 / 2.25
+   * - ``fw0_*``
+     -
+     -
+     - 353.1 / 341.5
+     - 614.5 / 569.6
+     -
+   * - ``fw1_*``
+     -
+     -
+     - 347.5 / 344.1
+     - 596.9 / 624.5
+     -
+   * - ``dr_*``
+     - 176.4 / 195.6
+     - 162.6 / 120.8
+     - 358.5 / 352.8
+     - 614.8 / 664.5
+     - 0.50 / 0.52
+   * - ``tg_*``
+     - 141.8 / 144.5
+     - 168.8 / 172.7
+     - 363.9 / 353.7
+     - 693.4 / 704.5
+     - 1.53 / 0.96
+   * - ``axi_*``
+     - 51.3 / 43.3
+     - 209.2 / 195.7
+     - 371.6 / 346.6
+     - 498.2 / 453.5
+     - 1.16 / 1.33
+   * - ``scan_*``
+     - -73.0 / -33.6
+     - 214.1 / 227.0
+     - 348.3 / 343.8
+     - 431.0 / 402.3
+     - 17.01 / 14.93
+   * - ``rst_*``
+     - -156.2 / -157.8
+     -
+     -
+     -
+     - 2.21 / 1.67
+
+The shift models and the other corners move the same way. Over every mode,
+corner and group, the earliest clock to output changes by -25.0 to +12.7 ps,
+the latest by -51.6 to +50.5 ps, the worst setup by -8.0 to +39.5 ps and the
+worst hold by -41.9 to +12.9 ps. The report in
+``build/reports/compare_releases.txt`` lists each figure.
+
+Re-time these paths in particular:
+
+- Hold at your registers that capture the block's outputs. The earliest clock
+  to output comes up to 25.0 ps sooner at SS and 14.4 ps sooner at FF on
+  ``axi_*``, and 5.7 to 11.6 ps sooner at SS on ``fw0_*``, ``tg_*`` and
+  ``dr_*``. The earliest latency of the ``clk_core`` tree is about 11 ps
+  shorter at every corner, so a core path that held against 1.1 by less than
+  that can fail on every instance.
+- Setup into the block. At SS the setup requirement grows by 19.2 ps on
+  ``dr_ready``, by 12.2 and 11.8 ps on ``ld0_*`` and ``ld1_*`` and by 39.5 ps
+  on ``scan_*``.
+- Setup at your registers that capture ``dr_*`` and ``fw1_*``. Their latest
+  clock to output comes 49.7 and 27.6 ps later at SS.
+- The balance of your clock tree. The 2.0 mean register latencies are 2.7 to
+  5.2 ps shorter for ``clk_core`` and 13.0 to 19.1 ps shorter for
+  ``clk_cfg``.
+- The drivers of the clock pins. The stronger root more than doubles the
+  capacitance of the ``clk_core`` pin, which adds about 182 fF at SS and
+  220 fF at FF to your ``clk_core`` network over the 128 instances. Size the
+  drivers for it and for the 60 ps limit.
