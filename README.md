@@ -80,6 +80,8 @@ Closed:
   the hand-off constraints. The tree is built to 50 ps at SS, and the clock
   report judges every clock pin at SS, TT and FF in both modes: largest
   54.4 ps at SS, at a leaf buffer's input.
+- No sign-off check counted the spares as extra registers, floating outputs
+  or constant inputs, so the sign-off configuration needs no entry for them.
 - The design review of the 2.0 plan (spares, the limit, the drop-in) is
   answered in doc/design_review.rst.
 - The hand-off views of the 2.0 layout pass `make check-views` (14 views,
@@ -99,6 +101,10 @@ Open:
 - `make release` has not yet passed on a clean checkout of a 2.0 commit.
 - Hold at sign-off is +6.7 ps, from the scan input `scan_in[4]` into the
   configuration block at TT, less than 1.1's +11.6 ps.
+- The ECO scripts (cone patch, proof, placement, clock and scan hookup,
+  incremental routing) now start from the 2.0 database but have not been
+  run on it, since no change is pending. They place new cells in fill and do
+  not yet use the spares.
 - A change after tape-out in metal alone suits a few gates and registers
   near one another. A change of release 1.1's size does not fit the spares
   and needs base layers (Vanth-STB plan, section Spare cells). No trial
