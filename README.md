@@ -105,6 +105,9 @@ Open:
   incremental routing) now start from the 2.0 database but have not been
   run on it, since no change is pending. They place new cells in fill and do
   not yet use the spares.
+- The spare map and the design figures fail on a spare that drives a net,
+  so after a metal-only change they must first be told which spares are in
+  use.
 - A change after tape-out in metal alone suits a few gates and registers
   near one another. A change of release 1.1's size does not fit the spares
   and needs base layers (Vanth-STB plan, section Spare cells). No trial
