@@ -480,7 +480,7 @@ low. Runs 23 and 24 are the layout runs of release 2.0 (runs/r23_release_2_0.rst
      - A new base tape-out cannot keep 1.1's tree. The integration notes give
        2.0's insertion delay and timing-model arcs beside 1.1's, and say that
        the core is timed again with 2.0's models.
-     - ``make compare-releases`` (run 24)
+     - ``make compare-releases`` on the views of run 23
    * - DI-2
      - The supply pins are outside the drop-in check.
      - high
@@ -493,7 +493,7 @@ low. Runs 23 and 24 are the layout runs of release 2.0 (runs/r23_release_2_0.rst
      - medium
      - The integration notes state the limit at the clock pins and the
        pins' capacitance from the models.
-     - ``make compare-releases`` (run 24)
+     - ``make compare-releases`` on the views of run 23
    * - GEN-1
      - The plan gives two cell counts and a cost per entry that do not agree.
      - low

@@ -252,3 +252,14 @@ passed wherever it ran). Area is the standard-cell area in um2.
      - 16 gcell edges at global route, cleared in detailed routing
      - 0
      - 8,865
+   * - 24 (run 24 record)
+     - a5cbdca, clean clone
+     - make release with --record: the layout of run 23 rebuilt byte for
+       byte, hand-off, sign-off, project checks and the release bars
+       (SIGNOFF PASS), release 2.0
+     - +94.1
+     - 0
+     - +6.7
+     - 16 gcell edges at global route, cleared in detailed routing
+     - 0
+     - 8,865

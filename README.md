@@ -23,12 +23,15 @@ The picture shows the routed layout with the spare clusters boxed.
 
 ## Targets and results
 
-Figures of release 2.0 are from run 23 (runs/r23_release_2_0.rst): the
-layout built from commit 9dfa3a4 in the working checkout and signed off with
-`--record`, whose rows stand in runs/signoff.csv, and the project checks on
-it. Release 1.1's are from run 21 (commit 9acabe2).
+Release 2.0 is run 24 (runs/r24_release.rst): `make release
+SIGNOFF_FLAGS=--record` on a clean clone of commit a5cbdca rebuilt the
+layout, wrote the hand-off views, signed it off with `--record`, ran every
+project check on it and passed the sign-off with the release bars. Its final
+DEF is byte for byte that of run 23 (runs/r23_release_2_0.rst), whose
+figures are below; later commits add documents and records only. Release
+1.1's figures are from run 21 (commit 9acabe2).
 
-| target | specification | release 1.1 (run 21) | release 2.0 (run 23) |
+| target | specification | release 1.1 (run 21) | release 2.0 (runs 23 and 24) |
 |---|---|---|---|
 | stores per 1,000 cycles | at least 1,000 | 1,000 | 1,000 |
 | load lookups without retry per 1,000 cycles | at least 2,000 | 2,000 | 2,000 |
@@ -50,10 +53,13 @@ it. Release 1.1's are from run 21 (commit 9acabe2).
 
 Closed:
 
-- Release 2.0 is signed off in run 23: SIGNOFF PASS in every check but
-  `faults`, whose two hand-off faults need the hand-off views that
-  `make signoff` writes before the sign-off run and that run had not
-  written. The record of the run's figures is committed.
+- Release 2.0: `make release` on a clean clone of a5cbdca, with the locked
+  files beside it, passed (run 24). The sign-off with `--record` gave
+  SIGNOFF PASS (30 checks, `lock` and 17 of 17 planted faults passing, its
+  rows equal to runs/signoff.csv), every project check passed on the 2.0
+  layout, and the sign-off with the release bars gave SIGNOFF PASS with
+  nothing open (31 checks). Run 23 had built the same layout in the working
+  checkout and recorded its figures.
 - `CTRL.NO_FORWARD` is in the RTL, which equals the locked RTL of release
   1.1. The bench of release 1.1, with every phase and the directed case of
   design review NF-1, runs on rtl/ with full line and branch coverage, and
@@ -98,7 +104,6 @@ Closed:
 
 Open:
 
-- `make release` has not yet passed on a clean checkout of a 2.0 commit.
 - Hold at sign-off is +6.7 ps, from the scan input `scan_in[4]` into the
   configuration block at TT, less than 1.1's +11.6 ps.
 - The ECO scripts (cone patch, proof, placement, clock and scan hookup,
