@@ -158,13 +158,20 @@ $(HANDOFF_WORK)/vanth_stb_%_views.sdc: FORCE
 # Write each corner and mode's timing model in a session of its own, because with several corners
 # loaded every model takes the slow clock-to-output
 define handoff_model
-$(HANDOFF_DIR)/vanth_stb_$(1)_$(2).lib: $(HANDOFF_DB) $(HANDOFF_SPEF) $(HANDOFF_WORK)/vanth_stb_$(1)_views.sdc $(HANDOFF_SCRIPTS)
+$(HANDOFF_WORK)/models/vanth_stb_$(1)_$(2).lib: $(HANDOFF_DB) $(HANDOFF_SPEF) $(HANDOFF_WORK)/vanth_stb_$(1)_views.sdc $(HANDOFF_SCRIPTS)
 	@mkdir -p $$(@D)
 	@test -n "$$(strip $$(HANDOFF_LIBS_$(2)))" || { echo "handoff: no libraries for corner $(2)"; exit 1; }
 	HANDOFF_VIEW=$(2) HANDOFF_MODE=$(1) HANDOFF_DB=$(HANDOFF_DB) HANDOFF_SPEF=$(HANDOFF_SPEF) \
 	  HANDOFF_SDC=$(HANDOFF_WORK)/vanth_stb_$(1)_views.sdc HANDOFF_LIBS="$$(HANDOFF_LIBS_$(2))" HANDOFF_OUTPUT=$$@ \
 	  $$(write_views) scripts/handoff_views.tcl 2>&1 | tee $(HANDOFF_WORK)/timing_$(1)_$(2).log
 	test -s $$@
+
+# Give the clock pins the mode's clock-path transition limit. The view writer leaves them at the
+# library's limit of about 320 ps, which would let a slow clock edge at the pin pass the top's timer.
+$(HANDOFF_DIR)/vanth_stb_$(1)_$(2).lib: $(HANDOFF_WORK)/models/vanth_stb_$(1)_$(2).lib $(HANDOFF_SDC_$(1)) \
+	  scripts/model_clock_limit.py
+	python3 scripts/model_clock_limit.py --sdc $(HANDOFF_SDC_$(1)) --clock clk_core --clock clk_cfg \
+	  --output $$@ $$<
 endef
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
 	$(eval $(call handoff_model,$(mode),$(corner)))))
