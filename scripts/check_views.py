@@ -18,6 +18,9 @@ SETUP_TYPES = {"setup_rising", "recovery_rising"}
 HOLD_TYPES = {"hold_rising", "removal_rising"}
 DELAY_TYPES = {"rising_edge", "combinational"}
 RULES_SECTIONS = ("clock trunks:", "clock leaves:", "reserved stripes:", "padding:")
+MAX_TRANSITION = re.compile(r"^\s*set_max_transition\b(.*)$")
+SET_UNITS = re.compile(r"^\s*set_units\b.*-time\s+(\S+)")
+TIME_SCALES = {"fs": 1e-15, "ps": 1e-12, "ns": 1e-9, "us": 1e-6}
 SPARE_COLUMNS = ("instance", "master", "kind", "cluster", "x_um", "y_um", "orientation", "tie_net", "tie_cell")
 
 failures = []
@@ -376,6 +379,28 @@ def check_sdc(mode, path, clocks):
         elif not os.path.isfile(os.path.join(folder, sourced)):
             fail(f"{mode}: SDC sources {sourced}, which is missing")
 
+    # Take the smallest clock-path transition limit, and the time unit where the SDC sets one
+    limits = []
+    unit = None
+    for line in text.splitlines():
+        code = line.split("#")[0]
+        units = SET_UNITS.match(code)
+        if units:
+            unit = units.group(1)
+        found = MAX_TRANSITION.match(code)
+        if found and "-clock_path" in found.group(1):
+            words = [word for word in found.group(1).split() if not word.startswith("-")]
+            if not words or not NUMBER.fullmatch(words[0]):
+                fail(f"{mode}: SDC clock-path transition limit without a number: {line.strip()}")
+                continue
+            limits.append(float(words[0]))
+    if not limits:
+        fail(f"{mode}: SDC sets no transition limit on clock paths")
+        return None
+    print(f"views: {mode}: clock-path transition limit {min(limits):g} "
+          f"{'in ' + unit if unit else 'in the unit of the libraries'}")
+    return min(limits), unit
+
 
 def check_rules(path):
     with open(path) as handle:
@@ -454,7 +479,7 @@ def read_liberty(path):
             if kind in ("library", "cell") and len(stack) == (1 if kind == "library" else 2):
                 names.setdefault(kind, []).append(name)
             if kind == "pin" and "cell" in stack[:-1]:
-                pin = pins.setdefault(name, {"direction": "", "clock": False, "arcs": []})
+                pin = pins.setdefault(name, {"direction": "", "clock": False, "max_transition": None, "arcs": []})
             elif kind == "timing" and pin is not None:
                 arc = {"related_pin": "", "timing_type": "combinational", "early": False, "values": {}}
                 pin["arcs"].append(arc)
@@ -485,6 +510,10 @@ def read_liberty(path):
                 pin["direction"] = value.strip()
             elif pin is not None and arc is None and key == "clock":
                 pin["clock"] = value.strip() == "true"
+            elif pin is not None and arc is None and key == "max_transition":
+                pin["max_transition"] = float(value)
+            elif stack == ["library"] and key == "time_unit":
+                names.setdefault("time_unit", []).append(value.strip())
             continue
         if table is not None and (line.startswith("values") or line.startswith('"')):
             table.extend(float(value) for value in NUMBER.findall(line.replace("values", "")))
@@ -503,7 +532,40 @@ def arc_types(pin, early=None):
     return {arc["timing_type"] for arc in pin["arcs"] if early is None or arc["early"] == early}
 
 
-def check_liberty(mode, corner, path, ports, clocks, untimed, scan_in, scan_out):
+def seconds(unit):
+    found = re.fullmatch(r"\s*(\d*\.?\d*)\s*([fpnu]s)\s*", unit)
+    if not found:
+        raise ValueError(f"unknown time unit {unit}")
+    return float(found.group(1) or 1) * TIME_SCALES[found.group(2)]
+
+
+def check_clock_limit(label, names, pins, clocks, sdc_limit):
+    units = names.get("time_unit", [])
+    if len(units) != 1:
+        fail(f"{label}: Liberty gives {len(units)} time units")
+        return
+    if sdc_limit is None:
+        fail(f"{label}: no clock-path transition limit from the SDC of the mode to hold the clock pins to")
+        return
+    # Without set_units the SDC's times are in the unit of the libraries read with it, which the model keeps
+    limit, sdc_unit = sdc_limit
+    if sdc_unit:
+        limit *= seconds(sdc_unit) / seconds(units[0])
+    carried = []
+    for clock in clocks:
+        value = pins.get(clock, {}).get("max_transition")
+        if value is None:
+            fail(f"{label}: {clock} has no max_transition, and the SDC's clock-path limit is "
+                 f"{limit:g} ({units[0]})")
+        elif abs(value - limit) > 1e-3:
+            fail(f"{label}: {clock} has max_transition {value:g}, not the SDC's clock-path limit "
+                 f"{limit:g} ({units[0]})")
+        else:
+            carried.append(clock)
+    print(f"views: {label}: max_transition {limit:g} ({units[0]}) on {len(carried)} of {len(clocks)} clock pins")
+
+
+def check_liberty(mode, corner, path, ports, clocks, untimed, scan_in, scan_out, sdc_limit):
     label = f"{mode}:{corner}"
     names, pins = read_liberty(path)
     print(f"views: {label}: {path}: library {' '.join(names.get('library', []))}, "
@@ -522,6 +584,7 @@ def check_liberty(mode, corner, path, ports, clocks, untimed, scan_in, scan_out)
             fail(f"{label}: {clock} is not a clock pin")
         elif "max_clock_tree_path" not in arc_types(pins[clock]):
             fail(f"{label}: clock {clock} has no clock tree latency")
+    check_clock_limit(label, names, pins, clocks, sdc_limit)
 
     # Arcs: every port in the functional mode, the scan ports in shift
     required = {name: direction for name, direction in signals.items()
@@ -645,12 +708,13 @@ def main():
         guarded("spare map", check_spare_map, args.spares, args.layout, units)
 
     modes = []
+    sdc_limits = {}
     for entry in args.sdc:
         mode, _, path = entry.partition("=")
         modes.append(mode)
         named.append(path)
         if readable(path, f"{mode} SDC"):
-            guarded(f"{mode} SDC", check_sdc, mode, path, args.clock)
+            sdc_limits[mode] = guarded(f"{mode} SDC", check_sdc, mode, path, args.clock)
     if not modes:
         fail("no mode SDC was given")
 
@@ -665,7 +729,7 @@ def main():
             corners.append(corner)
         if readable(path, f"{label} Liberty"):
             pins = guarded(f"{label} Liberty", check_liberty, mode, corner, path, ports, args.clock, untimed,
-                           args.scan_in, args.scan_out)
+                           args.scan_in, args.scan_out, sdc_limits.get(mode))
             if pins is not None:
                 models[(mode, corner)] = pins
     print(f"views: modes {' '.join(modes)}, corners {' '.join(corners)}, {len(models)} models read")
