@@ -170,11 +170,15 @@ figures below do not include it. Between 20 and 60 ps at the pin, the
 latency of the ``clk_core`` tree grows by 8.4 to 10.3 ps at SS and that of
 the ``clk_cfg`` tree by 10.5 to 12.0 ps (the SS models' clock tree tables).
 
-The timing models do not carry the limit. Their clock pins give the
-library's ``max_transition`` of about 319 ps, because the view writer does
-not turn ``set_max_transition -clock_path`` into a pin limit, so a timer that
-reads only the models will not flag a slow clock edge. Check the transition
-at the ``clk_core`` and ``clk_cfg`` pins of all 128 instances yourself.
+From release 2.1 the timing models carry the limit as ``max_transition`` on
+the ``clk_core`` and ``clk_cfg`` pins, in both modes and at every corner, so
+your timer flags a clock edge slower than 60 ps at the pins of any of the 128
+instances. The view writer gives these pins the library's ``max_transition``
+of about 319 ps, because it does not turn ``set_max_transition -clock_path``
+into a pin limit. ``make handoff`` then sets the mode's clock-path limit on
+both pins, and a comment in the header of each model names the script and the
+value that it replaced. The models of release 2.0 still give about 319 ps, so
+with them you must check the transition at the clock pins yourself.
 
 Latency is the delay of the rising edge from the pin to a clock pin inside the
 block, midway between the early and late arrival with 5% OCV, on the
@@ -647,7 +651,10 @@ layout and then checks them with ``make check-views``, which reads them as
 they stand and rebuilds nothing. The check compares the abstract's die,
 pins, edges, supply pins and open M7 stripes with the layout and the start
 layout, and checks every port and clock of each timing model, the rules
-report and the spare map's count. On run 23's layout it passed on all 14 views.
+report and the spare map's count. Both clock pins of every model must carry
+the clock-path transition limit of the hand-off constraints of its mode. On
+run 23's layout it passed on all 14 views, and again in run 25 with the
+clock limit set on the models.
 
 .. list-table::
    :header-rows: 1
@@ -789,9 +796,10 @@ again. Three changes concern you:
 - 960 spare cells for a change in metal alone, and their map in the hand-off
   (see Spare cells).
 - The 60 ps transition limit on every clock path, the clock pins included,
-  which the timing models do not carry (see Clocks). Release 1.1 set no
-  limit, and its largest clock transition was 90.2 ps at SS, at the input of
-  the macros' write root buffer.
+  which the timing models of release 2.0 do not carry and those of release
+  2.1 do (see Clocks). Release 1.1 set no limit, and its largest clock
+  transition was 90.2 ps at SS, at the input of the macros' write root
+  buffer.
 - A new clock tree and new timing models. The ``clk_core`` tree's root is a
   ``BUFx16f_ASAP7_75t_L`` where 1.1 had a ``BUFx8_ASAP7_75t_SL``.
 
