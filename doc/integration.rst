@@ -173,12 +173,15 @@ the ``clk_cfg`` tree by 10.5 to 12.0 ps (the SS models' clock tree tables).
 From release 2.1 the timing models carry the limit as ``max_transition`` on
 the ``clk_core`` and ``clk_cfg`` pins, in both modes and at every corner, so
 your timer flags a clock edge slower than 60 ps at the pins of any of the 128
-instances. The view writer gives these pins the library's ``max_transition``
-of about 319 ps, because it does not turn ``set_max_transition -clock_path``
-into a pin limit. ``make handoff`` then sets the mode's clock-path limit on
-both pins, and a comment in the header of each model names the script and the
-value that it replaced. The models of release 2.0 still give about 319 ps, so
-with them you must check the transition at the clock pins yourself.
+instances once your clocks are propagated. With ideal clocks OpenSTA 3.1.0
+checked neither pin in run 25, even with ``set_clock_transition`` above the
+limit, so judge the limit on your built tree. The view writer gives these
+pins the library's ``max_transition`` of about 319 ps, because it does not
+turn ``set_max_transition -clock_path`` into a pin limit. ``make handoff``
+then sets the mode's clock-path limit on both pins, and a comment in the
+header of each model names the script and the value that it replaced. The
+models of release 2.0 still give about 319 ps, so with them you must check
+the transition at the clock pins yourself.
 
 Latency is the delay of the rising edge from the pin to a clock pin inside the
 block, midway between the early and late arrival with 5% OCV, on the
