@@ -35,3 +35,7 @@ prove_equal = mkdir -p $(EQUIVALENCE_DIR)/in && \
 	--findings $(EQUIVALENCE_DIR)/in/reference.found --work $(EQUIVALENCE_DIR) --threads $(THREADS) \
 	--budget 1800 --ignore $(EQUIVALENCE_IGNORED) --libs $(SLOW_LIBS) && \
 	cd $(EQUIVALENCE_DIR) && $(EQUIVALENCE) --config job.yaml
+
+# Synthesis of one small module onto a Liberty of a few cells, for the spare patch of a metal-only ECO.
+# The caller fills in {top}, {lib}, {out} and {source}.
+MAP_TO_CELLS = $(SYNTHESIS) --top {top} --lib {lib} -o {out} {source} > {out}.log 2>&1
