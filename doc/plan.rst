@@ -442,11 +442,13 @@ from 0 at the south-west corner of the core, and its cells are
 cluster, the flop's ``D``, ``SE``, ``SI`` and ``CLK`` and the clock gate's
 ``CLK``, ``ENA`` and ``SE`` included, is on the cluster's tie net
 ``spare_<col>_<row>_tielo``, and every output is left without a net. The
-spare flops are in no scan chain and on no clock net. A change that uses one
-connects the cluster's clock gate to the nearest clock net of the register's
-domain that has room under the clock transition limit (the clock report gives
-each pin's slew at SS), clocks the flop from the gate, and stitches it into
-the nearest chain. No other
+spare flops are in no scan chain and on no clock net. A register that a
+change adds beside a register of the block, behind the same clock gate, is
+clocked from that register's leaf net of the tree and stitched into its chain
+just ahead of it. A register with an enable of its own is clocked from the
+cluster's clock gate, whose ``CLK`` joins the nearest clock net of the
+register's domain that has room under the clock transition limit (the clock
+report gives each pin's slew at SS). No other
 instance or net name of the block begins with ``spare_``.
 
 The cells of a cluster stand side by side in one row, west to east in the
@@ -534,6 +536,37 @@ dont_touch only once the clock tree is built, because the tree builder stops
 on a dont_touch register. The scan stitching and its checks leave every
 ``spare_`` flop out, so no repair, resize, buffer removal, scan step or
 legalization of the flow moves, sizes, buffers, stitches or removes a spare.
+
+Metal-only changes
+~~~~~~~~~~~~~~~~~~
+
+A change is made on the routed layout of the release before it, rebuilt by
+make and held to that release's DEF checksum. The change's RTL is synthesized
+on a copy, and each register whose next state differs is mended at the input
+pin of the layout's logic nearest to it that can take the new function of at
+most four signals that the layout already carries, such as the old net at that
+pin and a new register's output. Synthesis maps each such function onto the
+spare masters alone, and each gate takes the nearest free spare of its master
+to the cell whose pin it drives, within the bound above. The patched layout
+is proved equal to the changed RTL's netlist before any wire is drawn, and a
+change that finds no spare within the bound stops.
+
+A used spare's inputs leave the tie net. Each pin that leaves a net has the
+net's via and contact on that pin removed, and the rest of the net's wiring
+stays, as a stub where it led only to that pin. The new nets are routed whole,
+and a net that gains a load is joined by a branch from the nearest point of
+its wiring on M2 or M3. Every other net is held as fixed wiring while the
+router runs, so no neighbour moves. The routes run on M2 and M3 with vias V1
+and V2, and each new or cut pin contact changes a V1 via and its M1 landing.
+A change therefore alters five layers, M1, V1, M2, V2 and M3, and costs five
+masks, counted as one per layer. Every base layer, V0, M4 to M9, the vias V3
+to V9 and Pad stay as drawn, and the router tries M4 only if M3 does not route
+the change. A new clock connection is a branch of a leaf net, on M2 and M3, and
+no wire enters the reserved M7 stripes.
+
+A metal-only change adds no cell, so hold is met without new cells. Where a
+new path is short, a spare buffer or inverter pair is put in it as delay, or
+the route is lengthened, and the change's record says which.
 
 Sizes
 -----
