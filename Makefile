@@ -18,6 +18,7 @@ include tools/tools.mk
 -include mk/handoff.mk
 -include mk/eco.mk
 -include mk/eco_layout.mk
+-include mk/spare_route.mk
 -include mk/signoff.mk
 
 .PHONY: synth equiv early model ci test FORCE

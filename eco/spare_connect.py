@@ -155,7 +155,8 @@ def main():
     parser.add_argument("--edited", required=True)
     parser.add_argument("--scratch", required=True)
     parser.add_argument("--plan", required=True)
-    parser.add_argument("--layers", nargs="+", required=True, help="routing layers of the new wiring")
+    parser.add_argument("--bottom", required=True, help="lowest routing layer of the new wiring")
+    parser.add_argument("--top", required=True, help="highest routing layer of the new wiring")
     args = parser.parse_args()
 
     # Read the layout and the list
@@ -166,6 +167,10 @@ def main():
     say(f"spare connect: read {args.def_path}, {len(nets)} nets, {len(design.components)} components, "
         f"{time.time() - start:.1f} s")
     rows = read_list(args.list, design)
+    order = lef.routing_layers()
+    if args.bottom not in order or args.top not in order or order.index(args.bottom) > order.index(args.top):
+        fail(f"routing layers {args.bottom} to {args.top} are not a range of the LEF's")
+    layers = order[order.index(args.bottom):order.index(args.top) + 1]
     say(f"spare connect: {len(rows)} connections in {args.list}")
 
     # Find each pin's present net
@@ -232,7 +237,7 @@ def main():
                 nodes = statement_nodes(design, lef, nets[name], statements)
                 route = f"spare_route_branch_{len(jobs)}"
                 job = {"route": route, "net": name, "kind": "branch", "attributes": nets[name].attributes}
-                found = wire_anchor(design, lef, nets[name], statements, nodes, target, args.layers)
+                found = wire_anchor(design, lef, nets[name], statements, nodes, target, layers)
                 if found:
                     _, number, layer, point, pin, pieces = found
                     stand_in[name] = (number, pieces, f"{route}_anchor", layer, point, pin)
@@ -247,7 +252,7 @@ def main():
                         for x, y in new_centres))
                     bare[name] = sorted(landing(design, lef, nodes, [anchor]))
                     job["anchor"] = list(anchor)
-                    say(f"spare connect: {name} has no free wire on {'/'.join(args.layers)}, "
+                    say(f"spare connect: {name} has no free wire on {'/'.join(layers)}, "
                         f"branch anchored on pin {'/'.join(anchor)}")
                 job["pins"] = [job["anchor"]] + [list(terminal) for terminal in new_pins]
                 jobs.append(job)

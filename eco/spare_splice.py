@@ -4,7 +4,11 @@ import argparse
 import json
 import time
 
-from def_layout import Def, fail, net_text, read_lef, say, statement_shapes
+from def_layout import Def, fail, net_text, net_widths, read_lef, say, statement_shapes
+
+
+def inside(rect, other):
+    return other[0] <= rect[0] and other[1] <= rect[1] and rect[2] <= other[2] and rect[3] <= other[3]
 
 
 def main():
@@ -46,6 +50,22 @@ def main():
         if target is None:
             fail(f"edited layout has no net {job['net']}")
         if job["kind"] == "branch":
+            # Leave out the branch's wire and patches on the stand-in pin, which lie on the net's own
+            # wire once its gap is closed
+            vias = {**edited.vias, **routed.vias}
+            held = [shape for statement in target.routing()
+                    for shape in statement_shapes(statement, lef, vias, net_widths(edited, target))]
+            kept = []
+            for statement in statements:
+                shapes = statement_shapes(statement, lef, vias, net_widths(edited, target))
+                if all(kind != "via" and any(layer == held_layer and inside(rect, held_rect)
+                                             for _, held_layer, held_rect in held)
+                       for kind, layer, rect in shapes):
+                    continue
+                kept.append(statement)
+            if len(kept) < len(statements):
+                say(f"spare splice: {job['net']}: {len(statements) - len(kept)} statements on its own wire left out")
+            statements = kept
             spliced[job["net"]] = target.routing() + statements
         elif target.routing():
             fail(f"net {job['net']} is to be routed whole but has wiring")
