@@ -522,3 +522,93 @@ def components_of(nodes, lef):
     for number in range(len(nodes)):
         groups.setdefault(root(number), []).append(number)
     return list(groups.values())
+
+
+def layers_between(lef, bottom, top):
+    """Layers that new wiring from bottom to top may change: those routing layers, the pin layer below
+    them and the cuts between"""
+    order = lef.layer_order
+    routing = lef.routing_layers()
+    low = routing[max(routing.index(bottom) - 1, 0)]
+    return set(order[order.index(low):order.index(top) + 1])
+
+
+def landing(design, lef, nodes, terminals):
+    """Routing statements with a shape on a terminal's pin layer that touches the pin"""
+    found = set()
+    for owner, pin in terminals:
+        for pin_layer, pin_rect in pin_shapes(design, lef, owner, pin):
+            for number, shapes in enumerate(nodes):
+                if any(layer == pin_layer and touching(rect, pin_rect) for layer, rect in shapes):
+                    found.add(number)
+    return found
+
+
+def departure(design, lef, entry, terminals, changeable, trim=True):
+    """What goes with pins that leave a net: the statements that land on them, then with trim the dead
+    ends that this leaves, back to where the net still needs its wire, and any piece then joined to no
+    remaining pin that lies wholly on the changeable layers. A piece that reaches another layer stays.
+    Returns the statement numbers removed, the floating pieces kept, the pins left and, where the rest
+    falls apart, its parts."""
+    statements = entry.routing()
+    widths = net_widths(design, entry)
+    nodes = [[(layer, rect) for _, layer, rect in statement_shapes(statement, lef, design.vias, widths)]
+             for statement in statements]
+    removed = landing(design, lef, nodes, terminals)
+    pins = [terminal for terminal in entry.pins if terminal not in terminals]
+    pin_nodes = [pin_shapes(design, lef, *terminal) for terminal in pins]
+
+    def split(kept):
+        groups = components_of([nodes[number] for number in kept] + pin_nodes, lef)
+        parts = []
+        floating = []
+        for group in groups:
+            members = [pins[index - len(kept)] for index in group if index >= len(kept)]
+            numbers = [kept[index] for index in group if index < len(kept)]
+            if members:
+                parts.append(members)
+            else:
+                floating.append(numbers)
+        return parts, floating
+
+    def movable(number):
+        return ({layer for layer, _ in nodes[number]} <= changeable
+                and not any(touching(rect, pin_rect) and layer == pin_layer for layer, rect in nodes[number]
+                            for shapes in pin_nodes for pin_layer, pin_rect in shapes))
+
+    # Trim the dead ends from the removed wiring inwards, a piece at a time, while every pin stays joined
+    # and nothing is left floating but what hangs on the piece itself
+    if trim and pins:
+        neighbours = [set() for _ in statements]
+        for group_a in range(len(statements)):
+            for group_b in range(group_a + 1, len(statements)):
+                if any(layer_a == layer_b and touching(rect_a, rect_b)
+                       for layer_a, rect_a in nodes[group_a] for layer_b, rect_b in nodes[group_b]
+                       if lef.layers.get(layer_a, {}).get("type") == "ROUTING"):
+                    neighbours[group_a].add(group_b)
+                    neighbours[group_b].add(group_a)
+        base_parts = len(split([number for number in range(len(statements)) if number not in removed])[0])
+        frontier = sorted({other for number in removed for other in neighbours[number]} - removed)
+        while frontier:
+            number = frontier.pop(0)
+            if number in removed or not movable(number):
+                continue
+            kept = [other for other in range(len(statements)) if other not in removed and other != number]
+            parts, floating = split(kept)
+            hanging = {other for group in floating for other in group}
+            if len(parts) > base_parts or any(other not in neighbours[number] or not movable(other)
+                                              for other in hanging):
+                continue
+            removed.add(number)
+            removed.update(hanging)
+            frontier.extend(sorted(neighbours[number] - removed))
+
+    kept = [number for number in range(len(statements)) if number not in removed]
+    parts, floating_groups = split(kept)
+    floating = []
+    for numbers in floating_groups:
+        if {layer for number in numbers for layer, _ in nodes[number]} <= changeable:
+            removed.update(numbers)
+        else:
+            floating.append(sorted(numbers))
+    return removed, floating, pins, parts if len(parts) > 1 else []

@@ -6,8 +6,8 @@ import os
 import time
 from collections import Counter
 
-from def_layout import (Def, components_of, fail, is_load, net_widths, pin_shapes, read_lef, say, statement_shapes,
-                        touching)
+from def_layout import (Def, components_of, departure, fail, is_load, layers_between, net_widths, pin_shapes,
+                        read_lef, say, statement_shapes, touching)
 
 SECTIONS_HELD = ("COMPONENTS", "PINS", "SPECIALNETS")
 
@@ -20,14 +20,6 @@ def normal(statement):
 def shapes_of(design, lef, entry, statements):
     widths = net_widths(design, entry)
     return [statement_shapes(statement, lef, design.vias, widths) for statement in statements]
-
-
-def layers_between(lef, bottom, top):
-    """The routing layers from bottom to top, the pin layer below them and the cuts between"""
-    order = lef.layer_order
-    routing = lef.routing_layers()
-    low = routing[max(routing.index(bottom) - 1, 0)]
-    return set(order[order.index(low):order.index(top) + 1])
 
 
 def main():
@@ -123,6 +115,7 @@ def main():
     length_by_layer = Counter()
     layers_changed = set()
     stubs = []
+    floating = []
     changes = []
     boxes = {}
     for name in sorted(expected):
@@ -139,18 +132,29 @@ def main():
         removed = list((old - new).elements())
         added = list((new - old).elements())
         left = [terminal for terminal, source, _ in moves if source == name]
-        left_shapes = [shape for terminal in left for shape in pin_shapes(start, lef, *terminal)]
+        kept_floating = []
+        if left:
+            loads = [terminal for terminal in old_entry.pins if terminal not in left and is_load(start, lef, *terminal)]
+            trim = bool(loads) or any(target == name for _, _, target in moves)
+            numbers, kept_floating, _, _ = departure(start, lef, old_entry, left, allowed, trim)
+            statements = old_entry.routing()
+            expected_removal = Counter(normal(statements[number]) for number in numbers)
+            kept_floating = [{normal(statements[number]) for number in group} for group in kept_floating]
+        else:
+            expected_removal = Counter()
+        if Counter(removed) != expected_removal:
+            extra = list((Counter(removed) - expected_removal).elements())
+            missing = list((expected_removal - Counter(removed)).elements())
+            fail(f"net {name} lost wiring other than what went with its departed pins: "
+                 + (f"removed {extra[0]}" if extra else f"kept {missing[0]}"))
         for statement, shapes in zip(removed, shapes_of(start, lef, old_entry, removed) if removed else []):
-            if not any(layer == pin_layer and touching(rect, pin_rect)
-                       for _, layer, rect in shapes for pin_layer, pin_rect in left_shapes):
-                fail(f"net {name} lost wiring that lands on no pin that left it: {statement}")
             for _, layer, rect in shapes:
                 removed_by_layer[layer] += 1
                 layers_changed.add(layer)
                 boxes.setdefault(name, []).append(rect)
         gained = [terminal for terminal, _, target in moves if target == name]
-        if added and not gained:
-            fail(f"net {name} gained wiring but no pin")
+        if added and not gained and not kept_floating:
+            fail(f"net {name} gained wiring but no pin and has no piece to join again")
         for statement, shapes in zip(added, shapes_of(final, lef, entry, added) if added else []):
             for kind, layer, rect in shapes:
                 if layer not in allowed:
@@ -169,8 +173,11 @@ def main():
             parts = [" ".join("/".join(pins[number - len(nodes)]) for number in group if number >= len(nodes))
                      for group in joined]
             fail(f"net {name} is open: " + " | ".join(parts))
-        if any(all(number < len(nodes) for number in group) for group in groups) and pins:
-            fail(f"net {name} has wiring joined to none of its pins")
+        for group in groups:
+            if all(number < len(nodes) for number in group) and pins:
+                if {normal(statements[number]) for number in group} not in kept_floating:
+                    fail(f"net {name} has wiring joined to none of its pins: {statements[group[0]].strip()}")
+                floating.append((name, len(group)))
         loads = [terminal for terminal in pins if is_load(final, lef, *terminal)]
         if not loads:
             stubs.append(name)
@@ -252,6 +259,8 @@ def main():
     note()
     note(f"layers changed: {' '.join(sorted(layers_changed, key=lef.layer_order.index)) or 'none'}")
     note("nets left without a load (wire kept as a stub): " + (" ".join(stubs) if stubs else "none"))
+    note("floating wire kept, because it reaches above the layers that may change: "
+         + (" ".join(f"{name} ({count} statements)" for name, count in floating) if floating else "none"))
     note()
     note("PASS  every change is one the list asks for")
     os.makedirs(os.path.dirname(os.path.abspath(args.report)), exist_ok=True)

@@ -12,8 +12,8 @@ ANCHOR_GAP = 72
 ANCHOR_KEEP = 54
 TRACK_CACHE = {}
 
-from def_layout import (Def, components_of, centre, fail, is_load, net_text, net_widths, pin_shapes, read_lef,
-                        say, statement_shapes, touching)
+from def_layout import (Def, centre, departure, fail, is_load, landing, layers_between, net_text, net_widths,
+                        pin_shapes, read_lef, say, statement_shapes, touching)
 
 
 def read_list(path, design):
@@ -56,17 +56,6 @@ def statement_nodes(design, lef, entry, statements):
             for statement in statements]
 
 
-def landing(design, lef, nodes, terminals):
-    """Routing statements with a shape on a terminal's pin layer that touches the pin"""
-    found = set()
-    for owner, pin in terminals:
-        for pin_layer, pin_rect in pin_shapes(design, lef, owner, pin):
-            for number, shapes in enumerate(nodes):
-                if any(layer == pin_layer and touching(rect, pin_rect) for layer, rect in shapes):
-                    found.add(number)
-    return found
-
-
 def track_positions(design, layer, axis):
     """Coordinates of a layer's tracks across the given axis (X: vertical tracks)"""
     positions = []
@@ -78,13 +67,15 @@ def track_positions(design, layer, axis):
     return sorted(set(positions))
 
 
-def wire_anchor(design, lef, entry, statements, nodes, target, layers):
+def wire_anchor(design, lef, entry, statements, nodes, target, layers, candidates, keep=None):
     """A point on one of the net's own wires, on the routing layers, where a gap can be cut for a
     stand-in pin: the held wire ends short of it on both sides, so the branch that the router brings to
     the stand-in pin lands on the wire once the gap is closed again"""
     widths = net_widths(design, entry)
+    keep = ANCHOR_KEEP if keep is None else keep
     best = None
-    for number, statement in enumerate(statements):
+    for number in candidates:
+        statement = statements[number]
         shapes = statement_shapes(statement, lef, design.vias, widths)
         if len(shapes) != 1 or shapes[0][0] != "wire" or shapes[0][1] not in layers:
             continue
@@ -97,7 +88,7 @@ def wire_anchor(design, lef, entry, statements, nodes, target, layers):
             continue
         along = 0 if horizontal else 1
         low, high = rect[along], rect[along + 2]
-        reach = ANCHOR_HALF + ANCHOR_GAP + ANCHOR_KEEP
+        reach = ANCHOR_HALF + ANCHOR_GAP + keep
         if high - low < 2 * reach:
             continue
         across = (rect[1] + rect[3]) // 2 if horizontal else (rect[0] + rect[2]) // 2
@@ -122,6 +113,8 @@ def wire_anchor(design, lef, entry, statements, nodes, target, layers):
         if best is None or cost < best[0]:
             pieces = []
             for first, last in ((low, gap[along]), (gap[along + 2], high)):
+                if last - first <= width:
+                    continue
                 if horizontal:
                     pieces.append(f"      NEW {layer} ( {first + half} {across} ) ( {last - half} * )")
                 else:
@@ -130,21 +123,6 @@ def wire_anchor(design, lef, entry, statements, nodes, target, layers):
                    else (-half, -ANCHOR_HALF, half, ANCHOR_HALF))
             best = (cost, number, layer, point, pin, pieces)
     return best
-
-
-def check_joined(design, lef, name, statements, nodes, pins):
-    """Fail unless the wiring joins every pin and no wire floats"""
-    pin_nodes = [pin_shapes(design, lef, owner, pin) for owner, pin in pins]
-    groups = components_of(nodes + pin_nodes, lef)
-    with_pins = [group for group in groups if any(number >= len(nodes) for number in group)]
-    floating = [group for group in groups if all(number < len(nodes) for number in group)]
-    if len(with_pins) > 1:
-        parts = [sorted("/".join(pins[number - len(nodes)]) for number in group if number >= len(nodes))
-                 for group in with_pins]
-        fail(f"net {name} falls apart into {len(with_pins)} parts: " + " | ".join(" ".join(part) for part in parts))
-    if floating:
-        pieces = [statements[number].strip() for group in floating for number in group]
-        fail(f"net {name} keeps {len(pieces)} wire pieces joined to no pin, first: {pieces[0]}")
 
 
 def main():
@@ -202,29 +180,52 @@ def main():
     # Take each leaving pin's landing wiring off its old net
     changed = {}
     removed = {}
+    floating = {}
     stubs = []
+    changeable = layers_between(lef, args.bottom, args.top)
     for name in sorted(leaving):
         entry = nets[name]
         statements = entry.routing()
-        nodes = statement_nodes(design, lef, entry, statements)
-        cut = landing(design, lef, nodes, leaving[name])
-        kept = [number for number in range(len(statements)) if number not in cut]
-        pins = [terminal for terminal in entry.pins if terminal not in leaving[name]]
-        if kept:
-            check_joined(design, lef, name, [statements[number] for number in kept],
-                         [nodes[number] for number in kept], pins)
+        loads = [terminal for terminal in entry.pins if terminal not in leaving[name] and is_load(design, lef, *terminal)]
+        trim = bool(loads) or name in gaining
+        cut, kept_floating, pins, parts = departure(design, lef, entry, leaving[name], changeable, trim)
+        if parts:
+            fail(f"net {name} falls apart into {len(parts)} parts once {len(leaving[name])} pins leave: "
+                 + " | ".join(" ".join("/".join(terminal) for terminal in part) for part in parts))
         removed[name] = [statements[number] for number in sorted(cut)]
-        changed[name] = (pins, [statements[number] for number in kept])
+        changed[name] = (pins, [statement for number, statement in enumerate(statements) if number not in cut])
+        if kept_floating:
+            position = {number: index for index, number in
+                        enumerate(number for number in range(len(statements)) if number not in cut)}
+            floating[name] = [[position[number] for number in group] for group in kept_floating]
+            say(f"spare connect: {name} keeps {len(kept_floating)} pieces that reach above {args.top} and "
+                f"now join no pin; each is routed back to the net")
         loads = [terminal for terminal in pins if is_load(design, lef, *terminal)]
         if not loads and name not in gaining:
             stubs.append(name)
         say(f"spare connect: {name} loses {len(leaving[name])} pins, {len(cut)} routing statements removed, "
             f"{len(pins)} pins left" + (", no load left, wire kept as a stub" if name in stubs else ""))
 
-    # Plan the routes: branches of routed nets, and whole nets
+    # Plan the routes: branches of routed nets, pieces routed back to their nets, and whole nets. A branch
+    # ends on a stand-in pin in a gap cut into one of its net's own wires in the scratch layout.
     jobs = []
     bare = {}
-    stand_in = {}
+    cuts = {}
+    stand_ins = []
+
+    def stand_in(name, statements, nodes, target, candidates, keep=None):
+        taken = cuts.get(name, {})
+        found = wire_anchor(design, lef, nets[name], statements, nodes, target, layers,
+                            [number for number in candidates if number not in taken], keep)
+        if not found:
+            return None
+        _, number, layer, point, pin, pieces = found
+        pin_name = f"spare_route_stand_in_{len(stand_ins)}"
+        cuts.setdefault(name, {})[number] = pieces
+        stand_ins.append((pin_name, layer, point, pin))
+        say(f"spare connect: {name}: stand-in pin on its {layer} wire at {point}")
+        return ["PIN", pin_name], {"layer": layer, "point": list(point), "statement": statements[number]}
+
     for name in sorted(gaining):
         new_pins = gaining[name]
         if name in nets:
@@ -235,22 +236,22 @@ def main():
                 target = (sum(x for x, _ in new_centres) // len(new_centres),
                           sum(y for _, y in new_centres) // len(new_centres))
                 nodes = statement_nodes(design, lef, nets[name], statements)
-                route = f"spare_route_branch_{len(jobs)}"
-                job = {"route": route, "net": name, "kind": "branch", "attributes": nets[name].attributes}
-                found = wire_anchor(design, lef, nets[name], statements, nodes, target, layers)
+                island = {number for group in floating.get(name, []) for number in group}
+                job = {"route": f"spare_route_branch_{len(jobs)}", "net": name, "kind": "branch",
+                       "attributes": nets[name].attributes}
+                found = stand_in(name, statements, nodes, target,
+                                 [number for number in range(len(statements)) if number not in island])
                 if found:
-                    _, number, layer, point, pin, pieces = found
-                    stand_in[name] = (number, pieces, f"{route}_anchor", layer, point, pin)
-                    job["anchor"] = ["PIN", f"{route}_anchor"]
-                    job["anchor_wire"] = {"layer": layer, "point": list(point), "statement": statements[number]}
-                    say(f"spare connect: {name} branch anchored on its {layer} wire at {point}")
+                    job["anchor"], job["anchor_wire"] = found
                 else:
                     # The router then sees the anchor pin bare: its landing wiring stays in the layout
                     # but is left out of the held net, which would otherwise short to the branch
                     anchor = min(pins, key=lambda terminal: min(
                         abs(x - ax) + abs(y - ay) for ax, ay in [centre(pin_shapes(design, lef, *terminal))]
                         for x, y in new_centres))
-                    bare[name] = sorted(landing(design, lef, nodes, [anchor]))
+                    for number in landing(design, lef, nodes, [anchor]):
+                        cuts.setdefault(name, {})[number] = []
+                    bare[name] = [statements[number] for number in sorted(landing(design, lef, nodes, [anchor]))]
                     job["anchor"] = list(anchor)
                     say(f"spare connect: {name} has no free wire on {'/'.join(layers)}, "
                         f"branch anchored on pin {'/'.join(anchor)}")
@@ -267,6 +268,29 @@ def main():
             jobs.append({"route": name, "net": name, "kind": "new",
                          "pins": [list(terminal) for terminal in new_pins], "anchor": None,
                          "attributes": "+ USE SIGNAL"})
+
+    # Route each floating piece back: a stand-in pin on the net's main wiring, another on the piece
+    for name in sorted(floating):
+        statements = changed[name][1]
+        nodes = statement_nodes(design, lef, nets[name], statements)
+        islands = floating[name]
+        for island in islands:
+            others = {number for group in islands for number in group}
+            xs = [value for number in island for _, rect in nodes[number] for value in (rect[0], rect[2])]
+            ys = [value for number in island for _, rect in nodes[number] for value in (rect[1], rect[3])]
+            middle = ((min(xs) + max(xs)) // 2, (min(ys) + max(ys)) // 2)
+            main_end = stand_in(name, statements, nodes, middle,
+                                [number for number in range(len(statements)) if number not in others])
+            if not main_end:
+                fail(f"net {name}: no free wire on {'/'.join(layers)} to join a floating piece to")
+            piece_end = stand_in(name, statements, nodes, tuple(main_end[1]["point"]), island, keep=0)
+            if not piece_end:
+                fail(f"net {name}: the floating piece at {middle} has no wire on {'/'.join(layers)} "
+                     f"long enough for a stand-in pin: {statements[island[0]].strip()}")
+            jobs.append({"route": f"spare_route_rejoin_{len(jobs)}", "net": name, "kind": "rejoin",
+                         "attributes": nets[name].attributes, "pins": [main_end[0], piece_end[0]],
+                         "anchor": main_end[0], "anchor_wire": main_end[1], "piece_wire": piece_end[1]})
+
     for job in jobs:
         if len(job["pins"]) < 2:
             say(f"spare connect: {job['net']} has a single pin and needs no route")
@@ -278,13 +302,13 @@ def main():
     def write(path, scratch):
         start_line, end_line = design.sections["NETS"]
         out = design.lines[:start_line]
-        if scratch and stand_in:
+        if scratch and stand_ins:
             pins_start, pins_end = design.sections["PINS"]
             count_pins = int(design.lines[pins_start].split()[1])
+            owner = {tuple(terminal): job["route"] for job in jobs for terminal in job["pins"]}
             added = []
-            for name, (_, _, pin_name, layer, point, rect) in sorted(stand_in.items()):
-                route = pin_name[:-len("_anchor")]
-                added.append(f"    - {pin_name} + NET {route} + DIRECTION INPUT + USE SIGNAL\n"
+            for pin_name, layer, point, rect in stand_ins:
+                added.append(f"    - {pin_name} + NET {owner[('PIN', pin_name)]} + DIRECTION INPUT + USE SIGNAL\n"
                              f"      + PORT\n        + LAYER {layer} ( {rect[0]} {rect[1]} ) ( {rect[2]} {rect[3]} )\n"
                              f"        + FIXED ( {point[0]} {point[1]} ) N ;\n")
             out = (design.lines[:pins_start] + [f"PINS {count_pins + len(added)} ;\n"]
@@ -298,17 +322,19 @@ def main():
                 count += 1
                 continue
             pins, statements = changed[name]
-            job = next((job for job in jobs if job["net"] == name and job["kind"] == "branch"), None)
-            if scratch and job:
-                held = [terminal for terminal in pins if list(terminal) not in job["pins"]]
-                kept = [statement for number, statement in enumerate(statements) if number not in bare.get(name, [])]
-                if name in stand_in:
-                    number, pieces = stand_in[name][:2]
-                    kept = statements[:number] + pieces + statements[number + 1:]
+            own = [job for job in jobs if job["net"] == name and job["kind"] in ("branch", "rejoin")]
+            if scratch and own:
+                routed_pins = [tuple(terminal) for job in own for terminal in job["pins"]]
+                held = [terminal for terminal in pins if terminal not in routed_pins]
+                kept = []
+                for number, statement in enumerate(statements):
+                    kept.extend(cuts.get(name, {}).get(number, [statement]))
                 body.extend(net_text(name, held, entry.attributes, kept))
-                body.extend(net_text(job["route"], [tuple(terminal) for terminal in job["pins"]],
-                                     entry.attributes, []))
-                count += 2
+                count += 1
+                for job in own:
+                    body.extend(net_text(job["route"], [tuple(terminal) for terminal in job["pins"]],
+                                         entry.attributes, []))
+                    count += 1
             else:
                 body.extend(net_text(name, pins, entry.attributes, statements))
                 count += 1
@@ -328,8 +354,10 @@ def main():
     write(args.edited, False)
     write(args.scratch, True)
     plan = {"start": args.def_path, "list": args.list, "moved": moved, "unchanged": unchanged,
-            "removed": removed, "anchor_landing": {name: [changed[name][1][number] for number in numbers]
-                                                          for name, numbers in bare.items()}, "stubs": stubs, "jobs": [job for job in jobs if len(job["pins"]) >= 2]}
+            "removed": removed, "anchor_landing": bare, "stubs": stubs,
+            "floating": {name: [[changed[name][1][number] for number in group] for group in groups]
+                         for name, groups in floating.items()},
+            "jobs": [job for job in jobs if len(job["pins"]) >= 2]}
     with open(args.plan, "w") as handle:
         json.dump(plan, handle, indent=1)
     with open(os.path.splitext(args.plan)[0] + ".nets", "w") as handle:

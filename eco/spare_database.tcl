@@ -19,6 +19,37 @@ proc lines_of {path} {
   return [split $text "\n"]
 }
 
+# Check every net's wiring for opens, rings and overlaps. A net that lost a pin keeps the wire that
+# reached it, so its dead ends are expected; its joins were checked by shape before.
+set lost [dict create]
+foreach name [lines_of $::env(SPARE_DB_LOST)] {
+  dict set lost $name 1
+}
+tee -quiet -variable wiring {check_wiring -verbose}
+if {![regexp {check_wiring: (\d+) faults} $wiring -> faults]} {
+  stop "check_wiring gave no count"
+}
+set expected 0
+set listed 0
+foreach line [split $wiring "\n"] {
+  if {![regexp {^(\w+) (\S+) (\S+) \(} $line -> kind name layer]} {
+    continue
+  }
+  incr listed
+  if {$kind eq "DeadEnd" && [dict exists $lost $name]} {
+    incr expected
+  } else {
+    puts "spare database: $line"
+  }
+}
+if {$listed != $faults} {
+  stop "check_wiring counted $faults faults and listed $listed"
+}
+if {$faults > $expected} {
+  stop "[expr {$faults - $expected}] wiring faults"
+}
+puts "spare database: wiring whole, $expected dead ends on the [dict size $lost] nets that lost pins"
+
 # Check the rules around each net's changes
 set drc_report $::env(SPARE_DB_REPORTS)/spare_route_final_drc.rpt
 set boxes [lines_of $::env(SPARE_DB_REGION)]
@@ -56,34 +87,3 @@ foreach lib [[ord::get_db] getLibs] {
   }
 }
 write_verilog -remove_cells $physical $out/vanth_stb.v
-
-# Check every net's wiring for opens, rings and overlaps. A net that lost a pin keeps the wire that
-# reached it, so its dead ends are expected; its joins were checked by shape before.
-set lost [dict create]
-foreach name [lines_of $::env(SPARE_DB_LOST)] {
-  dict set lost $name 1
-}
-tee -quiet -variable wiring {check_wiring -verbose}
-if {![regexp {check_wiring: (\d+) faults} $wiring -> faults]} {
-  stop "check_wiring gave no count"
-}
-set expected 0
-set listed 0
-foreach line [split $wiring "\n"] {
-  if {![regexp {^(\w+) (\S+) (\S+) \(} $line -> kind name layer]} {
-    continue
-  }
-  incr listed
-  if {$kind eq "DeadEnd" && [dict exists $lost $name]} {
-    incr expected
-  } else {
-    puts "spare database: $line"
-  }
-}
-if {$listed != $faults} {
-  stop "check_wiring counted $faults faults and listed $listed"
-}
-if {$faults > $expected} {
-  stop "[expr {$faults - $expected}] wiring faults"
-}
-puts "spare database: wiring whole, $expected dead ends on the [dict size $lost] nets that lost pins"

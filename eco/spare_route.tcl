@@ -84,16 +84,36 @@ detailed_route -output_drc $::env(SPARE_ROUTE_REPORTS)/spare_route_drc.rpt -bott
   -top_routing_layer $top -droute_end_iter 64 -verbose 1 -skip_antennas -no_timing
 puts "spare route: routed in [expr {[clock seconds] - $started}] s"
 
-# Stop on any violation the router reports
-if {![file exists $::env(SPARE_ROUTE_REPORTS)/spare_route_drc.rpt]} {
+# Stop on any violation the router reports on a routed net. Violations between held nets alone belong to
+# the scratch layout (the gaps cut for stand-in pins, wiring taken off moved pins); the rule check on the
+# spliced layout judges those places again.
+set drc_report $::env(SPARE_ROUTE_REPORTS)/spare_route_drc.rpt
+if {![file exists $drc_report]} {
   stop "the router wrote no violation report"
 }
-set handle [open $::env(SPARE_ROUTE_REPORTS)/spare_route_drc.rpt]
-set violations [regexp -all -line {^\s*violation type} [read $handle]]
+set handle [open $drc_report]
+set held_only 0
+set violations 0
+foreach marker [lrange [split [read $handle] "\n"] 0 end] {
+  if {[regexp {^\s*srcs:(.*)$} $marker -> sources]} {
+    set mine 0
+    foreach source [regexp -all -inline {net:\S+} $sources] {
+      if {[dict exists $routed [string range $source 4 end]]} {
+        set mine 1
+      }
+    }
+    if {$mine} {
+      incr violations
+    } else {
+      incr held_only
+    }
+  }
+}
 close $handle
 if {$violations > 0} {
-  stop "$violations routing violations, see spare_route_drc.rpt"
+  stop "$violations routing violations on routed nets, see $drc_report"
 }
+puts "spare route: no violation on the routed nets, $held_only between held nets alone"
 
 # Allowed layers: the routing range, the pin layer below it and the cuts between
 set allowed [dict create]

@@ -49,7 +49,7 @@ def main():
         target = nets.get(job["net"])
         if target is None:
             fail(f"edited layout has no net {job['net']}")
-        if job["kind"] == "branch":
+        if job["kind"] in ("branch", "rejoin"):
             # Leave out the branch's wire and patches on the stand-in pin, which lie on the net's own
             # wire once its gap is closed
             vias = {**edited.vias, **routed.vias}
@@ -66,7 +66,7 @@ def main():
             if len(kept) < len(statements):
                 say(f"spare splice: {job['net']}: {len(statements) - len(kept)} statements on its own wire left out")
             statements = kept
-            spliced[job["net"]] = target.routing() + statements
+            spliced[job["net"]] = spliced.get(job["net"], target.routing()) + statements
         elif target.routing():
             fail(f"net {job['net']} is to be routed whole but has wiring")
         else:
