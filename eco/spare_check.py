@@ -233,7 +233,8 @@ def main():
     note(f"start:  {args.start}")
     note(f"result: {args.final}")
     note(f"list:   {args.list} ({len(rows)} rows, {len(moves)} pins moved)")
-    note(f"routing layers: {args.bottom} to {args.top}; layers that may change: {' '.join(sorted(allowed, key=lef.layer_order.index))}")
+    may_change = " ".join(sorted(allowed, key=lef.layer_order.index))
+    note(f"routing layers: {args.bottom} to {args.top}; layers that may change: {may_change}")
     if args.route_log and os.path.isfile(args.route_log):
         for line in open(args.route_log):
             if line.startswith("spare route:"):

@@ -6,14 +6,14 @@ import json
 import os
 import time
 
+from def_layout import (Def, centre, departure, fail, is_load, landing, layers_between, net_text, net_widths,
+                        pin_shapes, read_lef, say, statement_shapes, touching)
+
 # Stand-in pin on a held wire: half its length, the gap left on each side, and the wire kept beyond
 ANCHOR_HALF = 18
 ANCHOR_GAP = 72
 ANCHOR_KEEP = 54
 TRACK_CACHE = {}
-
-from def_layout import (Def, centre, departure, fail, is_load, landing, layers_between, net_text, net_widths,
-                        pin_shapes, read_lef, say, statement_shapes, touching)
 
 
 def read_list(path, design):
@@ -177,7 +177,7 @@ def main():
     for instance, pin, net in unchanged:
         say(f"spare connect: {instance}/{pin} is already on {net}")
 
-    # Take each leaving pin's landing wiring off its old net
+    # Take each leaving pin's wiring off its old net, with the dead ends behind it
     changed = {}
     removed = {}
     floating = {}
@@ -186,7 +186,8 @@ def main():
     for name in sorted(leaving):
         entry = nets[name]
         statements = entry.routing()
-        loads = [terminal for terminal in entry.pins if terminal not in leaving[name] and is_load(design, lef, *terminal)]
+        loads = [terminal for terminal in entry.pins
+                 if terminal not in leaving[name] and is_load(design, lef, *terminal)]
         trim = bool(loads) or name in gaining
         cut, kept_floating, pins, parts = departure(design, lef, entry, leaving[name], changeable, trim)
         if parts:
