@@ -263,3 +263,13 @@ passed wherever it ran). Area is the standard-cell area in um2.
      - 16 gcell edges at global route, cleared in detailed routing
      - 0
      - 8,865
+   * - 25 (run 25 record)
+     - c1527ef, on the layout of run 24
+     - spare cells connected and routed on M2 and M3 from two test lists,
+       checked against 2.0, extracted and streamed; no timing run
+     - not run
+     - not run
+     - not run
+     - 0
+     - 0
+     - 8,865 (no cell changed)
