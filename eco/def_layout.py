@@ -544,12 +544,13 @@ def landing(design, lef, nodes, terminals):
     return found
 
 
-def departure(design, lef, entry, terminals, changeable, trim=True):
+def departure(design, lef, entry, terminals, changeable, trim=True, gains=False):
     """What goes with pins that leave a net: the statements that land on them, then with trim the dead
     ends that this leaves, back to where the net still needs its wire, and any piece then joined to no
     remaining pin that lies wholly on the changeable layers. A piece that reaches another layer stays.
     Returns the statement numbers removed, the floating pieces kept, the pins left and, where the rest
-    falls apart, its parts."""
+    falls apart, its parts. A net that keeps a single pin and gains others loses all its wire on the
+    changeable layers, to be routed whole."""
     statements = entry.routing()
     widths = net_widths(design, entry)
     nodes = [[(layer, rect) for _, layer, rect in statement_shapes(statement, lef, design.vias, widths)]
@@ -587,11 +588,23 @@ def departure(design, lef, entry, terminals, changeable, trim=True):
                        if lef.layers.get(layer_a, {}).get("type") == "ROUTING"):
                     neighbours[group_a].add(group_b)
                     neighbours[group_b].add(group_a)
+        def touch_layers(first, second):
+            return {layer_a for layer_a, rect_a in nodes[first] for layer_b, rect_b in nodes[second]
+                    if layer_a == layer_b and touching(rect_a, rect_b)
+                    and lef.layers.get(layer_a, {}).get("type") == "ROUTING"}
+
         base_parts = len(split([number for number in range(len(statements)) if number not in removed])[0])
         frontier = sorted({other for number in removed for other in neighbours[number]} - removed)
         while frontier:
             number = frontier.pop(0)
             if number in removed or not movable(number):
+                continue
+            # Stop short of the last wire that a piece on another layer lands on, so that it keeps some
+            if any(not movable(other) and not any(
+                    third not in removed and third != number and touch_layers(other, third) & layers
+                    for third in neighbours[other])
+                   for other in neighbours[number] if other not in removed
+                   for layers in [touch_layers(number, other)]):
                 continue
             kept = [other for other in range(len(statements)) if other not in removed and other != number]
             parts, floating = split(kept)
@@ -604,6 +617,9 @@ def departure(design, lef, entry, terminals, changeable, trim=True):
             frontier.extend(sorted(neighbours[number] - removed))
 
     kept = [number for number in range(len(statements)) if number not in removed]
+    if gains and len(pins) == 1 and all({layer for layer, _ in nodes[number]} <= changeable for number in kept):
+        removed.update(kept)
+        kept = []
     parts, floating_groups = split(kept)
     floating = []
     for numbers in floating_groups:

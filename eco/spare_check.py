@@ -129,24 +129,26 @@ def main():
             fail(f"net {name} changed its attributes to {entry.attributes}")
         old = Counter(normal(statement) for statement in old_entry.routing()) if old_entry else Counter()
         new = Counter(normal(statement) for statement in entry.routing())
-        removed = list((old - new).elements())
-        added = list((new - old).elements())
         left = [terminal for terminal, source, _ in moves if source == name]
+        gains = any(target == name for _, _, target in moves)
         kept_floating = []
+        expected_removal = Counter()
         if left:
-            loads = [terminal for terminal in old_entry.pins if terminal not in left and is_load(start, lef, *terminal)]
-            trim = bool(loads) or any(target == name for _, _, target in moves)
-            numbers, kept_floating, _, _ = departure(start, lef, old_entry, left, allowed, trim)
+            loads = [terminal for terminal in old_entry.pins
+                     if terminal not in left and is_load(start, lef, *terminal)]
+            numbers, kept_floating, _, _ = departure(start, lef, old_entry, left, allowed, bool(loads) or gains,
+                                                     gains)
             statements = old_entry.routing()
             expected_removal = Counter(normal(statements[number]) for number in numbers)
             kept_floating = [{normal(statements[number]) for number in group} for group in kept_floating]
-        else:
-            expected_removal = Counter()
-        if Counter(removed) != expected_removal:
-            extra = list((Counter(removed) - expected_removal).elements())
-            missing = list((expected_removal - Counter(removed)).elements())
-            fail(f"net {name} lost wiring other than what went with its departed pins: "
-                 + (f"removed {extra[0]}" if extra else f"kept {missing[0]}"))
+
+        # What stays of the start's wiring must all be there; the rest of the net is new
+        staying = old - expected_removal
+        missing = list((staying - new).elements())
+        if missing:
+            fail(f"net {name} lost wiring other than what went with its departed pins: {missing[0]}")
+        removed = list(expected_removal.elements())
+        added = list((new - staying).elements())
         for statement, shapes in zip(removed, shapes_of(start, lef, old_entry, removed) if removed else []):
             for _, layer, rect in shapes:
                 removed_by_layer[layer] += 1

@@ -189,7 +189,8 @@ def main():
         loads = [terminal for terminal in entry.pins
                  if terminal not in leaving[name] and is_load(design, lef, *terminal)]
         trim = bool(loads) or name in gaining
-        cut, kept_floating, pins, parts = departure(design, lef, entry, leaving[name], changeable, trim)
+        cut, kept_floating, pins, parts = departure(design, lef, entry, leaving[name], changeable, trim,
+                                                    name in gaining)
         if parts:
             fail(f"net {name} falls apart into {len(parts)} parts once {len(leaving[name])} pins leave: "
                  + " | ".join(" ".join("/".join(terminal) for terminal in part) for part in parts))

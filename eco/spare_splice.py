@@ -51,12 +51,15 @@ def main():
             fail(f"edited layout has no net {job['net']}")
         if job["kind"] in ("branch", "rejoin"):
             # Leave out the branch's wire and patches on the stand-in pin, which lie on the net's own
-            # wire once its gap is closed
+            # wire once its gap is closed, and any via that the net already has
             vias = {**edited.vias, **routed.vias}
             held = [shape for statement in target.routing()
                     for shape in statement_shapes(statement, lef, vias, net_widths(edited, target))]
             kept = []
+            present = {statement.strip().replace("+ ROUTED ", "NEW ", 1) for statement in target.routing()}
             for statement in statements:
+                if statement.strip().replace("+ ROUTED ", "NEW ", 1) in present:
+                    continue
                 shapes = statement_shapes(statement, lef, vias, net_widths(edited, target))
                 if all(kind != "via" and any(layer == held_layer and inside(rect, held_rect)
                                              for _, held_layer, held_rect in held)
