@@ -28,9 +28,11 @@ from a connection list (``instance,pin,net``) in five steps:
    writes ``vanth_stb.{def,v,spef,odb}`` in ``SPARE_ROUTE_OUT``. The GDS is
    then streamed as the flow's final stage does.
 
-The run used a copy of the 2.0 build (final DEF SHA-256 ``181b71df...``)
-and two lists written for the test in ``tests/cases/spare_route/``. The real
-list from the cone patch did not exist yet and was not run.
+The run used a copy of the 2.0 build (final DEF SHA-256 ``181b71df...``),
+two lists written for the test in ``tests/cases/spare_route/`` and the
+cone patch's first list for NO_CAP_FORWARD (40 rows, copied from a build of
+main into ``build/eco/real/connections.csv``). All three ran at commit
+62099bf.
 
 Lists and results
 -----------------
@@ -51,60 +53,75 @@ inputs go to net4322 and net3416.
    * - figure
      - cluster_04_05
      - flop_04_05
+     - cone patch list
    * - pins moved
      - 6
      - 9
+     - 40 (clusters 04_00, 03_05, 04_06, 03_00)
    * - nets created / changed
      - 2 / 4
      - 2 / 6
+     - 11 / 17
    * - nets with the start's exact NETS entry
      - 60,351 of 60,355
      - 60,349 of 60,355
-   * - routed nets (branches, new, joined again)
+     - 60,338 of 60,355
+   * - routed nets (branches, whole, joined again)
      - 4 (2, 2, 0)
      - 8 (5, 2, 1)
+     - 25 (12, 12, 1)
    * - top layer used
+     - M3
      - M3
      - M3
    * - shapes removed (M1, V1, M2, V2, M3)
      - 4, 4, 4, 0, 0
      - 4, 4, 11, 4, 5
+     - 27, 27, 45, 7, 10
    * - wire added on M2 and M3 (um)
      - 2.59, 0.94
      - 21.07, 5.85
+     - 171.28, 223.49
    * - layers changed
+     - M1 V1 M2 V2 M3
      - M1 V1 M2 V2 M3
      - M1 V1 M2 V2 M3
    * - router violations on routed nets
      - 0
      - 0
+     - 0
    * - rule check around the changes
      - 0 in 6 boxes
      - 0 in 8 boxes
-   * - wiring check
-     - whole, 6 dead ends on the stub
-     - whole, 13 dead ends on the 2 nets that lost pins
+     - 0 in 28 boxes
+   * - wiring check: dead ends on nets that lost pins
+     - 6 (the stub _032138_)
+     - 21
+     - 23
    * - route step (detailed route alone)
-     - 13 to 15 s (11.6 s)
-     - 15 s (11.1 s)
+     - 15 s (11.9 s)
+     - 14 s (12.2 s)
+     - 12 s (9.9 s)
    * - whole make spare-route
-     - 1 min 25 s to 1 min 40 s
-     - 1 min 27 s
+     - 1 min 23 s
+     - 1 min 33 s
+     - 1 min 51 s
 
 COMPONENTS, PINS, SPECIALNETS, ROWS, TRACKS and the other sections outside
 NETS and VIAS are the start's text in both results, and the router added no
-via definition. Extraction took 18 to 21 s of the last step. An XOR of the
-flop case's GDS with 2.0's differs only on M2 (27 polygons, 6.48 um2) and
-M3 (23 polygons, 1.74 um2), with 46 more via instances and the same cells.
+via definition. Extraction took 16 to 21 s of the last step. An XOR of the
+GDS with 2.0's differs only on M2 and M3, with more via instances and the
+same cells: 27 and 23 polygons and 46 vias for flop_04_05, 144 and 123
+polygons (49.3 and 64.8 um2) and 252 vias for the cone patch's list.
 
 .. code-block:: text
 
-   spare route: 60355 nets held as special wiring (1481299 shapes), 8 nets to route, 2 s
+   spare route: 60354 nets held as special wiring (1481268 shapes), 25 nets to route, 1 s
    spare route: no violation on the routed nets, 3 between held nets alone
-   spare route: 8 nets routed on M2 to M3, 15 s
-   spare database: wiring whole, 13 dead ends on the 2 nets that lost pins
-   spare database: no rule violation in the 8 boxes around the changes
+   spare route: 25 nets routed on M2 to M3, 12 s
    PASS  every change is one the list asks for
+   spare database: wiring whole, 23 dead ends on the 8 nets that lost pins
+   spare database: no rule violation in the 28 boxes around the changes
 
 What failed on the way
 ----------------------
@@ -120,7 +137,7 @@ work either, because the router routed both nets anew on M2 and M3 (164
 and 154 of about 215 statements replaced), and with no top layer it used
 M5. The stand-in pin in a gap of the net's own M2 or M3 wire routed both
 branches with no violation. The anchor on a pin is kept as a fallback for
-a net with no such wire and was not exercised after this.
+a net with no such wire.
 
 In the first flop run the scan input's M2 pin took its whole M2 wire with
 it and left a lone via, which broke the minimum area rule, so dead ends are
@@ -132,6 +149,17 @@ joined part of the tie net (up to M4) to the rest, so that part floated once
 they left. Extraction refuses floating metal (RCX-0577), and removing it
 would change M4, so the step routes the piece back to its net between two
 stand-in pins (spare_route_rejoin_7, on M2 and M3).
+
+The cone patch's list failed twice before it passed. net2417 keeps only its
+driver and gains the OA21's input; the trim left the driver's via, the
+router put its own via on the same spot, and the wiring check found the
+overlap. Such a net is now routed whole. Trimming net4218 then took the last
+M3 and M2 from under a via to M4 and left a lone M3 (18 by 34 nm), then a
+lone M2 via enclosure (28 by 18 nm), under the minimum area, which the rule
+check around the changes found. The trim now stops at the last wire that a
+via to an upper layer lands on. net _014297_ had no free M2 or M3 wire for
+a stand-in pin, and its branch ran from the pin of u_load1.match_cap on the
+anchor-pin fallback without a violation.
 
 Planted faults
 --------------
@@ -146,7 +174,11 @@ tie via too many removed (in the check), a via removed from an unlisted net
 Not checked
 -----------
 
-Timing, sign-off and LVS were not run on either result, and the real list
-was not tried. The router ran with ``-skip_antennas``, so antenna rules on
-the new wiring rest on the sign-off check. A spare flop on a clock leaf
-adds a sink to the clock tree, which a frozen clock tree comparison counts.
+Timing, sign-off and LVS were not run on any result. The router ran with
+``-skip_antennas``, so antenna rules on the new wiring rest on the sign-off
+check. The spare flop of the cone patch's list joins the clock leaf
+clknet_0__011432_ (CLK pins of u_cfg), which adds a sink that a frozen
+clock tree comparison counts. Violations between held nets alone in the
+scratch layout (3 on the cone patch's list) are not judged by the route
+step; the rule check covers the boxes around the changes with a 2 um
+margin, not the whole die.

@@ -264,8 +264,9 @@ passed wherever it ran). Area is the standard-cell area in um2.
      - 0
      - 8,865
    * - 25 (run 25 record)
-     - c1527ef, on the layout of run 24
-     - spare cells connected and routed on M2 and M3 from two test lists,
+     - 62099bf, on the layout of run 24
+     - spare cells connected and routed on M2 and M3 from two test lists
+       and the cone patch's list,
        checked against 2.0, extracted and streamed; no timing run
      - not run
      - not run
