@@ -560,8 +560,9 @@ router runs, so no neighbour moves. The routes run on M2 and M3 with vias V1
 and V2, and each new or cut pin contact changes a V1 via and its M1 landing.
 A change therefore alters five layers, M1, V1, M2, V2 and M3, and costs five
 masks, counted as one per layer. Every base layer, V0, M4 to M9, the vias V3
-to V9 and Pad stay as drawn, and the router tries M4 only if M3 does not route
-the change. A new clock connection is a branch of a leaf net, on M2 and M3, and
+to V9 and Pad stay as drawn. The router is held to M2 and M3, and a change
+that does not route there stops, because M4 would add V3 and M4 to the masks
+and needs a sign-off configuration of its own. A new clock connection is a branch of a leaf net, on M2 and M3, and
 no wire enters the reserved M7 stripes.
 
 A metal-only change adds no cell, so hold is met without new cells. Where a

@@ -638,6 +638,7 @@ def main():
     # New registers: a spare flop beside the register that the RTL puts next to it, on that register's
     # clock leaf and scan enable, put into its scan chain just ahead of it
     register_nets = {}
+    register_drives = {}
     flop_rows = []
     for name in sorted(new_registers):
         master, pins = patched.instances[name]
@@ -670,6 +671,21 @@ def main():
                       f"{len(neighbours)} registers), clock {neighbour_pins['CLK']}, scan enable "
                       f"{neighbour_pins['SE']}, scan input {neighbour_pins['SI']}, ahead of {neighbour} in its chain")
 
+        # The flop's x1 output stays local; logic beyond the bound reads the register through an x2
+        # inverter beside it
+        far_jobs = [job for job in merged.values() if job["kind"] != "register"
+                    and any(leaf[:2] == ("register", name) for leaf, _ in job["ports"])
+                    and distance(job["place"], place) > bound]
+        if far_jobs:
+            inverter = next(master for master in logic_masters if master.startswith("INVx2"))
+            driver, near = take_spare(inverter, place, f"the drive of register {name}")
+            driven = fresh_net()
+            connections.append((driver, "A", output))
+            connections.append((driver, "Y", driven))
+            register_drives[name] = driven
+            report.append(f"register {name}: {inverter} {driver} ({near / units:.1f} um away) drives its value "
+                          f"to {len(far_jobs)} functions beyond {args.bound:.1f} um")
+
     mapped_count = defaultdict(int)
     for index, job in enumerate(merged.values()):
         kind, pins, place = job["kind"], job["pins"], job["place"]
@@ -689,6 +705,9 @@ def main():
                 spare_cell = cells[whole.instances[spare][0]]
                 patched_cell = cells[patched.instances[leaf[1]][0]]
                 leaf_inverted = leaf_inverted != (inverted_output(spare_cell, "QN") != inverted_output(patched_cell, leaf[2]))
+                if leaf[1] in register_drives and distance(place, locations[spare]) > bound:
+                    source = register_drives[leaf[1]]
+                    leaf_inverted = not leaf_inverted
             else:
                 source = layout_net(leaf, place)
             ports.append(source)

@@ -50,3 +50,5 @@ SPARE_ROUTE_LIST := $(ECO_PATCH_DIR)/connections.csv
 SPARE_ROUTE_OUT := $(ECO_FINAL)
 SPARE_ROUTE_WORK := $(ECO_BUILD)/spare_route
 SPARE_ROUTE_REPORTS := $(ECO_REPORTS)
+# Held to M2 and M3, the layers that the specification gives a change
+SPARE_ROUTE_TOPS := M3
