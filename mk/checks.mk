@@ -19,7 +19,8 @@ checks: scan-shift four-state rules-report design-figures spare-map clock-report
 
 # Shift a random pattern through all eight chains of the layout's netlist
 scan-shift:
-	python3 tests/scan_shift.py $(CHECK_DEF) --simulator $(GATE_SIMULATOR) --work $(CHECK_WORK)/scan_shift
+	python3 tests/scan_shift.py $(CHECK_DEF) --simulator $(GATE_SIMULATOR) --work $(CHECK_WORK)/scan_shift \
+	  $(if $(SPARE_USE),--spare-use $(SPARE_USE))
 
 # Both resets from an unknown start, on the synthesized and the layout's netlist
 four-state:

@@ -2,6 +2,7 @@
 """Scan shift simulation through every chain."""
 
 import argparse
+import csv
 import os
 import re
 import sys
@@ -17,7 +18,21 @@ SPARE_PREFIX = "spare_"
 EXTRA_CYCLES = 256
 
 
-def trace_chains(netlist):
+def read_use(path):
+    """Spare flops that a change's use list puts into a chain (their SI on a net)."""
+    used = set()
+    if not path:
+        return used
+    if not os.path.isfile(path):
+        fail(f"spare use list {path} not found")
+    with open(path) as handle:
+        for row in csv.DictReader(handle):
+            if row["pin"] == "SI" and not row["net"].startswith(SPARE_PREFIX):
+                used.add(row["instance"])
+    return used
+
+
+def trace_chains(netlist, used=frozenset()):
     """Follow each chain from scan_in[k] to scan_out[k] and return its flops and polarity."""
     instances, assigns = read_instances(netlist)
     say(f"trace: {len(instances)} instances in {netlist}")
@@ -97,16 +112,19 @@ def trace_chains(netlist):
         say(f"trace: chain {k}: {len(flops)} flops, {latches} lockup latches, "
             f"{'inverting' if inverting else 'not inverting'}")
 
-    # Spare flops stay out of the chains, every other scan flop is on one
-    spares = {name for name in scan_flops if name.startswith(SPARE_PREFIX)}
+    # Free spare flops stay out of the chains, every other scan flop is on one, the used spares too
+    spares = {name for name in scan_flops if name.startswith(SPARE_PREFIX)} - set(used)
+    unknown = sorted(set(used) - scan_flops)
+    if unknown:
+        fail(f"trace: the use list names spare flops that the netlist lacks, such as {unknown[:3]}")
     chained = sorted(spares & on_chain)
     if chained:
         fail(f"trace: {len(chained)} spare flops are on a chain, such as {chained[:3]}")
     off_chain = sorted(scan_flops - spares - on_chain)
     if off_chain:
         fail(f"trace: {len(off_chain)} scan flops are on no chain, such as {off_chain[:3]}")
-    say(f"trace: all {len(scan_flops) - len(spares)} scan flops are on the {CHAINS} chains, "
-        f"{len(spares)} spare flops on none")
+    say(f"trace: all {len(scan_flops) - len(spares)} scan flops are on the {CHAINS} chains "
+        f"({len(used)} used spare flops among them), {len(spares)} free spare flops on none")
     return chains
 
 
@@ -115,6 +133,7 @@ def main():
     parser.add_argument("design", help="scan-inserted netlist (.v) or layout (.def)")
     parser.add_argument("--simulator", required=True, help="command that runs a file list and a top")
     parser.add_argument("--work", default="build/checks/scan_shift", help="folder for the run")
+    parser.add_argument("--spare-use", help="use list of a change's spares, whose flops must be on a chain")
     args = parser.parse_args()
 
     work = os.path.abspath(args.work)
@@ -125,7 +144,7 @@ def main():
             fail(f"input {path} not found")
 
     netlist = prepare_netlist(args.design, work)
-    chains = trace_chains(netlist)
+    chains = trace_chains(netlist, read_use(args.spare_use))
     lengths = [len(flops) for flops, _, _ in chains]
     if min(lengths) == 0:
         fail("trace: a chain holds no flop")
