@@ -12,6 +12,9 @@ SPARE_SETTINGS := flow/spare_cells.tcl
 SPECIFICATION := doc/plan.rst
 START_DEF := flow/vanth_stb_start.def
 SPARE_MAP ?= $(REPORT_DIR)/spare_map.csv
+# Use list of a metal-only change (instance,pin,net for every pin of each spare that it uses). Empty for a
+# layout whose spares are all free.
+SPARE_USE ?=
 
 .PHONY: checks scan-shift four-state rules-report design-figures spare-map clock-report power-report
 
@@ -34,12 +37,14 @@ rules-report:
 design-figures:
 	$(OPENROAD) -no_init -python -exit scripts/design_figures.py --def $(CHECK_DEF) --netlist $(CHECK_SYNTH) \
 	  --liberty $(SLOW_LIBS) --sdc $(FUNC_SDC) $(if $(CHECK_SPEF),--spef $(CHECK_SPEF)) --start $(START_DEF) \
-	  --spare-settings $(SPARE_SETTINGS) --specification $(SPECIFICATION) --report $(REPORT_DIR)/design_figures.txt
+	  --spare-settings $(SPARE_SETTINGS) --specification $(SPECIFICATION) $(if $(SPARE_USE),--use $(SPARE_USE)) \
+	  --report $(REPORT_DIR)/design_figures.txt
 
-# Map of the spare cells, which stops on a spare without its tie or left on logic
+# Map of the spare cells, which stops on a spare without its tie or left on logic, unless the use list
+# names the spare and its nets
 spare-map:
 	$(OPENROAD) -no_init -python -exit scripts/spare_map.py --def $(CHECK_DEF) --settings $(SPARE_SETTINGS) \
-	  --output $(SPARE_MAP)
+	  $(if $(SPARE_USE),--use $(SPARE_USE)) --output $(SPARE_MAP)
 
 # Routed layout of the flow, its netlist and parasitics, and the kit's LEF for a DEF
 LAYOUT_DB ?= $(FLOW_RESULTS)/6_final.odb

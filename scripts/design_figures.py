@@ -11,7 +11,8 @@ import numpy
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from layout_db import BUFFER, CELL_LEFS, PHYSICAL_ONLY, TECH_LEF, clock_nets, micron, read_layout, say
-from spare_cells import TIE_KIND, centre, check_ties, classify, count_kinds, find_clusters, read_settings
+from spare_cells import (TIE_KIND, centre, check_ties, classify, count_kinds, find_clusters, read_settings,
+                         read_use_list, used_spares)
 
 ASPECT = 1.3
 ASPECT_TOLERANCE = 0.005
@@ -197,6 +198,15 @@ def port_registers(block):
     return found
 
 
+def nearest_spare(logic, spares):
+    """Largest Manhattan distance from a logic cell to its nearest spare, and that cell's index."""
+    nearest = numpy.full(len(logic), numpy.inf)
+    for x, y in spares:
+        numpy.minimum(nearest, numpy.abs(logic[:, 0] - x) + numpy.abs(logic[:, 1] - y), out=nearest)
+    worst = int(numpy.argmax(nearest))
+    return nearest[worst], worst
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True, help="final DEF")
@@ -207,6 +217,7 @@ def main():
     parser.add_argument("--spare-settings", required=True, help="spare-cell settings of the flow")
     parser.add_argument("--specification", required=True, help="specification with the spare-cell distance bound")
     parser.add_argument("--start", required=True, help="start layout, whose supply pins the layout keeps")
+    parser.add_argument("--use", help="use list of a change (instance,pin,net for every pin of each used spare)")
     parser.add_argument("--tech-lef", default=TECH_LEF)
     parser.add_argument("--lef", nargs="+", default=CELL_LEFS)
     parser.add_argument("--report", default="build/reports/design_figures.txt")
@@ -217,6 +228,7 @@ def main():
             say(f"FAIL  input {path} not found")
             return 1
     settings = read_settings(args.spare_settings, args.specification)
+    spare_use, use_problems = read_use_list(args.use) if args.use else (None, [])
     tech, design, block = read_layout(args.def_file, args.tech_lef, args.lef, args.liberty)
     units = block.getDbUnitsPerMicron()
 
@@ -288,17 +300,31 @@ def main():
     # Spare count by kind
     clusters, problems = find_clusters(block, settings.masters)
     counts = count_kinds(clusters)
+    used = used_spares(clusters, spare_use)
     for kind in settings.masters:
         wanted = settings.clusters * settings.per_cluster.get(kind, 1)
-        figure(f"spare {kind}", f"{counts[kind]} {settings.masters[kind]} in {len(clusters)} clusters",
-               f"{wanted} ({settings.clusters} clusters x {settings.per_cluster.get(kind, 1)})", counts[kind] == wanted)
+        value = f"{counts[kind]} {settings.masters[kind]} in {len(clusters)} clusters"
+        if spare_use is not None and kind != TIE_KIND:
+            value += f", {counts[kind] - len(used.get(kind, []))} free"
+        figure(f"spare {kind}", value, f"{wanted} ({settings.clusters} clusters x {settings.per_cluster.get(kind, 1)})",
+               counts[kind] == wanted)
+    if spare_use is not None:
+        figure("spares used", f"{sum(len(names) for names in used.values())}"
+               + "".join(f", {len(names)} {kind} ({' '.join(names)})" for kind, names in sorted(used.items())),
+               f"those of {args.use}", None)
 
-    # Spare ties and open outputs
-    problems += check_ties(block, clusters)
+    # Spare ties and open outputs, used spares as listed
+    problems += use_problems + check_ties(block, clusters, spare_use)
     for problem in problems:
         say(f"FAIL  spare: {problem}")
-    figure("spare connections", f"{len(problems)} wrong, first: {problems[0]}" if problems else "all as tied",
-           "inputs on the cluster's tie net, outputs open", not problems)
+    if spare_use is None:
+        figure("spare connections", f"{len(problems)} wrong, first: {problems[0]}" if problems else "all as tied",
+               "inputs on the cluster's tie net, outputs open", not problems)
+    else:
+        figure("spare connections", f"{len(problems)} wrong, first: {problems[0]}" if problems else
+               f"free spares as tied, {sum(len(names) for names in used.values())} used as listed",
+               "free spares' inputs on the cluster's tie net and outputs open, used spares on the listed nets",
+               not problems)
 
     # Largest distance from a logic cell to the nearest spare of each kind
     logic = numpy.array([centre(inst) for inst in classes["logic"]], dtype=float) / units
@@ -312,12 +338,27 @@ def main():
             figure(f"spare distance {kind}", f"{len(logic)} logic cells, {len(spares)} spares", f"at most {bound} um",
                    False)
             continue
-        nearest = numpy.full(len(logic), numpy.inf)
-        for x, y in spares:
-            numpy.minimum(nearest, numpy.abs(logic[:, 0] - x) + numpy.abs(logic[:, 1] - y), out=nearest)
-        worst = int(numpy.argmax(nearest))
-        figure(f"spare distance {kind}", f"{nearest[worst]:.1f} um Manhattan, from {classes['logic'][worst].getName()} "
-               f"at ({logic[worst][0]:.1f}, {logic[worst][1]:.1f})", f"at most {bound:.1f} um", nearest[worst] <= bound)
+        distance, worst = nearest_spare(logic, spares)
+        figure(f"spare distance {kind}", f"{distance:.1f} um Manhattan, from {classes['logic'][worst].getName()} "
+               f"at ({logic[worst][0]:.1f}, {logic[worst][1]:.1f})", f"at most {bound:.1f} um", distance <= bound)
+
+    # Same distance to the spares that a change left free. The bound holds for the grid as placed, so a
+    # used spare may stretch it and the figure is reported only.
+    if spare_use is not None:
+        for kind in settings.masters:
+            if kind == TIE_KIND:
+                continue
+            free = [cluster.cells[kind] for cluster in clusters.values()
+                    if kind in cluster.cells and cluster.cells[kind].getName() not in spare_use]
+            spares = numpy.array([centre(inst) for inst in free], dtype=float).reshape(-1, 2) / units
+            if len(logic) == 0 or len(spares) == 0:
+                figure(f"free spare distance {kind}", f"{len(logic)} logic cells, {len(spares)} free spares", "none",
+                       None)
+                continue
+            distance, worst = nearest_spare(logic, spares)
+            figure(f"free spare distance {kind}", f"{distance:.1f} um Manhattan to {len(spares)} free, from "
+                   f"{classes['logic'][worst].getName()} at ({logic[worst][0]:.1f}, {logic[worst][1]:.1f})",
+                   f"none ({settings.distance[kind]:.1f} um with every spare)", None)
 
     # Scan chains, spare flops left out
     lengths, on_chain = trace_chains(block)
@@ -325,9 +366,19 @@ def main():
     figure("scan chains", f"{len(lengths)} chains of {min(lengths)} to {max(lengths)} flops, spread {spread:.1%}",
            f"{CHAINS} within {CHAIN_SPREAD:.0%}", min(lengths) > 0 and spread <= CHAIN_SPREAD)
     spare_flops = sorted(inst.getName() for inst in classes["spare"] if REGISTER.match(inst.getMaster().getName()))
-    chained = [name for name in spare_flops if name in on_chain]
-    figure("spare flops off the chains", f"{len(spare_flops) - len(chained)} of {len(spare_flops)}"
-           + (f", {chained[0]} is on a chain" if chained else ""), "all", not chained)
+    if spare_use is None:
+        chained = [name for name in spare_flops if name in on_chain]
+        figure("spare flops off the chains", f"{len(spare_flops) - len(chained)} of {len(spare_flops)}"
+               + (f", {chained[0]} is on a chain" if chained else ""), "all", not chained)
+    else:
+        # A used flop joins a chain through its listed SI, which the connection check holds to the list
+        free_flops = [name for name in spare_flops if name not in spare_use]
+        chained = [name for name in free_flops if name in on_chain]
+        used_chained = [name for name in spare_flops if name in spare_use and name in on_chain]
+        figure("spare flops off the chains", f"{len(free_flops) - len(chained)} of {len(free_flops)} free"
+               + (f", {chained[0]} is on a chain" if chained else "")
+               + f", {len(used_chained)} of {len(spare_flops) - len(free_flops)} used on a chain",
+               "every free one", not chained)
 
     # Pin edges
     edges = defaultdict(Counter)

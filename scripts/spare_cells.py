@@ -1,5 +1,6 @@
 """Spare cells of a layout."""
 
+import csv
 import os
 import re
 from collections import Counter, defaultdict
@@ -11,6 +12,7 @@ SPARE_NAME = re.compile(r"^spare_(\d{2})_(\d{2})_(\w+)$")
 TIE_KIND = "tie"
 TIE_OUTPUT = "L"
 SETTINGS = ("columns", "rows", "max_distance")
+USE_COLUMNS = ["instance", "pin", "net"]
 ORIENTATIONS = {"R0": "N", "R90": "W", "R180": "S", "R270": "E", "MY": "FN", "MXR90": "FW", "MX": "FS",
                 "MYR90": "FE"}
 
@@ -53,10 +55,80 @@ def find_clusters(block, masters):
     return clusters, problems
 
 
-def check_ties(block, clusters):
-    """Return the connection problems: a cluster without its tie, a spare input off its cluster's tie net,
-    a spare output on a net, a tie net that reaches anything but its own spares, a spare not fixed."""
+def read_use_list(path):
+    """Read a change's use list, which gives the net of every pin of each spare that the change uses.
+
+    Return {instance: {pin: net}} and a list of problems with its rows.
+    """
+    if not os.path.isfile(path):
+        raise SystemExit(f"FAIL  spare use list {path} not found")
+    with open(path, newline="") as handle:
+        rows = list(csv.reader(handle))
+    if not rows or [cell.strip() for cell in rows[0]] != USE_COLUMNS:
+        raise SystemExit(f"FAIL  spare use list {path} does not begin with the header {','.join(USE_COLUMNS)}")
+    use = {}
     problems = []
+    for number, row in enumerate(rows[1:], 2):
+        cells = [cell.strip() for cell in row]
+        if not any(cells):
+            continue
+        if len(cells) != len(USE_COLUMNS) or not all(cells):
+            problems.append(f"use list line {number} is no instance, pin and net: {','.join(row)}")
+            continue
+        instance, pin, net = cells
+        pins = use.setdefault(instance, {})
+        if pin in pins:
+            problems.append(f"use list line {number} names {instance} {pin} a second time")
+            continue
+        pins[pin] = net
+    return use, problems
+
+
+def used_spares(clusters, use):
+    """Return the spares of the use list by kind, as {kind: [instance names]}."""
+    used = {}
+    for _, cluster in sorted(clusters.items()):
+        for kind, inst in sorted(cluster.cells.items()):
+            if inst.getName() in (use or {}):
+                used.setdefault(kind, []).append(inst.getName())
+    return used
+
+
+def signal_pins(inst):
+    return [iterm for iterm in inst.getITerms() if iterm.getSigType() not in ("POWER", "GROUND")]
+
+
+def pin_nets(inst):
+    """The signal pins of an instance that are on a net, as "A=net B=net"."""
+    return " ".join(f"{iterm.getMTerm().getName()}={iterm.getNet().getName()}" for iterm in signal_pins(inst)
+                    if iterm.getNet() is not None)
+
+
+def check_ties(block, clusters, use=None):
+    """Return the connection problems: a cluster without its tie, a spare input off its cluster's tie net,
+    a spare output on a net, a tie net that reaches anything but its own spares, a spare not fixed.
+
+    A pin that the use list names must be on the list's net instead, and every row of the list must name a
+    signal pin of a spare other than a tie.
+    """
+    use = use or {}
+    problems = []
+
+    # Every row of the use list on a pin of a spare
+    spares = {inst.getName(): inst for cluster in clusters.values() for inst in cluster.cells.values()}
+    ties = {cluster.tie.getName() for cluster in clusters.values() if cluster.tie is not None}
+    for instance, pins in sorted(use.items()):
+        if instance in ties:
+            problems.append(f"use list names {instance}, a tie cell, which stays on its own tie net")
+            continue
+        if instance not in spares:
+            problems.append(f"use list names {instance}, which is no spare cell of the layout")
+            continue
+        own = {iterm.getMTerm().getName() for iterm in signal_pins(spares[instance])}
+        for pin in sorted(set(pins) - own):
+            problems.append(f"use list names {instance} {pin}, which is no signal pin of "
+                            f"{spares[instance].getMaster().getName()}")
+
     for name, cluster in sorted(clusters.items()):
         tie_net = None
         if cluster.tie is None:
@@ -70,16 +142,21 @@ def check_ties(block, clusters):
                 problems.append(f"{cluster.tie.getName()} {TIE_OUTPUT} drives {tie_net.getName()}, "
                                 f"not {tie_net_name(name)}")
 
-        # Inputs on the tie net, outputs open
+        # Listed pins on their listed nets, other inputs on the tie net, other outputs open
         for kind, inst in sorted(cluster.cells.items()):
             if not inst.isFixed():
                 problems.append(f"{inst.getName()} is {inst.getPlacementStatus()}, not FIXED")
-            for iterm in inst.getITerms():
-                if iterm.getSigType() in ("POWER", "GROUND"):
-                    continue
+            listed = use.get(inst.getName(), {})
+            for iterm in signal_pins(inst):
                 pin = iterm.getMTerm().getName()
                 net = iterm.getNet()
-                if iterm.getIoType() == "OUTPUT":
+                if pin in listed:
+                    if net is None:
+                        problems.append(f"{inst.getName()} {pin} is open, not on net {listed[pin]} of the use list")
+                    elif net.getName() != listed[pin]:
+                        problems.append(f"{inst.getName()} {pin} is on net {net.getName()}, not on net "
+                                        f"{listed[pin]} of the use list")
+                elif iterm.getIoType() == "OUTPUT":
                     if net is not None:
                         problems.append(f"{inst.getName()} {pin} drives net {net.getName()}")
                 elif net is None:
@@ -88,21 +165,23 @@ def check_ties(block, clusters):
                     problems.append(f"{inst.getName()} {pin} is on net {net.getName()}, not on its tie net "
                                     f"{tie_net_name(name)}")
 
-        # Nothing else on the tie net
+        # Nothing else on the tie net, save a used spare's pin that the list puts there
         tie_net = tie_net or block.findNet(tie_net_name(name))
         if tie_net is not None:
             own = {inst.getName() for inst in list(cluster.cells.values()) + [cluster.tie] if inst is not None}
             for iterm in tie_net.getITerms():
-                if iterm.getInst().getName() not in own:
-                    problems.append(f"tie net {tie_net.getName()} reaches {iterm.getInst().getName()} "
-                                    f"{iterm.getMTerm().getName()}, which is no spare of cluster {name}")
+                inst_name = iterm.getInst().getName()
+                pin = iterm.getMTerm().getName()
+                if inst_name not in own and use.get(inst_name, {}).get(pin) != tie_net.getName():
+                    problems.append(f"tie net {tie_net.getName()} reaches {inst_name} {pin}, which is no spare of "
+                                    f"cluster {name}")
             for bterm in tie_net.getBTerms():
                 problems.append(f"tie net {tie_net.getName()} reaches port {bterm.getName()}")
 
-    # Every net of the spare prefix is a tie net of a cluster
-    tie_nets = {tie_net_name(name) for name in clusters}
+    # Every net of the spare prefix is a tie net of a cluster or a net of the use list
+    known = {tie_net_name(name) for name in clusters} | {net for pins in use.values() for net in pins.values()}
     for net in block.getNets():
-        if net.getName().startswith(PREFIX) and net.getName() not in tie_nets:
+        if net.getName().startswith(PREFIX) and net.getName() not in known:
             problems.append(f"net {net.getName()} belongs to no spare cluster")
     return problems
 
