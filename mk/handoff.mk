@@ -123,9 +123,10 @@ $(HANDOFF_RULES): $(HANDOFF_DEF) scripts/rules_report.py
 	$(MAKE) --no-print-directory rules-report CHECK_DEF=$(HANDOFF_DEF)
 	test -s $@
 
-# Write the spare-cell map of the routed layout, which stops on a spare without its tie or left on logic
-$(HANDOFF_SPARES): $(HANDOFF_DEF) scripts/spare_map.py scripts/spare_cells.py $(SPARE_SETTINGS)
-	$(MAKE) --no-print-directory spare-map CHECK_DEF=$(HANDOFF_DEF) SPARE_MAP=$@
+# Write the spare-cell map of the routed layout, which stops on a spare without its tie or left on logic,
+# unless the use list SPARE_USE names the spare and its nets
+$(HANDOFF_SPARES): $(HANDOFF_DEF) scripts/spare_map.py scripts/spare_cells.py $(SPARE_SETTINGS) $(SPARE_USE)
+	$(MAKE) --no-print-directory spare-map CHECK_DEF=$(HANDOFF_DEF) SPARE_MAP=$@ SPARE_USE=$(SPARE_USE)
 	test -s $@
 
 # Copy the layout, netlist, parasitics, rules report and spare map
