@@ -185,6 +185,19 @@ class Layout:
                 return
         fail("no COMPONENTS section in the layout")
 
+    def add_net(self, name, pins):
+        """Add an unrouted net on the (instance, pin) pairs, last in the NETS section."""
+        if name in self.nets:
+            fail(f"net {name} is already in the layout")
+        header = next((index for index, line in enumerate(self.lines) if re.match(r"NETS \d+ ;", line)), None)
+        end = next((index for index, line in enumerate(self.lines) if line.startswith("END NETS")), None)
+        if header is None or end is None:
+            fail("no NETS section in the layout")
+        count = int(self.lines[header].split()[1])
+        self.lines[header] = f"NETS {count + 1} ;"
+        connections = " ".join(f"( {inst} {pin} )" for inst, pin in pins)
+        self.lines[end] = f"    - {name} {connections} + USE SIGNAL ;\n" + self.lines[end]
+
     def add_routing(self, net, text):
         """Append a wire to a routed net, before the semicolon that ends it."""
         end = self.nets[net][2]
