@@ -575,7 +575,8 @@ final one from 49.7% to 50.2%.
 
 The spare map of the hand-off (``vanth_stb_spares.csv``, written by ``make
 spare-map``) has one row for each spare, the tie first in each cluster. The
-script writes no map when a spare has lost its tie or drives a net.
+script writes no map when a spare has lost its tie or drives a net, unless a
+change's use list names that spare (see below).
 
 .. list-table:: Columns of the spare map
    :header-rows: 1
@@ -598,6 +599,26 @@ script writes no map when a spare has lost its tie or drives a net.
      - the cluster's tie net
    * - ``tie_cell``
      - the cluster's ``TIELOx1`` cell
+   * - ``state``
+     - ``free``, ``used`` or ``tie`` (only with a use list)
+   * - ``nets``
+     - each pin of a used spare on a net, as ``A=net B=net Y=net`` (only
+       with a use list)
+
+After a metal-only change, the spares that it uses are named in a use list,
+a CSV file with the header ``instance,pin,net`` and one row for every pin of
+every used spare, inputs and outputs, the flop's ``CLK``, ``D``, ``SE``,
+``SI`` and ``QN`` included, each with the net that the pin is on in the
+changed layout. You pass it to the spare map and the design figures as
+``SPARE_USE=FILE``. A used spare's pin must then be on its listed net, and a
+pin that the list does not name stays as in release 2.0 (an input on the
+tie net, an output open). Every free spare is checked as before. A row that
+names no spare, a tie cell, a pin that the cell lacks or a net that differs
+from the layout fails both checks, so the list and the layout must agree
+both ways. With a list, the design figures count the free spares of each
+kind, list the used ones, and also report the distance from every logic
+cell to the nearest free spare of each kind. That distance is not held to
+the grid's 20 um bound, which the grid as placed still meets.
 
 A metal-only change uses a spare as follows:
 
@@ -616,7 +637,9 @@ A metal-only change uses a spare as follows:
    rules report.
    ``SDFHx1`` has only an inverted output, so a true output takes a spare
    inverter.
-5. Extract and sign off the changed layout, and hand off new views.
+5. Write the use list, and run ``make spare-map`` and ``make
+   design-figures`` on the changed layout with ``SPARE_USE`` set to it.
+6. Extract and sign off the changed layout, and hand off new views.
 
 Only wires and vias change, so the base layers, the pins and the abstract
 stay those of release 2.0. At the 20 um bound each wire to or from a spare

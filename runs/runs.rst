@@ -263,3 +263,13 @@ passed wherever it ran). Area is the standard-cell area in um2.
      - 16 gcell edges at global route, cleared in detailed routing
      - 0
      - 8,865
+   * - 25 (run 25 record)
+     - 012eab0
+     - checks only: spare map and design figures with a use list, on
+       release 2.0's DEF and on hand-edited copies with one spare in use
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run

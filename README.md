@@ -110,9 +110,10 @@ Open:
   incremental routing) now start from the 2.0 database but have not been
   run on it, since no change is pending. They place new cells in fill and do
   not yet use the spares.
-- The spare map and the design figures fail on a spare that drives a net,
-  so after a metal-only change they must first be told which spares are in
-  use.
+- The spare map and the design figures take a change's use list
+  (`SPARE_USE`) and hold each used spare to its listed nets. They have been
+  run on a hand-made layout with one spare in use (run 25), not yet on a
+  routed change.
 - A change after tape-out in metal alone suits a few gates and registers
   near one another. A change of release 1.1's size does not fit the spares
   and needs base layers (Vanth-STB plan, section Spare cells). No trial
