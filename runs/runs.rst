@@ -263,7 +263,7 @@ passed wherever it ran). Area is the standard-cell area in um2.
      - 16 gcell edges at global route, cleared in detailed routing
      - 0
      - 8,865
-   * - 25 (run 25 record)
+   * - 25 (spare routing, run 25 record)
      - 62099bf, on the layout of run 24
      - spare cells connected and routed on M2 and M3 from two test lists
        and the cone patch's list,
@@ -274,3 +274,13 @@ passed wherever it ran). Area is the standard-cell area in um2.
      - 0
      - 0
      - 8,865 (no cell changed)
+   * - 25 (spares in use, run 25 record)
+     - 012eab0
+     - checks only: spare map and design figures with a use list, on
+       release 2.0's DEF and on hand-edited copies with one spare in use
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
