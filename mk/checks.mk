@@ -16,7 +16,7 @@ SPARE_MAP ?= $(REPORT_DIR)/spare_map.csv
 # layout whose spares are all free.
 SPARE_USE ?=
 
-.PHONY: checks scan-shift four-state rules-report design-figures spare-map clock-report power-report
+.PHONY: checks scan-shift four-state rules-report design-figures spare-map clock-report power-report change-paths
 
 checks: scan-shift four-state rules-report design-figures spare-map clock-report power-report
 
@@ -80,6 +80,25 @@ $(CLOCK_WORK)/%.txt: FORCE
 	  CLOCK_REPORT_OUTPUT=$@ $(clock_session) scripts/clock_report.tcl > $(CLOCK_WORK)/$*.log 2>&1 \
 	  || { tail -3 $(CLOCK_WORK)/$*.log; exit 1; }
 	@grep '^clock report' $(CLOCK_WORK)/$*.log
+
+# Worst setup and hold paths through the spares that a change uses, at each corner and mode
+CHANGE_WORK := $(CHECK_WORK)/change
+CHANGE_SESSIONS := $(foreach mode,func shift,$(foreach corner,$(CHECK_CORNERS),$(CHANGE_WORK)/$(mode)_$(corner).txt))
+
+change-paths: $(CHANGE_SESSIONS)
+	python3 scripts/change_paths.py --work $(CHANGE_WORK) --report $(REPORT_DIR)/change_paths.txt
+
+$(CHANGE_WORK)/%.txt: FORCE
+	@mkdir -p $(@D)
+	@rm -f $@
+	@if [ -z "$(SPARE_USE)" ]; then echo "change paths: FAIL no use list given (SPARE_USE)"; exit 1; fi
+	CHANGE_PATHS_MODE=$(call session_field,1,$*) CHANGE_PATHS_CORNER=$(call session_field,2,$*) \
+	  CHANGE_PATHS_LIBS="$(call corner_libs,$(call session_field,2,$*))" CHANGE_PATHS_LAYOUT=$(LAYOUT_DB) \
+	  CHANGE_PATHS_SPEF=$(LAYOUT_SPEF) CHANGE_PATHS_USE=$(SPARE_USE) \
+	  CHANGE_PATHS_SDC=$(if $(filter shift,$(call session_field,1,$*)),$(SHIFT_SDC),$(FUNC_SDC)) \
+	  CHANGE_PATHS_OUTPUT=$@ $(clock_session) scripts/change_paths.tcl > $(CHANGE_WORK)/$*.log 2>&1 \
+	  || { tail -3 $(CHANGE_WORK)/$*.log; exit 1; }
+	@grep '^change paths' $(CHANGE_WORK)/$*.log
 
 # Workload power and leakage at each corner, with the activity of the sign-off run on this layout
 POWER_LAYOUT ?= $(LAYOUT_DEF)

@@ -28,13 +28,13 @@ ECO_LAYOUT_VARS := ECO_NAME=$(ECO_RELEASE) CHECK_DEF=$(ECO_FINAL_DIR)/vanth_stb.
   HANDOFF_DB=$(ECO_FINAL_DIR)/vanth_stb.odb HANDOFF_NETLIST=$(ECO_FINAL_DIR)/vanth_stb.v \
   HANDOFF_GDS=$(ECO_FINAL_DIR)/vanth_stb.gds HANDOFF_DEF=$(ECO_FINAL_DIR)/vanth_stb.def \
   HANDOFF_SIGNOFF_CONFIG=$(ECO_CONFIG) SPARE_USE=build/eco/patch/spare_use.csv
-ECO_CHECKS := $(SIGNOFF_CHECKS)
+ECO_CHECKS := $(SIGNOFF_CHECKS) change-paths
 
-.PHONY: signoff release checks-all eco-checks $(addprefix eco-,$(SIGNOFF_CHECKS) spare-map handoff check-views \
+.PHONY: signoff release checks-all eco-checks $(addprefix eco-,$(ECO_CHECKS) spare-map handoff check-views \
   compare-models compare-releases)
 
 # A project check or hand-off target on the ECO layout, such as eco-scan-shift
-$(addprefix eco-,$(SIGNOFF_CHECKS) spare-map handoff check-views compare-models compare-releases): eco-%:
+$(addprefix eco-,$(ECO_CHECKS) spare-map handoff check-views compare-models compare-releases): eco-%:
 	$(MAKE) --no-print-directory -f $(SIGNOFF_TOP) $* $(ECO_LAYOUT_VARS)
 
 eco-checks:
