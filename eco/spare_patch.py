@@ -794,8 +794,9 @@ def main():
     changed_pins = {(instance, pin): net for instance, pin, net in connections}
     for name in sorted(used):
         master, pins = whole.instances[name]
-        for pin in sorted(pins):
-            use_rows.append((name, pin, changed_pins.get((name, pin), pins[pin])))
+        named = set(pins) | {pin for instance, pin in changed_pins if instance == name}
+        for pin in sorted(named):
+            use_rows.append((name, pin, changed_pins.get((name, pin), pins.get(pin))))
 
     with open(args.connections, "w", newline="") as handle:
         writer = csv.writer(handle)
