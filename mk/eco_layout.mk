@@ -13,7 +13,7 @@ ECO_SCRIPTS := eco/cone_patch.py eco/spare_patch.py scripts/spare_map.py scripts
 
 .PHONY: eco-layout eco-start
 
-eco-layout: eco-patch-set eco-start spare-route
+eco-layout: eco-patch-set eco-start spare-route $(ECO_FINAL)/eco_change.png
 	@echo "eco: layout $(ECO_FINAL)/vanth_stb.def, reports in $(ECO_REPORTS)"
 
 # Stop unless the start layout is release 2.0's, byte for byte
@@ -52,3 +52,11 @@ SPARE_ROUTE_WORK := $(ECO_BUILD)/spare_route
 SPARE_ROUTE_REPORTS := $(ECO_REPORTS)
 # Held to M2 and M3, the layers that the specification gives a change
 SPARE_ROUTE_TOPS := M3
+
+# Pictures of the change: the die with the used spares and the new wire, and the areas around them
+$(ECO_FINAL)/eco_change.png: $(SPARE_ROUTE_WORK)/database.done $(ECO_PATCH_DIR)/connections.csv \
+	eco/eco_image.py eco/def_layout.py
+	rm -f $@ $(ECO_FINAL)/eco_change_zoom.png
+	python3 eco/eco_image.py --start $(ECO_START_DEF) --def $(ECO_FINAL)/vanth_stb.def --lef $(KIT_LEFS) \
+	  --spares $(ECO_PATCH_DIR)/spares.csv --use $(ECO_PATCH_DIR)/spare_use.csv \
+	  --title "vanth_stb metal-only change $(ECO_NAME)" --out $@ --zoom $(ECO_FINAL)/eco_change_zoom.png
