@@ -17,6 +17,7 @@ include tools/tools.mk
 -include mk/checks.mk
 -include mk/handoff.mk
 -include mk/eco.mk
+-include mk/eco_bench.mk
 -include mk/eco_layout.mk
 -include mk/signoff.mk
 
