@@ -184,8 +184,9 @@ The load is answered with retry (status 3) when any of these hold:
    does not hold both all 16 bytes (in ``Y``) and the tag.
 4. The drain takes the load's bank in cycle ``t+2`` (see Bank sharing).
 5. Pipe 1 presents the same granule offset as pipe 0 in cycle ``t``.
-6. ``CTRL.NO_FORWARD`` is 1 for the load (see Refusing to forward) and the
-   block has a line match or a holder of the granule's tag.
+6. ``CTRL.NO_FORWARD`` is 1 for the load, or ``CTRL.NO_CAP_FORWARD`` is 1
+   for the load and ``ldN_cap`` is 1 (see Refusing to forward), and the block
+   has a line match or a holder of the granule's tag.
 
 The reasons are not exclusive. A load that meets several gets the same retry
 answer and is counted once in ``RETRIES``.
@@ -215,19 +216,33 @@ load is therefore answered without retry once its matching entries have
 drained and no other reason applies. With the bit at 0 the block behaves as
 release 1.0.
 
-``NO_FORWARD`` is in byte 0 of ``CTRL`` beside ``FLUSH``, so a write with
-``axi_wstrb[0]`` at 1 sets both. The block reads the bit in the lookup cycle
-``t+1`` of a load presented in cycle ``t``. A write performed at ``clk_cfg`` edge ``E``, which is also
-``clk_core`` edge ``E``, applies to every load presented in cycle ``E`` or
-later. Loads presented in cycle ``E-1`` or earlier are still in the pipes at
-that edge and are answered under the old value.
+While ``CTRL.NO_CAP_FORWARD`` is 1, the block forwards nothing to capability
+loads. A load with ``ldN_cap`` = 1 and a line match or a holder of its
+granule's tag is answered with retry for reason 6, and its matched open
+entries become eligible to drain, exactly as under ``NO_FORWARD``. This
+includes a capability load that would otherwise be answered with all 16 bytes
+and the tag, and one on a granule of a matched line that holds neither bytes
+nor tag. A load with ``ldN_cap`` = 0 is answered as with the bit at 0, and
+makes no entry eligible unless another reason does. While ``NO_FORWARD`` is
+1 it governs, so ``NO_CAP_FORWARD`` then changes no answer. With
+``NO_CAP_FORWARD`` at 0 the block behaves as release 2.0.
+
+``NO_FORWARD`` and ``NO_CAP_FORWARD`` are in byte 0 of ``CTRL`` beside
+``FLUSH``, so a write with ``axi_wstrb[0]`` at 1 sets all three, and a write
+with ``axi_wstrb[0]`` at 0 leaves them. The block reads both bits in the
+lookup cycle ``t+1`` of a load presented in cycle ``t``. A write performed
+at ``clk_cfg`` edge ``E``, which is also ``clk_core`` edge ``E``, applies to
+every load presented in cycle ``E`` or later. Loads presented in cycle
+``E-1`` or earlier are still in the pipes at that edge and are answered
+under the old values. Both bits take effect at the same load, so a write
+that sets one and clears the other leaves no load between them.
 
 Bank sharing
 ~~~~~~~~~~~~
 
 A load reads a bank in cycle ``t+2`` only when ``Y`` holds a byte of its
 granule and the load is not already bound for retry for reason 1, 2, 3, 5 or
-6. A load refused by ``NO_FORWARD`` therefore never meets reason 4 and never
+6. A load retried for reason 6 therefore never meets reason 4 and never
 refuses a bank to the drain.
 Granule ``g`` lives in bank ``g``. The drain reads the granules of
 the lines that it is staging on banks that no load reads, oldest line first.
@@ -439,7 +454,10 @@ Registers
      - 0
      - bit 0 ``FLUSH``: every entry is eligible to drain while 1;
        bit 1 ``NO_FORWARD``: loads that the entries could answer are retried
-       while 1 (see Refusing to forward)
+       while 1 (see Refusing to forward);
+       bit 2 ``NO_CAP_FORWARD``, present from release 2.1: capability loads
+       that the entries could answer are retried while 1, other loads are
+       answered as at 0 (see Refusing to forward)
    * - 0x04
      - ``WATERMARK``
      - RW
@@ -536,9 +554,9 @@ asynchronous edge, so a reset of one domain alone cannot upset the other.
 
 The minimum length covers the two synchronizer flops, the two flops that
 synchronize assertion, and one edge for the synchronous resets, with margin.
-When ``rst_cfg_n`` clears ``NO_FORWARD``, loads presented in the ``clk_core``
-cycle that ends with the third ``clk_cfg`` edge after the fall, or later, are
-answered as with the bit at 0. Entries that earlier retries made eligible
+When ``rst_cfg_n`` clears ``NO_FORWARD`` and ``NO_CAP_FORWARD``, loads
+presented in the ``clk_core`` cycle that ends with the third ``clk_cfg`` edge
+after the fall, or later, are answered as with both bits at 0. Entries that earlier retries made eligible
 stay eligible and drain.
 
 The fall of ``rst_cfg_n`` stops the handshakes at once but not a write that
@@ -549,8 +567,9 @@ This holds for every register write. The core uses the written value from the
 ``clk_core`` cycle after ``E`` until the reset values return at the third
 ``clk_cfg`` edge after the fall, which is ``clk_core`` edge ``E+4``. A
 ``NO_FORWARD`` of 1 written this way therefore refuses loads presented in
-the four cycles ``E`` to ``E+3``, and their matched open entries become
-eligible as for any retry for reason 6. A ``FLUSH`` of 1 makes entries begin
+the four cycles ``E`` to ``E+3``, a ``NO_CAP_FORWARD`` of 1 the capability
+loads among them, and their matched open entries become eligible as for any
+retry for reason 6. A ``FLUSH`` of 1 makes entries begin
 to drain from cycle ``E+1``. Entries that begin to drain, or become eligible,
 in that time stay so after the reset values return.
 
@@ -570,7 +589,8 @@ from their asynchronous clear to their output. In silicon a fall inside that
 window can be taken one edge later, so the synchronized reset and every event
 that it times can come one edge later. The configuration registers then
 return to their reset values at the fourth ``clk_cfg`` edge after the fall,
-and ``NO_FORWARD`` clears for loads from the cycle that ends with that edge.
+and ``NO_FORWARD`` and ``NO_CAP_FORWARD`` clear for loads from the cycle that
+ends with that edge.
 A handshake at the edge right after such a fall can also still be taken. The
 testbench has no delays, and it lets each reset pin fall at least 0.2 ns after
 a rising clock edge and at least 0.5 ns before the next one, so it checks the
@@ -621,21 +641,31 @@ the order is stated to be free.
        entries become eligible to drain; the load reads no bank
    * - load with ``NO_FORWARD`` 1 and neither a line match nor a holder
      - answered as with the bit at 0
+   * - capability load with ``NO_CAP_FORWARD`` 1 and a line match or a
+       holder of its tag
+     - retry (reason 6), counted once in ``RETRIES``; the matched open
+       entries become eligible to drain; the load reads no bank
+   * - load with ``ldN_cap`` 0 and ``NO_CAP_FORWARD`` 1
+     - answered as with the bit at 0
+   * - ``NO_FORWARD`` and ``NO_CAP_FORWARD`` both 1
+     - as ``NO_FORWARD`` alone
    * - reason 6 together with reasons 1, 2, 3 or 5
      - one retry; the matched open entries become eligible as for reason 6;
        reason 4 does not arise, because the load reads no bank
-   * - replay of a load refused by ``NO_FORWARD``, bit still 1
+   * - replay of a load retried for reason 6, bit still 1
      - retried while a line match or holder remains; answered without retry
        once they have drained, unless another reason applies
-   * - ``NO_FORWARD`` written at ``clk_cfg`` edge ``E``, load presented in
-       cycle ``t``
-     - ``t >= E``: the new value applies; ``t <= E-1``: the old value applies
+   * - ``NO_FORWARD`` or ``NO_CAP_FORWARD`` written at ``clk_cfg`` edge ``E``,
+       load presented in cycle ``t``
+     - ``t >= E``: the new values apply; ``t <= E-1``: the old values apply
    * - write of a register held in the slave when ``rst_cfg_n`` falls
      - performed at the first ``clk_cfg`` edge ``E`` after the fall, with no
        response; its value applies until the reset values return at
        ``clk_core`` edge ``E+4``, so a ``NO_FORWARD`` of 1 refuses loads of
-       cycles ``E`` to ``E+3``
-   * - ``rst_cfg_n`` while ``NO_FORWARD`` is 1, loads in flight
+       cycles ``E`` to ``E+3``, and a ``NO_CAP_FORWARD`` of 1 the capability
+       loads among them
+   * - ``rst_cfg_n`` while ``NO_FORWARD`` or ``NO_CAP_FORWARD`` is 1, loads
+       in flight
      - loads presented from the ``clk_core`` cycle that ends with the third
        ``clk_cfg`` edge after the fall see 0; eligible entries still drain and
        buffered stores are kept
@@ -672,3 +702,18 @@ bit 1 when it writes byte 0 of ``CTRL``.
 
 Release 2.0 behaves exactly as release 1.1 at every port and register,
 cycle for cycle, ``NO_FORWARD`` included.
+
+Changes from release 2.0
+------------------------
+
+Release 2.1 adds ``CTRL.NO_CAP_FORWARD`` (bit 2), which makes the block
+retry, for reason 6, every capability load that it could answer from its
+entries, while other loads are forwarded as before. The bit resets to 0 with
+the other configuration registers, and with it at 0 the block behaves as
+release 2.0. ``CTRL`` reads back all three bits. Nothing else at the ports
+changes.
+
+In release 2.0 bit 2 of ``CTRL`` read 0 and ignored writes. Software that
+wrote 1 there, for example by writing ``CTRL`` with all bits set, now turns
+forwarding to capability loads off. Software written for release 2.0 must
+therefore write 0 to bit 2 when it writes byte 0 of ``CTRL``.
