@@ -120,7 +120,8 @@ Load pipeline
        slot of the store pipe; for each class of match (open, slot 1, slot 0)
        the row, the granule's 16 mask bits, its tag and held bit are selected
        and flopped at edge ``t+1``, together with the region matches' held and
-       tag bits; retry reason 6 (``CTRL.NO_FORWARD`` with any line match or
+       tag bits; retry reason 6 (``CTRL.NO_FORWARD``, or from release 2.1
+       ``CTRL.NO_CAP_FORWARD`` for a capability load, with any line match or
        tag holder) is flopped at edge ``t+1`` into the retry bit and a refused
        bit of its own
    * - ``t+2``
