@@ -263,3 +263,14 @@ passed wherever it ran). Area is the standard-cell area in um2.
      - 16 gcell edges at global route, cleared in detailed routing
      - 0
      - 8,865
+   * - 25 (run 25 record)
+     - the commit adding the record
+     - NO_CAP_FORWARD patch set, function only: model tests, patched bench
+       on the patched copy and on release 2.0's RTL, coverage and five
+       mutant draws on the patched copy, four hand-made faults
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
