@@ -284,3 +284,14 @@ passed wherever it ran). Area is the standard-cell area in um2.
      - not run
      - not run
      - not run
+   * - 25 (function of NO_CAP_FORWARD, run 25 record)
+     - bf940f1
+     - NO_CAP_FORWARD patch set, function only: model tests, patched bench
+       on the patched copy and on release 2.0's RTL, coverage and five
+       mutant draws on the patched copy, four hand-made faults
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
