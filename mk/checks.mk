@@ -13,7 +13,7 @@ SPECIFICATION := doc/plan.rst
 START_DEF := flow/vanth_stb_start.def
 SPARE_MAP ?= $(REPORT_DIR)/spare_map.csv
 
-.PHONY: checks scan-shift four-state rules-report design-figures spare-map clock-report power-report
+.PHONY: checks scan-shift four-state rules-report design-figures spare-map clock-report power-report hold-skew-trace
 
 checks: scan-shift four-state rules-report design-figures spare-map clock-report power-report
 
@@ -96,3 +96,16 @@ $(POWER_WORK)/power_%.txt: FORCE
 	  $(power_session) scripts/power_report.tcl > $(POWER_WORK)/power_$*.log 2>&1 \
 	  || { tail -3 $(POWER_WORK)/power_$*.log; exit 1; }
 	@grep '^power report' $(POWER_WORK)/power_$*.log
+
+# Hold buffers by class and clock skew of a release's layout against another's, with trial layouts
+# beside them. TRACE_LAYOUTS holds LABEL=final.odb,final.spef,tree_step.odb for each.
+TRACE_WORK := $(CHECK_WORK)/hold_skew_trace
+TRACE_REPORT ?= $(REPORT_DIR)/hold_skew_trace.txt
+TRACE_JOBS ?= 2
+
+hold-skew-trace:
+	python3 scripts/hold_skew_trace.py --router "$(clock_session)" --sdc $(FUNC_SDC) --wire-rc flow/wire_rc.tcl \
+	  --platform-dir $(FLOW_HOME)/platforms/asap7 --lef $(KIT_LEFS) \
+	  --libs SS="$(call corner_libs,SS)" TT="$(call corner_libs,TT)" FF="$(call corner_libs,FF)" \
+	  --layout $(TRACE_LAYOUTS) --base $(TRACE_BASE) --new $(TRACE_NEW) --jobs $(TRACE_JOBS) \
+	  --work $(TRACE_WORK) --report $(TRACE_REPORT)
