@@ -263,3 +263,13 @@ passed wherever it ran). Area is the standard-cell area in um2.
      - 16 gcell edges at global route, cleared in detailed routing
      - 0
      - 8,865
+   * - 25 (run 25 record)
+     - a4c50d7
+     - trace of the hold buffers and clock skew of runs 21 and 23, with ten
+       trial layouts from the tree step on (own folder, not signed off)
+     - not run
+     - not run
+     - not run
+     - not read
+     - not run
+     - 8,865 (run 23)
