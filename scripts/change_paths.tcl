@@ -56,10 +56,10 @@ foreach name $pins {
     continue
   }
   foreach {check kind} {max setup min hold} {
-    if {$direction eq "output"} {
-      set paths [find_timing_paths -through $pin -path_delay $check -group_path_count 1]
-    } else {
+    if {[string match SDF* [get_property [$pin instance] ref_name]] && $direction eq "input"} {
       set paths [find_timing_paths -to $pin -path_delay $check -group_path_count 1]
+    } else {
+      set paths [find_timing_paths -through $pin -path_delay $check -group_path_count 1]
     }
     if {[llength $paths] == 0} {
       puts $file "path $name $direction $kind none"
