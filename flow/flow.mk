@@ -105,7 +105,8 @@ final: route $(STAMPS)/final
 	$(check_clock_layers)
 
 # Clock routing layers of the final layout, also run alone on a layout that is already built
-check_clock_layers = python3 $(VANTH_ROOT)/scripts/check_clock_layers.py --def $(FINAL_OUT)/vanth_stb.def \
+CLOCK_LAYERS_DEF ?= $(FINAL_OUT)/vanth_stb.def
+check_clock_layers = python3 $(VANTH_ROOT)/scripts/check_clock_layers.py --def $(CLOCK_LAYERS_DEF) \
   --clock clk_core --clock clk_cfg
 
 check-clock-layers:

@@ -27,7 +27,8 @@ ECO_LAYOUT_VARS := ECO_NAME=$(ECO_RELEASE) CHECK_DEF=$(ECO_FINAL_DIR)/vanth_stb.
   SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) CHECK_WORK=build/eco/checks REPORT_DIR=build/eco/reports \
   HANDOFF_DB=$(ECO_FINAL_DIR)/vanth_stb.odb HANDOFF_NETLIST=$(ECO_FINAL_DIR)/vanth_stb.v \
   HANDOFF_GDS=$(ECO_FINAL_DIR)/vanth_stb.gds HANDOFF_DEF=$(ECO_FINAL_DIR)/vanth_stb.def \
-  HANDOFF_SIGNOFF_CONFIG=$(ECO_CONFIG) SPARE_USE=build/eco/patch/spare_use.csv
+  HANDOFF_SIGNOFF_CONFIG=$(ECO_CONFIG) SPARE_USE=build/eco/patch/spare_use.csv \
+  CLOCK_LAYERS_DEF=$(ECO_FINAL_DIR)/vanth_stb.def
 ECO_CHECKS := $(SIGNOFF_CHECKS) change-paths
 
 .PHONY: signoff release checks-all eco-checks $(addprefix eco-,$(ECO_CHECKS) spare-map handoff check-views \
