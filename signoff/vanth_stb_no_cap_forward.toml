@@ -32,6 +32,11 @@ max = 0
 figure = "cells_moved"
 max = 0
 
+# The change's 12 new nets and the 17 that it joins or cuts
+[[goal]]
+figure = "nets_rerouted"
+max = 29
+
 [[mode]]
 name = "func"
 sdc = ["constraints/vanth_stb_func.sdc"]
