@@ -1,14 +1,16 @@
 Vanth-STB design review
 =======================
 
-The plan was reviewed six times against the requirements, each time by
+The plan was reviewed seven times against the requirements, each time by
 readers who had no part in it and worked concrete cases through it. The first
 review was of the architecture, the second of the architecture's ordering and
 bank rules, the third of the changed plan (the Vanth-STB plan and the Vanth-STB
 interface) after the second review's fixes, the fourth of the plan's
 changed clocking, scan order, hold margin and power grid, the fifth of
-the release 1.1 change (``CTRL.NO_FORWARD``), and the sixth of the release 2.0
-plan (spare cells, the clock transition limit and the drop-in for 1.1). Each row gives the failing
+the release 1.1 change (``CTRL.NO_FORWARD``), the sixth of the release 2.0
+plan (spare cells, the clock transition limit and the drop-in for 1.1), and
+the seventh of the release 2.1 change (``CTRL.NO_CAP_FORWARD`` in metal on the
+spare cells). Each row gives the failing
 case, its severity, the fix or the reason for none, and the bench run (by its
 ``+test`` name and the phase label it prints) or the layout run that covers
 it.
@@ -514,3 +516,140 @@ low. Runs 23 and 24 are the layout runs of release 2.0 (runs/r23_release_2_0.rst
        apart from the logic in every figure, and the floorplan check and
        design figures give utilization with and without them.
      - design figures (run 23)
+
+Review of the release 2.1 change
+--------------------------------
+
+The seventh review read the requirements, the change (``CTRL`` bit 2,
+``NO_CAP_FORWARD``, made in metal on release 2.0's spares), the RTL patch,
+the plan's sections on forwarding off and spare cells with the new
+subsection on metal-only changes, the spare patch's report and a trial
+routing of it. It ran no tool. Its findings were answered before the layout
+of run 26, the development sign-off of release 2.1
+(runs/r26_release_2_1.rst); run 25 holds the function checks of the patch set
+and the routing trials.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R21-1
+     - The specification, interface and reference model still describe
+       2.0: a bench written from them expects ``CTRL`` bit 2 to read 0 and
+       do nothing. Software that wrote 1 to the reserved bit now turns off
+       capability forwarding.
+     - high
+     - The interface gives bit 2 from release 2.1 with its reset, effect
+       and timing, the plan's reason 6 names it, and the model patch adds
+       it. The integration notes say that software must write 0 to bit 2
+       unless it wants the bit.
+     - ``make eco-test`` and ``eco-bench-on-base`` (run 25)
+   * - R21-2
+     - The new flop's x1 output runs about 130 um to both load pipes with
+       six loads, so its edge is slow and the path to the pipes' retry flops
+       may miss a ``clk_core`` cycle at SS.
+     - high
+     - The flop's output stays in its cluster. An ``INVx2`` spare beside it
+       drives the register's value to the two load-pipe functions, which are
+       mapped on that polarity.
+     - change paths: worst setup through the change +671.3 ps at SS
+       (run 26)
+   * - R21-3
+     - The mended pins sit on the lookup stage's hit logic, which has
+       little slack, and an ``AO21x1`` now stands in series.
+     - high
+     - The mended pins are the ``NO_FORWARD`` inputs of the retry and
+       refusal gates, not the 44-input hit tree, so the spare gate is on the
+       configuration side. The hit paths keep their 2.0 drivers and lose
+       load.
+     - change paths and sign-off slack (run 26)
+   * - R21-4
+     - The new clock pin on the configuration leaf net is not measured,
+       and the clock report sets spare pins apart.
+     - high
+     - The clock report judges the slew at every clock pin, the spare flop's
+       included, at SS, TT and FF in both modes, and lists the used spare's
+       latency apart from the registers.
+     - clock report (run 26)
+   * - R21-5
+     - Hold on the new flop's data and scan inputs, and on the mended
+       paths, has no figure, and the cluster has no inverter left for a
+       delay pair.
+     - high
+     - Hold is met without delay: the worst path through the change is the
+       new scan link at +20.3 ps at FF. Neither a spare delay nor a longer
+       route was needed.
+     - change paths and sign-off hold (run 26)
+   * - R21-6
+     - The new flop adds one bit and an inversion to a chain, and the chain
+       checks leave every spare flop out.
+     - high
+     - The scan shift traces the chains through the netlist and counts each
+       link's inversion, and it now requires every spare flop that the use
+       list puts on a chain to be on one, and every free one to be on none.
+       The DEF has no scan chain section to go stale.
+     - scan shift, chains 1,362 to 1,364 (run 26)
+   * - R21-7
+     - The spare patch's own proof ignores clocks, and the spare flop shares
+       no name with ``u_cfg.no_cap_forward_q``.
+     - high
+     - The patch's proof is only the gate on drawing wires. Sign-off's equiv
+       and rtl checks compare clocks and found the register by function.
+     - sign-off equiv and rtl (run 26)
+   * - R21-8
+     - The frozen table leaves M1 to M3 open, so a neighbour rerouted there
+       passes, and ``ports`` is not kept.
+     - high
+     - ``ports`` is kept. The route step holds every other net as fixed
+       wiring and compares every net's wiring with 2.0's, and the change's
+       report lists the rerouted nets. Tests of the sign-off command's own
+       frozen check are not written, because the project does not test the
+       command's checks.
+     - route report, nets with 2.0's exact wiring (run 26)
+   * - R21-9
+     - The plan lets the router widen to M4, against its five layers and
+       masks.
+     - low
+     - The router is held to M2 and M3, and a change that does not route
+       there stops.
+     - none (text)
+   * - R21-10
+     - The trial route reported violations between held nets and then
+       failed on a wiring overlap.
+     - high
+     - The route step trims the dead end behind each pin that leaves a net
+       and checks wiring and rules around every change. Sign-off's routing,
+       antenna, DRC and LVS checks judge the result.
+     - sign-off layout checks (run 26)
+   * - R21-11
+     - Vias removed and added do not match the pins moved.
+     - low
+     - The route step's report lists shapes removed and added by layer, and
+       the router's wiring check and LVS judge connectivity.
+     - route report, sign-off LVS (run 26)
+   * - R21-12
+     - A drifting 2.0 rebuild would move the names that the change uses.
+     - low
+     - Make stops unless the rebuilt start DEF has 2.0's SHA-256.
+     - ``make release`` (run 27)
+   * - R21-13
+     - An SDC exception or crossing entry that names the ``CTRL`` registers
+       would miss the spare flop.
+     - low
+     - None names them. The constraints and crossings name ports only.
+     - none (text)
+   * - R21-14
+     - The bench must test the bit against every load outcome, both write
+       directions at the lookup edge, strobes, read back, resets and
+       replays.
+     - high
+     - The run ``no_cap_forward`` covers these cases and random traffic with
+       both bits, and fails on 2.0's RTL. Mutants on the changed lines are
+       caught.
+     - ``+test=no_forward,no_cap_forward`` (run 25)
+

@@ -6,7 +6,9 @@ times on the die, with the load-store unit and DTLB to its west and the L1D and
 tag cache to its east. It is a flat ASAP7 block with eight 64x64 SRAM macros,
 closed at 900 MHz on ``clk_core`` and 450 MHz on ``clk_cfg``. Release 2.0
 replaces release 1.1 without moving a wire, and adds spare cells for a change
-in metal alone and a transition limit on the clock paths. The ports and their
+in metal alone and a transition limit on the clock paths. Release 2.1 adds
+``CTRL.NO_CAP_FORWARD`` to release 2.0 in metal alone, on 12 of the spare
+cells, and changes only M1 to M3 and the vias V1 and V2. The ports and their
 cycle behaviour are specified in the Vanth-STB interface, and this page covers
 what you need to place, clock, power and time the block.
 
@@ -20,6 +22,53 @@ from ``make handoff``, ``make compare-models`` and ``make compare-releases``
 on the same layout. When you rebuild the layout, ``make checks-all`` and
 ``make handoff`` rewrite the reports and views, and the header of each report
 names the layout and checkout that made it.
+
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0 with one more ``CTRL`` bit. ``NO_CAP_FORWARD``
+(bit 2) refuses forwarding to capability loads only, as the Vanth-STB
+interface describes. It resets to 0, and at 0 the block behaves as release
+2.0. Release 2.0 ignored writes to bit 2, so software written for 2.0 must
+write 0 there unless it wants the bit.
+
+The bit was made on release 2.0's routed layout with 12 spare cells, a flop
+and 11 gates in four clusters, and 29 nets rerouted on M2 and M3. No cell was
+added, removed, moved or resized, so the outline, pins, abstract, supply
+pins, base layers, M4 to M9 and the reserved M7 tracks are release 2.0's.
+Placing, powering and clocking the block are unchanged, and the figures on
+this page hold for both releases except where this section gives 2.1's.
+
+.. list-table:: Release 2.0 (run 23) against release 2.1 (run 26)
+   :header-rows: 1
+
+   * - figure
+     - 2.0
+     - 2.1
+   * - setup slack, SS, func
+     - +94.1 ps
+     - +94.1 ps
+   * - hold slack, TT
+     - +6.7 ps
+     - +6.6 ps
+   * - workload power, TT
+     - 71.40 mW
+     - 71.41 mW
+   * - static drop, VDD
+     - 0.63%
+     - 0.63%
+   * - clock pins
+     - 13,212
+     - 13,213 (the new flop at 21.6 ps slew at SS)
+   * - free spares
+     - 960
+     - 948
+
+The hand-off views of release 2.1 differ from 2.0's only as ``make
+compare-releases`` reports on the views of run 26: port timing moves by at
+most 1.3 ps, the minimum period by at most 3.6 ps, and the clock pins'
+``max_transition`` falls from about 319 ps to the block's 60 ps limit (see
+Clocks). The spare map marks the 12 used spares and their nets.
 
 Outline and pins
 ----------------
@@ -627,26 +676,25 @@ kind, list the used ones, and also report the distance from every logic
 cell to the nearest free spare of each kind. That distance is not held to
 the grid's 20 um bound, which the grid as placed still meets.
 
-A metal-only change uses a spare as follows:
+A metal-only change is made by ``make eco-layout ECO_NAME=NAME`` on the
+rebuilt layout of the release before it, as release 2.1 was (Vanth-STB plan,
+section Metal-only changes):
 
-1. Take the nearest spare of the kind from the map, by its place against
-   that of the logic that changes.
-2. Move each input that the new function needs from the tie net to its
-   logic net, and leave the other inputs on the tie. An input that must be 1
-   takes the output of a spare inverter whose input stays on the tie.
-3. Route the output to its loads on M2 to M7, outside the reserved M7
-   stripes.
-4. For a new register, connect the cluster's clock gate to the nearest clock
-   net of the register's domain that has room under the 60 ps limit
-   (``make clock-report`` measures the slew at each pin), clock the flop
-   from the gate, put both ``SE`` pins on ``scan_en``, and stitch the flop
-   into the nearest chain. The new clock wires keep the layer rules of the
-   rules report.
-   ``SDFHx1`` has only an inverted output, so a true output takes a spare
-   inverter.
-5. Write the use list, and run ``make spare-map`` and ``make
-   design-figures`` on the changed layout with ``SPARE_USE`` set to it.
-6. Extract and sign off the changed layout, and hand off new views.
+1. The change's RTL is synthesized on a copy, and each register whose next
+   state changed is mended at the nearest input pin of the layout's logic
+   that can take the new function of at most four signals.
+2. Synthesis maps each function onto the spare masters, and each gate takes
+   the nearest free spare to its logic within 20 um. The patched layout is
+   proved equal to the changed RTL's netlist before wiring.
+3. A new register takes a spare flop on the leaf net of the register beside
+   it, or the cluster's clock gate for an enable of its own, and goes into
+   that register's scan chain. Logic beyond 20 um reads it through an x2
+   spare inverter.
+4. The pins that leave a net lose their via, the new nets and branches are
+   routed on M2 and M3 with every other wire held, and the result is checked
+   against the start layout, extracted and streamed.
+5. The use list is written, and the spare map, design figures and scan shift
+   take it.
 
 Only wires and vias change, so the base layers, the pins and the abstract
 stay those of release 2.0. At the 20 um bound each wire to or from a spare
