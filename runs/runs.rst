@@ -305,3 +305,14 @@ passed wherever it ran). Area is the standard-cell area in um2.
      - not read
      - not run
      - 8,865 (run 23)
+   * - 26 (run 26 record)
+     - 13f77a6 to 01405ad
+     - release 2.1 in metal on run 24's layout: spare patch, route on M2
+       and M3, hand-off, sign-off with ``--record`` (faults 17 of 18, then
+       18 of 18 after the clock layer check's fix), project checks
+     - +94.1
+     - 0
+     - +6.6
+     - none (the change is routed with every other net held)
+     - 0
+     - 8,865 (no cell changed)
