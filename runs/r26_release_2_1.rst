@@ -34,6 +34,12 @@ What was run
      - every port group within 1.0 ps of flat timing but the reset arcs
        (+226.3 ps, as in 2.0); 432 figures against 2.0's models
 
+The spare patch's stop was seen once on a bad input: with a copy of the
+specification whose spare bound reads 3.0 um, it stopped with "the change
+does not fit: the nearest free SDFHx1_ASAP7_75t_L to register
+u_cfg.no_cap_forward_q$_DFFE_PP_ is 8.6 um away, beyond the bound of 3.0 um"
+and exit status 1, before any wire was drawn.
+
 The first sign-off failed one fault. The clock layer check read
 ``build/final``, release 2.0's DEF, whatever layout it was asked to check,
 so the planted trunk on M4 in the 2.1 DEF went unseen and the check had also
