@@ -316,3 +316,14 @@ passed wherever it ran). Area is the standard-cell area in um2.
      - none (the change is routed with every other net held)
      - 0
      - 8,865 (no cell changed)
+   * - 27 (run 27 record)
+     - 9ceaf82, clean clone
+     - ``make release``: release 2.0 rebuilt and checked, release 2.1 made
+       in metal, hand-off, sign-off with ``--record`` and ``--release``
+       (SIGNOFF PASS, nothing open), every project check
+     - +94.1
+     - 0
+     - +6.6
+     - none (the change is routed with every other net held)
+     - 0
+     - 8,865 (no cell changed)
