@@ -58,7 +58,7 @@
       "+test=resets",
       "+test=requests",
       "+test=ordering",
-      "+test=no_forward"
+      "+test=no_forward,no_cap_forward"
     ]
   },
   "spec": "doc/plan.rst",

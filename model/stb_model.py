@@ -149,11 +149,15 @@ class Registers:
     def reset(self):
         self.values = {CTRL: 0, WATERMARK: self.line_entries - 8, TIMEOUT: 64}
 
-    fields = {CTRL: 0x3, WATERMARK: 0x7F, TIMEOUT: 0xFFFF}
+    fields = {CTRL: 0x7, WATERMARK: 0x7F, TIMEOUT: 0xFFFF}
 
     @property
     def no_forward(self):
         return bool(self.values[CTRL] & 2)
+
+    @property
+    def no_cap_forward(self):
+        return bool(self.values[CTRL] & 4)
 
     def write(self, offset, data, strb=0xF):
         offset &= 0xFC
@@ -293,7 +297,8 @@ class StoreBuffer:
             reasons.add(3)
         if same_offset:
             reasons.add(5)
-        if self.registers.no_forward and (matches or holder is not None):
+        refused = self.registers.no_forward or (cap and self.registers.no_cap_forward)
+        if refused and (matches or holder is not None):
             reasons.add(6)
         if bank_taken and held_bytes and not reasons:
             reasons.add(4)

@@ -41,6 +41,7 @@ module stb_cfg #(
   // Settings, read directly by the core
   output logic                  cfg_flush,
   output logic                  cfg_no_forward,
+  output logic                  cfg_no_cap_forward,
   output logic [6:0]            cfg_watermark,
   output logic [15:0]           cfg_timeout
 );
@@ -64,6 +65,7 @@ module stb_cfg #(
   logic        rresp_error;
   logic        flush_q;
   logic        no_forward_q;
+  logic        no_cap_forward_q;
   logic [6:0]  watermark_q;
   logic [15:0] timeout_q;
   logic [31:0] retries;
@@ -162,12 +164,14 @@ module stb_cfg #(
     if (reset_sync) begin
       flush_q <= 1'b0;
       no_forward_q <= 1'b0;
+      no_cap_forward_q <= 1'b0;
       watermark_q <= 7'(ENTRIES - 8);
       timeout_q <= 16'd64;
     end else begin
       if (write_ctrl & w_strb[0]) begin
         flush_q <= w_data[0];
         no_forward_q <= w_data[1];
+        no_cap_forward_q <= w_data[2];
       end
       if (write_watermark & w_strb[0]) begin
         watermark_q <= w_data[6:0];
@@ -183,6 +187,7 @@ module stb_cfg #(
 
   assign cfg_flush = flush_q;
   assign cfg_no_forward = no_forward_q;
+  assign cfg_no_cap_forward = no_cap_forward_q;
   assign cfg_watermark = watermark_q;
   assign cfg_timeout = timeout_q;
 
@@ -207,7 +212,7 @@ module stb_cfg #(
     read_value = 32'd0;
     read_ok = 1'b1;
     case (axi_araddr)
-      OFFSET_CTRL: read_value = {30'd0, no_forward_q, flush_q};
+      OFFSET_CTRL: read_value = {29'd0, no_cap_forward_q, no_forward_q, flush_q};
       OFFSET_WATERMARK: read_value = {25'd0, watermark_q};
       OFFSET_TIMEOUT: read_value = {16'd0, timeout_q};
       OFFSET_STATUS: read_value = {15'd0, empty, 4'd0, tag_count, 1'b0, 7'(line_count)};

@@ -7,6 +7,7 @@ module stb_load_pipe #(
   input  logic                      reset_now,
   input  logic                      scan_en,
   input  logic                      no_forward,
+  input  logic                      no_cap_forward,
 
   // Load port
   input  logic                      ld_valid,
@@ -229,8 +230,8 @@ module stb_load_pipe #(
   // Retry on a store of the line still in the input pipeline
   assign store_conflict = (store_valid & (store_line == look_address[47:6])) | (skid_valid & (skid_line == look_address[47:6]));
 
-  // Refuse to forward while NO_FORWARD is set and the block holds the line or the tag
-  assign forward_refused = no_forward & (|line_hit | holder[0] | holder[2] | holder[4]);
+  // Refuse to forward while NO_FORWARD, or NO_CAP_FORWARD for a capability load, is set and the block holds the line or the tag
+  assign forward_refused = (no_forward | (no_cap_forward & look_cap)) & (|line_hit | holder[0] | holder[2] | holder[4]);
 
   stb_clock_gate u_match_gate (
     .clk        (clk),

@@ -202,6 +202,7 @@ module vanth_stb #(
   // Configuration
   logic        cfg_flush;
   logic        cfg_no_forward;
+  logic        cfg_no_cap_forward;
   logic [6:0]  cfg_watermark;
   logic [15:0] cfg_timeout;
 
@@ -358,6 +359,7 @@ module vanth_stb #(
     .reset_now        (core_reset_now),
     .scan_en          (scan_en),
     .no_forward       (cfg_no_forward),
+    .no_cap_forward   (cfg_no_cap_forward),
     .ld_valid         (ld0_valid),
     .ld_addr          (ld0_addr),
     .ld_cap           (ld0_cap),
@@ -406,6 +408,7 @@ module vanth_stb #(
     .reset_now        (core_reset_now),
     .scan_en          (scan_en),
     .no_forward       (cfg_no_forward),
+    .no_cap_forward   (cfg_no_cap_forward),
     .ld_valid         (ld1_valid),
     .ld_addr          (ld1_addr),
     .ld_cap           (ld1_cap),
@@ -577,6 +580,7 @@ module vanth_stb #(
     .empty           (st_empty),
     .cfg_flush       (cfg_flush),
     .cfg_no_forward  (cfg_no_forward),
+    .cfg_no_cap_forward (cfg_no_cap_forward),
     .cfg_watermark   (cfg_watermark),
     .cfg_timeout     (cfg_timeout)
   );

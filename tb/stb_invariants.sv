@@ -96,17 +96,17 @@ module stb_invariants #(
       else $error("bank %0d writes from registers that were not loaded at the edge before", g);
   end
 
-  // Read no bank for a load that NO_FORWARD refused in its lookup
+  // Read no bank for a load that NO_FORWARD or NO_CAP_FORWARD refused in its lookup
   refused_no_bank0: assert property (@(posedge clk) disable iff (reset_sync || !armed)
-    $past(vanth_stb.u_load0.look_valid && vanth_stb.cfg_no_forward &&
+    $past(vanth_stb.u_load0.look_valid && (vanth_stb.cfg_no_forward || (vanth_stb.cfg_no_cap_forward && vanth_stb.u_load0.look_cap)) &&
           (|vanth_stb.u_load0.line_hit || vanth_stb.u_load0.holder[0] || vanth_stb.u_load0.holder[2] || vanth_stb.u_load0.holder[4]))
       |-> !vanth_stb.u_load0.bank_request)
-    else $error("pipe 0 load refused by NO_FORWARD requests bank %0d", vanth_stb.u_load0.bank_granule);
+    else $error("pipe 0 load refused by NO_FORWARD or NO_CAP_FORWARD requests bank %0d", vanth_stb.u_load0.bank_granule);
 
   refused_no_bank1: assert property (@(posedge clk) disable iff (reset_sync || !armed)
-    $past(vanth_stb.u_load1.look_valid && vanth_stb.cfg_no_forward &&
+    $past(vanth_stb.u_load1.look_valid && (vanth_stb.cfg_no_forward || (vanth_stb.cfg_no_cap_forward && vanth_stb.u_load1.look_cap)) &&
           (|vanth_stb.u_load1.line_hit || vanth_stb.u_load1.holder[0] || vanth_stb.u_load1.holder[2] || vanth_stb.u_load1.holder[4]))
       |-> !vanth_stb.u_load1.bank_request)
-    else $error("pipe 1 load refused by NO_FORWARD requests bank %0d", vanth_stb.u_load1.bank_granule);
+    else $error("pipe 1 load refused by NO_FORWARD or NO_CAP_FORWARD requests bank %0d", vanth_stb.u_load1.bank_granule);
 
 endmodule

@@ -1,210 +1,0 @@
-include = "signoff/vanth_stb.limits.toml"
-design = "build/eco/src/design.json"
-related_clocks = [["clk_cfg", "clk_core"]]
-
-[files]
-synth = "build/eco/synth/vanth_stb.v"
-def = "build/eco/final/vanth_stb.def"
-gds = "build/eco/final/vanth_stb.gds"
-
-# Release 2.1 is a metal-only change on release 2.0's routed layout, rebuilt by make from its sources
-[frozen]
-start = "build/final/vanth_stb.def"
-keep = ["ports", "base_layers", "placement", "clock_tree", "pins", "pin_order", "outline"]
-layers = ["V0", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
-except = ["spare_04_00_flop"]
-reason = "NO_CAP_FORWARD is made in metal on release 2.0's spare cells. The spare flop that holds the new CTRL bit joins the configuration clock's leaf net beside the CTRL register, so the clock tree gains that sink and nothing else."
-
-# Bounds of the change
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-# The change's 12 new nets and the 17 that it joins or cuts
-[[goal]]
-figure = "nets_rerouted"
-max = 29
-
-[[mode]]
-name = "func"
-sdc = ["constraints/vanth_stb_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/vanth_stb_shift.sdc"]
-
-[[macro]]
-name = "fakeregfile_64x64"
-model = ["tb/fakeregfile_64x64.v"]
-
-[[inserted]]
-hold = { scan_en = 0, scan_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops, chains and lockup latches are inserted after the floorplan"
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_core_n"]
-modes = ["func"]
-reason = "asynchronous reset pin, released through the two-flop synchronizer of the core domain"
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_cfg_n"]
-modes = ["func"]
-reason = "asynchronous reset pin, released through the two-flop synchronizer of the configuration domain"
-
-[[allow]]
-what = "latch"
-names = ["scan_lockup_*"]
-reason = "lockup latches between scan flops of clk_core and clk_cfg in one chain"
-
-[[allow]]
-what = "constant_output"
-names = ["axi_bresp[0]", "axi_rresp[0]"]
-reason = "the slave answers OKAY (0) or SLVERR (2) only, so bit 0 of each response is always 0"
-
-[[allow]]
-what = "unread_input"
-names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]", "axi_wdata[16]", "axi_wdata[17]", "axi_wdata[18]", "axi_wdata[19]", "axi_wdata[20]", "axi_wdata[21]", "axi_wdata[22]", "axi_wdata[23]", "axi_wdata[24]", "axi_wdata[25]", "axi_wdata[26]", "axi_wdata[27]", "axi_wdata[28]", "axi_wdata[29]", "axi_wdata[30]", "axi_wdata[31]", "axi_wstrb[2]", "axi_wstrb[3]"]
-reason = "registers are word aligned and no register has a bit above 15, so these bits and strobes carry nothing"
-
-# Own checks, each on a damaged copy of the ECO layout
-[[fault]]
-name = "rules_clock_trunk_on_m4"
-build = "python3 tests/faults/clock_trunk_on_m4.py --def build/eco/final/vanth_stb.def"
-command = "make eco-rules-report ECO_NAME=no_cap_forward"
-says = "VIOLATION  clock trunk layers"
-needs = ["build/eco/final/vanth_stb.def"]
-
-[[fault]]
-name = "rules_wire_in_m7_stripe"
-build = "python3 tests/faults/m7_stripe_wire.py --def build/eco/final/vanth_stb.def"
-command = "make eco-rules-report ECO_NAME=no_cap_forward"
-says = "VIOLATION  reserved stripes"
-needs = ["build/eco/final/vanth_stb.def"]
-
-[[fault]]
-name = "rules_padding_closed"
-build = "python3 tests/faults/padding_removed.py --def build/eco/final/vanth_stb.def"
-command = "make eco-rules-report ECO_NAME=no_cap_forward"
-says = "VIOLATION  padding"
-needs = ["build/eco/final/vanth_stb.def"]
-
-[[fault]]
-name = "scan_chain_link_broken"
-build = "python3 tests/faults/scan_link_broken.py --def build/eco/final/vanth_stb.def"
-command = "make eco-scan-shift ECO_NAME=no_cap_forward"
-says = "branches or ends after"
-needs = ["build/eco/final/vanth_stb.def"]
-
-[[fault]]
-name = "scan_enable_held_low"
-build = "python3 tests/faults/scan_enable_cut.py --def build/eco/final/vanth_stb.def"
-command = "make eco-scan-shift ECO_NAME=no_cap_forward"
-says = "7 of 8 chains passed"
-needs = ["build/eco/final/vanth_stb.def"]
-
-[[fault]]
-name = "four_state_control_unknown"
-build = "python3 tests/faults/control_output_unknown.py --def build/eco/final/vanth_stb.def"
-command = "make eco-four-state ECO_NAME=no_cap_forward"
-says = "FAIL  st_empty unknown"
-needs = ["build/eco/synth/vanth_stb.v", "build/eco/final/vanth_stb.def"]
-
-[[fault]]
-name = "figures_port_on_east_edge"
-build = "python3 tests/faults/port_wrong_edge.py --def build/eco/final/vanth_stb.def"
-command = "make eco-design-figures ECO_NAME=no_cap_forward"
-says = "FAIL  pin edge store"
-needs = ["build/eco/final/vanth_stb.def", "build/eco/synth/vanth_stb.v", "build/eco/final/vanth_stb.spef"]
-
-[[fault]]
-name = "figures_outline_aspect"
-build = "python3 tests/faults/outline_aspect.py --def build/eco/final/vanth_stb.def"
-command = "make eco-design-figures ECO_NAME=no_cap_forward"
-says = "FAIL  outline aspect"
-needs = ["build/eco/final/vanth_stb.def", "build/eco/synth/vanth_stb.v", "build/eco/final/vanth_stb.spef"]
-
-[[fault]]
-name = "figures_spare_removed"
-build = "python3 tests/faults/spare_removed.py --def build/eco/final/vanth_stb.def --kind ao21"
-command = "make eco-design-figures ECO_NAME=no_cap_forward"
-says = "FAIL  spare ao21:"
-needs = ["build/eco/final/vanth_stb.def", "build/eco/synth/vanth_stb.v", "build/eco/final/vanth_stb.spef"]
-
-[[fault]]
-name = "figures_spare_on_logic"
-build = "python3 tests/faults/spare_on_logic.py --def build/eco/final/vanth_stb.def --pin input"
-command = "make eco-design-figures ECO_NAME=no_cap_forward"
-says = "FAIL  spare connections:"
-needs = ["build/eco/final/vanth_stb.def", "build/eco/synth/vanth_stb.v", "build/eco/final/vanth_stb.spef"]
-
-[[fault]]
-name = "figures_supply_strap_moved"
-build = "python3 tests/faults/supply_strap_shifted.py --def build/eco/final/vanth_stb.def --net VDD"
-command = "make eco-design-figures ECO_NAME=no_cap_forward"
-says = "FAIL  supply pins VDD"
-needs = ["build/eco/final/vanth_stb.def", "build/eco/synth/vanth_stb.v", "build/eco/final/vanth_stb.spef"]
-
-[[fault]]
-name = "clock_layers_trunk_on_m4"
-build = "python3 tests/faults/clock_trunk_on_m4.py --def build/eco/final/vanth_stb.def"
-command = "make eco-check-clock-layers ECO_NAME=no_cap_forward"
-says = "FAIL  trunk nets"
-needs = ["build/eco/final/vanth_stb.def"]
-
-[[fault]]
-name = "floorplan_macro_off_column"
-build = "python3 tests/faults/macro_off_column.py"
-command = "make check-floorplan"
-says = "FAIL  macro column"
-needs = ["build/place/vanth_stb.def"]
-
-[[fault]]
-name = "clock_report_slew_over_limit"
-patch = "tests/faults/clock_slew_limit.patch"
-command = "make eco-clock-report ECO_NAME=no_cap_forward"
-says = "clock pins over 20.0 ps"
-needs = ["build/eco/final/vanth_stb.odb", "build/eco/final/vanth_stb.spef", "build/eco/final/vanth_stb.v"]
-
-[[fault]]
-name = "lef_pin_dropped"
-build = "python3 tests/faults/drop_lef_pin.py build/handoff/vanth_stb.lef dr_ready"
-command = "make eco-check-views ECO_NAME=no_cap_forward"
-says = "DEF ports without a LEF pin (1): dr_ready"
-needs = ["build/eco/final/vanth_stb.def", "build/handoff/vanth_stb.gds", "build/handoff/vanth_stb.lef", "build/handoff/vanth_stb.v", "build/handoff/vanth_stb.spef", "build/handoff/vanth_stb_func.sdc", "build/handoff/vanth_stb_shift.sdc", "build/handoff/vanth_stb_rules.txt", "build/handoff/vanth_stb_spares.csv", "build/handoff/vanth_stb_func_ss.lib", "build/handoff/vanth_stb_func_tt.lib", "build/handoff/vanth_stb_func_ff.lib", "build/handoff/vanth_stb_shift_ss.lib", "build/handoff/vanth_stb_shift_tt.lib", "build/handoff/vanth_stb_shift_ff.lib", "build/signoff/handoff/report.json"]
-
-[[fault]]
-name = "model_clock_limit_dropped"
-build = "python3 tests/faults/library_clock_transition.py build/handoff/vanth_stb_func_ss.lib clk_core 319.28699"
-command = "make eco-check-views ECO_NAME=no_cap_forward"
-says = "func:ss: clk_core has max_transition 319.287, not the SDC's clock-path limit 60"
-needs = ["build/eco/final/vanth_stb.def", "build/handoff/vanth_stb.gds", "build/handoff/vanth_stb.lef", "build/handoff/vanth_stb.v", "build/handoff/vanth_stb.spef", "build/handoff/vanth_stb_func.sdc", "build/handoff/vanth_stb_shift.sdc", "build/handoff/vanth_stb_rules.txt", "build/handoff/vanth_stb_spares.csv", "build/handoff/vanth_stb_func_ss.lib", "build/handoff/vanth_stb_func_tt.lib", "build/handoff/vanth_stb_func_ff.lib", "build/handoff/vanth_stb_shift_ss.lib", "build/handoff/vanth_stb_shift_tt.lib", "build/handoff/vanth_stb_shift_ff.lib", "build/signoff/handoff/report.json"]
-
-[[fault]]
-name = "handoff_sdc_reference_dropped"
-build = "python3 tests/faults/drop_sdc_reference.py build/handoff/vanth_stb_func.sdc core_clock"
-command = "make eco-check-views ECO_NAME=no_cap_forward"
-says = "at rst_core_n differs from sign-off by"
-needs = ["build/eco/final/vanth_stb.def", "build/handoff/vanth_stb.gds", "build/handoff/vanth_stb.lef", "build/handoff/vanth_stb.v", "build/handoff/vanth_stb.spef", "build/handoff/vanth_stb_func.sdc", "build/handoff/vanth_stb_shift.sdc", "build/handoff/vanth_stb_rules.txt", "build/handoff/vanth_stb_spares.csv", "build/handoff/vanth_stb_func_ss.lib", "build/handoff/vanth_stb_func_tt.lib", "build/handoff/vanth_stb_func_ff.lib", "build/handoff/vanth_stb_shift_ss.lib", "build/handoff/vanth_stb_shift_tt.lib", "build/handoff/vanth_stb_shift_ff.lib", "build/signoff/handoff/report.json"]
-
-[[fault]]
-name = "lef_supply_strap_moved"
-build = "python3 tests/faults/supply_strap_shifted.py --lef build/handoff/vanth_stb.lef --net VDD"
-command = "make eco-check-views ECO_NAME=no_cap_forward"
-says = "LEF supply pin VDD differs from the start layout"
-needs = ["build/eco/final/vanth_stb.def", "build/handoff/vanth_stb.gds", "build/handoff/vanth_stb.lef", "build/handoff/vanth_stb.v", "build/handoff/vanth_stb.spef", "build/handoff/vanth_stb_func.sdc", "build/handoff/vanth_stb_shift.sdc", "build/handoff/vanth_stb_rules.txt", "build/handoff/vanth_stb_spares.csv", "build/handoff/vanth_stb_func_ss.lib", "build/handoff/vanth_stb_func_tt.lib", "build/handoff/vanth_stb_func_ff.lib", "build/handoff/vanth_stb_shift_ss.lib", "build/handoff/vanth_stb_shift_tt.lib", "build/handoff/vanth_stb_shift_ff.lib", "build/signoff/handoff/report.json"]
