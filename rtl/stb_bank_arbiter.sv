@@ -5,10 +5,12 @@ module stb_bank_arbiter (
 
   // Load requests
   input  logic            load0_request,
+  input  logic            load0_may_request,
   input  logic [1:0]      load0_bank,
   input  logic [5:0]      load0_row,
   input  logic            load0_replay,
   input  logic            load1_request,
+  input  logic            load1_may_request,
   input  logic [1:0]      load1_bank,
   input  logic [5:0]      load1_row,
   input  logic            load1_replay,
@@ -25,7 +27,10 @@ module stb_bank_arbiter (
 
   // Bank read ports
   output logic [3:0]      bank_read,
-  output logic [3:0][5:0] bank_row
+  output logic [3:0][5:0] bank_row,
+
+  // Read clock enables, a superset of bank_read that leaves out the grant and the load's retry terms
+  output logic [3:0]      bank_read_clock
 );
 
   logic [3:0] refused_last;
@@ -58,6 +63,10 @@ module stb_bank_arbiter (
     // Drive the bank
     assign bank_read[g] = load_on | head_grant[g] | young_grant[g];
     assign bank_row[g] = head_grant[g] ? head_row : (young_grant[g] ? young_row : load_row);
+
+    // Open the read clock for any load that may request the bank, and for either slot's need
+    assign bank_read_clock[g] = (load0_may_request & (load0_bank == 2'(g))) | (load1_may_request & (load1_bank == 2'(g))) |
+                                head_need[g] | young_need[g];
   end
 
   // Remember refusals of the older slot

@@ -50,6 +50,7 @@ module stb_load_pipe #(
 
   // Bank read
   output logic                      bank_request,
+  output logic                      bank_may_request,
   output logic [1:0]                bank_granule,
   output logic [5:0]                bank_row,
   output logic                      bank_replay,
@@ -271,6 +272,8 @@ module stb_load_pipe #(
 
   // Request the bank
   assign bank_request = match_valid & youngest_bytes & !bound_retry;
+  // The same request before its retry terms, from match-stage registers alone, which opens the bank's read clock
+  assign bank_may_request = match_valid & youngest_bytes;
   assign bank_granule = match_granule;
   assign bank_row = match_row;
   assign bank_replay = match_replay;

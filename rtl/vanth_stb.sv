@@ -159,11 +159,13 @@ module vanth_stb #(
   logic [47:4]  look1_address;
   logic         ld1_clash;
   logic         load0_request;
+  logic         load0_may_request;
   logic [1:0]   load0_bank;
   logic [5:0]   load0_row;
   logic         load0_replay;
   logic         load0_taken;
   logic         load1_request;
+  logic         load1_may_request;
   logic [1:0]   load1_bank;
   logic [5:0]   load1_row;
   logic         load1_replay;
@@ -196,6 +198,7 @@ module vanth_stb #(
 
   // Banks
   logic [3:0]         bank_read;
+  logic [3:0]         bank_read_clock;
   logic [3:0][5:0]    bank_row;
   logic [3:0][127:0]  bank_data;
 
@@ -388,6 +391,7 @@ module vanth_stb #(
     .skid_valid       (skid_valid),
     .skid_line        (skid_line),
     .bank_request     (load0_request),
+    .bank_may_request (load0_may_request),
     .bank_granule     (load0_bank),
     .bank_row         (load0_row),
     .bank_replay      (load0_replay),
@@ -437,6 +441,7 @@ module vanth_stb #(
     .skid_valid       (skid_valid),
     .skid_line        (skid_line),
     .bank_request     (load1_request),
+    .bank_may_request (load1_may_request),
     .bank_granule     (load1_bank),
     .bank_row         (load1_row),
     .bank_replay      (load1_replay),
@@ -450,26 +455,29 @@ module vanth_stb #(
 
   // Share the bank read ports
   stb_bank_arbiter u_arbiter (
-    .clk           (clk_core),
-    .reset_sync    (core_reset_sync),
-    .load0_request (load0_request),
-    .load0_bank    (load0_bank),
-    .load0_row     (load0_row),
-    .load0_replay  (load0_replay),
-    .load1_request (load1_request),
-    .load1_bank    (load1_bank),
-    .load1_row     (load1_row),
-    .load1_replay  (load1_replay),
-    .load0_taken   (load0_taken),
-    .load1_taken   (load1_taken),
-    .head_need     (head_need),
-    .head_row      (head_row),
-    .young_need    (young_need),
-    .young_row     (young_row),
-    .head_grant    (head_grant),
-    .young_grant   (young_grant),
-    .bank_read     (bank_read),
-    .bank_row      (bank_row)
+    .clk               (clk_core),
+    .reset_sync        (core_reset_sync),
+    .load0_request     (load0_request),
+    .load0_may_request (load0_may_request),
+    .load0_bank        (load0_bank),
+    .load0_row         (load0_row),
+    .load0_replay      (load0_replay),
+    .load1_request     (load1_request),
+    .load1_may_request (load1_may_request),
+    .load1_bank        (load1_bank),
+    .load1_row         (load1_row),
+    .load1_replay      (load1_replay),
+    .load0_taken       (load0_taken),
+    .load1_taken       (load1_taken),
+    .head_need         (head_need),
+    .head_row          (head_row),
+    .young_need        (young_need),
+    .young_row         (young_row),
+    .head_grant        (head_grant),
+    .young_grant       (young_grant),
+    .bank_read         (bank_read),
+    .bank_row          (bank_row),
+    .bank_read_clock   (bank_read_clock)
   );
 
   // Drain lines and tags
@@ -535,14 +543,17 @@ module vanth_stb #(
   // Granule banks
   for (genvar g = 0; g < 4; g++) begin : g_bank
     stb_sram_bank u_bank (
-      .clk          (clk_core),
-      .read_enable  (bank_read[g]),
-      .read_row     (bank_row[g]),
-      .read_data    (bank_data[g]),
-      .write_enable (write_valid[g]),
-      .write_row    (write_row[g]),
-      .write_data   (write_data[g]),
-      .write_mask   (write_mask[g])
+      .clk               (clk_core),
+      .reset_sync        (core_reset_sync),
+      .scan_en           (scan_en),
+      .read_clock_enable (bank_read_clock[g]),
+      .read_enable       (bank_read[g]),
+      .read_row          (bank_row[g]),
+      .read_data         (bank_data[g]),
+      .write_enable      (write_valid[g]),
+      .write_row         (write_row[g]),
+      .write_data        (write_data[g]),
+      .write_mask        (write_mask[g])
     );
   end
 
