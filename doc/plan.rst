@@ -229,6 +229,53 @@ write, and a load that could meet a write is retried.
 The macro has only a typical Liberty view, so its timing carries a 10% derate
 and every figure that rests on it is an estimate.
 
+Macro clock gates
+~~~~~~~~~~~~~~~~~
+
+From release 3.0 each bank's read clock and write clock pass through a clock
+gate of their own in ``stb_sram_bank``, so a macro's clock pins toggle only in
+cycles that may use them. The macro's view charges 1.345 pJ on every rising
+edge of ``rclk`` and of ``wclk`` whatever ``ren`` and ``wen`` are, which at
+900 MHz is 2.42 mW a pin, and the sixteen pins on the free core clock took
+38.7 mW of release 2.1's 71.41 mW in the workload. The two macros of a bank
+always read and write together, one above the other in the same column, so
+one gate a bank and port serves both, eight gates in all. A gate a macro
+would double the gates and save nothing more.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - opens in cycle ``c`` when
+   * - ``g_bank[g].u_bank.u_write_clock_gate``
+     - ``write_valid[g]``, the store's SRAM write stage holds a write of bank
+       ``g`` (the flop loaded at edge ``a+1``), so the macro writes at the
+       next edge
+   * - ``g_bank[g].u_bank.u_read_clock_gate``
+     - a load pipe's match stage holds youngest bytes of granule ``g``
+       (``match_valid`` and a nonzero ``match_mask`` with ``match_granule``
+       equal to ``g``), or a staging slot needs granule ``g`` (the slot's
+       line has bytes there, the granule is neither read nor arriving, and no
+       write to its row is pending)
+
+A cycle in which a gate stays shut is *idle* for that bank and port, and the
+macros' clock pins do not rise at the edge that ends it. Both gates are forced
+open while the core domain's synchronized reset is asserted, and open with
+``scan_en`` through the cell's test enable, as every other gate of the block.
+
+The write enable is a register, so the write gate is exact. The read enable
+leaves out the arbiter's grant and the load's retry terms, which come late in
+the cycle, and so is a superset of the bank's reads. It differs from the reads
+only for a load in the match stage that is bound for retry, and in the
+workload run of the testbench the read clocks ran in 37.3% to 41.5% of cycles,
+exactly as often as the banks were read. The enables are timed as one core
+cycle to the gates' clock pins, which sit at the roots of the macro branches
+and so see the clock earlier than the macros do.
+
+A macro's read data changes only at a read, and a shut read clock holds
+``rdata`` exactly as an edge with ``ren`` low does, so the gates change no
+value that the block uses.
+
 Clocks and resets
 -----------------
 
@@ -242,10 +289,13 @@ Its small tree is balanced to ``clk_core`` at the registers that cross.
 
 The tree builder takes the registers and clock gates, with a skew target of
 30 ps, and the built tree is evened out once more before anything else is
-hung on it. The macros are clocked apart from the tree builder, each port
-kind through a root buffer on the register tree, a buffer at the middle of
-each macro column and a strong buffer beside every clock pin. The root takes
-its clock from a tree net whose driver lies within 50 um of it:
+hung on it. The macros are clocked apart from the tree builder. From release
+3.0 each macro branch starts at its bank's clock gate: the gate's clock pin
+hangs on the register tree through the port kind's root buffer, and the gate
+drives a strong buffer beside each of its two macro clock pins, so the whole
+branch stops when the gate shuts. A root takes its clock from a tree net
+whose driver lies within 50 um of it, and never from a net that feeds a
+capture gate of the short-path pairs below:
 
 - The read ports are aimed at the registers' mean arrival at the slow corner,
   because the read address paths bind setup there.
@@ -262,6 +312,31 @@ its clock from a tree net whose driver lies within 50 um of it:
 Hanging each macro pin's buffer straight on the tree loaded the tree's nets
 with their wires and delayed the clock gates beside the taps by up to 40 ps.
 The two root buffers keep that load off the tree.
+
+Release 2.0's tree left the write lead at 42 ps (the registers' mean
+arrival less the write pins' at FF, 70 ps in release 1.1), and left the
+capture gates of three short-path pairs 6 to 12 ps later than their launch
+gates, which cost about 950 more hold buffers than release 1.1. From release
+3.0 the write root sits beside an early tap of the trunk near the south pin
+and drives the long wire to the write gates on M5 and M6, which keeps the
+write lead at 50 ps or more with the gate in the branch. After the tree is
+balanced, the capture gate of each pair below is moved onto its launch gate's
+leaf net, and the tree builder chooses its own root buffer:
+
+.. list-table::
+   :header-rows: 1
+
+   * - launch gates
+     - capture gate
+   * - the drain's slot data gates
+     - ``u_drain.u_dr_gate``
+   * - ``u_store.u_in_gate``
+     - the store's write gates ``u_store.g_bank[g].u_write_gate``
+   * - ``u_loadN.u_answer_gate``
+     - ``u_loadN.u_out_gate``
+
+The flow reports the hold paths by class after the tree step and again after
+global routing, so a tree that costs hold buffers is seen before sign-off.
 
 Every pin of the clock paths is held to a transition of at most 60 ps at
 SS, and so at every corner. This covers the clock ports, the inputs of the
@@ -609,3 +684,16 @@ for the entry array and about 25 um to its east for the merge and the drain
 staging. Placement,
 clock tree and hold repair raise the utilization to 49.7% in the final layout
 of release 2.0, or 50.2% with the spare cells (run 23).
+
+Power
+~~~~~
+
+Release 3.0's budget in the workload at TT is 50.0 mW, counted as sign-off
+counts it (the macros' typical view plus the specification's 2.5 mW a macro),
+with at most 1,321 hold buffers and at most 8,864.9 um2 of cells, spares
+included. Release 2.1 burned 71.41 mW there. With the macro clock gates, the
+sixteen clock pins take about 8 x 2.42 mW x (0.247 + 0.394) = 12.4 mW in
+place of 38.7 mW, where 0.247 is the write clocks' duty and 0.394 the read
+clocks' mean duty in the workload run, for an estimate of about 45 mW. The
+budget holds with the write clocks as they are and the read clocks running in
+up to about 64% of cycles.
