@@ -455,7 +455,8 @@ Registers
      - bit 0 ``FLUSH``: every entry is eligible to drain while 1;
        bit 1 ``NO_FORWARD``: loads that the entries could answer are retried
        while 1 (see Refusing to forward);
-       bit 2 ``NO_CAP_FORWARD``, present from release 2.1: capability loads
+       bit 2 ``NO_CAP_FORWARD``, present from release 2.1 (from 3.0 in the
+       RTL and the base cells): capability loads
        that the entries could answer are retried while 1, other loads are
        answered as at 0 (see Refusing to forward)
    * - 0x04
@@ -717,3 +718,9 @@ In release 2.0 bit 2 of ``CTRL`` read 0 and ignored writes. Software that
 wrote 1 there, for example by writing ``CTRL`` with all bits set, now turns
 forwarding to capability loads off. Software written for release 2.0 must
 therefore write 0 to bit 2 when it writes byte 0 of ``CTRL``.
+
+Release 3.0 behaves exactly as release 2.1 at every port and register,
+cycle for cycle, ``NO_CAP_FORWARD`` included. Release 2.1 made the bit in
+metal on release 2.0's spare cells; release 3.0 carries it in its RTL and
+builds it from the library's cells with the rest of the design. Its clock
+gates on the macros change no value at the ports.
