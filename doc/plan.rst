@@ -234,9 +234,9 @@ Macro clock gates
 
 From release 3.0 each bank's read clock and write clock pass through a clock
 gate of their own in ``stb_sram_bank``, so a macro's clock pins toggle only in
-cycles that may use them. The macro's view charges 1.345 pJ on every rising
-edge of ``rclk`` and of ``wclk`` whatever ``ren`` and ``wen`` are, which at
-900 MHz is 2.42 mW a pin, and the sixteen pins on the free core clock took
+cycles that may use them. The macro's view charges 1.345 pJ on every edge,
+rising and falling, of ``rclk`` and of ``wclk`` whatever ``ren`` and ``wen``
+are, which at 900 MHz is 2.42 mW a pin, and the sixteen pins on the free core clock took
 38.7 mW of release 2.1's 71.41 mW in the workload. The two macros of a bank
 always read and write together, one above the other in the same column, so
 one gate a bank and port serves both, eight gates in all. A gate a macro
@@ -249,19 +249,23 @@ would double the gates and save nothing more.
      - opens in cycle ``c`` when
    * - ``g_bank[g].u_bank.u_write_clock_gate``
      - ``write_valid[g]``, the store's SRAM write stage holds a write of bank
-       ``g`` (the flop loaded at edge ``a+1``), so the macro writes at the
-       next edge
+       ``g``. The flop is on the free core clock with a synchronous reset, is
+       loaded at edge ``a+1`` for every store that merges into granule ``g``
+       and clears at the next edge without one, so the macro writes at edge
+       ``a+2``
    * - ``g_bank[g].u_bank.u_read_clock_gate``
      - a load pipe's match stage holds youngest bytes of granule ``g``
        (``match_valid`` and a nonzero ``match_mask`` with ``match_granule``
-       equal to ``g``), or a staging slot needs granule ``g`` (the slot's
-       line has bytes there, the granule is neither read nor arriving, and no
-       write to its row is pending)
+       equal to ``g``), or a staging slot needs granule ``g`` (the slot holds
+       a line entry with bytes in granule ``g``, whose granule ``g`` is
+       neither done nor arriving, and no write of granule ``g`` to the slot's
+       row is pending), which is the drain's own read condition
 
 A cycle in which a gate stays shut is *idle* for that bank and port, and the
-macros' clock pins do not rise at the edge that ends it. Both gates are forced
-open while the core domain's synchronized reset is asserted, and open with
-``scan_en`` through the cell's test enable, as every other gate of the block.
+macros' clock pins do not rise at the edge that ends it. Both gates are ``ICGx1``
+cells behind ``stb_clock_gate``, forced open through their enable while the
+core domain's synchronized reset is asserted, and opened by ``scan_en``
+through the cell's test enable, as every other gate of the block.
 
 The write enable is a register, so the write gate is exact. The read enable
 leaves out the arbiter's grant and the load's retry terms, which come late in
@@ -320,8 +324,9 @@ gates, which cost about 950 more hold buffers than release 1.1. From release
 3.0 the write root sits beside an early tap of the trunk near the south pin
 and drives the long wire to the write gates on M5 and M6, which keeps the
 write lead at 50 ps or more with the gate in the branch. After the tree is
-balanced, the capture gate of each pair below is moved onto its launch gate's
-leaf net, and the tree builder chooses its own root buffer:
+balanced, the clock pin of the capture gate of each pair below is moved onto
+the tree net that clocks its launch gate (never onto a gate's output), and the
+tree builder chooses its own root buffer:
 
 .. list-table::
    :header-rows: 1
