@@ -7,7 +7,7 @@ synth = "build/synth/vanth_stb.v"
 def = "build/final/vanth_stb.def"
 gds = "build/final/vanth_stb.gds"
 
-# Release 2.0 drops in for 1.1: same outline, core, pins and pin order, held against 1.1's final layout
+# Every release drops in for 1.1: same outline, core, pins and pin order, held against 1.1's final layout
 [frozen]
 start = "flow/vanth_stb_start.def"
 keep = ["pins", "pin_order", "outline"]
@@ -56,6 +56,17 @@ reason = "the slave answers OKAY (0) or SLVERR (2) only, so bit 0 of each respon
 what = "unread_input"
 names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]", "axi_wdata[16]", "axi_wdata[17]", "axi_wdata[18]", "axi_wdata[19]", "axi_wdata[20]", "axi_wdata[21]", "axi_wdata[22]", "axi_wdata[23]", "axi_wdata[24]", "axi_wdata[25]", "axi_wdata[26]", "axi_wdata[27]", "axi_wdata[28]", "axi_wdata[29]", "axi_wdata[30]", "axi_wdata[31]", "axi_wstrb[2]", "axi_wstrb[3]"]
 reason = "registers are word aligned and no register has a bit above 15, so these bits and strobes carry nothing"
+
+# Release 3.0 budgets (Vanth-STB plan, section Power): workload power at TT at most 50.0 mW, as sign-off
+# counts it
+[[goal]]
+figure = "power_mw"
+max = 50.0
+
+# Cell area at most release 2.0's 8,864.9 um2, spares included (same section)
+[[goal]]
+figure = "cell_area_um2"
+max = 8864.9
 
 # Own checks, each on a damaged copy of the built layout
 [[fault]]
