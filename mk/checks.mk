@@ -35,7 +35,7 @@ four-state:
 rules-report:
 	$(OPENROAD) -no_init -python -exit scripts/rules_report.py --def $(CHECK_DEF) --report $(REPORT_DIR)/rules.txt
 
-# Outline, supply pins, utilization, Vt mix, spares, chains, pin edges and port-register clocks
+# Outline, supply pins, hold buffers, utilization, Vt mix, spares, chains, pin edges and port-register clocks
 design-figures:
 	$(OPENROAD) -no_init -python -exit scripts/design_figures.py --def $(CHECK_DEF) --netlist $(CHECK_SYNTH) \
 	  --liberty $(SLOW_LIBS) --sdc $(FUNC_SDC) $(if $(CHECK_SPEF),--spef $(CHECK_SPEF)) --start $(START_DEF) \

@@ -35,6 +35,9 @@ INTERFACES = [
 ]
 NOT_FUNCTIONAL = ("clk_", "rst_", "scan_")
 REGISTER = re.compile(r"^(DFF|SDF|DLL|DHL)")
+# Release 1.1's count, the ceiling from release 3.0 on
+HOLD_BUFFER_LIMIT = 1321
+HOLD_BUFFER = re.compile(r"^hold\d+$")
 
 rows = []
 
@@ -271,6 +274,13 @@ def main():
     if classes["unplaced"]:
         figure("unplaced cells", f"{len(classes['unplaced'])}, such as {classes['unplaced'][0].getName()}", "none",
                False)
+
+    # Hold buffers, by the name that hold repair gives them
+    holds = [inst for inst in block.getInsts() if HOLD_BUFFER.match(inst.getName())]
+    masters = Counter(inst.getMaster().getName().split("_")[0] for inst in holds)
+    figure("hold buffers", f"{len(holds):,} ({sum(cell_area(inst) for inst in holds) / units ** 2:.1f} um2; "
+           + ", ".join(f"{count} {master}" for master, count in masters.most_common()) + ")",
+           f"at most {HOLD_BUFFER_LIMIT:,}", len(holds) <= HOLD_BUFFER_LIMIT)
 
     # Utilization with and without the spares
     core = block.getCoreArea()
