@@ -212,11 +212,12 @@ endef
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
 	$(eval $(call compare_session,$(mode),$(corner)))))
 
-# Timing models and abstract against another release's hand-off folder, named by OTHER_VIEWS. The
-# comparison reads the views as they stand and rebuilds none.
-OTHER_VIEWS ?=
-OTHER_RELEASE ?= other
-THIS_RELEASE ?= this
+# Timing models against another release, by default release 2.1's committed port table, or against
+# another release's hand-off folder (OTHER_VIEWS=FOLDER), which adds the abstracts. The comparison reads
+# the views as they stand and rebuilds none.
+OTHER_VIEWS ?= runs/release_2_1_ports.csv
+OTHER_RELEASE ?= 2.1
+THIS_RELEASE ?= 3.0
 # Input transition (ps) and output load (fF) at which every table is read: the driver and load of the constraints
 COMPARE_SLEW ?= 20
 COMPARE_LOAD ?= 5
@@ -225,8 +226,20 @@ COMPARE_REPORT ?= $(REPORT_DIR)/compare_releases.txt
 .PHONY: compare-releases
 
 compare-releases:
-	@test -n "$(OTHER_VIEWS)" || { echo "compare-releases: FAIL  no other release named; give OTHER_VIEWS=FOLDER"; exit 1; }
+	@test -n "$(OTHER_VIEWS)" || { echo "compare-releases: FAIL  no other release named; give OTHER_VIEWS=FOLDER or TABLE"; exit 1; }
 	python3 scripts/compare_views.py --views $(HANDOFF_DIR) --other $(OTHER_VIEWS) \
 	  --this-name "$(THIS_RELEASE)" --other-name "$(OTHER_RELEASE)" --modes $(HANDOFF_MODES) \
 	  --corners $(HANDOFF_CORNERS) --clock clk_core --clock clk_cfg --slew $(COMPARE_SLEW) --load $(COMPARE_LOAD) \
 	  --report $(COMPARE_REPORT)
+
+# Port table of a release's hand-off views at the comparison's slew and load, such as
+# runs/release_2_1_ports.csv. PORT_TABLE_SOURCE names the run and folder that the views come from.
+PORT_TABLE ?= $(REPORT_DIR)/ports.csv
+PORT_TABLE_SOURCE ?= $(abspath $(HANDOFF_DIR))
+
+.PHONY: port-table
+
+port-table:
+	python3 scripts/port_table.py --views $(HANDOFF_DIR) --release "$(THIS_RELEASE)" --source "$(PORT_TABLE_SOURCE)" \
+	  --modes $(HANDOFF_MODES) --corners $(HANDOFF_CORNERS) --clock clk_core --clock clk_cfg \
+	  --slew $(COMPARE_SLEW) --load $(COMPARE_LOAD) --output $(PORT_TABLE)

@@ -14,11 +14,10 @@ OPEN_GROUP = re.compile(r'^(\w+)\s*\(\s*"?([^")]*)"?\s*\)\s*\{')
 ATTRIBUTE = re.compile(r'^(\w+)\s*:\s*"?([^";]*)"?\s*;')
 COMPLEX = re.compile(r'^(\w+)\s*\((.*)\)\s*;$')
 NUMBER = re.compile(r'-?\d+(?:\.\d+)?(?:[eE][-+]?\d+)?')
-DELAY_TABLES = ("cell_rise", "cell_fall")
-CONSTRAINT_TABLES = ("rise_constraint", "fall_constraint")
 SETUP_TYPES = {"setup_rising", "recovery_rising"}
 HOLD_TYPES = {"hold_rising", "removal_rising"}
 DELAY_TYPES = {"rising_edge", "combinational"}
+PIN_FIGURES = ("capacitance", "max_transition", "mean register latency")
 GROUPS = ("st_", "ld0_", "ld1_", "fw0_", "fw1_", "dr_", "tg_", "axi_", "scan_", "rst_")
 
 
@@ -147,17 +146,6 @@ def lookup(table, templates, point):
     return along(low1) + weight1 * (along(high1) - along(low1))
 
 
-def arc_values(pin, templates, point, types, tables, early=None):
-    found = []
-    for arc in pin["arcs"]:
-        if arc["timing_type"] not in types or (early is not None and arc["early"] != early):
-            continue
-        for name in tables:
-            if name in arc["tables"]:
-                found.append(lookup(arc["tables"][name], templates, point))
-    return found
-
-
 def number(text):
     try:
         return float(text)
@@ -165,40 +153,55 @@ def number(text):
         return None
 
 
-def model_figures(path, clocks, groups, point):
-    """Clock pin and port group figures of one model, as {(item, figure): value or None}."""
-    templates, pins = read_liberty(path)
+def values_of(entries, types, early=None):
+    """Rise and fall values of the arcs of one pin whose type is among those given."""
+    found = []
+    for item, rise, fall in entries:
+        timing_type, _, when = item.partition(" ")
+        if timing_type in types and (early is None or (when == "early") == early):
+            found += [value for value in (rise, fall) if value is not None]
+    return found
+
+
+def table_figures(rows, clocks, groups):
+    """Clock pin and port group figures of one mode and corner of a port table, as {(item, figure): value}."""
+    pins = {}
+    for mode, corner, name, direction, item, related, rise, fall in rows:
+        pin = pins.setdefault(name, {"direction": direction, "attributes": {}, "arcs": []})
+        if item in PIN_FIGURES:
+            pin["attributes"][item] = rise
+        else:
+            pin["arcs"].append((item, rise, fall))
     figures = {}
     for clock in clocks:
         pin = pins.get(clock)
-        if pin is None or not pin["clock"]:
-            raise ValueError(f"{path} has no clock pin {clock}")
-        latency_min = arc_values(pin, templates, point, {"min_clock_tree_path"}, DELAY_TABLES)
-        latency_max = arc_values(pin, templates, point, {"max_clock_tree_path"}, DELAY_TABLES)
-        period = arc_values(pin, templates, point, {"minimum_period"}, CONSTRAINT_TABLES)
-        figures[(clock, "capacitance (fF)")] = number(pin["attributes"].get("capacitance"))
-        figures[(clock, "max_transition (ps)")] = number(pin["attributes"].get("max_transition"))
+        if pin is None or pin["direction"] != "clock":
+            raise ValueError(f"no clock pin {clock}")
+        latency_min = values_of(pin["arcs"], {"min_clock_tree_path"})
+        latency_max = values_of(pin["arcs"], {"max_clock_tree_path"})
+        period = values_of(pin["arcs"], {"minimum_period"})
+        figures[(clock, "capacitance (fF)")] = pin["attributes"].get("capacitance")
+        figures[(clock, "max_transition (ps)")] = pin["attributes"].get("max_transition")
         figures[(clock, "latency min (ps)")] = min(latency_min) if latency_min else None
         figures[(clock, "latency max (ps)")] = max(latency_max) if latency_max else None
         figures[(clock, "minimum period (ps)")] = max(period) if period else None
+        figures[(clock, "mean register latency (ps)")] = pin["attributes"].get("mean register latency")
     for group in groups:
         members = [pin for name, pin in pins.items() if name.startswith(group) and name not in clocks]
         inputs = [pin for pin in members if pin["direction"] == "input"]
         outputs = [pin for pin in members if pin["direction"] == "output"]
-        capacitance = [number(pin["attributes"].get("capacitance")) for pin in inputs]
-        setup = [value for pin in inputs for value in arc_values(pin, templates, point, SETUP_TYPES, CONSTRAINT_TABLES)]
-        hold = [value for pin in inputs for value in arc_values(pin, templates, point, HOLD_TYPES, CONSTRAINT_TABLES)]
-        early = [value for pin in outputs
-                 for value in arc_values(pin, templates, point, DELAY_TYPES, DELAY_TABLES, early=True)]
-        late = [value for pin in outputs
-                for value in arc_values(pin, templates, point, DELAY_TYPES, DELAY_TABLES, early=False)]
+        capacitance = [pin["attributes"].get("capacitance") for pin in inputs]
+        setup = [value for pin in inputs for value in values_of(pin["arcs"], SETUP_TYPES)]
+        hold = [value for pin in inputs for value in values_of(pin["arcs"], HOLD_TYPES)]
+        early = [value for pin in outputs for value in values_of(pin["arcs"], DELAY_TYPES, early=True)]
+        late = [value for pin in outputs for value in values_of(pin["arcs"], DELAY_TYPES, early=False)]
         figures[(group, "pins in, out")] = f"{len(inputs)}, {len(outputs)}"
         figures[(group, "input capacitance max (fF)")] = max(capacitance) if None not in capacitance and capacitance else None
         figures[(group, "setup worst (ps)")] = max(setup) if setup else None
         figures[(group, "hold worst (ps)")] = max(hold) if hold else None
         figures[(group, "clock to output min (ps)")] = min(early) if early else None
         figures[(group, "clock to output max (ps)")] = max(late) if late else None
-    return figures, pins
+    return figures
 
 
 def shown(value):
@@ -278,7 +281,7 @@ def sdc_latencies(path):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--views", required=True, help="this release's hand-off folder")
-    parser.add_argument("--other", help="the other release's hand-off folder")
+    parser.add_argument("--other", help="the other release's hand-off folder, or its port table (.csv)")
     parser.add_argument("--this-name", default="this")
     parser.add_argument("--other-name", default="other")
     parser.add_argument("--modes", nargs="+", default=["func", "shift"])
@@ -291,16 +294,18 @@ def main():
     args = parser.parse_args()
 
     if not args.other:
-        say("compare: FAIL  no other release's view folder was given")
+        say("compare: FAIL  no other release's view folder or port table was given")
         return 1
+    import port_table
     clocks = args.clock or ["clk_core", "clk_cfg"]
     groups = args.group or list(GROUPS)
-    point = {"input_net_transition": args.slew, "related_pin_transition": args.slew,
-             "constrained_pin_transition": args.slew, "total_output_net_capacitance": args.load}
+    point = port_table.operating_point(args.slew, args.load)
     folders = {"other": args.other, "this": args.views}
     names = {"other": args.other_name, "this": args.this_name}
+    table = None if os.path.isdir(args.other) else args.other
     for key, folder in folders.items():
-        say(f"compare: {names[key]} views in {os.path.abspath(folder)}")
+        say(f"compare: {names[key]} {'port table' if key == 'other' and table else 'views in'} "
+            f"{os.path.abspath(folder)}")
 
     lines = [f"Hand-off views of {names['this']} ({os.path.abspath(args.views)}) against {names['other']} "
              f"({os.path.abspath(args.other)})", "",
@@ -313,9 +318,26 @@ def main():
              "path, early and late,", "and the mean register latency that of the hand-off constraints' header.", ""]
     problems = []
 
+    # Port table of the other release, read whole or not at all
+    other_rows = None
+    if table:
+        try:
+            other_rows, table_header = port_table.read_table(table)
+        except (OSError, ValueError) as error:
+            problems.append(f"port table {table} could not be read: {error}")
+            other_rows = []
+        else:
+            lines += [f"{names['other']}: {line}" for line in table_header[:2]]
+            header_point = f"Tables read at {args.slew:g} ps on every input pin and {args.load:g} fF"
+            if not any(line.startswith(header_point) for line in table_header):
+                problems.append(f"port table {table} was not read at {args.slew:g} ps and {args.load:g} fF")
+            lines.append("")
+
     # Abstracts
     lefs = {key: os.path.join(folder, "vanth_stb.lef") for key, folder in folders.items()}
-    if all(os.path.isfile(path) for path in lefs.values()):
+    if table:
+        lines.append(f"abstract: not compared, because {names['other']} is given by its port table")
+    elif all(os.path.isfile(path) for path in lefs.values()):
         try:
             compare_lefs(lefs["other"], lefs["this"], lines)
         except (OSError, ValueError) as error:
@@ -327,6 +349,7 @@ def main():
     # Timing models, mode by mode and corner by corner
     header = ("mode", "corner", "item", "figure", names["other"], names["this"], "change")
     rows = []
+    arcs = {"other": {}, "this": {}}
     limits = {}
     for mode in args.modes:
         sdc = os.path.join(args.views, f"vanth_stb_{mode}.sdc")
@@ -334,19 +357,33 @@ def main():
         for corner in args.corners:
             figures = {}
             for key, folder in folders.items():
-                path = os.path.join(folder, f"vanth_stb_{mode}_{corner}.lib")
+                if key == "other" and table:
+                    found = [row for row in other_rows if row[0] == mode and row[1] == corner]
+                    source = f"{table}, {mode} {corner}"
+                else:
+                    source = os.path.join(folder, f"vanth_stb_{mode}_{corner}.lib")
                 try:
-                    figures[key], pins = model_figures(path, clocks, groups, point)
+                    if source.endswith(".lib"):
+                        found = port_table.model_rows(source, mode, corner, point)
+                        means = sdc_latencies(os.path.join(folder, f"vanth_stb_{mode}.sdc"))
+                        found += [[mode, corner, clock, "clock", "mean register latency", "", means[(clock, corner)],
+                                   means[(clock, corner)]] for clock in clocks if (clock, corner) in means]
+                    if not found:
+                        raise ValueError("no rows")
+                    figures[key] = table_figures(found, clocks, groups)
                 except (OSError, ValueError, IndexError, KeyError) as error:
-                    problems.append(f"{mode} {corner}: {path} could not be read: {type(error).__name__}: {error}")
+                    problems.append(f"{mode} {corner}: {source} could not be read: {type(error).__name__}: {error}")
                     continue
-                say(f"compare: read {path}, {len(pins)} pins")
+                for row in found:
+                    if row[4] in PIN_FIGURES:
+                        arcs[key][(mode, corner, row[2], row[4], row[5])] = row[6]
+                        continue
+                    for edge, value in zip(("rise", "fall"), row[6:]):
+                        if value is not None:
+                            arcs[key][(mode, corner, row[2], f"{row[4]} {edge}", row[5])] = value
+                say(f"compare: read {source}, {len({row[2] for row in found})} pins")
             if len(figures) < 2:
                 continue
-            for key, folder in folders.items():
-                means = sdc_latencies(os.path.join(folder, f"vanth_stb_{mode}.sdc"))
-                for clock in clocks:
-                    figures[key][(clock, "mean register latency (ps)")] = means.get((clock, corner))
             for item, figure in figures["this"]:
                 other = figures["other"].get((item, figure))
                 this = figures["this"][(item, figure)]
@@ -365,6 +402,22 @@ def main():
         if changes:
             low, high = min(changes), max(changes)
             lines.append(f"  {figure}: {low[0]:+.2f} ({low[1]}) to {high[0]:+.2f} ({high[1]})")
+    lines.append("")
+
+    # Port by port: each arc, capacitance and limit present in both releases
+    common = sorted(set(arcs["other"]) & set(arcs["this"]))
+    only_other = sorted(set(arcs["other"]) - set(arcs["this"]))
+    only_this = sorted(set(arcs["this"]) - set(arcs["other"]))
+    lines.append(f"Port by port: {len(common)} values in both releases, {len(only_other)} only in {names['other']}, "
+                 f"{len(only_this)} only in {names['this']}")
+    for key in only_other[:5] + only_this[:5]:
+        lines.append(f"  only in {names['other'] if key in arcs['other'] else names['this']}: "
+                     f"{' '.join(key[:3])} {key[3]}" + (f" from {key[4]}" if key[4] else ""))
+    moved = sorted(((arcs["this"][key] - arcs["other"][key], key) for key in common),
+                   key=lambda entry: -abs(entry[0]))
+    lines.append(f"  changed by more than 1 ps: {sum(1 for delta, key in moved if abs(delta) > 1.0)}; largest:")
+    for delta, key in moved[:10]:
+        lines.append(f"  {delta:+9.2f}  {' '.join(key[:3])} {key[3]}" + (f" from {key[4]}" if key[4] else ""))
     lines.append("")
 
     # Clock transition limit of the constraints against the models' clock pins
