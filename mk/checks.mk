@@ -111,7 +111,8 @@ POWER_WORK := $(CHECK_WORK)/power
 power-report: $(foreach corner,$(CHECK_CORNERS),$(POWER_WORK)/power_$(corner).txt)
 	python3 scripts/power_report.py --work $(POWER_WORK) --corners $(POWER_CONDITIONS) --typical TT \
 	  --limits signoff/vanth_stb.limits.toml --signoff $(POWER_SIGNOFF)/report.json \
-	  --layout $(POWER_LAYOUT) --activity $(POWER_ACTIVITY) --report $(REPORT_DIR)/power_report.txt
+	  --layout $(POWER_LAYOUT) --activity $(POWER_ACTIVITY) --macro-liberty $(lastword $(call corner_libs,TT)) \
+	  --report $(REPORT_DIR)/power_report.txt
 
 $(POWER_WORK)/power_%.txt: FORCE
 	@mkdir -p $(@D)

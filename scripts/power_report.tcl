@@ -75,6 +75,78 @@ foreach inst [[ord::get_db_block] getInsts] {
 dict for {name count} $macros {
   puts $file "macro $name $count"
 }
+
+# Follow a clock pin up through the tree's buffers and inverters to the cell or port that drives it
+proc clock_source {iterm} {
+  while 1 {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return {open -}
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      foreach port [$net getBTerms] {
+        return [list port [$port getName]]
+      }
+      return {undriven -}
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(BUF|INV|CKINV|HB)} $master]} {
+      return [list [lindex [split $master _] 0] [$inst getName]]
+    }
+    foreach input [$inst getITerms] {
+      if {[$input isInputSignal]} {
+        set iterm $input
+      }
+    }
+  }
+}
+
+proc plain {name} {
+  return [string map {\\ {}} $name]
+}
+
+proc pin_activity {pin} {
+  set found [get_pins -quiet $pin]
+  if {$found eq ""} {
+    return {- - none}
+  }
+  return [get_property $found activity]
+}
+
+# Write each macro's power, and the activity and clock source of its clock pins
+set scene [sta::cmd_scene]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set name [$inst getName]
+  puts $file "instance macro [plain $name] [[$inst getMaster] getName] [sta::instance_power [sta::find_instance $name] $scene]"
+  foreach mterm [[$inst getMaster] getMTerms] {
+    if {[$mterm getSigType] ne "CLOCK"} {
+      continue
+    }
+    set pin [$mterm getName]
+    lassign [clock_source [$inst findITerm $pin]] kind source
+    puts $file "clock_pin [plain $name] $pin [pin_activity $name/$pin] $kind [plain $source]"
+  }
+}
+
+# Write each clock gate's power and the activity of its enable and gated clock
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![regexp {^ICG} [[$inst getMaster] getName]]} {
+    continue
+  }
+  set name [$inst getName]
+  puts $file "instance gate [plain $name] [[$inst getMaster] getName] [sta::instance_power [sta::find_instance $name] $scene]"
+  puts $file "gate_pins [plain $name] [pin_activity $name/ENA] [pin_activity $name/GCLK]"
+}
 puts $file "end"
 close $file
 puts $text

@@ -165,8 +165,9 @@ reference model's tests.
 | `make signoff` | release 2.0: rebuilds the layout from a clean checkout to GDS, writes the hand-off views, signs it off and runs every project check on it (`SIGNOFF_FLAGS=--record` renews its rows of runs/signoff.csv) |
 | `make release` | release 2.1: rebuilds 2.0 from a clean checkout and stops unless its DEF is 2.0's, makes the change, writes the hand-off views, signs 2.1 off with `--record`, runs every project check on it, then the sign-off with the release bars |
 | `make handoff`, `make check-views` | GDS, LEF, Liberty of each mode and corner, netlist, SPEF, SDC, the spare map and the rules report for integration, and their check |
-| `make compare-models`, `make compare-releases OTHER_VIEWS=DIR` | the timing models against flat timing, port group by port group, and against another release's views |
-| `make clock-report`, `make power-report`, `make design-figures` | clock insertion delay, skew and slew against the limit, workload power, and the outline, spare, chain and pin figures; `make checks-all` runs every project check |
+| `make compare-models`, `make compare-releases` | the timing models against flat timing, port group by port group, and port by port against release 2.1's port table (runs/release_2_1_ports.csv), or against another release's views with `OTHER_VIEWS=DIR` |
+| `make port-table` | the port table of the hand-off views, each port's timing arcs by mode and corner at the comparison's slew and load |
+| `make clock-report`, `make power-report`, `make design-figures` | clock insertion delay, skew and slew against the limit, workload power with each macro clock pin and clock gate, and the outline, hold buffer, spare, chain and pin figures; `make checks-all` runs every project check |
 
 ## Earlier releases
 
