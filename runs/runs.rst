@@ -327,3 +327,14 @@ passed wherever it ran). Area is the standard-cell area in um2.
      - none (the change is routed with every other net held)
      - 0
      - 8,865 (no cell changed)
+   * - 28 (run 28 record)
+     - 6b07709 to b277d8c
+     - checks only: hold buffer figure, power report with macro clock pins
+       and gates, and port table comparison, on run 27's release 2.1
+       layout and views and on run 21's 1.1 layout
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 8,865 (run 27)
