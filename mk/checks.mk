@@ -35,7 +35,7 @@ four-state:
 rules-report:
 	$(OPENROAD) -no_init -python -exit scripts/rules_report.py --def $(CHECK_DEF) --report $(REPORT_DIR)/rules.txt
 
-# Outline, supply pins, utilization, Vt mix, spares, chains, pin edges and port-register clocks
+# Outline, supply pins, hold buffers, utilization, Vt mix, spares, chains, pin edges and port-register clocks
 design-figures:
 	$(OPENROAD) -no_init -python -exit scripts/design_figures.py --def $(CHECK_DEF) --netlist $(CHECK_SYNTH) \
 	  --liberty $(SLOW_LIBS) --sdc $(FUNC_SDC) $(if $(CHECK_SPEF),--spef $(CHECK_SPEF)) --start $(START_DEF) \
@@ -111,7 +111,8 @@ POWER_WORK := $(CHECK_WORK)/power
 power-report: $(foreach corner,$(CHECK_CORNERS),$(POWER_WORK)/power_$(corner).txt)
 	python3 scripts/power_report.py --work $(POWER_WORK) --corners $(POWER_CONDITIONS) --typical TT \
 	  --limits signoff/vanth_stb.limits.toml --signoff $(POWER_SIGNOFF)/report.json \
-	  --layout $(POWER_LAYOUT) --activity $(POWER_ACTIVITY) --report $(REPORT_DIR)/power_report.txt
+	  --layout $(POWER_LAYOUT) --activity $(POWER_ACTIVITY) --macro-liberty $(lastword $(call corner_libs,TT)) \
+	  --report $(REPORT_DIR)/power_report.txt
 
 $(POWER_WORK)/power_%.txt: FORCE
 	@mkdir -p $(@D)
