@@ -147,8 +147,7 @@ Which change
 ------------
 
 Each trial ran the flow from a placed database to the final layout in a
-folder of its own (``exp/x1`` to ``exp/x10``, beside the folder that
-``build`` links to), on four threads, in about four minutes each. Run 23's placed database with run 23's settings gave run 23's final
+folder of its own (``build/trace/exp/x1`` to ``x10``), on four threads, in about four minutes each. Run 23's placed database with run 23's settings gave run 23's final
 DEF byte for byte, so the trials differ from 2.0 by their edit alone.
 
 .. list-table:: Trial layouts (all with 2.0's constraints)
@@ -337,6 +336,7 @@ timer on the flow's extraction. Power was not measured on any trial. The
 gate moves proposed above were not tried, nor was a write root beside an
 early tap. The scan shift mode was not traced apart: the scan class here is
 the ``SI`` paths in the functional mode, which the flow repairs with
-``scan_en`` free. The trials' flow folders stay in ``exp/`` beside the
-build folder, and ``make hold-skew-trace`` itself writes only
-``build/checks/hold_skew_trace`` and its report.
+``scan_en`` free. The trials' flow folders are kept under
+``build/trace/exp``, and ``make hold-skew-trace`` itself writes only
+``build/checks/hold_skew_trace`` and its report. The absolute folder names in
+runs/r25_hold_skew_trace.txt are those of the machine that ran the trace.
