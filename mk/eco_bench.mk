@@ -16,7 +16,7 @@ eco-test: $(ECO_SRC)/design.json
 eco-bench-on-base: $(ECO_SRC)/design.json
 	@echo "eco-bench-on-base: patched bench on the released RTL, which must fail"
 	rm -rf $(ECO_BENCH_BASE) && mkdir -p $(ECO_BENCH_BASE)/tb/cells
-	cp tb/fakeregfile_64x64.v tb/stb_invariants.sv $(ECO_BENCH_BASE)/tb/
+	cp tb/fakeregfile_64x64.v tb/stb_invariants.sv tb/stb_clock_gate_checks.sv $(ECO_BENCH_BASE)/tb/
 	cp tb/cells/ICGx1_ASAP7_75t_L.v $(ECO_BENCH_BASE)/tb/cells/
 	python3 -c 'import json, sys; base = json.load(open("design.json")); eco = json.load(open(sys.argv[1])); eco["files"] = base["files"]; print(json.dumps(eco, indent=2))' \
 	  $(ECO_SRC)/design.json > $(ECO_BENCH_BASE)/design.json

@@ -7,6 +7,9 @@ out="${1:-build/tb}"
 source="${2:-.}"
 design="$source/design.json"
 jobs="${VERILATOR_JOBS:-2}"
+# A quick build (BENCH_OPTIMIZE=-O0) suits many short runs, such as mutants
+optimize="${BENCH_OPTIMIZE:-}"
+stop_at_failure="${BENCH_STOP_AT_FAILURE:-0}"
 
 # Read the RTL, bench files and runs from the design description
 read_design() {
@@ -36,8 +39,9 @@ if ! command -v verilator >/dev/null 2>&1; then
   echo "0 passed, ${#runs[@]} failed"
   exit 1
 fi
-# The invariant checker binds into the RTL, so only this script adds it
-sources=("${rtl[@]}" "$source/tb/fakeregfile_64x64.v" "$source/tb/cells/ICGx1_ASAP7_75t_L.v" "${bench[@]}" "$source/tb/stb_invariants.sv")
+# The invariant and clock gate checkers bind into the RTL, so only this script adds them
+sources=("${rtl[@]}" "$source/tb/fakeregfile_64x64.v" "$source/tb/cells/ICGx1_ASAP7_75t_L.v" "${bench[@]}"
+         "$source/tb/stb_invariants.sv" "$source/tb/stb_clock_gate_checks.sv")
 missing=0
 if [ ${#rtl[@]} -eq 0 ] || [ ${#runs[@]} -eq 0 ]; then
   echo "no RTL or no runs in $design"
@@ -56,8 +60,12 @@ fi
 
 # Build
 mkdir -p "$out"
-echo "== building the testbench in $out"
-if ! verilator --binary --timing -j "$jobs" -Wno-fatal -Wno-lint -Wno-style \
+make_flags=()
+if [ -n "$optimize" ]; then
+  make_flags=(-MAKEFLAGS "OPT_FAST=$optimize OPT_SLOW=$optimize OPT_GLOBAL=$optimize")
+fi
+echo "== building the testbench in $out${optimize:+ ($optimize)}"
+if ! verilator --binary --timing -j "$jobs" -Wno-fatal -Wno-lint -Wno-style "${make_flags[@]}" \
      --top-module vanth_stb_tb -Mdir "$out/obj" "${sources[@]}" >"$out/build.log" 2>&1; then
   tail -n 30 "$out/build.log"
   echo "build failed, see $out/build.log"
@@ -83,9 +91,13 @@ for plusargs in "${runs[@]}"; do
   else
     failed=$((failed + 1))
     printf "FAIL %-24s %6.1f s (exit %d, see %s)\n" "$name" "$seconds" "$status" "$log"
-    grep -m 5 "ERROR" "$log"
+    grep -m 5 -E "ERROR|%Error" "$log"
   fi
   grep "^FIGURE" "$log" | sed "s/^/     /"
+  if [ $failed -ne 0 ] && [ "$stop_at_failure" = 1 ]; then
+    echo "stopped at the first failure, $((${#runs[@]} - passed - failed)) runs not run"
+    break
+  fi
 done
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]
