@@ -68,7 +68,7 @@ ci:
 	python3 -m pytest -q tests/model
 	@echo "ci: sign-off function checks"
 	signoff run signoff/vanth_stb.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out build/signoff/ci_function
-	@echo "ci: bench with the RTL invariant checker"
+	@echo "ci: bench with the RTL invariant and clock gate checkers"
 	tests/run_bench.sh build/tb
 	@echo "ci: synthesis"
 	$(MAKE) synth THREADS=$(CI_CORES)

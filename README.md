@@ -155,8 +155,8 @@ reference model's tests.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command of CI: reference model tests, the sign-off function checks (lock, design, bench, coverage, mutants), the bench with the RTL invariant checker, synthesis, placement, the floorplan check, equivalence of the placed netlist and the early sign-off |
-| `make test` | reference model tests and every run of the bench in Verilator with the RTL invariant checker |
+| `make ci` | the test command of CI: reference model tests, the sign-off function checks (lock, design, bench, coverage, mutants), the bench with the RTL invariant and clock gate checkers, synthesis, placement, the floorplan check, equivalence of the placed netlist and the early sign-off |
+| `make test` | reference model tests and every run of the bench in Verilator with the RTL invariant and clock gate checkers |
 | `make model` | the Murphi ordering models (outside CI) |
 | `make synth`, `make place`, `make cts`, `make route`, `make final` | the flow stage by stage, with the spare cells placed before global placement |
 | `make eco-layout ECO_NAME=NAME` | a metal-only change on the routed 2.0 layout (it stops unless the layout has 2.0's SHA-256, or when no patch set is named): the patch set in eco/NAME/ applied to a copy of the sources, its synthesis, the spare patch and its proof, the change routed on M2 and M3, extraction, GDS and the picture of the change |
