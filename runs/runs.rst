@@ -327,3 +327,14 @@ passed wherever it ran). Area is the standard-cell area in um2.
      - none (the change is routed with every other net held)
      - 0
      - 8,865 (no cell changed)
+   * - 28 (run 28 record)
+     - bd51a0a
+     - function only: bank clock gate checker in the bench, 36 enable
+       mutants with and without it, sign-off lock, design, bench, coverage
+       and mutants (all passed, SIGNOFF PARTIAL)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
