@@ -327,7 +327,7 @@ passed wherever it ran). Area is the standard-cell area in um2.
      - none (the change is routed with every other net held)
      - 0
      - 8,865 (no cell changed)
-   * - 28 (run 28 record)
+   * - 28 (runs/r28_release_machinery.rst)
      - 6b07709 to b277d8c
      - checks only: hold buffer figure, power report with macro clock pins
        and gates, and port table comparison, on run 27's release 2.1
@@ -338,3 +338,14 @@ passed wherever it ran). Area is the standard-cell area in um2.
      - not run
      - not run
      - 8,865 (run 27)
+   * - 28 (runs/r28_clock_gate_checks.rst)
+     - bd51a0a
+     - function only: bank clock gate checker in the bench, 36 enable
+       mutants with and without it, sign-off lock, design, bench, coverage
+       and mutants (all passed, SIGNOFF PARTIAL)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
