@@ -81,6 +81,7 @@ export CLOCK_TREE_REPAIR_TCL = $(VANTH_ROOT)/tools/clock_tree_repair.tcl
 # Routing, with the padding again ahead of the repairs' legalization and fill placed before
 # detailed routing
 export PRE_GLOBAL_ROUTE_TCL = $(VANTH_FLOW)/route_prepare.tcl
+export POST_GLOBAL_ROUTE_TCL = $(VANTH_FLOW)/route_finish.tcl
 export PRE_DETAIL_ROUTE_TCL = $(VANTH_FLOW)/detail_route_prepare.tcl
 
 # Final report

@@ -373,3 +373,6 @@ report_worst_slack -max
 report_tns -max
 report_worst_slack -min
 report_tns -min
+
+# Count the hold buffers by class
+report_hold_buffer_classes

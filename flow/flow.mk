@@ -41,7 +41,8 @@ FLOW_SETTINGS = $(VANTH_ROOT)/flow/config.mk $(VANTH_ROOT)/flow/flow.mk $(addpre
 # Drop only the databases of a later stage whose hooks changed, so that the flow restarts there
 CTS_SETTINGS = $(addprefix $(VANTH_ROOT)/flow/,cts_prepare.tcl cts_finish.tcl scan_reorder.tcl hold_classes.tcl) \
   $(VANTH_ROOT)/tools/clock_tree_repair.tcl
-ROUTE_SETTINGS = $(addprefix $(VANTH_ROOT)/flow/,route_prepare.tcl detail_route_prepare.tcl clock_nets.tcl) \
+ROUTE_SETTINGS = $(addprefix $(VANTH_ROOT)/flow/,route_prepare.tcl route_finish.tcl detail_route_prepare.tcl \
+  clock_nets.tcl) \
   $(VANTH_ROOT)/tools/net_layers.tcl
 FINAL_SETTINGS = $(VANTH_ROOT)/flow/final_prepare.tcl
 
