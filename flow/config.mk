@@ -71,9 +71,9 @@ export POST_CTS_TCL = $(VANTH_FLOW)/cts_finish.tcl
 export VANTH_FLOW_SDC = $(VANTH_SDC)
 export SKIP_CTS_REPAIR_TIMING = 1
 # Aim the register clock pins at 33 ps, the library's own pace, because the constraints' clock transition
-# limit alone let the builder aim at 46 ps there. A BUFx16f root drives the 85 um trunk from the south
-# pin, which the BUFx8 that the builder chose left at 85 ps.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 30 -max_slew 33 -root_buf BUFx16f_ASAP7_75t_L
+# limit alone let the builder aim at 46 ps there. The root buffer is left to the builder, since a fixed
+# BUFx16f root gave trees that left the drain and store capture gates later than their launch gates.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 30 -max_slew 33
 export HOLD_SLACK_MARGIN = 12
 export NET_LAYERS_TCL = $(VANTH_ROOT)/tools/net_layers.tcl
 export CLOCK_TREE_REPAIR_TCL = $(VANTH_ROOT)/tools/clock_tree_repair.tcl
@@ -86,3 +86,4 @@ export PRE_DETAIL_ROUTE_TCL = $(VANTH_FLOW)/detail_route_prepare.tcl
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(VANTH_FLOW)/final_prepare.tcl
+export POST_FINAL_REPORT_TCL = $(VANTH_FLOW)/final_report.tcl

@@ -47,36 +47,130 @@ proc rising_arrival {pin clock {scene slow}} {
   return $late
 }
 
-# Clock the macros' read ports and their write ports each from a root buffer of their own, which
-# drives a buffer at the middle of each macro column, with a strong buffer beside every clock pin. The
-# root's input is a net of the register tree, driven within the tap reach of the root, whose arrival
-# with the buffers' delay as built and a price on distance comes nearest the port's target. The tree
-# builder would put the macros on a tree of their own, and sixteen buffers hung straight on the tree
-# delayed the clock gates beside their taps by up to 40 ps.
-#
-# The column buffers and the tap reach keep every net of the macro branch short enough for the clock
-# transition limit. One root driving all eight pin buffers spread 140 um of wire over both columns,
-# and the write root, hung on the tree's first net from the south pin, made that net 133 um long and
-# saw 90 ps at the slow corner.
-#
-# The read ports are clocked with the registers, because their address paths bind setup. The write
-# ports are clocked earlier by the write advance, because their data, mask and address come straight
-# from registers and the macro's view asks for 50 ps of hold at every corner. At the fast corner
-# those registers switch about 31 ps after their clock, and 8 ps of hold uncertainty and the flow's
-# hold margin come on top, which leaves about 30 ps to clear by delay cells on each of 140 pins a
-# macro. Moving the clock instead costs only setup, and the write paths keep over 500 ps of it at
-# the slow corner.
 set ::clock_tree_built 1
 source /opt/signoff/sdc.tcl
 estimate_parasitics -placement
+
+# Registers that a clock gate drives, through the buffers of its own tree
+proc gated_registers {gate} {
+  set registers {}
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![regexp {^ICG} [[$inst getMaster] getName]]} {
+        lappend registers $inst
+      }
+    }
+  }
+  return $registers
+}
+
+# Mean late arrival of the registers of some clock gates
+proc group_arrival {gates scene} {
+  set sum 0.0
+  set count 0
+  foreach gate $gates {
+    foreach register [gated_registers $gate] {
+      set sum [expr {$sum + [rising_arrival [get_pins [$register getName]/CLK] clk_core $scene]}]
+      incr count
+    }
+  }
+  return [expr {$sum / $count}]
+}
+
+# Hang the capture gate of each pair that exchanges short paths on its launch gate's branch: on
+# the launch gate's clock net or a net above it, whichever brings the capture registers' mean
+# arrival at the fast corner nearest the launch registers'. The tree builder balances every gate to
+# one target and does not know these pairs, and it left the capture registers later than their
+# launch registers, which cost hold buffers on every short path between them. Hanging a capture
+# gate on the launch gate's own net, below which the builder has put a deeper tree, would leave
+# its registers up to 35 ps later still, so the level is chosen by arrival. Sharing the branch
+# also takes the derates off the common part of the clock paths.
+set gate_pairs {
+  {u_drain.g_slot*.u_data_gate.u_cell} {u_drain.u_dr_gate.u_cell}
+  {u_store.u_in_gate.u_cell} {u_store.g_bank*.u_write_gate.u_cell}
+  {u_load0.u_answer_gate.u_cell} {u_load0.u_out_gate.u_cell}
+  {u_load1.u_answer_gate.u_cell} {u_load1.u_out_gate.u_cell}
+}
+set ::capture_gates {}
+foreach {launch_pattern capture_pattern} $gate_pairs {
+  set launches {}
+  set captures {}
+  foreach inst [$block getInsts] {
+    if {[string match $launch_pattern [$inst getName]]} {
+      lappend launches $inst
+    } elseif {[string match $capture_pattern [$inst getName]]} {
+      lappend captures $inst
+    }
+  }
+  if {[llength $launches] == 0 || [llength $captures] == 0} {
+    error "cts finish: no clock gates for $launch_pattern and $capture_pattern"
+  }
+  set launch_arrival [group_arrival $launches fast]
+
+  # Nets from the launch gate up to the tree's first buffer
+  set branch {}
+  set net [[[lindex $launches 0] findITerm CLK] getNet]
+  while {$net ne "NULL" && [$net getBTerms] eq ""} {
+    lappend branch $net
+    set driver [$net getFirstDriverInst]
+    if {$driver eq "NULL" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
+      break
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+
+  foreach capture $captures {
+    set clock [$capture findITerm CLK]
+    set best [$clock getNet]
+    set best_gap [expr {abs([group_arrival [list $capture] fast] - $launch_arrival)}]
+    set start_gap $best_gap
+    foreach net $branch {
+      $clock disconnect
+      $clock connect $net
+      estimate_parasitics -placement
+      set gap [expr {abs([group_arrival [list $capture] fast] - $launch_arrival)}]
+      if {$gap < $best_gap} {
+        set best $net
+        set best_gap $gap
+      }
+    }
+    $clock disconnect
+    $clock connect $best
+    estimate_parasitics -placement
+    lappend ::capture_gates $capture
+    puts [format "cts finish: %s on %s, %.1f ps from its launch registers at the fast corner, %.1f before" \
+      [$capture getName] [$best getName] $best_gap $start_gap]
+  }
+}
+
+# Even out the tree with the pairs in place
 source $::env(CLOCK_TREE_REPAIR_TCL)
 estimate_parasitics -placement
+
+# Macro branches. Each bank's read and write clock gates head its macros' branches, so that a
+# closed gate stops the whole branch. A port's four gates stand together and hang on one net of the
+# register tree. Each gate drives a strong buffer beside it, because the gate is a weak driver, and
+# that buffer drives a strong buffer beside each of its bank's two clock pins, with a repeater every
+# repeater span. One buffer for both pins of a bank gave 61 ps of slew at the far pin.
+#
+# The read pins are clocked with the registers, because their address paths bind setup. The write
+# pins are clocked earlier by the write advance, because their data, mask and address come straight
+# from registers and the macro's view asks for 50 ps of hold at every corner. Moving the clock costs
+# only setup, and the write paths keep over 500 ps of it at the slow corner.
 set write_advance 75.0
-set root_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
-set column_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+set bank_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
 set pin_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
 set ::distance_price 0.3
 set ::tap_reach 50.0
+set ::repeater_span 45.0
 set dbu [$block getDbUnitsPerMicron]
 
 # Mean late arrival of the registers of clk_core, from every tenth scan register
@@ -104,8 +198,9 @@ proc register_arrival {scene} {
   return [expr {$sum / $count}]
 }
 
-# Taps of the register tree. The clock port's net is left out, because the wire to a root buffer on
-# it slowed the edge that the core's driver gives the whole tree.
+# Taps of the register tree. The clock port's net is left out, because the wire to a gate on it
+# slowed the edge that the core's driver gives the whole tree, and so is every net that feeds a
+# capture gate, whose registers' arrival was just set.
 set core_root [[$block findBTerm clk_core] getNet]
 set taps {}
 foreach entry [tree_nets $core_root] {
@@ -114,133 +209,299 @@ foreach entry [tree_nets $core_root] {
   if {$inversions % 2 != 0 || $driver eq "NULL" || [$driver findITerm Y] eq "NULL"} {
     continue
   }
-  lassign [$driver getLocation] x y
-  lappend taps [list $net $x $y [get_pins [$driver getName]/Y]]
+  set feeds_capture 0
+  foreach capture $::capture_gates {
+    if {[[$capture findITerm CLK] getNet] eq $net} {
+      set feeds_capture 1
+    }
+  }
+  if {!$feeds_capture} {
+    lassign [$driver getLocation] x y
+    lappend taps [list $net $x $y]
+  }
 }
 
-# Tap within reach that brings a port nearest its target, given the delay of its buffers and their wires
-proc best_tap {taps scene delays target root_x root_y} {
+# Put a port's gates beside a tap, a row apart, with their buffers beside them, and repeat each
+# bank's wire from the gate's buffer to its pin buffers every repeater span, first along x, then
+# along y
+proc place_branch {gates x y} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set row [expr {round(0.27 * $dbu)}]
+  set index 0
+  foreach gate $gates {
+    set gate_y [expr {$y + $index * $row}]
+    $gate setLocation $x $gate_y
+    $gate setPlacementStatus PLACED
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        set buffer [$iterm getInst]
+      }
+    }
+    set start_x [expr {$x + round(2.0 * $dbu)}]
+    $buffer setLocation $start_x $gate_y
+
+    # Take out the repeaters of an earlier place
+    set net [[$buffer findITerm Y] getNet]
+    while 1 {
+      set repeater ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [string match *_repeater_* [[$iterm getInst] getName]]} {
+          set repeater [$iterm getInst]
+        }
+      }
+      if {$repeater eq ""} {
+        break
+      }
+      set repeated [[$repeater findITerm Y] getNet]
+      set loads {}
+      foreach iterm [$repeated getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend loads $iterm
+        }
+      }
+      odb::dbInst_destroy $repeater
+      odb::dbNet_destroy $repeated
+      foreach iterm $loads {
+        $iterm connect $net
+      }
+    }
+    set pin_buffers {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend pin_buffers [$iterm getInst]
+      }
+    }
+
+    # Repeat the wire to the middle of the pin buffers
+    set pins_x 0
+    set pins_y 0
+    foreach pin_buffer $pin_buffers {
+      lassign [$pin_buffer getLocation] pin_x pin_y
+      incr pins_x [expr {$pin_x / [llength $pin_buffers]}]
+      incr pins_y [expr {$pin_y / [llength $pin_buffers]}]
+    }
+    set run [expr {$pins_x - $start_x}]
+    set rise [expr {$pins_y - $gate_y}]
+    set length [expr {abs($run) + abs($rise)}]
+    set segments [expr {int(ceil(double($length) / $dbu / $::repeater_span))}]
+    set driver $buffer
+    for {set step 1} {$step < $segments} {incr step} {
+      set along [expr {$step * $length / $segments}]
+      set repeater [odb::dbInst_create $block [$buffer getMaster] [$buffer getName]_repeater_$step]
+      set repeated [[$driver findITerm Y] getNet]
+      set net [odb::dbNet_create $block [$repeater getName]_net]
+      foreach pin_buffer $pin_buffers {
+        [$pin_buffer findITerm A] disconnect
+        [$pin_buffer findITerm A] connect $net
+      }
+      [$repeater findITerm A] connect $repeated
+      [$repeater findITerm Y] connect $net
+      if {$along <= abs($run)} {
+        $repeater setLocation [expr {$start_x + ($run < 0 ? -$along : $along)}] $gate_y
+      } else {
+        $repeater setLocation $pins_x [expr {$gate_y + ($rise < 0 ? -1 : 1) * ($along - abs($run))}]
+      }
+      $repeater setPlacementStatus PLACED
+      set driver $repeater
+    }
+    incr index
+  }
+}
+
+# Build each bank's branch below its gate: the gate's buffer and a pin buffer beside each clock pin
+set bank_pins [dict create]
+foreach entry $::macro_clock_pins {
+  lassign $entry inst_name pin gate_name
+  dict lappend bank_pins $gate_name [list $pin [[$block findInst $inst_name] findITerm $pin]]
+}
+set port_gates [dict create rclk {} wclk {}]
+set port_pins [dict create rclk {} wclk {}]
+set pins_x 0
+set pins_y 0
+foreach entry $::macro_clock_pins {
+  lassign $entry inst_name pin
+  set box [[[$block findInst $inst_name] findITerm $pin] getBBox]
+  incr pins_x [expr {([$box xMin] + [$box xMax]) / 2 / [llength $::macro_clock_pins]}]
+  incr pins_y [expr {([$box yMin] + [$box yMax]) / 2 / [llength $::macro_clock_pins]}]
+}
+dict for {gate_name entries} $bank_pins {
+  set gate [$block findInst $gate_name]
+  set port [lindex $entries 0 0]
+  set index [llength [dict get $port_gates $port]]
+  set buffer [odb::dbInst_create $block $bank_master macro_${port}_bank_$index]
+  set net [odb::dbNet_create $block [$buffer getName]_net]
+  [$buffer findITerm A] connect [[$gate findITerm GCLK] getNet]
+  [$buffer findITerm Y] connect $net
+  $buffer setPlacementStatus PLACED
+  dict lappend port_gates $port $gate
+
+  foreach entry $entries {
+    set iterm [lindex $entry 1]
+    set box [$iterm getBBox]
+    set pin_buffer [odb::dbInst_create $block $pin_master macro_${port}_pin_[llength [dict get $port_pins $port]]]
+    set pin_net [odb::dbNet_create $block [$pin_buffer getName]_net]
+    [$pin_buffer findITerm A] connect $net
+    [$pin_buffer findITerm Y] connect $pin_net
+    $iterm connect $pin_net
+    $pin_buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    $pin_buffer setPlacementStatus PLACED
+    dict lappend port_pins $port $iterm
+  }
+}
+
+# Largest clock slew at the slow corner on the input pins of some nets, and of the nets below them
+# through buffers
+proc clock_slew {nets} {
+  set worst 0.0
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+      if {[regexp {^BUF} [[$inst getMaster] getName]] && [string match macro_* [$inst getName]]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return $worst
+}
+
+# Largest clock slew at the pins of a tap net, without going below it
+proc tap_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+  }
+  return $worst
+}
+
+# Hang a port's gates on a tap, straight or through a root buffer beside the tap's driver
+proc hang_gates {port gates source tap_x tap_y rooted} {
+  set block [ord::get_db_block]
+  set root [$block findInst macro_${port}_root]
+  if {$root ne "NULL"} {
+    odb::dbNet_destroy [[$root findITerm Y] getNet]
+    odb::dbInst_destroy $root
+  }
+  set net $source
+  if {$rooted} {
+    set root [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L] macro_${port}_root]
+    set net [odb::dbNet_create $block macro_${port}_root_net]
+    [$root findITerm A] connect $source
+    [$root findITerm Y] connect $net
+    $root setLocation $tap_x $tap_y
+    $root setPlacementStatus PLACED
+  }
+  foreach gate $gates {
+    [$gate findITerm CLK] disconnect
+    [$gate findITerm CLK] connect $net
+  }
+  estimate_parasitics -placement
+}
+
+# Try every tap within reach in three ways: the gates beside the tap's driver, or in the middle of
+# the macros' clock pins, hung straight on the tap or through a root buffer beside its driver. Keep
+# the way whose pins' mean arrival at the fast corner, where the macros' hold binds, comes nearest
+# the port's target with a price on the tap's distance. No clock pin below the tap may see more than
+# the slew target at the slow corner, nor a pin of the tap net more than that or than before. Gates
+# on the trunk slow the whole tree a little, so the registers are measured each time.
+set slew_target 50.0
+foreach port {rclk wclk} {
+  set gates [dict get $port_gates $port]
+  set pins [dict get $port_pins $port]
   set best {}
   set best_cost -1
   foreach tap $taps {
-    lassign $tap net x y pin
-    set distance [expr {(abs($x - $root_x) + abs($y - $root_y)) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+    lassign $tap source tap_x tap_y
+    set distance [expr {(abs($tap_x - $pins_x) + abs($tap_y - $pins_y)) / double($dbu)}]
     if {$distance > $::tap_reach} {
       continue
     }
-    set arrival [rising_arrival $pin clk_core $scene]
-    set cost [expr {abs($arrival + $delays - $target) + $::distance_price * $distance}]
-    if {$best_cost < 0 || $cost < $best_cost} {
-      set best [list $net $arrival]
-      set best_cost $cost
+    foreach gate $gates {
+      [$gate findITerm CLK] disconnect
     }
-  }
-  return $best
-}
-
-# The read ports are judged at the slow corner, where their address paths bind, and the write ports
-# at the fast corner, where their hold binds
-set registers(slow) [register_arrival slow]
-set registers(fast) [register_arrival fast]
-foreach {port scene delays} {rclk slow 180.0 wclk fast 110.0} {
-  set pins {}
-  set columns [dict create]
-  set sum_x 0
-  set sum_y 0
-  foreach entry $::macro_clock_pins {
-    lassign $entry inst_name pin root_name
-    if {$pin ne $port} {
-      continue
-    }
-    set iterm [[$block findInst $inst_name] findITerm $pin]
-    set box [$iterm getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    lappend pins [list $iterm $x $y]
-    dict lappend columns $x [list $iterm $x $y]
-    incr sum_x $x
-    incr sum_y $y
-  }
-  if {[llength $pins] == 0} {
-    continue
-  }
-  set root_x [expr {$sum_x / [llength $pins]}]
-  set root_y [expr {$sum_y / [llength $pins]}]
-  set target [expr {$port eq "wclk" ? $registers($scene) - $write_advance : $registers($scene)}]
-  lassign [best_tap $taps $scene $delays $target $root_x $root_y] source tap_arrival
-  if {$source eq ""} {
-    error "cts finish: no net of clk_core's tree for the macros' $port"
-  }
-
-  set root [odb::dbInst_create $block $root_master macro_${port}_root]
-  set root_net [odb::dbNet_create $block macro_${port}_root_net]
-  [$root findITerm A] connect $source
-  [$root findITerm Y] connect $root_net
-  $root setLocation $root_x $root_y
-  $root setPlacementStatus PLACED
-  set index 0
-  set column 0
-  dict for {column_x entries} $columns {
-    set column_y 0
-    foreach entry $entries {
-      incr column_y [lindex $entry 2]
-    }
-    set column_y [expr {$column_y / [llength $entries]}]
-    set column_buffer [odb::dbInst_create $block $column_master macro_${port}_column_$column]
-    set column_net [odb::dbNet_create $block macro_${port}_column_net_$column]
-    [$column_buffer findITerm A] connect $root_net
-    [$column_buffer findITerm Y] connect $column_net
-    $column_buffer setLocation $column_x $column_y
-    $column_buffer setPlacementStatus PLACED
-    $column_buffer setDoNotTouch 1
-    incr column
-
-    foreach entry $entries {
-      lassign $entry iterm x y
-      set buffer [odb::dbInst_create $block $pin_master macro_${port}_buffer_$index]
-      set net [odb::dbNet_create $block macro_${port}_net_$index]
-      [$buffer findITerm A] connect $column_net
-      [$buffer findITerm Y] connect $net
-      $iterm connect $net
-      $buffer setLocation $x $y
-      $buffer setPlacementStatus PLACED
-      $buffer setDoNotTouch 1
-      incr index
-    }
-  }
-
-  # Measure the buffers' delay as built and pick the tap again with it
-  for {set round 0} {$round < 2} {incr round} {
     estimate_parasitics -placement
-    set arrival 0.0
-    foreach entry $pins {
-      set iterm [lindex $entry 0]
-      set pin [get_pins [[$iterm getInst] getName]/$port]
-      set arrival [expr {$arrival + [rising_arrival $pin clk_core $scene] / [llength $pins]}]
+    set tap_limit [expr {max($slew_target, [tap_slew $source])}]
+    foreach {beside rooted} {1 0 0 0 0 1} {
+      if {$beside} {
+        place_branch $gates $tap_x $tap_y
+      } else {
+        place_branch $gates $pins_x $pins_y
+      }
+      hang_gates $port $gates $source $tap_x $tap_y $rooted
+      set register_mean [register_arrival fast]
+      set target [expr {$port eq "wclk" ? $register_mean - $write_advance : $register_mean}]
+      set arrival 0.0
+      foreach iterm $pins {
+        set pin [get_pins [[$iterm getInst] getName]/$port]
+        set arrival [expr {$arrival + [rising_arrival $pin clk_core fast] / [llength $pins]}]
+      }
+      set below {}
+      foreach gate $gates {
+        lappend below [[$gate findITerm GCLK] getNet]
+      }
+      if {$rooted} {
+        lappend below [[[$block findInst macro_${port}_root] findITerm Y] getNet]
+      }
+      set slew [clock_slew $below]
+      set way [expr {$beside ? "beside it" : ($rooted ? "through a root" : "straight")}]
+      set cost [expr {abs($arrival - $target) + $::distance_price * $distance}]
+      puts [format "cts finish: %s on %s, %s: %.1f ps, target %.1f ps, slew %.1f ps below, %.1f ps on the\
+        tap (up to %.1f)" $port [$source getName] $way $arrival $target $slew [tap_slew $source] $tap_limit]
+      if {$slew <= $slew_target && [tap_slew $source] <= $tap_limit + 0.5
+          && ($best_cost < 0 || $cost < $best_cost)} {
+        set best [list $source $tap_x $tap_y $beside $rooted $way $arrival $target $slew]
+        set best_cost $cost
+      }
     }
-    set delays [expr {$arrival - [rising_arrival [get_pins [$root getName]/A] clk_core $scene]}]
-    lassign [best_tap $taps $scene $delays $target $root_x $root_y] better tap_arrival
-    puts [format "cts finish: macro %s ports at %.1f ps at the %s corner, target %.1f ps, from %s" \
-      $port $arrival $scene $target [$source getName]]
-    if {$better eq $source} {
-      break
-    }
-    [$root findITerm A] disconnect
-    [$root findITerm A] connect $better
-    set source $better
   }
-  $root setDoNotTouch 1
+  if {$best eq ""} {
+    error "cts finish: no tap of clk_core's tree serves the macros' $port within the slew target"
+  }
+  lassign $best source tap_x tap_y beside rooted way arrival target slew
+  if {$beside} {
+    place_branch $gates $tap_x $tap_y
+  } else {
+    place_branch $gates $pins_x $pins_y
+  }
+  hang_gates $port $gates $source $tap_x $tap_y $rooted
+  puts [format "cts finish: macro %s ports at %.1f ps at the fast corner, target %.1f ps, gates on %s %s,\
+    largest slew %.1f ps" $port $arrival $target [$source getName] $way $slew]
 }
-set register_mean $registers(fast)
 
-# Report the macros' clock arrival against the registers'
-estimate_parasitics -placement
-puts [format "cts finish: registers of clk_core at %.1f ps on average at the fast corner" $register_mean]
-foreach entry $::macro_clock_pins {
-  lassign $entry inst_name pin
-  set pin_object [get_pins $inst_name/$pin]
-  puts [format "cts finish: %s/%s at %.1f ps" $inst_name $pin [rising_arrival $pin_object clk_core fast]]
+# Keep the branches' buffers from the repairs, now that they stand
+foreach inst [$block getInsts] {
+  if {[string match macro_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
 }
+
+# Report the macro branches' clock arrival against the registers', and the write lead
+estimate_parasitics -placement
+set registers(fast) [register_arrival fast]
+puts [format "cts finish: registers of clk_core at %.1f ps on average at the fast corner" $registers(fast)]
+set write_arrival 0.0
+set write_pins 0
+foreach entry $::macro_clock_pins {
+  lassign $entry inst_name pin gate
+  set arrival [rising_arrival [get_pins $inst_name/$pin] clk_core fast]
+  puts [format "cts finish: %s/%s at %.1f ps, its gate's clock at %.1f ps" $inst_name $pin $arrival \
+    [rising_arrival [get_pins $gate/CLK] clk_core fast]]
+  if {$pin eq "wclk"} {
+    set write_arrival [expr {$write_arrival + $arrival}]
+    incr write_pins
+  }
+}
+puts [format "cts finish: write lead %.1f ps at the fast corner" \
+  [expr {$registers(fast) - $write_arrival / $write_pins}]]
 
 # Delay clk_cfg at its root until its registers' mean arrival at the slow corner meets that of
 # clk_core, because the two clocks are synchronous and timed together. Its own tree is far shorter.
@@ -288,9 +549,9 @@ source $::env(VANTH_FLOW_SDC)
 estimate_parasitics -placement
 
 # Size up each buffer or inverter of the clock trees whose loads see more than the build target at the
-# slow corner, one drive step a round. The target stays 10 ps inside the constraints' 60 ps limit,
-# which the routed tree must meet, because some pins came out up to 5 ps slower once routed. A clock
-# gate cannot be sized, so the nets that gates drive are only reported.
+# slow corner, one drive step a round, the macro branch buffers too. The target stays 10 ps inside the
+# constraints' 60 ps limit, which the routed tree must meet, because some pins came out up to 5 ps
+# slower once routed. A clock gate cannot be sized, so the nets that gates drive are only reported.
 set slew_target 50.0
 set ladders {
   BUF {2 3 4 4f 5 6f 8 10 12 12f 16f 24}
@@ -325,7 +586,11 @@ for {set round 0} {$round < 6} {incr round} {
       dict set stuck $name "is [$master getName], the strongest of its kind"
       continue
     }
-    [$block findInst $name] swapMaster [[ord::get_db] findMaster ${kind}x[lindex $ladder [expr {$step + 1}]]_$flavour]
+    set inst [$block findInst $name]
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $inst swapMaster [[ord::get_db] findMaster ${kind}x[lindex $ladder [expr {$step + 1}]]_$flavour]
+    $inst setDoNotTouch $held
     dict set resized $name 1
     incr changed
   }
@@ -374,5 +639,7 @@ report_tns -max
 report_worst_slack -min
 report_tns -min
 
-# Count the hold buffers by class
+# Count the hold buffers by class and time the macro clock gates' enables
 report_hold_buffer_classes
+source [file join [file dirname [info script]] macro_gates.tcl]
+report_macro_gates "the tree step"

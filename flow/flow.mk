@@ -39,12 +39,13 @@ FLOW_SETTINGS = $(VANTH_ROOT)/flow/config.mk $(VANTH_ROOT)/flow/flow.mk $(addpre
   vanth_stb_start.def scan_swap.tcl pdn.tcl spare_cells.tcl scan_stitch.tcl padding.tcl wire_rc.tcl)
 
 # Drop only the databases of a later stage whose hooks changed, so that the flow restarts there
-CTS_SETTINGS = $(addprefix $(VANTH_ROOT)/flow/,cts_prepare.tcl cts_finish.tcl scan_reorder.tcl hold_classes.tcl) \
+CTS_SETTINGS = $(addprefix $(VANTH_ROOT)/flow/,cts_prepare.tcl cts_finish.tcl scan_reorder.tcl hold_classes.tcl \
+  macro_gates.tcl) \
   $(VANTH_ROOT)/tools/clock_tree_repair.tcl
 ROUTE_SETTINGS = $(addprefix $(VANTH_ROOT)/flow/,route_prepare.tcl route_finish.tcl detail_route_prepare.tcl \
   clock_nets.tcl) \
   $(VANTH_ROOT)/tools/net_layers.tcl
-FINAL_SETTINGS = $(VANTH_ROOT)/flow/final_prepare.tcl
+FINAL_SETTINGS = $(addprefix $(VANTH_ROOT)/flow/,final_prepare.tcl final_report.tcl)
 
 $(STAMPS)/cts: $(CTS_SETTINGS)
 	mkdir -p $(@D)
