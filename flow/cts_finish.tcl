@@ -619,15 +619,12 @@ report_clock_skew -corner slow
 # Order the scan chains by leaf cluster, now that the tree stands
 source [file join [file dirname [info script]] scan_reorder.tcl]
 
-# Repair setup first, since its sizing speeds up short paths too, then sort what needs hold repair
+# Repair setup, then sort the endpoints under the hold margin. Hold is repaired once, after global
+# routing, because the routed clock scatters each register by a few ps, and endpoints repaired to
+# the margin here took a second round of buffers there (1,171 and 777 buffers against 1,699 once).
 repair_timing_helper -setup
 source [file join [file dirname [info script]] hold_classes.tcl]
 report_hold_classes $::env(HOLD_SLACK_MARGIN)
-
-# Repair hold with the kit's hold buffers, which the platform's bar on weak cells also takes out.
-# They stay barred until the tree is built, so that it and the port buffers take none.
-unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
-repair_timing_helper -hold
 source [file join [file dirname [info script]] padding.tcl]
 detailed_placement
 check_placement -verbose
