@@ -327,3 +327,14 @@ passed wherever it ran). Area is the standard-cell area in um2.
      - none (the change is routed with every other net held)
      - 0
      - 8,865 (no cell changed)
+   * - 28 (run 28 record)
+     - 32142d9, working checkout
+     - release 3.0's RTL from synthesis to the final layout with the gated
+       macro branches, hold repaired once after global routing; sign-off's
+       timing group only
+     - +120.4
+     - 0
+     - +6.9
+     - 2 gcell edges at global route, cleared in detailed routing
+     - 0
+     - 8,833
