@@ -349,3 +349,14 @@ passed wherever it ran). Area is the standard-cell area in um2.
      - not run
      - not run
      - not run
+   * - 28 (runs/r28_gated_tree.rst)
+     - 32142d9, working checkout
+     - release 3.0's RTL from synthesis to the final layout with the gated
+       macro branches, hold repaired once after global routing; sign-off's
+       timing group only
+     - +120.4
+     - 0
+     - +6.9
+     - 2 gcell edges at global route, cleared in detailed routing
+     - 0
+     - 8,833
