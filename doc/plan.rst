@@ -294,17 +294,23 @@ Its small tree is balanced to ``clk_core`` at the registers that cross.
 The tree builder takes the registers and clock gates, with a skew target of
 30 ps, and the built tree is evened out once more before anything else is
 hung on it. The macros are clocked apart from the tree builder. From release
-3.0 each macro branch starts at its bank's clock gate: the gate's clock pin
-hangs on the register tree through the port kind's root buffer, and the gate
-drives a strong buffer beside each of its two macro clock pins, so the whole
-branch stops when the gate shuts. A root takes its clock from a tree net
-whose driver lies within 50 um of it, and never from a net that feeds a
-capture gate of the short-path pairs below:
+3.0 each macro branch starts at its bank's clock gate, so the whole branch
+stops when the gate shuts. The tree step takes the eight gates off the
+register clock together with the macros' clock pins, so that the tree builder
+neither balances them nor builds under them. Once the tree stands, each gate
+drives a ``BUFx16f`` beside it, which drives a ``BUFx16f`` beside each of
+its bank's two clock pins, with a repeater on any wire longer than 45 um. A
+port's four gates hang on one net of the register tree, driven within 50 um
+of the macros' clock pins and never a net that feeds a capture gate of the
+short-path pairs below. The flow builds each candidate net in three ways (the
+gates beside the net's driver, or in the middle of the pins straight on the
+net or behind a root buffer) and keeps the one whose pins come nearest the
+port's target at FF with no branch pin over 50 ps at SS:
 
-- The read ports are aimed at the registers' mean arrival at the slow corner,
-  because the read address paths bind setup there.
-- The write ports are clocked as early as a tree net within that reach allows,
-  about 50 ps ahead of the registers at the fast corner. Their data, mask and
+- The read ports are aimed at the registers' mean arrival, because the read
+  address paths bind setup.
+- The write ports are aimed 75 ps ahead of the registers at the fast corner,
+  and come as early as a tree net within that reach allows. Their data, mask and
   address come straight from registers that switch about 31 ps after their
   clock, and the macro's typical view asks for 50 ps of hold at every corner,
   so a write pin clocked with the registers needs 40 ps or more of delay cells
@@ -315,18 +321,21 @@ capture gate of the short-path pairs below:
 
 Hanging each macro pin's buffer straight on the tree loaded the tree's nets
 with their wires and delayed the clock gates beside the taps by up to 40 ps.
-The two root buffers keep that load off the tree.
+The gates and the read root keep that load off the tree.
 
 Release 2.0's tree left the write lead at 42 ps (the registers' mean
 arrival less the write pins' at FF, 70 ps in release 1.1), and left the
 capture gates of three short-path pairs 6 to 12 ps later than their launch
 gates, which cost about 950 more hold buffers than release 1.1. From release
-3.0 the write root sits beside an early tap of the trunk near the south pin
-and drives the long wire to the write gates on M5 and M6, which keeps the
-write lead at 50 ps or more with the gate in the branch. After the tree is
-balanced, the clock pin of the capture gate of each pair below is moved onto
-the tree net that clocks its launch gate (never onto a gate's output), and the
-tree builder chooses its own root buffer:
+3.0 the write gates sit beside the driver of the trunk's first branch, about
+45 to 50 ps after the clock pin at FF, and drive their repeated wires to the
+banks on M5 and M6. The gate, its buffer, a repeater and the pin buffer take
+60 to 90 ps, so the write lead is about 48 ps at FF, short of the 50 ps
+aimed at (run 28). After the tree is built, the clock pin of the capture gate
+of each pair below is moved onto its launch gate's clock net or a tree net
+above it (never onto a gate's output), whichever brings the capture
+registers' mean arrival at FF nearest the launch registers', and the tree
+builder chooses its own root buffer:
 
 .. list-table::
    :header-rows: 1
@@ -340,13 +349,19 @@ tree builder chooses its own root buffer:
    * - ``u_loadN.u_answer_gate``
      - ``u_loadN.u_out_gate``
 
-The flow reports the hold paths by class after the tree step and again after
-global routing, so a tree that costs hold buffers is seen before sign-off.
+The clock steps run in this order: the register tree, the macro branches,
+the capture gate moves, the ``clk_cfg`` root delay, the sizing of tree cells
+over the slew target, the scan reorder by leaf cluster, and setup repair.
+Hold is repaired once, after global routing, because the routed clock moved
+registers by a few ps and endpoints repaired at the tree step took a second
+round of buffers. The flow reports the hold paths by class after the tree
+step and again after global routing, so a tree that costs hold buffers is
+seen before sign-off.
 
 Every pin of the clock paths is held to a transition of at most 60 ps at
 SS, and so at every corner. This covers the clock ports, the inputs of the
 tree's buffers and inverters, the clock gates, the registers' clock pins and
-the macros' clock pins, and the inputs of the macros' root and column buffers.
+the macros' clock pins, and the inputs of the macro branches' gates and buffers.
 The constraints of both modes set it with ``set_max_transition 60 -clock_path``
 on all clocks. Three bounds set the figure:
 
@@ -365,12 +380,13 @@ on all clocks. Three bounds set the figure:
 
 The tree is built to the limit at SS with 10 ps to spare for routing. The
 tree builder aims the registers' clock pins at 33 ps, the library's own pace,
-since the limit alone let it aim at 46 ps. Its root is a ``BUFx16f``, because
-the ``BUFx8`` that it chose drove the 85 um trunk from the south pin to the
-first branch, with the write root on it, at 85 ps. The column buffers and the 50 um reach keep every net
-of the macro branch short. Before them, one root drove all eight pin buffers
-over 140 um of wire, and the write root on the tree's first net made that net
-133 um long and saw 90 ps. Once the macros and the ``clk_cfg`` delay stand,
+since the limit alone let it aim at 46 ps. From release 3.0 the builder
+chooses its root buffer, since no macro root hangs on the trunk's first net
+any more; in release 2.0 the ``BUFx8`` that it chose drove that net, with the
+write root on it, at 85 ps, and a ``BUFx16f`` was set. The gate's own buffer,
+the repeaters and the 50 um reach keep every net of a macro branch short.
+Before them, one root drove all eight pin buffers over 140 um of wire and saw
+90 ps. Once the macros and the ``clk_cfg`` delay stand,
 each tree buffer or inverter whose loads see more than 50 ps is sized up one
 step at a time. The clock gates are ``ICGx1`` cells, which keep their size, so
 a gate's output net is left as the tree builder made it.
