@@ -1,7 +1,7 @@
 Vanth-STB design review
 =======================
 
-The plan was reviewed seven times against the requirements, each time by
+The plan was reviewed eight times against the requirements, each time by
 readers who had no part in it and worked concrete cases through it. The first
 review was of the architecture, the second of the architecture's ordering and
 bank rules, the third of the changed plan (the Vanth-STB plan and the Vanth-STB
@@ -653,3 +653,144 @@ and the routing trials.
        caught.
      - ``+test=no_forward,no_cap_forward`` (run 25)
 
+Review of the release 3.0 plan
+------------------------------
+
+The eighth review read the requirements and the plan as changed for release
+3.0 (sections Macro clock gates, Clocks and resets, and Power). It ran no
+tool. Its findings were answered in the plan before run 28's layout was
+merged, and run 29 is the release run of 3.0 (runs/r29_release.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R30-1
+     - The plan moved each capture gate onto its launch gate's leaf net. Read
+       as the launch gate's output, the capture registers would clock only in
+       cycles where the launch gate is open, one cycle too early: an isolated
+       store would never reach its write stage, a single load's answer would
+       not be taken, and the drain would stall.
+     - serious
+     - The plan now moves the capture gate's clock pin onto the tree net that
+       clocks its launch gate, or a tree net above it, never onto a gate's
+       output. The flow does so (``u_dr_gate`` on ``clknet_2_1__f``, the first
+       store write gate on ``u_in_gate``'s net).
+     - run 28's tree step log; sign-off equiv and gatesim on the 3.0 layout
+       (run 29)
+   * - R30-2
+     - The read enable's drain term said "no write to its row is pending", per
+       row, while the drain reads per granule. With a store merging into
+       granule 1 at the seal, a per-row term would shut the clock of granules
+       0, 2 and 3 while the drain reads them, and the drain would send stale
+       data.
+     - serious
+     - The plan gives the term per granule, as the drain's own read condition.
+       The RTL takes the drain term from ``head_need`` and ``young_need``, the
+       signals the arbiter grants from, so every drain read has its clock by
+       construction. The bench checker asserts at every edge that no macro is
+       read or written without its clock edge, and that the clock runs in
+       every cycle the rule opens it.
+     - ``read_clocked``, ``read_busy_open`` in all 12 bench runs; 36 enable
+       mutants, 32 killed, 4 argued (run 28)
+   * - R30-3
+     - A 50 ps write lead leaves about 11 ps over the macro's 50 ps hold, the
+       registers' clock-to-output, the uncertainty and the margin, before on-
+       chip variation and the launch registers' skew, so hold repair may
+       buffer many of the 1,080 write pins.
+     - serious
+     - Accepted as a risk. The write gates hang beside the driver of the
+       trunk's first branch; the lead is 48.4 ps at FF, and 235 hold buffers
+       sit on the macro paths against 214 in release 2.0 and 8 in 1.1. Hold is
+       met at every corner. The hold-buffer target is missed and listed on the
+       pending list.
+     - run 28; sign-off hold at SS, TT and FF (run 29)
+   * - R30-4
+     - Leaving the tree's root buffer to the builder repeats release 2.0's
+       failure, where the builder's ``BUFx8`` drove the trunk with the write
+       root on it at 85 ps.
+     - serious
+     - No macro root hangs on the trunk's first net in 3.0. With the builder's
+       own root the largest clock slew is 58.9 ps at SS, within the 60 ps
+       limit, at a gated leaf.
+     - sign-off clocks check and ``make clock-report`` (runs 28 and 29)
+   * - R30-5
+     - The macro branch nets (write root to four gates over two columns, ICGx1
+       drive to two pin buffers) are unspecified and may break the 60 ps
+       limit.
+     - serious
+     - The plan lists the branch as built: each gate drives a ``BUFx16f``
+       beside it, repeaters on wires over 45 um, a ``BUFx16f`` at each pin;
+       the flow keeps only a branch with no pin over 50 ps at SS. Slew is at
+       most 29.5 ps at a gate's clock pin and 23.0 ps at a macro clock pin.
+     - run 28; sign-off clocks (run 29)
+   * - R30-6
+     - 1.345 pJ at 900 MHz is 1.21 mW, not 2.42 mW a pin, unless both edges
+       are charged; a run that keeps the full clock rate behind the gates
+       would report about 71 mW.
+     - minor
+     - The macro view charges both edges; the plan says so. The power report
+       lists each macro clock pin with its source, enable duty, rate and power
+       from the workload's activity.
+     - ``make power-report`` and sign-off power (run 29)
+   * - R30-7
+     - The macro gates' enable logic reaches only the macros' clock pins, so
+       with the macros as black boxes a stuck-at fault in it is not observed
+       by scan test.
+     - minor
+     - Not fixed. Much of the cone is shared with the bank requests and the
+       drain, which are observed; the OR of the terms and the gates' enable
+       pins are not. The project has no ATPG run.
+     - open (README)
+   * - R30-8
+     - The plan leaves open which clock ``write_valid`` uses, how reset
+       reaches the gates and the gates' cell.
+     - minor
+     - The plan now says: ``write_valid`` is on the free core clock with a
+       synchronous reset and clears without a new write; reset opens the gates
+       through their enable; the gates are ``ICGx1``.
+     - ``write_idle_shut`` in all bench runs (run 28)
+   * - R30-9
+     - The new branch nets have no class in the rules report.
+     - minor
+     - The rules report classes every clock net by its driver and position; it
+       is clean on the 3.0 layout (389 trunk nets on M5 and M6, 737 leaf nets
+       on M2 to M4).
+     - ``make rules-report`` (runs 28 and 29)
+   * - R30-10
+     - The area and hold-buffer budgets are not derived and the flow does not
+       enforce them.
+     - minor
+     - Both are the specification's targets (release 2.0's cell area, release
+       1.1's hold buffers). Sign-off holds the area and power as goals, and
+       the design figures hold the hold buffers.
+     - sign-off goals and ``make design-figures`` (run 29)
+   * - R30-11
+     - No figures are given for the read gates' enable setup at SS, for the
+       read address paths or for hold on the 56 read pins at FF.
+     - minor
+     - The read gates' enables keep +262 to +286 ps of setup at SS on the
+       final layout and +147 ps of hold at FF; the worst setup moved off the
+       macros (+120.4 ps, a load pipe path).
+     - run 28 gate table; sign-off slack (run 29)
+   * - R30-12
+     - The workload never holds a retry-bound load in the match stage, the
+       only case where enable and reads differ.
+     - minor
+     - The checker runs in every bench run, including ``no_forward``,
+       ``random`` and ``contention``; the enable mutants that drop or add the
+       retry terms are killed.
+     - enable mutants (run 28)
+   * - R30-13
+     - The order of the clock steps is unstated, and the capture gate moves
+       change the ``clk_cfg`` balance and the scan order.
+     - minor
+     - The plan gives the order: register tree, macro branches, capture gate
+       moves, ``clk_cfg`` delay, sizing, scan reorder, setup repair, and hold
+       repair once after global routing.
+     - sign-off shift-mode hold and ``make scan-shift`` (run 29)
