@@ -98,17 +98,63 @@ builder picks its own root buffer.
 
 With hold repaired at the tree step as before, the tree step inserted 1,171
 hold buffers and global routing 777 more. The routed clock moves each
-register by a few ps, so the endpoints repaired to the 12 ps margin at the
-tree step took a second round of buffers. Hold is now repaired once, after
-global routing, which gave 1,699.
+register by a few ps (standard deviation 2.6 ps at FF), so the endpoints
+repaired to the 12 ps margin at the tree step took a second round of
+buffers. Hold is now repaired once, after global routing, which gave 1,699.
+
+``make hold-skew-trace`` on the final layout then named a pair that 2.1 did
+not have: the store's skid registers launch into ``u_in_gate``'s registers
+7.5 ps before these are clocked (84 endpoints under the margin), because the
+first store write gate hung on ``u_in_gate``'s net and the tree's repair
+came after the pairs were set. A third attempt set the pairs after the
+macro branches and the repair, in two rounds, with the skid gate's pair
+ahead of ``u_in_gate``'s. The ``clk_core`` endpoints under the margin at the
+tree step fell from 177 to 64, but ``u_in_gate`` and three store write gates
+went onto the skid gate's net, which made the skid registers later. They
+capture the store's input ports, so the port endpoints rose from 391 to 461
+and the layout took 2,183 hold buffers (1,307 of them on port paths). It was
+not kept.
+
+.. list-table:: Hold buffers after global routing, by the flow's report
+   :header-rows: 1
+
+   * - attempt
+     - all
+     - ports
+     - scan
+     - macro
+     - ``clk_core``
+     - between
+   * - pairs set after the tree, hold repaired at the tree step and again
+     - 1,948
+     - 667
+     - 97
+     - 457
+     - 708
+     - 19
+   * - the same, hold repaired once after global routing (kept)
+     - 1,699
+     - 757
+     - 94
+     - 235
+     - 605
+     - 8
+   * - pairs set last in two rounds, skid gate's pair added
+     - 2,183
+     - 1,307
+     - 88
+     - 254
+     - 524
+     - 10
 
 Release 2.1 against 3.0
 -----------------------
 
 Release 2.1's figures are those of run 23's layout, which 2.1 keeps apart
-from 29 nets on M1 to M3 (runs 25 and 26). The hold buffers by class come
-from run 25's trace for 2.1 and from the flow's own report for 3.0, each
-buffer taking the class of the worst hold path through it.
+from 29 nets on M1 to M3 (runs 25 and 26). The hold buffers by class, the
+write lead and the register skew come from ``make hold-skew-trace`` on both
+final layouts with their own extraction, each buffer taking the class of
+the worst hold path through it at FF.
 
 .. list-table::
    :header-rows: 1
@@ -121,7 +167,7 @@ buffer taking the class of the worst hold path through it.
      - 8, 1,699 (none added later)
    * - of these: ports, scan, macro, ``clk_core``, between the clocks
      - 702, 114, 214, 1,247, 0
-     - 757, 94, 235, 605, 8
+     - 783, 94, 235, 577, 10
    * - endpoints under the 12 ps margin at the tree step, before hold repair
      - not recorded
      - 879 (391 ports, 256 macro, 177 ``clk_core``, 50 scan, 5 between)
@@ -251,10 +297,16 @@ analysis gives 4.90 mV on VDD and 4.91 mV on VSS (0.78% of 0.63 V), against
 Open and not run
 ----------------
 
-- Hold buffers: 1,699 against the goal of 1,321. The ports class (757) and
-  ``clk_core`` (605) carry most of them.
-- Write lead: 48.4 ps against 50 ps, after the four placements above.
-- Only the timing group of the sign-off ran. Power, IR drop, DRC, LVS, the
-  function checks and the project's own checks were not run on this layout,
-  so the workload power of about 45 mW is not measured here.
+- Hold buffers: 1,699 against the goal of 1,321, after the three attempts
+  above. Port paths carry 783 of them, most into the store's skid registers
+  (182 endpoints under the margin) and the load pipes' address registers
+  (91), which sit within 4 ps of the registers' mean clock while the
+  inputs are held to 0 from it. The remaining ``clk_core`` pairs are the skid and
+  input gates (launch 7.5 ps ahead) and both answer and output gates (4.8
+  and 5.7 ps).
+- Write lead: 48.4 ps against 50 ps, after the placements above.
+- Only the timing group of the sign-off ran. Its power, IR drop, DRC, LVS
+  and function checks, and the project's scan shift, four-state and power
+  reports, were not run on this layout, so the workload power of about
+  45 mW is not measured here.
 - The gate enables are timed by the flow, not by the sign-off.
