@@ -85,7 +85,7 @@ def _read_lef_file(lef, path):
 
 
 def _read_macro(lef, lines, index, name, scale):
-    macro = {"size": (0, 0), "pins": {}, "use": {}, "direction": {}}
+    macro = {"size": (0, 0), "class": None, "pins": {}, "use": {}, "direction": {}}
     pin = None
     layer = None
     in_obs = False
@@ -96,7 +96,9 @@ def _read_macro(lef, lines, index, name, scale):
             continue
         if words[:2] == ["END", name]:
             break
-        if words[0] == "SIZE":
+        if words[0] == "CLASS" and pin is None and not in_obs:
+            macro["class"] = words[1]
+        elif words[0] == "SIZE":
             macro["size"] = (round(float(words[1]) * scale), round(float(words[3]) * scale))
         elif words[0] == "PIN":
             pin = words[1]
