@@ -17,7 +17,7 @@ SPARE_MAP ?= $(REPORT_DIR)/spare_map.csv
 SPARE_USE ?=
 
 .PHONY: checks scan-shift four-state rules-report design-figures spare-map clock-report power-report change-paths \
-  hold-skew-trace
+  hold-skew-trace branch-image
 
 checks: scan-shift four-state rules-report design-figures spare-map clock-report power-report
 
@@ -136,3 +136,11 @@ hold-skew-trace:
 	  --libs SS="$(call corner_libs,SS)" TT="$(call corner_libs,TT)" FF="$(call corner_libs,FF)" \
 	  --layout $(TRACE_LAYOUTS) --base $(TRACE_BASE) --new $(TRACE_NEW) --jobs $(TRACE_JOBS) \
 	  --work $(TRACE_WORK) --report $(TRACE_REPORT)
+
+# Picture of the macro clock gates and their branches on the routed layout
+BRANCH_IMAGE ?= build/final/vanth_stb_macro_branches.png
+
+branch-image:
+	@mkdir -p $(dir $(BRANCH_IMAGE))
+	rm -f $(BRANCH_IMAGE)
+	python3 scripts/macro_branch_image.py --def $(CHECK_DEF) --lef $(KIT_LEFS) --out $(BRANCH_IMAGE)
