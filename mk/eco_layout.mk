@@ -1,10 +1,9 @@
 # Metal-only ECO on the routed final layout, made on its spare cells
 
-# Start from the layout that make final builds, which must be release 3.0's. Its SHA-256 is written here
-# once release 3.0's layout is signed off; until then the change stops at eco-start.
+# Start from the layout that make final builds, which must be release 3.0's (run 29)
 ECO_START_DEF := build/final/vanth_stb.def
 ECO_START_NETLIST := build/final/vanth_stb.v
-ECO_START_SHA256 :=
+ECO_START_SHA256 := 62aae5924ab9d18e05bcb1f226345a7aa32c13e516743e95e8d46b766bbd9b65
 ECO_PATCHED := $(ECO_SYNTH_DIR)/vanth_stb.v
 ECO_FINAL := $(ECO_BUILD)/final
 ECO_REPORTS := $(ECO_BUILD)/reports
