@@ -8,9 +8,11 @@ closed at 900 MHz on ``clk_core`` and 450 MHz on ``clk_cfg``. Release 2.0
 replaces release 1.1 without moving a wire, and adds spare cells for a change
 in metal alone and a transition limit on the clock paths. Release 2.1 adds
 ``CTRL.NO_CAP_FORWARD`` to release 2.0 in metal alone, on 12 of the spare
-cells, and changes only M1 to M3 and the vias V1 and V2. The ports and their
-cycle behaviour are specified in the Vanth-STB interface, and this page covers
-what you need to place, clock, power and time the block.
+cells, and changes only M1 to M3 and the vias V1 and V2. Release 3.0 is a new
+base layout with 2.1's function in its RTL and clock gates on the SRAM
+macros, and burns 45 mW in place of 71 mW. The ports and their cycle
+behaviour are specified in the Vanth-STB interface, and this page covers what
+you need to place, clock, power and time the block.
 
 Every figure on this page was measured on the layout of run 23, built from
 commit 9dfa3a4 (final DEF SHA-256 181b71df...8441e6b). The release run 24
@@ -22,6 +24,84 @@ from ``make handoff``, ``make compare-models`` and ``make compare-releases``
 on the same layout. When you rebuild the layout, ``make checks-all`` and
 ``make handoff`` rewrite the reports and views, and the header of each report
 names the layout and checkout that made it.
+
+Release 3.0
+-----------
+
+Release 3.0 carries release 2.1's function, ``CTRL.NO_CAP_FORWARD``
+included, in its RTL and is laid out again from synthesis. It keeps the die,
+core, pins, pin order and supply pins of release 1.1, so it drops into the
+same place as 1.1, 2.0 and 2.1, and it behaves as 2.1 at every port, cycle
+for cycle. Each bank's read clock and write clock now pass through a clock
+gate of their own (Vanth-STB plan, section Macro clock gates), which cuts the
+sixteen macro clock pins from 38.7 mW to about 12 mW in the workload. The
+gates open with ``scan_en`` and in reset, so scan and reset are unchanged.
+
+Because the cells were placed and routed again, every port arc of the timing
+models moved. Time the block again with the 3.0 views. ``make
+compare-releases`` gives each port against release 2.1's committed port table
+(runs/release_2_1_ports.csv): clock-to-output arcs of the drain and tag
+ports move by up to 159 ps at SS, the ``clk_core`` latency by -2 to +11 ps
+and that of ``clk_cfg`` by +17 ps, and the minimum periods fall by 17 and
+11 ps. The figures elsewhere on this page are release 2.0's (run 23) unless
+this section gives 3.0's.
+
+.. list-table:: Release 2.1 (run 27) against release 3.0 (run 29)
+   :header-rows: 1
+
+   * - figure
+     - 2.1
+     - 3.0
+   * - workload power at TT, one block
+     - 71.41 mW
+     - 44.96 mW
+   * - workload power at TT, 128 blocks
+     - 9.14 W
+     - 5.76 W
+   * - of it: macros, clock, sequential, combinational, leakage
+     - 60.06, 2.31, 3.76, 5.28, 1.13 mW
+     - 33.83, 2.12, 3.76, 5.25, 1.14 mW
+   * - setup slack, SS, func and shift
+     - +94.1 ps, +4.69 ns
+     - +120.4 ps, +4.68 ns
+   * - hold slack, SS, TT and FF
+     - +10.2, +6.6, +8.0 ps
+     - +6.9, +12.4, +7.7 ps
+   * - largest clock transition, SS
+     - 50.7 ps
+     - 58.9 ps (a gated leaf); 29.5 ps at the macro gates, 23.0 ps at the
+       macro clock pins (run 28, the flow's extraction)
+   * - static drop, VDD
+     - 0.63%
+     - 0.45% (3.15 mV)
+   * - cell area, spares included
+     - 8,864.9 um2
+     - 8,832.6 um2
+   * - hold buffers
+     - 2,277
+     - 1,699
+   * - SLVT share of cells
+     - 1.5%
+     - 2.4%
+   * - scan chains
+     - 8 of 1,362 to 1,364 flops
+     - 8 of 1,363 flops
+   * - free spares, farthest from logic
+     - 948, up to 30.5 um
+     - 960, up to 18.7 um
+
+Read alone, the 3.0 hand-off constraints give port slack up to 1.2 ps away
+from sign-off's at SS (recovery at ``rst_core_n``, output setup at
+``dr_data[91]`` and ``tg_tags[62]``), where 2.1's stayed within 0.4 ps. They
+name one reference register for every corner, while sign-off counts each
+corner from its own, and on 3.0's tree no single register matches at both SS
+and FF (run 29). Allow 1.2 ps on the port budgets, or time the block flat.
+
+The power figures count each macro's typical Liberty power and the
+specification's 2.5 mW, so they are estimates. For the die, the 128 blocks
+take about 3.4 W less than with release 2.1. The spare cells are placed as in
+2.0, 960 in 80 clusters, and a metal-only change now starts from release
+3.0's final layout.
 
 Release 2.1
 -----------

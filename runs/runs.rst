@@ -360,3 +360,14 @@ passed wherever it ran). Area is the standard-cell area in um2.
      - 2 gcell edges at global route, cleared in detailed routing
      - 0
      - 8,833
+   * - 29 (runs/r29_release.rst)
+     - 889ea56, clean clone
+     - ``make release``: release 3.0 rebuilt (run 28's DEF), hand-off, sign-off
+       with ``--record`` (SIGNOFF FAIL on faults, through the hand-off port
+       check), every project check passed; release bars not run
+     - +120.4
+     - 0
+     - +6.9
+     - none after detailed routing
+     - 0
+     - 8,833

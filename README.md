@@ -9,142 +9,140 @@ five cycles, and drains lines in age order to the L1D and their tags to the
 tag cache. A separate eight-entry queue coalesces tag-only stores. An
 AXI4-Lite slave on the half-rate clock holds the drain settings and two bits
 that turn forwarding off, for every load (`CTRL.NO_FORWARD`) or for
-capability loads only (`CTRL.NO_CAP_FORWARD`, from release 2.1).
+capability loads only (`CTRL.NO_CAP_FORWARD`).
 
-![Release 2.1: the used spares in red and the new wiring by layer](runs/r26_eco_change.png)
+![Release 3.0: the eight macro clock gates and their branches](runs/r29_macro_branches.png)
 
-Release 2.1. It is release 2.0 with `CTRL.NO_CAP_FORWARD` made in metal
-alone: 12 of 2.0's 960 spare cells take the new bit and its logic, 29 nets
-are rerouted on M2 and M3, and M1, V1, M2, V2 and M3 are the only layers
-that change (five masks). No cell was added, removed, moved or resized, so
-release 2.1 replaces 2.0 (and 1.1) at integration without moving a pin. The
-RTL change is a patch set in eco/no_cap_forward/, applied to a copy of the
-sources, and rtl/ stays release 2.0's. See doc/integration.rst for placing,
-clocking, powering and timing the block, and the Vanth-STB plan, section
-Metal-only changes, for how a change is made on the spares. The picture
-shows the used spares and the new wiring.
+Release 3.0. It is a new base layout with release 2.1's function, the
+`CTRL.NO_CAP_FORWARD` bit included, in its RTL, and it drops in where 1.1,
+2.0 and 2.1 stand (same die, pins, pin order and supply pins). Each SRAM
+bank's read clock and write clock now pass through a clock gate of their own,
+so the macros' clock pins toggle only in cycles that may read or write them,
+and the workload power falls from 71.41 to 44.96 mW. The clock tree was built
+again with the gated macro branches and with the capture gates of the
+short-path pairs moved onto their launch gates' branches, which took the hold
+buffers from 2,277 to 1,699. The picture shows the gates (dark blue read,
+dark red write) and their branches. See doc/integration.rst for placing,
+clocking, powering and timing the block, and the Vanth-STB plan, sections
+Macro clock gates and Clocks and resets, for the design.
 
 ## Targets and results
 
-Release 2.1 is run 27 (runs/r27_release.rst): `make release` on a clean
-clone of commit 9ceaf82 rebuilt release 2.0's layout and checked its
-DEF against 2.0's SHA-256, made the change in metal, wrote the hand-off
-views, signed release 2.1 off with `--record`, ran every project check on
-it and passed the sign-off with the release bars. Run 26
-(runs/r26_release_2_1.rst) made the same layout in the working checkout and
-recorded its figures. Later commits add run records and this README only.
-Release 2.0's figures are from runs 23 and 24 (commit a5cbdca), which `make
-signoff` still rebuilds and signs off.
+Release 3.0 is run 29 (runs/r29_release.rst): `make release
+SIGNOFF_CORES=10` on a clean clone of commit 889ea56, with the locked files
+beside it. It rebuilt the layout of run 28 byte for byte (final DEF SHA-256
+62aae592...66bbd9b65), wrote and checked the hand-off views, signed it off
+with `--record` and ran every project check. The sign-off gave SIGNOFF FAIL
+on one check, faults, and `make release` stopped before the release bars (see
+Open). Later commits add records, documents, the metal-only start checksum
+and this README only. Release 2.1's figures are those of runs 26 and 27.
 
-| target | specification | release 2.0 (runs 23 and 24) | release 2.1 (runs 26 and 27) |
+| target | specification | release 2.1 (runs 26 and 27) | release 3.0 (run 29) |
 |---|---|---|---|
 | stores per 1,000 cycles | at least 1,000 | 1,000 | 1,000 |
 | load lookups without retry per 1,000 cycles | at least 2,000 | 2,000 | 2,000 |
 | lines drained per 1,000 cycles | at least 250 | 250 | 250 |
 | tag lines drained per 1,000 cycles | at least 250 | 250 | 250 |
 | forwarding latency | at most 5 cycles | 5 | 5 |
-| setup slack, SS 0.63 V 100 C, OCV, func and shift | at least 0 | +94.1 ps (shift +4.69 ns) | +94.1 ps (shift +4.69 ns); through the change +671.3 ps |
-| hold slack, SS, TT and FF | at least 0 | +6.7 ps | +6.6 ps; through the change +20.3 ps |
-| clock transition on every clock pin, SS | at most 60 ps | 54.4 ps | 50.7 ps (the change's extraction); the new flop 21.6 ps |
-| SLVT share of instances | at most 35% | 1.5% | 1.5% |
-| outline aspect, starting utilization | 1.3, 46% | 1.2998, 46.0% | unchanged |
-| scan chains | 8, within 10% | 8 of 1,362 or 1,363 flops | 8 of 1,362 to 1,364 flops |
-| static IR drop per rail, 2.5 mW per SRAM | at most 2% (1% the block's share) | 0.63% | 0.63% |
-| workload power at TT | estimate | 71.40 mW | 71.41 mW |
-| cells | about 50,000 (ceiling 100,000) | 52,008 synthesized, 59,402 placed and 960 spares | the same cells; 12 spares used, 948 free |
-| cells added, removed, resized, moved by the change | 0 each (goals) | | 0, 0, 0, 0 |
-| layers changed by the change | fewest that route it | | M1, V1, M2, V2, M3 (5 masks); V0, V3 to V9, M4 to M9, Pad unchanged |
+| setup slack, SS 0.63 V 100 C, OCV, func and shift | at least 0 | +94.1 ps (shift +4.69 ns) | +120.4 ps (shift +4.68 ns) |
+| hold slack, SS, TT and FF | at least 0 | +6.6 ps | +6.9 ps (TT +12.4, FF +7.7) |
+| clock transition on every clock pin, SS | at most 60 ps | 50.7 ps | 58.9 ps; macro gates 29.5 ps, macro clock pins 23.0 ps (run 28) |
+| workload power at TT (goal) | at most 50.0 mW | 71.41 mW | 44.96 mW |
+| hold buffers (design figure) | at most 1,321 | 2,277 | 1,699, missed |
+| cell area, spares included (goal) | at most 8,864.9 um2 | 8,864.9 um2 | 8,832.6 um2 |
+| SLVT share of cells | at most 35% | 1.5% | 2.4% |
+| outline aspect, starting utilization | 1.3, 46% | 1.2998, 46.0% | 1.2998, 46.0% |
+| scan chains | 8, within 10% | 8 of 1,362 to 1,364 flops | 8 of 1,363 flops |
+| static IR drop per rail, 2.5 mW per SRAM | at most 2% (1% the block's share) | 0.63% | 0.45% |
+| free spares within 20.0 um of logic, off the chains | 960 | 948 (up to 30.5 um) | 960 (up to 18.7 um) |
+| cells | about 50,000 (ceiling 100,000) | 52,008 synthesized, 59,402 placed | 51,753 synthesized, 59,555 placed, and 960 spares |
 | pins, pin order and outline against release 1.1 | unchanged | unchanged | unchanged |
 
 ## What is closed and what is open
 
 Closed:
 
-- Release 2.1: `make release` on a clean clone of 9ceaf82, with the
-  locked files beside it, passed (run 27). The rebuilt 2.0 DEF had 2.0's
-  SHA-256 (181b71df...58441e6b). The sign-off of 2.1 with `--record` gave
-  SIGNOFF PASS (lock and 18 of 18 planted faults passing, frozen holding
-  the base layers, placement, clock tree, pins, pin order, outline and every
-  layer but M1 to M3 to 2.0's), every project check passed on the 2.1
-  layout, and the sign-off with the release bars gave SIGNOFF PASS with
-  nothing open (31 checks, record 23 of 23). It took 2 h 24 min on 12
-  cores. CI passed on a clean clone of the same commit in 19 minutes.
-- `CTRL.NO_CAP_FORWARD` (patch set eco/no_cap_forward/: RTL, reference
-  model, bench, design description). The bench's run `no_cap_forward`
-  covers capability and plain loads under the bit, the bit with and without
-  `NO_FORWARD`, writes at the lookup edge, `rst_cfg_n`, read back and
-  strobes, and fails on 2.0's RTL. Coverage on the patched RTL is 332 of 332
-  lines and 149 of 149 branches, and the mutants on the changed lines are
-  caught (run 25).
-- The metal-only change: `make eco-layout ECO_NAME=no_cap_forward` finds
-  the pins that take the new functions, maps them onto the spare masters,
-  takes each spare within the specification's 20.0 um (13.7 um at most),
-  proves the patched layout against the patched netlist, and routes the
-  change on M2 and M3 with every other wire held. Sign-off's equiv and rtl
-  prove the result. The new flop is on the `CTRL` register's gated clock
-  leaf and in its scan chain, and hold is met without a delay spare or a
-  longer route.
-- The spare map and the design figures take the change's use list: the map
-  gives each spare as free or used with its nets, the figures count the free
-  spares by kind and measure their distance, and a spare on a net that the
-  list does not name still fails. The scan shift requires the used spare
-  flop on a chain.
-- The timing models carry the 60 ps clock transition limit on `clk_core`
-  and `clk_cfg`, and `make check-views` judges it, with a planted fault
-  (design review R5-2).
-- The design review of the change is answered in doc/design_review.rst
-  (R21-1 to R21-14).
-- The cause of release 2.0's extra hold buffers and wider skew is traced
-  (runs/r25_hold_skew_trace.rst, design review R5-1): 206 more buffers sit on
-  the macro write pins, whose clock lead fell from 70 to 42 ps with the
-  column-buffer branch, and 715 more on `clk_core` paths whose capture gates
-  the 2.0 tree left 6 to 12 ps late. The FF register skew widened from 15.1
-  to 26.0 ps, half from the clock settings and half from the new placement,
-  not from the spares.
-- `make handoff`, `make check-views`, `make compare-models` and `make
-  compare-releases` against 2.0's views ran on 2.1 (run 26): 14 views pass,
-  every port group is within 1.0 ps of flat timing but the reset arcs
-  (+226.3 ps), and the port figures move by at most 1.3 ps from 2.0's.
-- CI runs the function checks, the bench with the RTL invariant checker,
-  synthesis, placement with the spares, the floorplan check, equivalence of
-  the placed netlist and the early sign-off.
+- Release 3.0's layout: run 29 rebuilt it from a clean checkout and the
+  sign-off with `--record` passed 29 of its 30 checks (lock, function,
+  coverage, mutants, gate simulation, equivalence, timing at every corner
+  in both modes, clocks, power, IR drop, DRC, LVS, routing, frozen pins,
+  pin order and outline, and the goals of power and cell area). Every
+  project check passed on it: scan shift (eight chains of 1,363), four-state
+  on the netlist and the layout, the rules report, the design figures (the
+  hold buffers read OPEN, listed), the clock report, the power report and
+  the clock layers.
+- Macro clock gates: one gate a bank and port in `stb_sram_bank`, the write
+  gate opened by `write_valid`, the read gate by `bank_read_clock` from
+  match-stage and drain-slot registers. Their enables keep +249.6 ps of
+  setup at SS at global route and at least +147 ps of hold at FF (runs 28
+  and 29). In the workload the read clocks run in 37.9 to 42.2% of cycles
+  and the write clocks in 25.0% (run 28's checker, workload window).
+- The bench checker tb/stb_clock_gate_checks.sv asserts both ways that no
+  macro is read or written without its clock edge and that no clock runs in
+  a cycle the specification calls idle, in every bench run of `make test`
+  and CI. Each assertion was seen to fail on a damaged copy, and 36 enable
+  mutants are killed or argued (32 killed, 4 argued) (run 28).
+- `CTRL.NO_CAP_FORWARD` is in rtl/, the reference model tests and the bench
+  runs; its patch set is retired and `lock` passes.
+- Hold-buffer recovery: the capture gates of the short-path pairs hang on
+  their launch gates' branches, the tree builder picks its own root buffer,
+  hold is repaired once after global routing, and the flow reports the hold
+  classes at the tree step and after global routing (run 28).
+- Hand-off: views, `make compare-models` (every port group within 0.8 ps of
+  flat timing but the reset arcs, +237.8 ps as documented) and `make
+  compare-releases` against release 2.1's committed port table ran in run 29.
+- Power: sign-off gives 44.96 mW at TT (goal at most 50.0 mW), and the power
+  report gives the sixteen macro clock pins 12.51 mW (38.74 mW in 2.1), each
+  with its gate and enable duty (0.375 to 0.417 read, 0.249 to 0.250 write),
+  and the eight macro gates 0.011 mW (run 29). For 128 blocks that is 5.76 W
+  in place of 9.14 W.
+- The design review of the 3.0 plan is answered in doc/design_review.rst
+  (R30-1 to R30-13).
+- CI passed on a clean clone of 889ea56 with an empty HOME in 19 minutes
+  (8 passed, 0 failed).
 
 Open:
 
-- R5-1's fix needs base layers and waits for the next base release: an
-  earlier tap for the macro write root within the 60 ps limit (about 200
-  hold buffers), and a tree that keeps short-path gate pairs together
-  (trial layouts suggest up to about 1,100 fewer).
+- `make check-views` fails on 3.0's views: four port items of the hand-off
+  views differ from sign-off by 1.14 to 1.20 ps against the check's 1.0 ps
+  (recovery at `rst_core_n` and output setup at `dr_data[91]` and
+  `tg_tags[62]`, at SS, both modes; release 2.1 differed by 0.36 ps).
+  Sign-off counts each corner's port budgets from the register nearest that
+  corner's mean latency, and the hand-off constraints name one register for
+  all corners. Naming sign-off's SS register made the SS items equal and
+  moved the FF output hold item to -1.15 ps (run 29), so one register cannot
+  meet the bar on this tree; constraints for each corner, or a bar derived
+  from the reference registers' derated clock paths, are not made. Because
+  four planted faults use `make check-views` as their command, sign-off's
+  faults check fails (14 of 18 pass, 4 error on the clean copy), so release
+  3.0 is not signed off and the release bars were not run.
+- Hold buffers: 1,699 against the target of 1,321, after three attempts
+  (1,948, 1,699 and 2,183, run 28). The input ports (757) and the macro
+  write pins (235, with a write lead of 48.4 ps at FF against the 50 ps
+  aimed at) hold it. The item is on the pending list (tb/pending), and the
+  design figures read it as OPEN.
+- The sign-off bench cannot hold the clock gate checker, because sign-off
+  refuses a bench that reaches inside the design, so sign-off's mutants
+  check runs without it (its survivor 8, a write enable stuck at 1, is killed
+  by the checker in `make test`).
+- The macro gates' enable logic reaches only the macros' clock pins, so scan
+  test does not observe all of it; the project has no ATPG run (R30-7).
 - The DRC deck of the sign-off runs on a sample of 51 of the die's 252
   windows; a full-die run has not been made.
 - Timing and power through the SRAM macros rest on their typical-only view
   with a 10% derate, so those figures are estimates.
 - The mutation check leaves survivors within its bars that its proofs do not
-  settle: one in the default draw and four and two in the draws of seeds 2
-  and 3 (runs/r05_mutants.rst, runs/r08_mutant_draws.rst), argued to change
-  no output and asserted by the RTL invariant checker, but not proved. The
-  draw of seed 5 fails the overall bar with 25 of 30, on unchanged lines of
-  the load pipe, bank arbiter and tag queue, on 2.0's bench as on 2.1's
-  (run 25); no test has been added for them.
+  settle (runs/r05_mutants.rst, runs/r08_mutant_draws.rst), and the draw of
+  seed 5 fails the overall bar with 25 of 30 on unchanged lines (run 25); no
+  test has been added for them.
 - The line rate of one every four cycles needs the L1D and tag cache to raise
   ready in the cycle valid rises; with ready one cycle late a tagged line
   takes six cycles (Vanth-STB interface, section Tag drain).
 - The power report has no planted fault in sign-off's faults check, because
-  it reads the activity that the same sign-off run writes, which a planted
-  copy does not have. It was seen to fail by hand on a sign-off figure
-  changed by 20%.
-- After the change the nearest free spare of some kinds lies up to 30.5 um
-  from logic at the south edge, where the change took the inverters, NAND2,
-  AO21 and AO22 of clusters 03_00 and 04_00. The design figures report this
-  distance but do not hold it to 20.0 um, so a next change there may not
-  fit.
+  it reads the activity that the same sign-off run writes. It was seen to
+  fail by hand (run 28).
 - The spare patch mends a register at one pin with a function of at most
-  four signals, and stops otherwise. A change that needs a wider function
-  or a new enable has not been tried, and the spare clock gates are still
-  unused.
-- The project checks on 2.1 read the route step's extraction, not the
-  flow's, so their clock and power figures differ a little from 2.0's for
-  that reason alone (largest clock slew 50.7 against 54.4 ps).
+  four signals, and stops otherwise; the spare clock gates are unused.
 
 ## Using the repository
 
@@ -159,11 +157,11 @@ reference model's tests.
 | `make test` | reference model tests and every run of the bench in Verilator with the RTL invariant and clock gate checkers |
 | `make model` | the Murphi ordering models (outside CI) |
 | `make synth`, `make place`, `make cts`, `make route`, `make final` | the flow stage by stage, with the spare cells placed before global placement |
-| `make eco-layout ECO_NAME=NAME` | a metal-only change on the routed 2.0 layout (it stops unless the layout has 2.0's SHA-256, or when no patch set is named): the patch set in eco/NAME/ applied to a copy of the sources, its synthesis, the spare patch and its proof, the change routed on M2 and M3, extraction, GDS and the picture of the change |
-| `make eco-test ECO_NAME=NAME`, `make eco-bench-on-base ECO_NAME=NAME` | the patched model tests and bench, and the patched bench on 2.0's RTL, where it must fail |
-| `make eco-handoff`, `make eco-checks`, `make eco-check-views`, `make eco-compare-releases OTHER_VIEWS=DIR` | the hand-off and every project check on the 2.1 layout, with its use list |
-| `make signoff` | release 2.0: rebuilds the layout from a clean checkout to GDS, writes the hand-off views, signs it off and runs every project check on it (`SIGNOFF_FLAGS=--record` renews its rows of runs/signoff.csv) |
-| `make release` | release 2.1: rebuilds 2.0 from a clean checkout and stops unless its DEF is 2.0's, makes the change, writes the hand-off views, signs 2.1 off with `--record`, runs every project check on it, then the sign-off with the release bars |
+| `make eco-layout ECO_NAME=NAME` | a metal-only change on the routed 3.0 layout (it stops unless the layout has 3.0's SHA-256, or when no patch set is named): the patch set in eco/NAME/ applied to a copy of the sources, its synthesis, the spare patch and its proof, the change routed on M2 and M3, extraction, GDS and the picture of the change |
+| `make eco-test ECO_NAME=NAME`, `make eco-bench-on-base ECO_NAME=NAME` | the patched model tests and bench, and the patched bench on the released RTL, where it must fail |
+| `make signoff` | release 3.0: rebuilds the layout from a clean checkout to GDS, writes the hand-off views, signs it off and runs every project check on it (`SIGNOFF_FLAGS=--record` renews its rows of runs/signoff.csv) |
+| `make release` | release 3.0: rebuilds the layout from a clean checkout, writes and checks the hand-off views (check-views, compare-models, compare-releases), signs it off with `--record`, runs every project check on it, then the sign-off with the release bars |
+| `make branch-image` | the picture of the macro clock gates and their branches on the final layout |
 | `make handoff`, `make check-views` | GDS, LEF, Liberty of each mode and corner, netlist, SPEF, SDC, the spare map and the rules report for integration, and their check |
 | `make compare-models`, `make compare-releases` | the timing models against flat timing, port group by port group, and port by port against release 2.1's port table (runs/release_2_1_ports.csv), or against another release's views with `OTHER_VIEWS=DIR` |
 | `make port-table` | the port table of the hand-off views, each port's timing arcs by mode and corner at the comparison's slew and load |
@@ -171,8 +169,13 @@ reference model's tests.
 
 ## Earlier releases
 
-Release 2.0 is rebuilt and signed off by `make signoff` at this commit, or
-with `make release` at commit a5cbdca.
+Release 2.1 is rebuilt from commit a000906 with `make release` on a clean
+clone: it rebuilds release 2.0, checks its DEF against 2.0's SHA-256, makes
+the change in metal and signs 2.1 off. Release 2.0 is rebuilt from commit
+a5cbdca with `make release`. The locked files now hold release 2.1's bench
+and reference model, so beside them the `lock` check of both commits fails
+(on the 2.0 bench and model), and in a folder with no locked files beside it
+the check is not applicable.
 
 Releases 1.0 and 1.1 are rebuilt from commit 05d31a1 with `make release` on
 a clean clone. It rebuilds the 1.0 layout and stops unless its final DEF has
