@@ -37,7 +37,8 @@ TIMER ?= sta
 
 HANDOFF_MODELS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
 	$(HANDOFF_DIR)/vanth_stb_$(mode)_$(corner).lib))
-HANDOFF_CONSTRAINTS := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/vanth_stb_$(mode).sdc)
+HANDOFF_CONSTRAINTS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+	$(HANDOFF_DIR)/vanth_stb_$(mode)_$(corner).sdc))
 HANDOFF_COPIES := $(addprefix $(HANDOFF_DIR)/vanth_stb,.gds .v .spef _rules.txt _spares.csv)
 HANDOFF_VIEWS := $(HANDOFF_COPIES) $(HANDOFF_DIR)/vanth_stb.lef $(HANDOFF_CONSTRAINTS) $(HANDOFF_MODELS)
 
@@ -70,7 +71,8 @@ check-views:
 	  --start $(START_DEF) \
 	  --gds $(HANDOFF_DIR)/vanth_stb.gds --lef $(HANDOFF_DIR)/vanth_stb.lef \
 	  --netlist $(HANDOFF_DIR)/vanth_stb.v --spef $(HANDOFF_DIR)/vanth_stb.spef \
-	  $(foreach mode,$(HANDOFF_MODES),--sdc $(mode)=$(HANDOFF_DIR)/vanth_stb_$(mode).sdc) \
+	  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+	    --sdc $(mode):$(corner)=$(HANDOFF_DIR)/vanth_stb_$(mode)_$(corner).sdc)) \
 	  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
 	    --liberty $(mode):$(corner)=$(HANDOFF_DIR)/vanth_stb_$(mode)_$(corner).lib)) \
 	  --rules $(HANDOFF_DIR)/vanth_stb_rules.txt --spares $(HANDOFF_DIR)/vanth_stb_spares.csv \
@@ -78,7 +80,8 @@ check-views:
 	  --scan-in scan_in --scan-out scan_out --signoff $(HANDOFF_SIGNOFF_CONFIG) || status=1; \
 	python3 scripts/check_handoff_timing.py compare --def $(HANDOFF_DEF) --signoff-run $(HANDOFF_SIGNOFF_RUN) \
 	  --netlist $(HANDOFF_DIR)/vanth_stb.v --spef $(HANDOFF_DIR)/vanth_stb.spef \
-	  $(foreach mode,$(HANDOFF_MODES),--sdc $(mode)=$(HANDOFF_DIR)/vanth_stb_$(mode).sdc) \
+	  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+	    --sdc $(mode):$(corner)=$(HANDOFF_DIR)/vanth_stb_$(mode)_$(corner).sdc)) \
 	  $(foreach corner,ss ff,$(foreach library,$(HANDOFF_LIBS_$(corner)),--liberty $(corner)=$(library))) \
 	  --setup-corner ss --hold-corner ff --timer "$(TIMER) -no_init -no_splash -threads 1 -exit" \
 	  --jobs $(if $(filter 1,$(THREADS)),1,2) --work $(HANDOFF_WORK)/ports \
@@ -102,21 +105,24 @@ $(HANDOFF_EXTRACTED): $(HANDOFF_DEF) scripts/handoff_extract.tcl
 	test -s $@
 
 # Write each mode's constraints with the budget references measured on the layout, so that they source
-# nothing. All corners are loaded, so that one register serves each clock at every corner, and the clock
-# gates are opened in the libraries as sign-off opens them.
+# nothing. Each corner is written in a session of its own, with that corner alone loaded, as sign-off times
+# one corner at a time: the reference register of each clock is then the one nearest the mean latency at
+# that corner, as in sign-off. The clock gates are opened in the libraries as sign-off opens them.
 define handoff_constraints
-$(HANDOFF_DIR)/vanth_stb_$(1).sdc: $(HANDOFF_SDC_$(1)) $(HANDOFF_DEF) $(HANDOFF_SPEF) scripts/handoff_constraints.tcl \
+$(HANDOFF_DIR)/vanth_stb_$(1)_$(2).sdc: $(HANDOFF_SDC_$(1)) $(HANDOFF_DEF) $(HANDOFF_SPEF) scripts/handoff_constraints.tcl \
 	  scripts/handoff_liberty.py
 	@mkdir -p $$(@D) $(HANDOFF_WORK)
+	@test -n "$$(strip $$(HANDOFF_LIBS_$(2)))" || { echo "handoff: no libraries for corner $(2)"; exit 1; }
 	HANDOFF_MODE=$(1) HANDOFF_SDC=$(HANDOFF_SDC_$(1)) HANDOFF_DEF=$(HANDOFF_DEF) HANDOFF_SPEF=$(HANDOFF_SPEF) \
-	  HANDOFF_LEFS="$(HANDOFF_LEFS)" HANDOFF_CORNERS="$(HANDOFF_CORNERS)" \
-	  $(foreach corner,$(HANDOFF_CORNERS),HANDOFF_LIBS_$(corner)="$$$$(python3 scripts/handoff_liberty.py \
-	    --folder $(HANDOFF_WORK)/liberty $(HANDOFF_LIBS_$(corner)))") HANDOFF_OUTPUT=$$@ \
+	  HANDOFF_LEFS="$(HANDOFF_LEFS)" HANDOFF_CORNERS="$(2)" \
+	  HANDOFF_LIBS_$(2)="$$$$(python3 scripts/handoff_liberty.py --folder $(HANDOFF_WORK)/liberty_$(1)_$(2) \
+	    $(HANDOFF_LIBS_$(2)))" HANDOFF_OUTPUT=$$@ \
 	  $(OPENROAD) -no_init -no_splash -threads 1 -exit scripts/handoff_constraints.tcl \
-	  2>&1 | tee $(HANDOFF_WORK)/constraints_$(1).log
+	  2>&1 | tee $(HANDOFF_WORK)/constraints_$(1)_$(2).log
 	test -s $$@
 endef
-$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_constraints,$(mode))))
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+	$(eval $(call handoff_constraints,$(mode),$(corner)))))
 
 # Write the rules report of the routed layout, which stops on a violation
 $(HANDOFF_RULES): $(HANDOFF_DEF) scripts/rules_report.py

@@ -127,7 +127,8 @@ def main():
                         help="compare the port slack, or only tell whether the sign-off run timed the layout")
     parser.add_argument("--netlist")
     parser.add_argument("--spef")
-    parser.add_argument("--sdc", action="append", default=[], metavar="MODE=FILE")
+    parser.add_argument("--sdc", action="append", default=[], metavar="MODE:CORNER=FILE",
+                        help="hand-off constraints of a mode and corner, as sign-off reads them one corner at a time")
     parser.add_argument("--liberty", action="append", default=[], metavar="CORNER=FILE")
     parser.add_argument("--setup-corner", default="ss")
     parser.add_argument("--hold-corner", default="ff")
@@ -160,13 +161,25 @@ def main():
     for entry in args.liberty:
         corner, _, path = entry.partition("=")
         libraries.setdefault(corner, []).append(path)
-    modes = dict(entry.partition("=")[::2] for entry in args.sdc)
-    for path in [args.netlist, args.spef, args.layout, *modes.values(), *(p for ps in libraries.values() for p in ps)]:
+    constraints = {}
+    for entry in args.sdc:
+        label, _, path = entry.partition("=")
+        mode, _, corner = label.partition(":")
+        if not corner:
+            fail(f"constraints {path} are given for no corner ({entry}); give MODE:CORNER=FILE")
+            continue
+        constraints[(mode, corner)] = path
+    modes = list(dict.fromkeys(mode for mode, _ in constraints))
+    for path in [args.netlist, args.spef, args.layout, *constraints.values(),
+                 *(p for ps in libraries.values() for p in ps)]:
         if not os.path.isfile(path) or os.path.getsize(path) == 0:
             fail(f"input {path} is missing or empty")
     for corner in (args.setup_corner, args.hold_corner):
         if corner not in libraries:
             fail(f"no libraries for corner {corner}")
+        for mode in modes:
+            if (mode, corner) not in constraints:
+                fail(f"no {mode} constraints for corner {corner}")
     if not modes:
         fail("no mode constraints were given")
     if failures:
@@ -176,7 +189,7 @@ def main():
     views = f"hand-off views of {args.layout}"
     items = read_run(args.signoff_run, args.layout)
 
-    # Time every mode at the setup and the hold corner, one session each
+    # Time every mode at the setup and the hold corner, one session each, with that corner's constraints
     os.makedirs(args.work, exist_ok=True)
     libraries = {corner: open_gates(paths, os.path.join(args.work, "liberty")) for corner, paths in libraries.items()}
     print(f"ports: clock-gate enable conditions dropped from copies in {args.work}/liberty, as sign-off drops them")
@@ -186,7 +199,7 @@ def main():
     results = {}
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
         futures = [pool.submit(run_session, args.timer.split(), script, mode, corner, libraries[corner], args.netlist,
-                               args.spef, modes[mode], args.work) for mode, corner in sessions]
+                               args.spef, constraints[(mode, corner)], args.work) for mode, corner in sessions]
         for future in concurrent.futures.as_completed(futures):
             mode, corner, returncode, output, log = future.result()
             print(f"ports: {mode} at {corner.upper()} finished with {returncode}, log {log}")

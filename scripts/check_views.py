@@ -361,9 +361,18 @@ def check_spef(path, ports):
     fail_list("SPEF ports that are no DEF signal port", sorted(set(spef_ports) - signals))
 
 
-def check_sdc(mode, path, clocks):
+def check_sdc(mode, corner, path, clocks):
     with open(path) as handle:
         text = handle.read()
+    # Written for its corner alone: the mean latencies that its reference registers stand for name that corner
+    means = re.findall(r"^# Mean (\w+) register latency (.*)$", text, flags=re.M)
+    named_corners = {found.lower() for _, figures in means for found in re.findall(r"(\w+) -?[\d.]+ ps", figures)}
+    if not means:
+        fail(f"{mode}: SDC {path} names no mean register latency for its reference registers")
+    elif named_corners != {corner}:
+        fail(f"{mode}: SDC {path} is given for corner {corner.upper()}, but its reference registers stand for "
+             f"{', '.join(sorted(found.upper() for found in named_corners))}")
+    mode = f"{mode}:{corner}"
     script = f"set handle [open {{{path}}}]\nexit [expr {{![info complete [read $handle]]}}]\n"
     complete = subprocess.run(["tclsh"], input=script, text=True, capture_output=True)
     if complete.returncode != 0:
@@ -660,7 +669,8 @@ def main():
     parser.add_argument("--lef")
     parser.add_argument("--netlist")
     parser.add_argument("--spef")
-    parser.add_argument("--sdc", action="append", default=[], metavar="MODE=FILE")
+    parser.add_argument("--sdc", action="append", default=[], metavar="MODE:CORNER=FILE",
+                        help="hand-off constraints of a mode and corner")
     parser.add_argument("--liberty", action="append", default=[], metavar="MODE:CORNER=FILE",
                         help="timing model of a mode and corner, slowest corner first and fastest last")
     parser.add_argument("--rules", help="rules report of the routed layout")
@@ -709,12 +719,19 @@ def main():
 
     modes = []
     sdc_limits = {}
+    constrained = set()
     for entry in args.sdc:
-        mode, _, path = entry.partition("=")
-        modes.append(mode)
+        label, _, path = entry.partition("=")
+        mode, _, corner = label.partition(":")
+        if not corner:
+            fail(f"SDC {path} is given for no corner ({entry}); give MODE:CORNER=FILE")
+            continue
+        if mode not in modes:
+            modes.append(mode)
+        constrained.add((mode, corner))
         named.append(path)
-        if readable(path, f"{mode} SDC"):
-            sdc_limits[mode] = guarded(f"{mode} SDC", check_sdc, mode, path, args.clock)
+        if readable(path, f"{label} SDC"):
+            sdc_limits[(mode, corner)] = guarded(f"{label} SDC", check_sdc, mode, corner, path, args.clock)
     if not modes:
         fail("no mode SDC was given")
 
@@ -729,12 +746,14 @@ def main():
             corners.append(corner)
         if readable(path, f"{label} Liberty"):
             pins = guarded(f"{label} Liberty", check_liberty, mode, corner, path, ports, args.clock, untimed,
-                           args.scan_in, args.scan_out, sdc_limits.get(mode))
+                           args.scan_in, args.scan_out, sdc_limits.get((mode, corner)))
             if pins is not None:
                 models[(mode, corner)] = pins
     print(f"views: modes {' '.join(modes)}, corners {' '.join(corners)}, {len(models)} models read")
     fail_list("timing models missing", [f"{mode}:{corner}" for mode in modes for corner in corners
                                         if (mode, corner) not in models])
+    fail_list("constraints missing", [f"{mode}:{corner}" for mode in modes for corner in corners
+                                      if (mode, corner) not in constrained])
     if len(corners) < 2:
         fail("slow and fast timing models are needed")
     for mode in modes:

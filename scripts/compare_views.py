@@ -266,6 +266,12 @@ def sdc_clock_limit(path):
     return [float(value) for value in found]
 
 
+def handoff_sdc(folder, mode, corner):
+    """Hand-off constraints of a mode at a corner: one file a corner from release 3.0 on, one a mode before."""
+    path = os.path.join(folder, f"vanth_stb_{mode}_{corner}.sdc")
+    return path if os.path.isfile(path) else os.path.join(folder, f"vanth_stb_{mode}.sdc")
+
+
 def sdc_latencies(path):
     """Mean register latency of each clock and corner, from the header of a hand-off SDC."""
     found = {}
@@ -352,8 +358,9 @@ def main():
     arcs = {"other": {}, "this": {}}
     limits = {}
     for mode in args.modes:
-        sdc = os.path.join(args.views, f"vanth_stb_{mode}.sdc")
-        limits[mode] = sdc_clock_limit(sdc) if os.path.isfile(sdc) else None
+        found = [sdc_clock_limit(sdc) for sdc in dict.fromkeys(handoff_sdc(args.views, mode, corner)
+                                                              for corner in args.corners) if os.path.isfile(sdc)]
+        limits[mode] = sorted(set(value for values in found for value in values)) if found else None
         for corner in args.corners:
             figures = {}
             for key, folder in folders.items():
@@ -365,7 +372,7 @@ def main():
                 try:
                     if source.endswith(".lib"):
                         found = port_table.model_rows(source, mode, corner, point)
-                        means = sdc_latencies(os.path.join(folder, f"vanth_stb_{mode}.sdc"))
+                        means = sdc_latencies(handoff_sdc(folder, mode, corner))
                         found += [[mode, corner, clock, "clock", "mean register latency", "", means[(clock, corner)],
                                    means[(clock, corner)]] for clock in clocks if (clock, corner) in means]
                     if not found:

@@ -51,8 +51,8 @@ def views_rows(folder, modes, corners, clocks, point):
     """Rows of every model in a hand-off folder, with the mean register latency of its constraints' header."""
     rows = []
     for mode in modes:
-        latencies = compare_views.sdc_latencies(os.path.join(folder, f"vanth_stb_{mode}.sdc"))
         for corner in corners:
+            latencies = compare_views.sdc_latencies(compare_views.handoff_sdc(folder, mode, corner))
             path = os.path.join(folder, f"vanth_stb_{mode}_{corner}.lib")
             found = model_rows(path, mode, corner, point)
             say(f"port table: {path}, {len(found)} rows")

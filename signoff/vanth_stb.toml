@@ -172,25 +172,25 @@ name = "lef_pin_dropped"
 build = "python3 tests/faults/drop_lef_pin.py build/handoff/vanth_stb.lef dr_ready"
 command = "make check-views"
 says = "DEF ports without a LEF pin (1): dr_ready"
-needs = ["build/final/vanth_stb.def", "build/handoff/vanth_stb.gds", "build/handoff/vanth_stb.lef", "build/handoff/vanth_stb.v", "build/handoff/vanth_stb.spef", "build/handoff/vanth_stb_func.sdc", "build/handoff/vanth_stb_shift.sdc", "build/handoff/vanth_stb_rules.txt", "build/handoff/vanth_stb_spares.csv", "build/handoff/vanth_stb_func_ss.lib", "build/handoff/vanth_stb_func_tt.lib", "build/handoff/vanth_stb_func_ff.lib", "build/handoff/vanth_stb_shift_ss.lib", "build/handoff/vanth_stb_shift_tt.lib", "build/handoff/vanth_stb_shift_ff.lib", "build/signoff/handoff/report.json"]
+needs = ["build/final/vanth_stb.def", "build/handoff/vanth_stb.gds", "build/handoff/vanth_stb.lef", "build/handoff/vanth_stb.v", "build/handoff/vanth_stb.spef", "build/handoff/vanth_stb_func_ss.sdc", "build/handoff/vanth_stb_func_tt.sdc", "build/handoff/vanth_stb_func_ff.sdc", "build/handoff/vanth_stb_shift_ss.sdc", "build/handoff/vanth_stb_shift_tt.sdc", "build/handoff/vanth_stb_shift_ff.sdc", "build/handoff/vanth_stb_rules.txt", "build/handoff/vanth_stb_spares.csv", "build/handoff/vanth_stb_func_ss.lib", "build/handoff/vanth_stb_func_tt.lib", "build/handoff/vanth_stb_func_ff.lib", "build/handoff/vanth_stb_shift_ss.lib", "build/handoff/vanth_stb_shift_tt.lib", "build/handoff/vanth_stb_shift_ff.lib", "build/signoff/handoff/report.json"]
 
 [[fault]]
 name = "model_clock_limit_dropped"
 build = "python3 tests/faults/library_clock_transition.py build/handoff/vanth_stb_func_ss.lib clk_core 319.28699"
 command = "make check-views"
 says = "func:ss: clk_core has max_transition 319.287, not the SDC's clock-path limit 60"
-needs = ["build/final/vanth_stb.def", "build/handoff/vanth_stb.gds", "build/handoff/vanth_stb.lef", "build/handoff/vanth_stb.v", "build/handoff/vanth_stb.spef", "build/handoff/vanth_stb_func.sdc", "build/handoff/vanth_stb_shift.sdc", "build/handoff/vanth_stb_rules.txt", "build/handoff/vanth_stb_spares.csv", "build/handoff/vanth_stb_func_ss.lib", "build/handoff/vanth_stb_func_tt.lib", "build/handoff/vanth_stb_func_ff.lib", "build/handoff/vanth_stb_shift_ss.lib", "build/handoff/vanth_stb_shift_tt.lib", "build/handoff/vanth_stb_shift_ff.lib", "build/signoff/handoff/report.json"]
+needs = ["build/final/vanth_stb.def", "build/handoff/vanth_stb.gds", "build/handoff/vanth_stb.lef", "build/handoff/vanth_stb.v", "build/handoff/vanth_stb.spef", "build/handoff/vanth_stb_func_ss.sdc", "build/handoff/vanth_stb_func_tt.sdc", "build/handoff/vanth_stb_func_ff.sdc", "build/handoff/vanth_stb_shift_ss.sdc", "build/handoff/vanth_stb_shift_tt.sdc", "build/handoff/vanth_stb_shift_ff.sdc", "build/handoff/vanth_stb_rules.txt", "build/handoff/vanth_stb_spares.csv", "build/handoff/vanth_stb_func_ss.lib", "build/handoff/vanth_stb_func_tt.lib", "build/handoff/vanth_stb_func_ff.lib", "build/handoff/vanth_stb_shift_ss.lib", "build/handoff/vanth_stb_shift_tt.lib", "build/handoff/vanth_stb_shift_ff.lib", "build/signoff/handoff/report.json"]
 
 [[fault]]
 name = "handoff_sdc_reference_dropped"
-build = "python3 tests/faults/drop_sdc_reference.py build/handoff/vanth_stb_func.sdc core_clock"
+build = "python3 tests/faults/drop_sdc_reference.py build/handoff/vanth_stb_func_ss.sdc core_clock"
 command = "make check-views"
 says = "at rst_core_n differs from sign-off by"
-needs = ["build/final/vanth_stb.def", "build/handoff/vanth_stb.gds", "build/handoff/vanth_stb.lef", "build/handoff/vanth_stb.v", "build/handoff/vanth_stb.spef", "build/handoff/vanth_stb_func.sdc", "build/handoff/vanth_stb_shift.sdc", "build/handoff/vanth_stb_rules.txt", "build/handoff/vanth_stb_spares.csv", "build/handoff/vanth_stb_func_ss.lib", "build/handoff/vanth_stb_func_tt.lib", "build/handoff/vanth_stb_func_ff.lib", "build/handoff/vanth_stb_shift_ss.lib", "build/handoff/vanth_stb_shift_tt.lib", "build/handoff/vanth_stb_shift_ff.lib", "build/signoff/handoff/report.json"]
+needs = ["build/final/vanth_stb.def", "build/handoff/vanth_stb.gds", "build/handoff/vanth_stb.lef", "build/handoff/vanth_stb.v", "build/handoff/vanth_stb.spef", "build/handoff/vanth_stb_func_ss.sdc", "build/handoff/vanth_stb_func_tt.sdc", "build/handoff/vanth_stb_func_ff.sdc", "build/handoff/vanth_stb_shift_ss.sdc", "build/handoff/vanth_stb_shift_tt.sdc", "build/handoff/vanth_stb_shift_ff.sdc", "build/handoff/vanth_stb_rules.txt", "build/handoff/vanth_stb_spares.csv", "build/handoff/vanth_stb_func_ss.lib", "build/handoff/vanth_stb_func_tt.lib", "build/handoff/vanth_stb_func_ff.lib", "build/handoff/vanth_stb_shift_ss.lib", "build/handoff/vanth_stb_shift_tt.lib", "build/handoff/vanth_stb_shift_ff.lib", "build/signoff/handoff/report.json"]
 
 [[fault]]
 name = "lef_supply_strap_moved"
 build = "python3 tests/faults/supply_strap_shifted.py --lef build/handoff/vanth_stb.lef --net VDD"
 command = "make check-views"
 says = "LEF supply pin VDD differs from the start layout"
-needs = ["build/final/vanth_stb.def", "build/handoff/vanth_stb.gds", "build/handoff/vanth_stb.lef", "build/handoff/vanth_stb.v", "build/handoff/vanth_stb.spef", "build/handoff/vanth_stb_func.sdc", "build/handoff/vanth_stb_shift.sdc", "build/handoff/vanth_stb_rules.txt", "build/handoff/vanth_stb_spares.csv", "build/handoff/vanth_stb_func_ss.lib", "build/handoff/vanth_stb_func_tt.lib", "build/handoff/vanth_stb_func_ff.lib", "build/handoff/vanth_stb_shift_ss.lib", "build/handoff/vanth_stb_shift_tt.lib", "build/handoff/vanth_stb_shift_ff.lib", "build/signoff/handoff/report.json"]
+needs = ["build/final/vanth_stb.def", "build/handoff/vanth_stb.gds", "build/handoff/vanth_stb.lef", "build/handoff/vanth_stb.v", "build/handoff/vanth_stb.spef", "build/handoff/vanth_stb_func_ss.sdc", "build/handoff/vanth_stb_func_tt.sdc", "build/handoff/vanth_stb_func_ff.sdc", "build/handoff/vanth_stb_shift_ss.sdc", "build/handoff/vanth_stb_shift_tt.sdc", "build/handoff/vanth_stb_shift_ff.sdc", "build/handoff/vanth_stb_rules.txt", "build/handoff/vanth_stb_spares.csv", "build/handoff/vanth_stb_func_ss.lib", "build/handoff/vanth_stb_func_tt.lib", "build/handoff/vanth_stb_func_ff.lib", "build/handoff/vanth_stb_shift_ss.lib", "build/handoff/vanth_stb_shift_tt.lib", "build/handoff/vanth_stb_shift_ff.lib", "build/signoff/handoff/report.json"]
