@@ -37,6 +37,9 @@ gate of their own (Vanth-STB plan, section Macro clock gates), which cuts the
 sixteen macro clock pins from 38.7 mW to about 12 mW in the workload. The
 gates open with ``scan_en`` and in reset, so scan and reset are unchanged.
 
+Release 3.0 is signed off (run 30: SIGNOFF PASS with ``--record`` and with
+the release bars, on the layout of run 29).
+
 Because the cells were placed and routed again, every port arc of the timing
 models moved. Time the block again with the 3.0 views. ``make
 compare-releases`` gives each port against release 2.1's committed port table
@@ -90,12 +93,14 @@ this section gives 3.0's.
      - 948, up to 30.5 um
      - 960, up to 18.7 um
 
-Read alone, the 3.0 hand-off constraints give port slack up to 1.2 ps away
-from sign-off's at SS (recovery at ``rst_core_n``, output setup at
-``dr_data[91]`` and ``tg_tags[62]``), where 2.1's stayed within 0.4 ps. They
-name one reference register for every corner, while sign-off counts each
-corner from its own, and on 3.0's tree no single register matches at both SS
-and FF (run 29). Allow 1.2 ps on the port budgets, or time the block flat.
+Release 3.0 hands off its constraints as one file a mode and corner
+(``vanth_stb_func_ss.sdc`` to ``vanth_stb_shift_ff.sdc``), in place of 2.1's
+one file a mode. Each counts the port budgets from the register nearest the
+mean clock latency at its own corner, as sign-off does, so read the file of
+the corner that you time. On 3.0's tree no one register is nearest the mean
+at SS, TT and FF together, and the single file a mode left port slack up to
+1.2 ps away from sign-off's (run 29); the files a corner agree with it within
+0.05 ps (run 30).
 
 The power figures count each macro's typical Liberty power and the
 specification's 2.5 mW, so they are estimates. For the die, the 128 blocks
@@ -838,9 +843,16 @@ clock limit set on the models.
    * - parasitics
      - ``vanth_stb.spef``
      - flat timing with ``read_spef -path``
-   * - constraints
-     - ``vanth_stb_func.sdc``, ``vanth_stb_shift.sdc``
-     - the block's constraints in each mode, standing alone
+   * - constraints, functional mode
+     - ``vanth_stb_func_ss.sdc``, ``vanth_stb_func_tt.sdc``,
+       ``vanth_stb_func_ff.sdc``
+     - the block's constraints in mode ``func`` at each corner, standing
+       alone
+   * - constraints, scan shift
+     - ``vanth_stb_shift_ss.sdc``, ``vanth_stb_shift_tt.sdc``,
+       ``vanth_stb_shift_ff.sdc``
+     - the block's constraints in mode ``shift`` at each corner, standing
+       alone
    * - rules report
      - ``vanth_stb_rules.txt``
      - clock-trunk layers, reserved M7 stripes and padding on the routed
@@ -869,18 +881,22 @@ No port reaches a macro without a register between them, so no port arc
 rests on the macros' typical-only view.
 
 The hand-off constraints stand alone and source no file, so you can read
-them with ``read_sdc`` together with the hand-off netlist and parasitics. The
-hand-off copy names one register clock pin per clock as the
-``-reference_pin`` of every budget, the register nearest the mean latency
-given under Clocks at SS, TT and FF together, so that the timer takes the
-right latency at whichever corner you load. On run 23's layout these are
-``u_tags.g_entry[3].tags[15]$_DFF_P_/CLK`` for ``clk_core`` and
-``u_cfg.aw_offset[3]$_DFF_P_/CLK`` for ``clk_cfg``, and the header of each
-file names the layout that they were measured on. The pins exist in the flat
-netlist only, so with the timing models you count the budgets from the
-block's clock pin plus that mean. The parasitics are extracted from the
-routed DEF with the kit's wire and via resistances, as sign-off extracts
-them.
+them with ``read_sdc`` together with the hand-off netlist and parasitics.
+Each file names one register clock pin per clock as the ``-reference_pin``
+of every budget: the register nearest the mean latency given under Clocks at
+the file's corner, found in a timer session with that corner alone loaded,
+as sign-off times each corner alone. On release 3.0's layout (runs 29 and
+30) these are, for ``clk_core``,
+``u_store.g_bank[3].bank_mask[2]$_DFF_P_/CLK`` at SS,
+``u_store.g_bank[2].bank_data[112]$_DFF_P_/CLK`` at TT and
+``u_drain.g_slot[0].g_granule[1].data[1]$_DFF_P_/CLK`` at FF, and for
+``clk_cfg``, ``u_cfg.w_data[5]$_DFF_P_/CLK`` at SS and TT and
+``u_cfg.w_data[14]$_DFF_P_/CLK`` at FF. The header of each file gives its
+corner's mean latency and names the layout that the registers were found
+on. The pins exist in the flat netlist only, so with the timing models you
+count the budgets from the block's clock pin plus that mean. The parasitics
+are extracted from the routed DEF with the kit's wire and via resistances,
+as sign-off extracts them.
 
 Before timing the shift mode, drop the condition ``(ENA) + (!ENA * SE)``
 from the clock-gate cells of the kit's SEQ libraries, as sign-off does. With
@@ -888,13 +904,14 @@ from the clock-gate cells of the kit's SEQ libraries, as sign-off does. With
 behind a gate.
 
 ``make check-views`` also times these views in fresh OpenSTA sessions, SS
-for setup and FF for hold, and holds each port item of a sign-off run on the
-same layout to within 1 ps. For run 23's layout that run was ``signoff run
+for setup and FF for hold, each with its corner's constraints, and holds
+each port item of a sign-off run on the same layout to within 1 ps. For
+release 3.0's layout (run 30) that run was ``signoff run
 signoff/vanth_stb.toml --only slack`` (signoff 1.6d), made by ``make
-handoff``. The worst setup paths of both modes end inside the block and have
-no port item.
+handoff``. The worst setup and hold paths of both modes end inside the block
+and have no port item.
 
-.. list-table:: Port slack in ps, sign-off against the hand-off views, layout of run 23
+.. list-table:: Port slack in ps, sign-off against the hand-off views, release 3.0 (run 30)
    :header-rows: 1
 
    * - check, mode, corner
@@ -904,34 +921,34 @@ no port item.
      - difference
    * - recovery, func, SS
      - ``rst_core_n``
-     - 309.91
-     - 309.33
-     - -0.58
+     - 328.23
+     - 328.23
+     - -0.00
    * - output setup, func, SS
-     - ``fw1_status[1]``
-     - 191.61
-     - 192.19
-     - +0.58
+     - ``dr_data[91]``
+     - 222.96
+     - 222.96
+     - -0.00
+   * - output hold, func, FF
+     - ``scan_out[4]``
+     - 35.24
+     - 35.24
+     - +0.00
    * - recovery, shift, SS
      - ``rst_core_n``
-     - 5643.30
-     - 5642.73
-     - -0.57
+     - 5661.60
+     - 5661.63
+     - +0.03
    * - output setup, shift, SS
-     - ``tg_mask[20]``
-     - 5514.10
-     - 5514.66
-     - +0.56
-   * - hold, func and shift, FF
-     - ``scan_in[4]``
-     - 7.53
-     - 8.13
-     - +0.60
-   * - output hold, func and shift, FF
-     - ``fw0_data[28]``
-     - 42.05
-     - 41.45
-     - -0.60
+     - ``tg_tags[62]``
+     - 5540.50
+     - 5540.45
+     - -0.05
+   * - output hold, shift, FF
+     - ``scan_out[4]``
+     - 35.24
+     - 35.24
+     - +0.00
 
 Changes from release 1.1
 ------------------------

@@ -371,3 +371,15 @@ passed wherever it ran). Area is the standard-cell area in um2.
      - none after detailed routing
      - 0
      - 8,833
+   * - 30 (runs/r30_release.rst)
+     - 56e911e, clean clone
+     - ``make release``: release 3.0 rebuilt (run 28's DEF), hand-off with
+       constraints a corner (check-views passed), sign-off with ``--record``
+       (SIGNOFF PASS, 30 checks), every project check passed, release bars
+       (SIGNOFF PASS, 31 checks)
+     - +120.4
+     - 0
+     - +6.9
+     - none after detailed routing
+     - 0
+     - 8,833

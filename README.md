@@ -28,16 +28,18 @@ Macro clock gates and Clocks and resets, for the design.
 
 ## Targets and results
 
-Release 3.0 is run 29 (runs/r29_release.rst): `make release
-SIGNOFF_CORES=10` on a clean clone of commit 889ea56, with the locked files
-beside it. It rebuilt the layout of run 28 byte for byte (final DEF SHA-256
-62aae592...66bbd9b65), wrote and checked the hand-off views, signed it off
-with `--record` and ran every project check. The sign-off gave SIGNOFF FAIL
-on one check, faults, and `make release` stopped before the release bars (see
-Open). Later commits add records, documents, the metal-only start checksum
-and this README only. Release 2.1's figures are those of runs 26 and 27.
+Release 3.0 is run 30 (runs/r30_release.rst): `make release
+SIGNOFF_CORES=11` on a clean clone of commit 56e911e, with the locked files
+beside it. It rebuilt the layout of runs 28 and 29 byte for byte (final DEF
+SHA-256 62aae592...66bbd9b65), wrote and checked the hand-off views, signed
+it off with `--record` (SIGNOFF PASS, 30 checks, rows equal to the committed
+runs/signoff.csv), ran every project check and then the release bars
+(SIGNOFF PASS, 31 checks, record 23 of 23), in 1 h 57 min. Later commits add records, documents and this README only.
+The layout, and so every figure below, is that of run 29, which was
+made from commit 889ea56; 56e911e changes only how the hand-off constraints
+are written. Release 2.1's figures are those of runs 26 and 27.
 
-| target | specification | release 2.1 (runs 26 and 27) | release 3.0 (run 29) |
+| target | specification | release 2.1 (runs 26 and 27) | release 3.0 (runs 29 and 30) |
 |---|---|---|---|
 | stores per 1,000 cycles | at least 1,000 | 1,000 | 1,000 |
 | load lookups without retry per 1,000 cycles | at least 2,000 | 2,000 | 2,000 |
@@ -62,15 +64,17 @@ and this README only. Release 2.1's figures are those of runs 26 and 27.
 
 Closed:
 
-- Release 3.0's layout: run 29 rebuilt it from a clean checkout and the
-  sign-off with `--record` passed 29 of its 30 checks (lock, function,
-  coverage, mutants, gate simulation, equivalence, timing at every corner
-  in both modes, clocks, power, IR drop, DRC, LVS, routing, frozen pins,
-  pin order and outline, and the goals of power and cell area). Every
-  project check passed on it: scan shift (eight chains of 1,363), four-state
-  on the netlist and the layout, the rules report, the design figures (the
-  hold buffers read OPEN, listed), the clock report, the power report and
-  the clock layers.
+- Release 3.0 is signed off: run 30 rebuilt it from a clean checkout of
+  56e911e, and sign-off gave SIGNOFF PASS with `--record` (30 checks: lock,
+  design, bench, coverage, mutants, gate simulation, equivalence, RTL,
+  structure, crossings, frozen pins, pin order and outline, placement,
+  macros, grid, routing, power, IR drop, DRC, LVS, corners, parasitics,
+  slack at every corner in both modes, clocks, electrical, SDC, constrained,
+  exceptions, the goals of power and cell area, and faults, 18 of 18) and
+  then SIGNOFF PASS with `--release` (31 checks, record 23 of 23). Every project check passed on it: scan shift (eight chains
+  of 1,363), four-state on the netlist and the layout, the rules report, the
+  design figures (the hold buffers read OPEN, listed), the clock report, the
+  power report and the clock layers.
 - Macro clock gates: one gate a bank and port in `stb_sram_bank`, the write
   gate opened by `write_valid`, the read gate by `bank_read_clock` from
   match-stage and drain-slot registers. Their enables keep +249.6 ps of
@@ -88,9 +92,13 @@ Closed:
   their launch gates' branches, the tree builder picks its own root buffer,
   hold is repaired once after global routing, and the flow reports the hold
   classes at the tree step and after global routing (run 28).
-- Hand-off: views, `make compare-models` (every port group within 0.8 ps of
-  flat timing but the reset arcs, +237.8 ps as documented) and `make
-  compare-releases` against release 2.1's committed port table ran in run 29.
+- Hand-off: the constraints are written one file a mode and corner, each
+  with its corner's reference registers, as sign-off picks them, and `make
+  check-views` passes: every port item within 0.05 ps of sign-off (run 30;
+  the single file a mode of run 29 was 1.20 ps away). `make compare-models`
+  (every port group within 0.8 ps of flat timing but the reset arcs, +237.8
+  ps as documented) and `make compare-releases` against release 2.1's
+  committed port table ran in run 30.
 - Power: sign-off gives 44.96 mW at TT (goal at most 50.0 mW), and the power
   report gives the sixteen macro clock pins 12.51 mW (38.74 mW in 2.1), each
   with its gate and enable duty (0.375 to 0.417 read, 0.249 to 0.250 write),
@@ -98,24 +106,11 @@ Closed:
   in place of 9.14 W.
 - The design review of the 3.0 plan is answered in doc/design_review.rst
   (R30-1 to R30-13).
-- CI passed on a clean clone of 889ea56 with an empty HOME in 19 minutes
+- CI passed on a clean clone of 56e911e with an empty HOME in 22 minutes
   (8 passed, 0 failed).
 
 Open:
 
-- `make check-views` fails on 3.0's views: four port items of the hand-off
-  views differ from sign-off by 1.14 to 1.20 ps against the check's 1.0 ps
-  (recovery at `rst_core_n` and output setup at `dr_data[91]` and
-  `tg_tags[62]`, at SS, both modes; release 2.1 differed by 0.36 ps).
-  Sign-off counts each corner's port budgets from the register nearest that
-  corner's mean latency, and the hand-off constraints name one register for
-  all corners. Naming sign-off's SS register made the SS items equal and
-  moved the FF output hold item to -1.15 ps (run 29), so one register cannot
-  meet the bar on this tree; constraints for each corner, or a bar derived
-  from the reference registers' derated clock paths, are not made. Because
-  four planted faults use `make check-views` as their command, sign-off's
-  faults check fails (14 of 18 pass, 4 error on the clean copy), so release
-  3.0 is not signed off and the release bars were not run.
 - Hold buffers: 1,699 against the target of 1,321, after three attempts
   (1,948, 1,699 and 2,183, run 28). The input ports (757) and the macro
   write pins (235, with a write lead of 48.4 ps at FF against the 50 ps
@@ -162,7 +157,7 @@ reference model's tests.
 | `make signoff` | release 3.0: rebuilds the layout from a clean checkout to GDS, writes the hand-off views, signs it off and runs every project check on it (`SIGNOFF_FLAGS=--record` renews its rows of runs/signoff.csv) |
 | `make release` | release 3.0: rebuilds the layout from a clean checkout, writes and checks the hand-off views (check-views, compare-models, compare-releases), signs it off with `--record`, runs every project check on it, then the sign-off with the release bars |
 | `make branch-image` | the picture of the macro clock gates and their branches on the final layout |
-| `make handoff`, `make check-views` | GDS, LEF, Liberty of each mode and corner, netlist, SPEF, SDC, the spare map and the rules report for integration, and their check |
+| `make handoff`, `make check-views` | GDS, LEF, Liberty and SDC of each mode and corner, netlist, SPEF, the spare map and the rules report for integration, and their check |
 | `make compare-models`, `make compare-releases` | the timing models against flat timing, port group by port group, and port by port against release 2.1's port table (runs/release_2_1_ports.csv), or against another release's views with `OTHER_VIEWS=DIR` |
 | `make port-table` | the port table of the hand-off views, each port's timing arcs by mode and corner at the comparison's slew and load |
 | `make clock-report`, `make power-report`, `make design-figures` | clock insertion delay, skew and slew against the limit, workload power with each macro clock pin and clock gate, and the outline, hold buffer, spare, chain and pin figures; `make checks-all` runs every project check |
