@@ -34,10 +34,10 @@ beside it. It rebuilt the layout of runs 28 and 29 byte for byte (final DEF
 SHA-256 62aae592...66bbd9b65), wrote and checked the hand-off views, signed
 it off with `--record` (SIGNOFF PASS, 30 checks, rows equal to the committed
 runs/signoff.csv), ran every project check and then the release bars
-(SIGNOFF PASS, 31 checks, record 23 of 23), in 1 h 57 min. Later commits add records, documents and this README only.
-The layout, and so every figure below, is that of run 29, which was
-made from commit 889ea56; 56e911e changes only how the hand-off constraints
-are written. Release 2.1's figures are those of runs 26 and 27.
+(SIGNOFF PASS, 31 checks, record 23 of 23), in 1 h 57 min. Later commits
+add records, documents and this README only. The layout, and so every figure
+below, is that of run 29, which was made from commit 889ea56; 56e911e
+changes only how the hand-off constraints are written. Release 2.1's figures are those of runs 26 and 27.
 
 | target | specification | release 2.1 (runs 26 and 27) | release 3.0 (runs 29 and 30) |
 |---|---|---|---|
@@ -71,10 +71,11 @@ Closed:
   macros, grid, routing, power, IR drop, DRC, LVS, corners, parasitics,
   slack at every corner in both modes, clocks, electrical, SDC, constrained,
   exceptions, the goals of power and cell area, and faults, 18 of 18) and
-  then SIGNOFF PASS with `--release` (31 checks, record 23 of 23). Every project check passed on it: scan shift (eight chains
-  of 1,363), four-state on the netlist and the layout, the rules report, the
-  design figures (the hold buffers read OPEN, listed), the clock report, the
-  power report and the clock layers.
+  then SIGNOFF PASS with `--release` (31 checks, record 23 of 23). Every
+  project check passed on it: scan shift (eight chains of 1,363), four-state
+  on the netlist and the layout, the rules report, the design figures (the
+  hold buffers read OPEN, listed), the clock report, the power report and
+  the clock layers.
 - Macro clock gates: one gate a bank and port in `stb_sram_bank`, the write
   gate opened by `write_valid`, the read gate by `bank_read_clock` from
   match-stage and drain-slot registers. Their enables keep +249.6 ps of
