@@ -4,10 +4,10 @@ Vanth-STB plan
 Vanth-STB is the capability-tagged coalescing store buffer of the server core,
 one per core and 128 per die. It sits between the load-store unit and DTLB to
 the west and the L1D and tag cache to the east, and is built as one flat
-ASAP7 block at 900 MHz. This page is the specification behind the ports and
-registers of the Vanth-STB interface: the structure, the pipelines in cycles, the
-memories, the clocks and resets, the floorplan, and the sizes and margins
-they are derived from.
+ASAP7 block at 1.0 GHz (900 MHz up to release 3.0). This page is the
+specification behind the ports and registers of the Vanth-STB interface:
+the structure, the pipelines in cycles, the memories, the clocks and resets,
+the floorplan, and the sizes and margins they are derived from.
 
 Structure
 ---------
@@ -718,3 +718,187 @@ place of 38.7 mW, where 0.247 is the write clocks' duty and 0.394 the read
 clocks' mean duty in the workload run, for an estimate of about 45 mW. The
 budget holds with the write clocks as they are and the read clocks running in
 up to about 64% of cycles.
+
+Release 4.0 at 1.0 GHz
+----------------------
+
+Release 4.0 is the block's faster grade. It keeps release 3.0's function,
+pins, pin order, outline and port behaviour and closes with ``clk_core`` at
+1.0 GHz (1,000 ps) and ``clk_cfg`` at 500 MHz, so a core at 900 MHz can take
+it in place of 3.0. The outside delays of every port stay as they are in ns,
+so each neighbour keeps its share, and the block's own share of each port
+path is 111 ps shorter (222 ps on the AXI4-Lite port):
+
+.. list-table::
+   :header-rows: 1
+
+   * - port group
+     - outside delay
+     - block's share at 900 MHz
+     - block's share at 1.0 GHz
+   * - store port in and out
+     - 450 ps
+     - 661 ps
+     - 550 ps
+   * - load addresses
+     - 555 ps
+     - 556 ps
+     - 445 ps
+   * - L1D and tag-cache ready
+     - 500 ps
+     - 611 ps
+     - 500 ps
+   * - forwarded data
+     - 500 ps
+     - 611 ps
+     - 500 ps
+   * - line drain out
+     - 445 ps
+     - 666 ps
+     - 555 ps
+   * - tag drain out
+     - 390 ps
+     - 721 ps
+     - 610 ps
+   * - AXI4-Lite in and out
+     - 1.0 ns
+     - 1,222 ps
+     - 1,000 ps
+
+The shares are counted from the registers' mean clock arrival, before the
+30 ps setup uncertainty. The functional constraints take the core period
+from one variable (``VANTH_CORE_PERIOD_PS``), which the Makefile and the
+sign-off configuration set to 1000, and derive every other figure that
+depends on it (``clk_cfg``, the test and reset budgets, the reset bounds).
+With 1111 the same layout is timed for the 900 MHz grade, by sign-off's
+timing, clock and power checks. Sign-off's window for the registers on port
+paths is 5% of the period, 50 ps at 1.0 GHz.
+
+Slack budget
+~~~~~~~~~~~~
+
+Release 3.0's final layout, timed at 1,000 ps and 2,000 ps at SS with
+sign-off's parasitics (run 31), has no path under zero. Paths of
+``clk_core``, between the clocks and at the core ports lose 111 ps against
+900 MHz, paths inside ``clk_cfg`` and at the AXI4-Lite ports 222 ps. The
+worst groups:
+
+.. list-table::
+   :header-rows: 1
+
+   * - path group
+     - worst at 1,000 ps
+     - cause
+   * - load address to the line match masks (``u_load1.look_address`` to
+       ``u_load1.match_older_mask``, and pipe 0)
+     - +9.4 ps (pipe 0 +16.9)
+     - fan-out wire: one address register drives the comparators of all 44
+       line entries, 8 tag entries and the store pipe across the entry array
+   * - ``dr_ready`` to the line entries' valid and count, and the tag
+       drain gate
+     - +19.7 ps
+     - logic depth behind a port with 500 ps outside, the drain accept that
+       frees the entry in the same cycle
+   * - line byte masks to the drain's beat gate and to the macro read
+       address
+     - +32.2 and +35.0 ps (the second an estimate)
+     - logic depth and macro access: the next-entry select and the row
+       select to the SRAM read address
+   * - store input address to the store's empty flag and the drain order
+     - +36.2 ps
+     - logic depth of the store compare and allocate
+   * - drain slot rows to the line drain data flops
+     - +50.1 ps
+     - placement distance: merged data to the east edge
+   * - output ports (line drain, forwarded data, tag drain, store)
+     - +112.0, +112.1, +150.5, +274.5 ps
+     - none binding
+   * - input ports (store, load, AXI4-Lite)
+     - +162.0, +164.0, +658.5 ps
+     - none binding
+   * - ``clk_cfg``
+     - +401.0 ps
+     - none binding
+
+95 endpoints lie within 50 ps of zero. A path that ends at a macro pin or
+starts at its read data is an estimate, because the macro has a typical view
+only and is timed with a 10% derate. Hold does not depend on the period, but
+release 4.0 is synthesized, placed and repaired again, so its hold is
+measured on its own layout and not carried over from 3.0.
+
+Timing plan
+~~~~~~~~~~~
+
+No group is under zero, so no path report calls for an RTL change, and
+release 3.0's RTL is release 4.0's RTL. It is frozen from the start. The
+forwarding latency stays at 5 cycles, because no stage may be added on the
+load path. Should a 4.0 layout leave a group under zero that the steps
+below cannot close, the RTL changes are taken in this order, each named by
+its path report and timed at placement before the next:
+
+1. Duplicate each load pipe's look address register, one copy for each half
+   of the line entries, the tag entries and the store compare on the first
+   copy's half. Both copies sit behind the pipe's one look gate with the same
+   enable, carry a keep attribute so that synthesis does not merge them, and
+   go into the scan chains as any other register. A bench assertion checks in
+   every cycle that the copies are equal, and the load pipe is proved equal
+   to release 3.0's on its outputs.
+2. Free a line entry in the cycle after its last beat is accepted in place
+   of the same cycle, which takes ``dr_ready`` off the entries' valid and
+   count flops. The interface samples ``dr_ready`` in the cycle of the beat,
+   so it cannot be flopped first. The bench's full-buffer and sustained
+   workloads must keep a line every four cycles.
+
+Synthesis, placement and setup repair all see the 1,000 ps period. The
+floorplan is release 1.1's, which the drop-in keeps. The clock tree is built
+as in release 3.0, with three changes:
+
+- The tree step sizes its buffers to 42 ps at SS in place of 50 ps.
+  Release 3.0's routed tree came out 8.7 ps above the tree step's largest
+  estimate (58.9 ps against 50.2 ps), at ``clkbuf_leaf_4__011447_/A``. That
+  pin is the input of a leaf buffer below a gated subtree's root buffer
+  (``BUFx6f``), whose loads are spread over 82 um, so the sizing reaches
+  its driver. The routed tree is held to 55 ps at SS, 5 ps inside the
+  60 ps limit, and the clock report lists the ten largest pins.
+- The tree cells are sized once right after the tree is built, before the
+  capture gates are moved, the macro branches are hung and ``clk_cfg`` is
+  delayed, so that those steps align to the drive strengths that the routed
+  tree keeps. A second sizing after them takes the loads that they add.
+- A tap whose pins would see more than the slew target with the macro gates
+  on it has its driver sized up before the tap is judged. In the first 4.0
+  layout the target alone turned the write gates away from the trunk's first
+  branch and left the write lead at 22.7 ps at FF.
+
+The capture gate moves of release 3.0 stay. They bring a capture gate's
+registers to within a few ps of their launch registers' mean arrival at FF
+(0.7 to 7.3 ps in run 34), so they align the pairs and add no skew of
+their own. Every register on a port path must stay within sign-off's
+window, which sign-off's clock check reads at every corner, and no useful
+skew is planned.
+
+The repairs run in this order: setup repair with sizing and threshold
+voltage swaps at the tree step, then one repair after global routing that
+closes setup first and hold second. Hold repair may not take any path below
+zero setup slack, and nothing sizes or swaps a cell after it, so no step
+undoes it. SLVT cells may make up at most 35% of the instances (3.0 used
+2.4%). Hold repair aims at a margin over sign-off's hold check that is
+measured again on the 4.0 layout. The run record gives the setup slack of
+each input port group after hold repair.
+
+The power at 1.0 GHz is estimated from 3.0's groups at TT. The macros'
+fixed 20.0 mW stays, and the rest of the macros' 33.83 mW and the clock,
+sequential and combinational groups grow with the clock rate:
+
+.. code-block:: text
+
+   20.0 + (13.83 + 2.12 + 3.76 + 5.25) x 1.111 + 1.14 leakage = 48.9 mW
+
+This is within the 50.0 mW goal with 1.1 mW to spare. The margin does not
+cover the whole of the allowances below: 5% more cell area in the clock,
+sequential and combinational groups would cost about 0.6 mW, and a clock
+group 20% larger about 0.5 mW. Extra sizing and hold buffers must therefore
+stay small, and every layout run's power is read from its sign-off run. The
+static drop is solved again by sign-off at that power. The cell area goal is
+9,274.2 um2 (3.0's 8,832.6 um2 and 5%), spares included. Release 3.0
+missed its own target of 1,321 hold buffers with 1,699, and that count is
+4.0's ceiling.
