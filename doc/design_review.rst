@@ -794,3 +794,145 @@ merged, and run 29 is the release run of 3.0 (runs/r29_release.rst).
        moves, ``clk_cfg`` delay, sizing, scan reorder, setup repair, and hold
        repair once after global routing.
      - sign-off shift-mode hold and ``make scan-shift`` (run 29)
+
+Review of the release 4.0 plan
+------------------------------
+
+The ninth review read the requirements and the plan's new section Release
+4.0 at 1.0 GHz, with the sections of release 3.0 above it for context. It
+read no code and ran no tool. It found fifteen faults, seven of them
+serious. Its findings were answered in the plan before the layout of run 35
+was taken as 4.0's. Run 31 timed 3.0's layout at 1,000 ps, runs 32 to 35 are
+the 4.0 layouts and their sign-off timing runs, and run 36 is the release
+run (runs/r36_release_4_0.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R40-1
+     - The 42 ps sizing target cannot reach the 58.9 ps pin of 3.0 if that
+       pin sits on a net that a clock gate drives, since gates are not
+       sized; the pin would stay over the 55 ps figure.
+     - serious
+     - The pin is the input of a leaf buffer below the gated subtree's root
+       buffer (a ``BUFx6f``), which the sizing reaches. The plan now says so
+       and gives the estimate (50.2 ps largest, 58.9 ps routed). The clock
+       report holds the routed tree to 55 ps at SS and lists the ten
+       largest pins; on 3.0's layout it fails at 58.9 ps.
+     - ``make clock-report``: 51.3 ps (run 33), 53.6 ps (run 35)
+   * - R40-2
+     - The tighter sizing ran after the capture gate moves and the
+       ``clk_cfg`` delay, so it could undo their alignment and cost hold
+       buffers with no headroom under 1,699.
+     - serious
+     - The tree cells are now sized right after the tree is built, before
+       the capture gates, the macro branches and ``clk_cfg`` are aligned,
+       and once more after them for the loads they add. The tree step
+       reports each pair's gap (0.7 to 7.3 ps at FF) and the hold buffers
+       by class after global routing.
+     - flow log, runs 34 and 35 (1,761 and 1,665 hold buffers)
+   * - R40-3
+     - 3.0's hold slack does not carry over to a rebuilt layout, the 12 ps
+       margin was not measured again, and hold repair may stop at zero
+       setup on the short-path pairs and leave hold misses.
+     - serious
+     - The plan no longer carries 3.0's hold over. The gap between the
+       flow's hold target and sign-off was measured on run 34: 12 ps aimed
+       at, +8.8 ps at sign-off at SS, a gap of 3.2 ps. The margin is now 10
+       ps. The flow's hold classes after global routing list every endpoint
+       still under the margin (none on runs 32 to 35), and sign-off's hold
+       check reads every corner in both modes.
+     - sign-off timing of runs 34 and 35, and of the release run
+   * - R40-4
+     - Sizing or threshold voltage swaps after the only hold repair would
+       undo it.
+     - serious
+     - The plan now states the order: setup repair with sizing and swaps at
+       the tree step, then one repair after global routing, setup first and
+       hold second, and nothing sizes a cell after it.
+     - sign-off hold at SS, TT and FF (release run)
+   * - R40-5
+     - The 50 ps window for port registers at 1,000 ps is never checked, and
+       the capture gate moves could put port registers off the mean.
+     - serious
+     - Sign-off's clock check reads the window at every corner. The moves
+       align a capture gate's registers with their launch registers and add
+       no skew of their own; the plan says so.
+     - sign-off clocks check, runs 32, 34 and 35, and the release run
+   * - R40-6
+     - A capture gate moved earlier by the arrival rule could take setup
+       from the paths into it, the ``dr_ready`` enable path among them, at
+       the tighter period.
+     - serious
+     - The moves change a gate's arrival by at most a few ps (0.7 to 7.3 ps
+       at FF), and setup repair runs after them. Sign-off's setup at SS
+       covers the paths into the moved gates; the timing record lists the
+       worst group slacks, ``dr_ready`` among them.
+     - sign-off slack and ``make timing-record`` (release run)
+   * - R40-7
+     - The look address duplication could be merged by synthesis, could
+       diverge if the copies had different gates, and was proved by
+       nothing.
+     - serious
+     - No RTL change was needed, so the fallback was not used. The plan now
+       gives it a keep attribute, one gate and enable for both copies, a
+       bench assertion that they are equal and a proof against 3.0's load
+       pipe, should it ever be taken.
+     - not exercised; 4.0's RTL is 3.0's
+   * - R40-8
+     - The duplication would add scan flops, port registers and pin load.
+     - minor
+     - Not exercised; the plan puts the copies in the chains, and the port
+       window and the model comparison would read them.
+     - not exercised
+   * - R40-9
+     - The ``dr_ready`` fallback named no action.
+     - minor
+     - The plan now names one: free the entry a cycle after its last beat,
+       with the bench's line rate as its check.
+     - not exercised
+   * - R40-10
+     - The power estimate leaves out the area, tree and SLVT allowances.
+     - minor
+     - The plan now bounds them (about 0.6 and 0.5 mW) and reads each
+       layout's power from its sign-off run.
+     - sign-off power (release run)
+   * - R40-11
+     - "Every path group loses 111 ps" is wrong for ``clk_cfg`` and the
+       AXI4-Lite ports, which lose 222 ps.
+     - minor
+     - Corrected.
+     - plan text
+   * - R40-12
+     - The plan's two hold-buffer figures (1,321 and 1,699) contradict each
+       other.
+     - minor
+     - The plan now says that 3.0 missed its target of 1,321 with 1,699,
+       which is 4.0's ceiling.
+     - plan text
+   * - R40-13
+     - Slack at the macro pins is an estimate but is read as margin.
+     - minor
+     - The slack table marks the macro group as an estimate; the macro's
+       typical-only view stays on the open list.
+     - plan text; open (README)
+   * - R40-14
+     - The static drop is not solved again at 1.0 GHz.
+     - minor
+     - Sign-off solves it at the 1.0 GHz workload power.
+     - sign-off IR drop (release run)
+   * - R40-15
+     - The 900 MHz timing names no checks, and a period literal in the
+       constraints would time one grade wrongly.
+     - minor
+     - The release run times the layout at 1,111 ps with sign-off's timing,
+       clock and power checks (``make grade-900``). The functional
+       constraints derive every period figure from one variable; the shift
+       mode has its own 10 ns.
+     - ``make grade-900`` (release run)
