@@ -4,6 +4,11 @@ SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
 
+# The core clock's period in ps, which the constraints read: 1000 for the 1.0 GHz grade of release 4.0. The
+# sign-off configuration sets the same value for its own timer runs.
+VANTH_CORE_PERIOD_PS ?= 1000
+export VANTH_CORE_PERIOD_PS
+
 RTL_FILES := $(shell python3 -c 'import json; print(*json.load(open("design.json"))["files"])')
 # Absolute paths, because the layout flow runs in its own folder
 FUNC_SDC := $(CURDIR)/constraints/vanth_stb_func.sdc
@@ -36,7 +41,7 @@ synth: $(SYNTH_DIR)/vanth_stb.v
 	@cat $(SYNTH_DIR)/cell_count.txt
 
 $(SYNTH_DIR)/inputs.sha256: FORCE
-	$(call content_stamp,$(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk,$(TOOL_VERSIONS) $(SLOW_LIBS))
+	$(call content_stamp,$(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk,$(TOOL_VERSIONS) $(SLOW_LIBS) period $(VANTH_CORE_PERIOD_PS))
 
 $(SYNTH_DIR)/vanth_stb.v: $(SYNTH_DIR)/inputs.sha256
 	@echo "synth: $(RTL_FILES) -> $@"

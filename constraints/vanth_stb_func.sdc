@@ -1,8 +1,12 @@
 # Vanth-STB functional mode
 
-# Clocks
-set core_period 1111
-set cfg_period 2222
+# Clocks. The core clock's period in ps is VANTH_CORE_PERIOD_PS, which the sign-off configuration and the
+# Makefile set: 1000 for the 1.0 GHz grade, 1111 for the 900 MHz grade. clk_cfg runs at half its rate.
+if {![info exists ::env(VANTH_CORE_PERIOD_PS)] || ![string is double -strict $::env(VANTH_CORE_PERIOD_PS)]} {
+    error "vanth_stb_func.sdc: VANTH_CORE_PERIOD_PS is not set to a period in ps"
+}
+set core_period $::env(VANTH_CORE_PERIOD_PS)
+set cfg_period [expr {2 * $core_period}]
 create_clock -name clk_core -period $core_period [get_ports clk_core]
 # clk_cfg is clk_core divided by two outside the block, with aligned rising edges, so the two clocks
 # are timed together and have no clock groups.

@@ -67,7 +67,14 @@ $(FLOW_RESULTS)/1_2_yosys.v: $(NETLIST) $(FLOW_SETTINGS)
 	cp $< $@
 	rm -f $(FLOW_RESULTS)/1_synth.odb
 
-$(FLOW_RESULTS)/1_2_yosys.sdc: $(FLOW_SDC) $(FUNC_SDC)
+# The core clock's period that the constraints read, kept as content, so that a new period lays the block
+# out again and the same one rebuilds nothing
+$(STAMPS)/period: FORCE
+	@mkdir -p $(@D)
+	@echo "$(VANTH_CORE_PERIOD_PS)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "changed: $@"; fi
+
+$(FLOW_RESULTS)/1_2_yosys.sdc: $(FLOW_SDC) $(FUNC_SDC) $(STAMPS)/period
 	mkdir -p $(@D)
 	cp $< $@
 	rm -f $(FLOW_RESULTS)/1_synth.odb

@@ -2,6 +2,11 @@ include = "signoff/vanth_stb.limits.toml"
 design = "design.json"
 related_clocks = [["clk_cfg", "clk_core"]]
 
+[vars]
+# The core clock's period in ps, which the functional constraints read: 1000 for release 4.0's 1.0 GHz
+# grade. "-D core_period_ps=1111" times the same layout at 900 MHz.
+core_period_ps = "1000"
+
 [files]
 synth = "build/synth/vanth_stb.v"
 def = "build/final/vanth_stb.def"
@@ -15,6 +20,7 @@ keep = ["pins", "pin_order", "outline"]
 [[mode]]
 name = "func"
 sdc = ["constraints/vanth_stb_func.sdc"]
+vars = { VANTH_CORE_PERIOD_PS = "$core_period_ps" }
 
 [[mode]]
 name = "shift"
@@ -57,16 +63,20 @@ what = "unread_input"
 names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]", "axi_wdata[16]", "axi_wdata[17]", "axi_wdata[18]", "axi_wdata[19]", "axi_wdata[20]", "axi_wdata[21]", "axi_wdata[22]", "axi_wdata[23]", "axi_wdata[24]", "axi_wdata[25]", "axi_wdata[26]", "axi_wdata[27]", "axi_wdata[28]", "axi_wdata[29]", "axi_wdata[30]", "axi_wdata[31]", "axi_wstrb[2]", "axi_wstrb[3]"]
 reason = "registers are word aligned and no register has a bit above 15, so these bits and strobes carry nothing"
 
-# Release 3.0 budgets (Vanth-STB plan, section Power): workload power at TT at most 50.0 mW, as sign-off
-# counts it
+# Release 4.0 goals (Vanth-STB plan, section Release 4.0): clk_core at 1.0 GHz, workload power at TT at
+# most 50.0 mW at that period, as sign-off counts it
+[[goal]]
+figure = "period_ns"
+max = 1.0
+
 [[goal]]
 figure = "power_mw"
 max = 50.0
 
-# Cell area at most release 2.0's 8,864.9 um2, spares included (same section)
+# Cell area at most release 3.0's 8,832.6 um2 and 5%, spares included (same section)
 [[goal]]
 figure = "cell_area_um2"
-max = 8864.9
+max = 9274.2
 
 # Own checks, each on a damaged copy of the built layout
 [[fault]]
