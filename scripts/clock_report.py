@@ -43,7 +43,15 @@ RELEASE_1_1 = {
 }
 RELEASE_1_1_SLEW = {"SS": 90.2, "TT": 85.0, "FF": 83.6}
 
+# Corner of the slew design target, which applies to both modes
+TARGET_CORNER = "SS"
+# Rows of the table of largest slews in each mode and corner
+LARGEST = 10
+
 failures = []
+opened = []
+# Missed targets listed on the pending list as clock-report:ITEM, with their reason
+pending = {}
 
 
 def say(message):
@@ -53,6 +61,28 @@ def say(message):
 def fail(message):
     failures.append(message)
     say(f"FAIL  {message}")
+
+
+def read_pending(path):
+    """Rows of the pending list that name a clock report target."""
+    if not os.path.exists(path):
+        return
+    with open(path) as handle:
+        for line in handle:
+            match = re.match(r"^clock-report:(\S+)\s+(.+)$", line.strip())
+            if match:
+                pending[match.group(1)] = match.group(2)
+
+
+def miss(item, message):
+    """Fail a missed target, or leave it open where the pending list names it."""
+    if item not in pending:
+        fail(message)
+        return "FAIL"
+    opened.append(f"{message}, listed as pending: {pending[item]}")
+    say(f"OPEN  {message}")
+    say(f"      listed as pending: {pending[item]}")
+    return "OPEN"
 
 
 def read_session(path, mode, corner):
@@ -137,9 +167,13 @@ def main():
     parser.add_argument("--spef", required=True)
     parser.add_argument("--netlist", required=True, help="the layout's netlist, which must hold the same tree")
     parser.add_argument("--slew-limit", type=float, help="clock slew limit in ps, in place of the SDC's")
+    parser.add_argument("--slew-target", type=float, default=55.0,
+                        help=f"design target in ps for the largest clock slew at {TARGET_CORNER}")
     parser.add_argument("--worst", type=int, default=3, help="worst pins listed in each class")
     parser.add_argument("--report", default="build/reports/clock_report.txt")
+    parser.add_argument("--pending", default="tb/pending", help="pending list, whose clock-report rows are open")
     args = parser.parse_args()
+    read_pending(args.pending)
 
     modes = dict(entry.split("=", 1) for entry in args.sdc)
     for path in (args.layout, args.spef):
@@ -219,6 +253,7 @@ def main():
     # Every clock pin against the mode's limit, with the worst pin of each class
     slew_rows = []
     class_rows = []
+    largest_rows = []
     for mode, sdc in modes.items():
         limit = args.slew_limit if args.slew_limit is not None else clock_slew_limit(sdc)
         source = "option" if args.slew_limit is not None else "SDC"
@@ -233,6 +268,8 @@ def main():
                               len(over), "FAIL" if over else "PASS"))
             say(f"clock report: {mode} at {corner}: {len(slews)} clock pins against {limit:.1f} ps, "
                 f"largest {worst:.1f} ps at {pin}, {len(over)} over")
+            for rank, (kind, name, value) in enumerate(sorted(slews, key=lambda entry: -entry[2])[:LARGEST], start=1):
+                largest_rows.append((mode, corner, rank, f"{value:.1f}", name, CLASSES[kind]))
             for kind, title in CLASSES.items():
                 members = [entry for entry in slews if entry[0] == kind]
                 if not members:
@@ -247,6 +284,23 @@ def main():
             if over:
                 names = ", ".join(f"{name} {value:.1f} ps" for _, name, value in over[:5])
                 fail(f"{mode} at {corner}: {len(over)} clock pins over {limit:.1f} ps, worst {names}")
+
+    # Largest slew at the slow corner against the design target
+    target_rows = []
+    for mode in modes:
+        if (mode, TARGET_CORNER) not in sessions:
+            fail(f"{mode} at {TARGET_CORNER}: no session, so the {args.slew_target:.1f} ps slew target is unchecked")
+            continue
+        kind, pin, worst = max(sessions[(mode, TARGET_CORNER)][1], key=lambda entry: entry[2])
+        result = "PASS"
+        if worst > args.slew_target:
+            result = miss("slew_target", f"{mode} at {TARGET_CORNER}: largest clock slew {worst:.1f} ps at {pin} "
+                          f"({CLASSES[kind]}), over the {args.slew_target:.1f} ps design target")
+        else:
+            say(f"clock report: {mode} at {TARGET_CORNER}: largest clock slew {worst:.1f} ps, "
+                f"within the {args.slew_target:.1f} ps design target")
+        target_rows.append((mode, TARGET_CORNER, f"{worst:.1f}", pin, CLASSES[kind], f"{args.slew_target:.1f}",
+                            result))
 
     # Write the tables
     commit = subprocess.run(["git", "rev-parse", "--short", "HEAD"], capture_output=True, text=True).stdout.strip()
@@ -275,11 +329,18 @@ def main():
                      "result"), slew_rows)
         write_table(handle, f"Worst clock pins by class (ps), {args.worst} a class",
                     ("mode", "corner", "class", "pins", "slew", "pin", "over"), class_rows)
+        write_table(handle, "Ten largest clock-pin slews (ps)",
+                    ("mode", "corner", "rank", "slew", "pin", "class"), largest_rows)
+        write_table(handle, f"Largest clock slew at {TARGET_CORNER} against the design target (ps)",
+                    ("mode", "corner", "largest", "pin", "class", "target", "result"), target_rows)
         for message in failures:
             handle.write(f"FAIL  {message}\n")
+        for message in opened:
+            handle.write(f"OPEN  {message}\n")
         handle.write(f"\n{'FAIL' if failures else 'PASS'}\n")
     say(f"clock report: table written to {args.report}")
-    say(f"clock report: {'FAIL' if failures else 'PASS'}, {len(failures)} faults")
+    say(f"clock report: {'FAIL' if failures else 'PASS'}, {len(failures)} faults"
+        + (f", {len(opened)} missed and listed as pending" if opened else ""))
     return 1 if failures else 0
 
 

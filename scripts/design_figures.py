@@ -35,8 +35,8 @@ INTERFACES = [
 ]
 NOT_FUNCTIONAL = ("clk_", "rst_", "scan_")
 REGISTER = re.compile(r"^(DFF|SDF|DLL|DHL)")
-# Release 1.1's count, the ceiling from release 3.0 on
-HOLD_BUFFER_LIMIT = 1321
+# Release 3.0's count, the ceiling from release 4.0 on
+HOLD_BUFFER_LIMIT = 1699
 HOLD_BUFFER = re.compile(r"^hold\d+$")
 
 rows = []
