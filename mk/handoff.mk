@@ -218,12 +218,13 @@ endef
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
 	$(eval $(call compare_session,$(mode),$(corner)))))
 
-# Timing models against another release, by default release 2.1's committed port table, or against
-# another release's hand-off folder (OTHER_VIEWS=FOLDER), which adds the abstracts. The comparison reads
-# the views as they stand and rebuilds none.
-OTHER_VIEWS ?= runs/release_2_1_ports.csv
-OTHER_RELEASE ?= 2.1
-THIS_RELEASE ?= 3.0
+# Timing models against another release, by default release 3.0's committed port table, or against
+# another release's hand-off folder or table (OTHER_VIEWS=FOLDER, such as runs/release_2_1_ports.csv with
+# OTHER_RELEASE=2.1); a folder adds the abstracts. The comparison reads the views as they stand and
+# rebuilds none.
+OTHER_VIEWS ?= runs/release_3_0_ports.csv
+OTHER_RELEASE ?= 3.0
+THIS_RELEASE ?= 4.0
 # Input transition (ps) and output load (fF) at which every table is read: the driver and load of the constraints
 COMPARE_SLEW ?= 20
 COMPARE_LOAD ?= 5
@@ -239,7 +240,7 @@ compare-releases:
 	  --report $(COMPARE_REPORT)
 
 # Port table of a release's hand-off views at the comparison's slew and load, such as
-# runs/release_2_1_ports.csv. PORT_TABLE_SOURCE names the run and folder that the views come from.
+# runs/release_3_0_ports.csv. PORT_TABLE_SOURCE names the run and folder that the views come from.
 PORT_TABLE ?= $(REPORT_DIR)/ports.csv
 PORT_TABLE_SOURCE ?= $(abspath $(HANDOFF_DIR))
 
