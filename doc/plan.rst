@@ -391,7 +391,8 @@ each tree buffer or inverter whose loads see more than 50 ps is sized up one
 step at a time. The clock gates are ``ICGx1`` cells, which keep their size, so
 a gate's output net is left as the tree builder made it.
 
-Hold repair aims at a margin of 12 ps over the sign-off's hold check. The
+Up to release 3.0, hold repair aims at a margin of 12 ps over the sign-off's
+hold check (release 4.0 aims at 10 ps, section Release 4.0 at 1.0 GHz). The
 margin comes from the gap between the flow's final hold target and the
 sign-off's result, which was 9.1 ps at most on this block (a margin of 10 ps
 left 0.9 ps at sign-off), rounded up to 12 ps. The gap is measured again on
@@ -882,8 +883,10 @@ closes setup first and hold second. Hold repair may not take any path below
 zero setup slack, and nothing sizes or swaps a cell after it, so no step
 undoes it. SLVT cells may make up at most 35% of the instances (3.0 used
 2.4%). Hold repair aims at a margin over sign-off's hold check that is
-measured again on the 4.0 layout. The run record gives the setup slack of
-each input port group after hold repair.
+measured again on the 4.0 layout: with 12 ps the sign-off found +8.8 ps at
+SS, 3.2 ps less than the flow (run 34), so 4.0 aims at 10 ps, which left
++6.8 ps at sign-off and 1,665 hold buffers (run 35). The run record gives
+the setup slack of each input port group after hold repair.
 
 The power at 1.0 GHz is estimated from 3.0's groups at TT. The macros'
 fixed 20.0 mW stays, and the rest of the macros' 33.83 mW and the clock,

@@ -74,7 +74,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # limit alone let the builder aim at 46 ps there. The root buffer is left to the builder, since a fixed
 # BUFx16f root gave trees that left the drain and store capture gates later than their launch gates.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 30 -max_slew 33
-export HOLD_SLACK_MARGIN = 12
+# Aim hold repair 10 ps over the sign-off's hold check. On release 4.0's layout the sign-off found 3.2 ps
+# less than the flow's aim (+8.8 ps at SS against 12 ps, run 34), and 10 ps left +6.8 ps (run 35).
+export HOLD_SLACK_MARGIN = 10
 export NET_LAYERS_TCL = $(VANTH_ROOT)/tools/net_layers.tcl
 export CLOCK_TREE_REPAIR_TCL = $(VANTH_ROOT)/tools/clock_tree_repair.tcl
 

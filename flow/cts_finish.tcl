@@ -51,6 +51,79 @@ set ::clock_tree_built 1
 source /opt/signoff/sdc.tcl
 estimate_parasitics -placement
 
+# Size up each buffer or inverter of the clock trees whose loads see more than a target at the slow
+# corner, one drive step a round, the macro branch buffers too. The target of 42 ps stays 13 ps inside
+# the 55 ps that release 4.0 holds the routed tree to (the constraints' limit is 60 ps), because release
+# 3.0's routed tree came out 8.7 ps above this estimate (58.9 ps at clkbuf_leaf_4__011447_/A, where the
+# estimate here gave at most 50.2 ps against a target of 50). A clock gate cannot be sized, so the nets
+# that gates drive are only reported.
+proc size_tree_cells {slew_target stage} {
+  set block [ord::get_db_block]
+  set ladders {
+    BUF {2 3 4 4f 5 6f 8 10 12 12f 16f 24}
+    INV {1 2 3 4 5 6 8 11 13}
+  }
+  set resized [dict create]
+  set stuck [dict create]
+  for {set round 0} {$round < 6} {incr round} {
+    set drivers [dict create]
+    foreach pin [get_pins -hierarchical *] {
+      if {![sta::is_clock $pin] || [get_property $pin direction] ne "input"
+          || [get_property $pin slew_max] <= $slew_target} {
+        continue
+      }
+      set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+      if {$driver eq ""} {
+        dict set stuck [get_full_name $pin] "on a port's net"
+      } else {
+        dict set drivers [get_full_name [$driver instance]] 1
+      }
+    }
+    set changed 0
+    foreach name [dict keys $drivers] {
+      set master [[$block findInst $name] getMaster]
+      if {![regexp {^(BUF|INV)x([0-9a-z]+)_(ASAP7_75t_\w+)$} [$master getName] -> kind drive flavour]} {
+        dict set stuck $name "is [$master getName], no buffer or inverter"
+        continue
+      }
+      set ladder [dict get $ladders $kind]
+      set step [lsearch -exact $ladder $drive]
+      if {$step < 0 || $step == [llength $ladder] - 1} {
+        dict set stuck $name "is [$master getName], the strongest of its kind"
+        continue
+      }
+      set inst [$block findInst $name]
+      set held [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
+      $inst swapMaster [[ord::get_db] findMaster ${kind}x[lindex $ladder [expr {$step + 1}]]_$flavour]
+      $inst setDoNotTouch $held
+      dict set resized $name 1
+      incr changed
+    }
+    if {$changed == 0} {
+      break
+    }
+    estimate_parasitics -placement
+  }
+  dict for {name reason} $stuck {
+    puts "cts finish: $name drives a clock pin over the slew target and $reason"
+  }
+  set worst_slew 0.0
+  set worst_pin none
+  foreach pin [get_pins -hierarchical *] {
+    if {[sta::is_clock $pin] && [get_property $pin slew_max] > $worst_slew} {
+      set worst_slew [get_property $pin slew_max]
+      set worst_pin [get_full_name $pin]
+    }
+  }
+  puts [format "cts finish: %s, %d clock tree cells sized up, largest clock slew %.1f ps at %s" \
+    $stage [dict size $resized] $worst_slew $worst_pin]
+}
+
+# Size the tree cells before the capture gates, the macro branches and clk_cfg are aligned to the tree,
+# so that those steps see the drive strengths that the routed tree will have
+size_tree_cells 42.0 "before the capture gates"
+
 # Registers that a clock gate drives, through the buffers of its own tree
 proc gated_registers {gate} {
   set registers {}
@@ -407,12 +480,44 @@ proc hang_gates {port gates source tap_x tap_y rooted} {
   estimate_parasitics -placement
 }
 
+# Swap a cell's master, also on a cell that the repairs must keep
+proc swap_master {inst master} {
+  set held [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  $inst swapMaster [[ord::get_db] findMaster $master]
+  $inst setDoNotTouch $held
+}
+
+# Size a tap's driver up, one drive step at a time, until the pins of the tap net see no more than a
+# limit at the slow corner. Returns the driver's master before, so that a try can be undone.
+proc size_tap_driver {net limit} {
+  set driver [$net getFirstDriverInst]
+  set before [[$driver getMaster] getName]
+  set ladders {BUF {2 3 4 4f 5 6f 8 10 12 12f 16f 24} INV {1 2 3 4 5 6 8 11 13}}
+  while {[tap_slew $net] > $limit} {
+    if {![regexp {^(BUF|INV)x([0-9a-z]+)_(ASAP7_75t_\w+)$} [[$driver getMaster] getName] -> kind drive flavour]} {
+      break
+    }
+    set ladder [dict get $ladders $kind]
+    set step [lsearch -exact $ladder $drive]
+    if {$step < 0 || $step == [llength $ladder] - 1} {
+      break
+    }
+    swap_master $driver ${kind}x[lindex $ladder [expr {$step + 1}]]_$flavour
+    estimate_parasitics -placement
+  }
+  return $before
+}
+
 # Try every tap within reach in three ways: the gates beside the tap's driver, or in the middle of
 # the macros' clock pins, hung straight on the tap or through a root buffer beside its driver. Keep
 # the way whose pins' mean arrival at the fast corner, where the macros' hold binds, comes nearest
 # the port's target with a price on the tap's distance. No clock pin below the tap may see more than
-# the slew target at the slow corner, nor a pin of the tap net more than that or than before. Gates
-# on the trunk slow the whole tree a little, so the registers are measured each time.
+# the slew target at the slow corner, nor a pin of the tap net more than that or than before. A tap
+# whose pins see more once the gates hang on it has its driver sized up first, as the sizing of the
+# tree cells below would do anyway, because in release 4.0's first layout that limit alone turned the
+# write gates away from the trunk's first branch and left the write lead at 22.7 ps at FF. Gates on
+# the trunk slow the whole tree a little, so the registers are measured each time.
 set slew_target 50.0
 foreach port {rclk wclk} {
   set gates [dict get $port_gates $port]
@@ -437,6 +542,8 @@ foreach port {rclk wclk} {
         place_branch $gates $pins_x $pins_y
       }
       hang_gates $port $gates $source $tap_x $tap_y $rooted
+      set driver_before [size_tap_driver $source $tap_limit]
+      set driver_master [[[$source getFirstDriverInst] getMaster] getName]
       set register_mean [register_arrival fast]
       set target [expr {$port eq "wclk" ? $register_mean - $write_advance : $register_mean}]
       set arrival 0.0
@@ -455,24 +562,31 @@ foreach port {rclk wclk} {
       set way [expr {$beside ? "beside it" : ($rooted ? "through a root" : "straight")}]
       set cost [expr {abs($arrival - $target) + $::distance_price * $distance}]
       puts [format "cts finish: %s on %s, %s: %.1f ps, target %.1f ps, slew %.1f ps below, %.1f ps on the\
-        tap (up to %.1f)" $port [$source getName] $way $arrival $target $slew [tap_slew $source] $tap_limit]
+        tap (up to %.1f), driver %s" $port [$source getName] $way $arrival $target $slew [tap_slew $source] \
+        $tap_limit $driver_master]
       if {$slew <= $slew_target && [tap_slew $source] <= $tap_limit + 0.5
           && ($best_cost < 0 || $cost < $best_cost)} {
-        set best [list $source $tap_x $tap_y $beside $rooted $way $arrival $target $slew]
+        set best [list $source $tap_x $tap_y $beside $rooted $way $arrival $target $slew $driver_master]
         set best_cost $cost
       }
+
+      # Undo the driver's sizing until a way is chosen
+      swap_master [$source getFirstDriverInst] $driver_before
+      estimate_parasitics -placement
     }
   }
   if {$best eq ""} {
     error "cts finish: no tap of clk_core's tree serves the macros' $port within the slew target"
   }
-  lassign $best source tap_x tap_y beside rooted way arrival target slew
+  lassign $best source tap_x tap_y beside rooted way arrival target slew driver_master
   if {$beside} {
     place_branch $gates $tap_x $tap_y
   } else {
     place_branch $gates $pins_x $pins_y
   }
   hang_gates $port $gates $source $tap_x $tap_y $rooted
+  swap_master [$source getFirstDriverInst] $driver_master
+  estimate_parasitics -placement
   puts [format "cts finish: macro %s ports at %.1f ps at the fast corner, target %.1f ps, gates on %s %s,\
     largest slew %.1f ps" $port $arrival $target [$source getName] $way $slew]
 }
@@ -548,69 +662,8 @@ if {$gap >= 10.0} {
 source $::env(VANTH_FLOW_SDC)
 estimate_parasitics -placement
 
-# Size up each buffer or inverter of the clock trees whose loads see more than the build target at the
-# slow corner, one drive step a round, the macro branch buffers too. The target stays 10 ps inside the
-# constraints' 60 ps limit, which the routed tree must meet, because some pins came out up to 5 ps
-# slower once routed. A clock gate cannot be sized, so the nets that gates drive are only reported.
-set slew_target 50.0
-set ladders {
-  BUF {2 3 4 4f 5 6f 8 10 12 12f 16f 24}
-  INV {1 2 3 4 5 6 8 11 13}
-}
-set resized [dict create]
-set stuck [dict create]
-for {set round 0} {$round < 6} {incr round} {
-  set drivers [dict create]
-  foreach pin [get_pins -hierarchical *] {
-    if {![sta::is_clock $pin] || [get_property $pin direction] ne "input"
-        || [get_property $pin slew_max] <= $slew_target} {
-      continue
-    }
-    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
-    if {$driver eq ""} {
-      dict set stuck [get_full_name $pin] "on a port's net"
-    } else {
-      dict set drivers [get_full_name [$driver instance]] 1
-    }
-  }
-  set changed 0
-  foreach name [dict keys $drivers] {
-    set master [[$block findInst $name] getMaster]
-    if {![regexp {^(BUF|INV)x([0-9a-z]+)_(ASAP7_75t_\w+)$} [$master getName] -> kind drive flavour]} {
-      dict set stuck $name "is [$master getName], no buffer or inverter"
-      continue
-    }
-    set ladder [dict get $ladders $kind]
-    set step [lsearch -exact $ladder $drive]
-    if {$step < 0 || $step == [llength $ladder] - 1} {
-      dict set stuck $name "is [$master getName], the strongest of its kind"
-      continue
-    }
-    set inst [$block findInst $name]
-    set held [$inst isDoNotTouch]
-    $inst setDoNotTouch 0
-    $inst swapMaster [[ord::get_db] findMaster ${kind}x[lindex $ladder [expr {$step + 1}]]_$flavour]
-    $inst setDoNotTouch $held
-    dict set resized $name 1
-    incr changed
-  }
-  if {$changed == 0} {
-    break
-  }
-  estimate_parasitics -placement
-}
-dict for {name reason} $stuck {
-  puts "cts finish: $name drives a clock pin over the slew target and $reason"
-}
-set worst_slew 0.0
-foreach pin [get_pins -hierarchical *] {
-  if {[sta::is_clock $pin] && [get_property $pin slew_max] > $worst_slew} {
-    set worst_slew [get_property $pin slew_max]
-    set worst_pin [get_full_name $pin]
-  }
-}
-puts [format "cts finish: %d clock tree cells sized up, largest clock slew %.1f ps at %s" \
-  [dict size $resized] $worst_slew $worst_pin]
+# Size the tree cells again for the loads that the macro branches and the clk_cfg delay added
+size_tree_cells 42.0 "after the macro branches"
 
 puts "cts finish: clock latency and skew after the tree"
 catch {report_clock_latency}
