@@ -26,6 +26,7 @@ include tools/tools.mk
 -include mk/eco_layout.mk
 -include mk/spare_route.mk
 -include mk/signoff.mk
+-include mk/timing_record.mk
 
 .PHONY: synth equiv early model ci test FORCE
 
