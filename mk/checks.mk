@@ -17,7 +17,7 @@ SPARE_MAP ?= $(REPORT_DIR)/spare_map.csv
 SPARE_USE ?=
 
 .PHONY: checks scan-shift four-state rules-report design-figures spare-map clock-report power-report change-paths \
-  hold-skew-trace branch-image
+  hold-skew-trace branch-image layout-images
 
 checks: scan-shift four-state rules-report design-figures spare-map clock-report power-report
 
@@ -144,3 +144,16 @@ branch-image:
 	@mkdir -p $(dir $(BRANCH_IMAGE))
 	rm -f $(BRANCH_IMAGE)
 	python3 scripts/macro_branch_image.py --def $(CHECK_DEF) --lef $(KIT_LEFS) --out $(BRANCH_IMAGE)
+
+# Worst setup paths and placement density on the routed layout. The path table holds a row for every pin
+# of each path, in path order, with the path's rank and slack and the pin's place.
+WORST_PATHS ?= $(REPORT_DIR)/worst_paths_$(VANTH_CORE_PERIOD_PS).tsv
+PATHS_IMAGE ?= build/final/vanth_stb_worst_paths.png
+DENSITY_IMAGE ?= build/final/vanth_stb_density.png
+DENSITY_BIN ?= 2
+
+layout-images:
+	@mkdir -p $(dir $(PATHS_IMAGE)) $(dir $(DENSITY_IMAGE))
+	rm -f $(PATHS_IMAGE) $(DENSITY_IMAGE)
+	python3 scripts/layout_images.py --def $(CHECK_DEF) --lef $(KIT_LEFS) --paths $(WORST_PATHS) \
+	  --bin $(DENSITY_BIN) --paths-image $(PATHS_IMAGE) --density-image $(DENSITY_IMAGE)
