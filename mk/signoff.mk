@@ -5,8 +5,12 @@ SIGNOFF_CORES ?= 8
 SIGNOFF_FLAGS ?=
 SIGNOFF_OUT := build/signoff/vanth_stb
 RELEASE_OUT := build/signoff/release
+# The same layout timed for the 900 MHz grade, with the same constraints at 1,111 ps
+GRADE_900_OUT := build/signoff/grade_900
+GRADE_900_CHECKS := timing,clocks,power
 SIGNOFF_FAILED := build/signoff/vanth_stb.failed
-SIGNOFF_CHECKS := scan-shift four-state rules-report design-figures clock-report power-report check-clock-layers
+SIGNOFF_CHECKS := scan-shift four-state rules-report design-figures clock-report power-report check-clock-layers \
+  timing-record layout-images
 # Stage outputs that a sign-off run builds again from the sources
 SIGNOFF_REBUILT := build/synth build/flow build/place build/final build/handoff build/handoff_work build/checks \
   build/reports build/eco
@@ -46,8 +50,9 @@ signoff:
 	@if [ -e $(SIGNOFF_FAILED) ]; then echo "signoff: FAIL, see $(SIGNOFF_OUT) and the check logs above"; exit 1; fi
 	@echo "signoff: the sign-off run and the project checks passed"
 
-# Release 3.0: build the layout from a clean build, write and check the hand-off views, sign it off with
-# --record, run the project checks on it, then the release bars with nothing open
+# Release 4.0: build the layout from a clean build, write and check the hand-off views, sign it off with
+# --record, run the project checks on it, then the release bars with nothing open, and time the layout
+# for the 900 MHz grade
 release:
 	@echo "release: clearing $(SIGNOFF_REBUILT)"
 	rm -rf $(SIGNOFF_REBUILT) $(SIGNOFF_FAILED)
@@ -70,4 +75,17 @@ release:
 	@if [ -e $(SIGNOFF_FAILED) ]; then echo "release: FAIL, see $(SIGNOFF_OUT) and the check logs above"; exit 1; fi
 	@echo "release: sign-off run with the release bars on $(SIGNOFF_CORES) cores"
 	signoff run signoff/vanth_stb.toml --release -j $(SIGNOFF_CORES) --out $(RELEASE_OUT)
+	@echo "release: the layout at 900 MHz, $(GRADE_900_CHECKS)"
+	$(MAKE) --no-print-directory -f $(SIGNOFF_TOP) grade-900
 	@echo "release: passed"
+
+# Timing, clocks and power of the built layout at 1,111 ps, the 900 MHz grade, and its timing record. The
+# run checks a part only, so its verdict is PARTIAL when every part passes.
+.PHONY: grade-900
+
+grade-900:
+	signoff run signoff/vanth_stb.toml -D core_period_ps=1111 --only $(GRADE_900_CHECKS) -j $(SIGNOFF_CORES) \
+	  --out $(GRADE_900_OUT) 2>&1 | tee $(GRADE_900_OUT).log
+	@grep -q '^SIGNOFF PARTIAL' $(GRADE_900_OUT).log || { echo "grade-900: FAIL, see $(GRADE_900_OUT)"; exit 1; }
+	$(MAKE) --no-print-directory -f $(SIGNOFF_TOP) timing-record VANTH_CORE_PERIOD_PS=1111 \
+	  TIMING_LAYOUT=$(GRADE_900_OUT)/layout/final.odb TIMING_SPEF_DIR=$(GRADE_900_OUT)/parasitics
