@@ -1,9 +1,9 @@
 # Metal-only ECO on the routed final layout, made on its spare cells
 
-# Start from the layout that make final builds, which must be release 3.0's (run 29)
+# Start from the layout that make final builds, which must be release 4.0's (run 35)
 ECO_START_DEF := build/final/vanth_stb.def
 ECO_START_NETLIST := build/final/vanth_stb.v
-ECO_START_SHA256 := 62aae5924ab9d18e05bcb1f226345a7aa32c13e516743e95e8d46b766bbd9b65
+ECO_START_SHA256 := 2a337de89970621227b633d314c31adc6af3365943ba9411306e510be5a2302c
 ECO_PATCHED := $(ECO_SYNTH_DIR)/vanth_stb.v
 ECO_FINAL := $(ECO_BUILD)/final
 ECO_REPORTS := $(ECO_BUILD)/reports
@@ -16,13 +16,13 @@ ECO_SCRIPTS := eco/cone_patch.py eco/spare_patch.py scripts/spare_map.py scripts
 eco-layout: eco-patch-set eco-start spare-route $(ECO_FINAL)/eco_change.png
 	@echo "eco: layout $(ECO_FINAL)/vanth_stb.def, reports in $(ECO_REPORTS)"
 
-# Stop unless the start layout is release 3.0's, byte for byte
+# Stop unless the start layout is release 4.0's, byte for byte
 eco-start:
-	@test -n "$(ECO_START_SHA256)" || { echo "eco: FAIL  no start layout named: release 3.0's SHA-256 is not yet set"; exit 1; }
+	@test -n "$(ECO_START_SHA256)" || { echo "eco: FAIL  no start layout named: release 4.0's SHA-256 is not yet set"; exit 1; }
 	@sum=$$(sha256sum $(ECO_START_DEF) | cut -d' ' -f1); \
 	if [ "$$sum" != "$(ECO_START_SHA256)" ]; then \
-	  echo "eco: FAIL  $(ECO_START_DEF) has SHA-256 $$sum, not release 3.0's $(ECO_START_SHA256)"; exit 1; fi; \
-	echo "eco: $(ECO_START_DEF) is release 3.0's layout ($$sum)"
+	  echo "eco: FAIL  $(ECO_START_DEF) has SHA-256 $$sum, not release 4.0's $(ECO_START_SHA256)"; exit 1; fi; \
+	echo "eco: $(ECO_START_DEF) is release 4.0's layout ($$sum)"
 
 # The layout is made again only when the content of an input changes
 $(ECO_BUILD)/layout_inputs.sha256: eco-start $(ECO_START_DEF) $(ECO_PATCHED) FORCE
