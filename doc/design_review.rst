@@ -844,8 +844,8 @@ run (runs/r36_release_4_0.rst).
      - serious
      - The plan no longer carries 3.0's hold over. The gap between the
        flow's hold target and sign-off was measured on run 34: 12 ps aimed
-       at, +8.8 ps at sign-off at SS, a gap of 3.2 ps. The margin is now 10
-       ps. The flow's hold classes after global routing list every endpoint
+       at, +8.8 ps at SS and +7.5 ps at FF at sign-off, a gap of 3.2 and
+       4.5 ps. The margin is now 10 ps, which left +6.8 ps (run 35). The flow's hold classes after global routing list every endpoint
        still under the margin (none on runs 32 to 35), and sign-off's hold
        check reads every corner in both modes.
      - sign-off timing of runs 34 and 35, and of the release run
