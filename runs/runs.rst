@@ -383,3 +383,53 @@ passed wherever it ran). Area is the standard-cell area in um2.
      - none after detailed routing
      - 0
      - 8,833
+   * - 31 (runs/r31_r35_one_ghz_layouts.rst)
+     - 950ebfc
+     - release 3.0's sign-off layout timed at 1,000 ps (slack budget of
+       release 4.0); timing only
+     - +9.4
+     - 0
+     - +6.9
+     - not run
+     - not run
+     - 8,833
+   * - 32 (runs/r31_r35_one_ghz_layouts.rst)
+     - working checkout
+     - release 4.0 layout at 1,000 ps, tree sized to 42 ps; sign-off timing
+       and clocks only (PARTIAL, every part passed)
+     - +73.0
+     - 0
+     - +8.8
+     - 3 gcell edges at global route
+     - not run
+     - not read
+   * - 33 (runs/r31_r35_one_ghz_layouts.rst)
+     - working checkout
+     - as run 32, with the tap driver sized for the macro gates; flow and
+       clock report only
+     - not run
+     - not run
+     - not run
+     - 8 gcell edges at global route
+     - not run
+     - not read
+   * - 34 (runs/r31_r35_one_ghz_layouts.rst)
+     - working checkout
+     - as run 33, with the tree sized once more before the capture gates;
+       sign-off timing and clocks only (PARTIAL, every part passed)
+     - +74.0
+     - 0
+     - +7.5
+     - 2 gcell edges at global route
+     - not run
+     - not read
+   * - 35 (runs/r31_r35_one_ghz_layouts.rst)
+     - working checkout
+     - as run 34, with hold repair aimed at 10 ps; sign-off timing and
+       clocks only (PARTIAL, every part passed)
+     - +72.4
+     - 0
+     - +6.8
+     - 2 gcell edges at global route
+     - not run
+     - not read
