@@ -84,6 +84,21 @@ foreach line [split [string trimright $text \n] \n] {
 }
 set text [join $lines \n]
 
+# Write the core period as the number that this session read, so that the hand-off copy needs no variable
+set period_block {# Clocks. The core clock's period in ps is VANTH_CORE_PERIOD_PS, which the sign-off configuration and the
+# Makefile set: 1000 for the 1.0 GHz grade, 1111 for the 900 MHz grade. clk_cfg runs at half its rate.
+if {![info exists ::env(VANTH_CORE_PERIOD_PS)] || ![string is double -strict $::env(VANTH_CORE_PERIOD_PS)]} {
+    error "vanth_stb_func.sdc: VANTH_CORE_PERIOD_PS is not set to a period in ps"
+}
+set core_period $::env(VANTH_CORE_PERIOD_PS)}
+set at [string first $period_block $text]
+if {$at >= 0} {
+  set period_text "# Clocks. The core clock's period in ps, as timed for this copy; clk_cfg runs at half its rate.\n"
+  append period_text "set core_period $::core_period"
+  set text [string replace $text $at [expr {$at + [string length $period_block] - 1}] $period_text]
+  puts "handoff: core period written as $::core_period ps"
+}
+
 # Propagate the clocks always, because the hand-off layout has its tree
 set guard {if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
@@ -96,7 +111,7 @@ if {$at >= 0} {
 if {$replaced != 2} {
   error "handoff: $source does not have the helper and tree guard that this script replaces"
 }
-foreach leftover {source at_mean_arrival mean_clock_arrival clock_tree_built} {
+foreach leftover {source at_mean_arrival mean_clock_arrival clock_tree_built VANTH_CORE_PERIOD_PS} {
   if {[regexp -line "^\[^#\]*\\m$leftover\\M" $text]} {
     error "handoff: the hand-off constraints still use $leftover"
   }
