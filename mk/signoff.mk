@@ -84,7 +84,7 @@ release:
 .PHONY: grade-900
 
 grade-900:
-	signoff run signoff/vanth_stb.toml -D core_period_ps=1111 --only $(GRADE_900_CHECKS) -j $(SIGNOFF_CORES) \
+	signoff run signoff/vanth_stb.toml -D core_period_ps=1111 -D core_period_ns=1.111 --only $(GRADE_900_CHECKS) -j $(SIGNOFF_CORES) \
 	  --out $(GRADE_900_OUT) 2>&1 | tee $(GRADE_900_OUT).log
 	@grep -q '^SIGNOFF PARTIAL' $(GRADE_900_OUT).log || { echo "grade-900: FAIL, see $(GRADE_900_OUT)"; exit 1; }
 	$(MAKE) --no-print-directory -f $(SIGNOFF_TOP) timing-record VANTH_CORE_PERIOD_PS=1111 \

@@ -3,9 +3,11 @@ design = "design.json"
 related_clocks = [["clk_cfg", "clk_core"]]
 
 [vars]
-# The core clock's period in ps, which the functional constraints read: 1000 for release 4.0's 1.0 GHz
-# grade. "-D core_period_ps=1111" times the same layout at 900 MHz.
+# The core clock's period, in ps for the functional constraints and in ns for the power workload: 1000
+# and 1.0 for release 4.0's 1.0 GHz grade. "-D core_period_ps=1111 -D core_period_ns=1.111" times the
+# same layout at 900 MHz.
 core_period_ps = "1000"
+core_period_ns = "1.0"
 
 [files]
 synth = "build/synth/vanth_stb.v"
@@ -25,6 +27,10 @@ vars = { VANTH_CORE_PERIOD_PS = "$core_period_ps" }
 [[mode]]
 name = "shift"
 sdc = ["constraints/vanth_stb_shift.sdc"]
+
+# Run the power workload at the period of the constraints
+[power]
+workload = "test=workload +period_ns=$core_period_ns"
 
 [[macro]]
 name = "fakeregfile_64x64"
