@@ -803,8 +803,8 @@ The ninth review read the requirements and the plan's new section Release
 read no code and ran no tool. It found fifteen faults, seven of them
 serious. Its findings were answered in the plan before the layout of run 35
 was taken as 4.0's. Run 31 timed 3.0's layout at 1,000 ps, runs 32 to 35 are
-the 4.0 layouts and their sign-off timing runs, and run 37 is the release
-run (runs/r37_release_4_0.rst).
+the 4.0 layouts and their sign-off timing runs, and run 38 is the release
+run (runs/r38_release_4_0.rst).
 
 .. list-table::
    :header-rows: 1

@@ -433,11 +433,21 @@ passed wherever it ran). Area is the standard-cell area in um2.
      - 2 gcell edges at global route
      - not run
      - not read
-   * - 36 (runs/r37_release_4_0.rst)
+   * - 36 (runs/r38_release_4_0.rst)
      - 9f0c6e8, clean clone
      - ``make release``, stopped at the hand-off: the constraints' period
        variable would have been copied into the hand-off constraints; the
        final DEF equalled run 35's
+     - not run
+     - not run
+     - not run
+     - 2 gcell edges at global route
+     - not run
+     - not read
+   * - 37 (runs/r38_release_4_0.rst)
+     - dc7884a, clean clone
+     - ``make release``, stopped in the hand-off when the 900 MHz power
+       check was seen to need the bench's period from the configuration
      - not run
      - not run
      - not run
