@@ -834,7 +834,7 @@ run (runs/r38_release_4_0.rst).
      - The tree cells are now sized right after the tree is built, before
        the capture gates, the macro branches and ``clk_cfg`` are aligned,
        and once more after them for the loads they add. The tree step
-       reports each pair's gap (0.7 to 7.3 ps at FF) and the hold buffers
+       reports each pair's gap (0.7 to 9.1 ps at FF) and the hold buffers
        by class after global routing.
      - flow log, runs 34 and 35 (1,761 and 1,665 hold buffers)
    * - R40-3
@@ -870,10 +870,11 @@ run (runs/r38_release_4_0.rst).
        from the paths into it, the ``dr_ready`` enable path among them, at
        the tighter period.
      - serious
-     - The moves change a gate's arrival by at most a few ps (0.7 to 7.3 ps
-       at FF), and setup repair runs after them. Sign-off's setup at SS
-       covers the paths into the moved gates; the timing record lists the
-       worst group slacks, ``dr_ready`` among them.
+     - In runs 34 and 35 no capture gate moved: each stayed on the net that
+       the tree builder gave it, 0.7 to 9.1 ps from its launch registers at
+       FF, and setup repair runs after the moves. Sign-off's setup at SS
+       covers the paths into the gates; the timing record lists the worst
+       group slacks, ``dr_ready`` among them (+72.4 ps).
      - sign-off slack and ``make timing-record`` (release run)
    * - R40-7
      - The look address duplication could be merged by synthesis, could

@@ -870,12 +870,12 @@ as in release 3.0, with three changes:
   layout the target alone turned the write gates away from the trunk's first
   branch and left the write lead at 22.7 ps at FF.
 
-The capture gate moves of release 3.0 stay. They bring a capture gate's
-registers to within a few ps of their launch registers' mean arrival at FF
-(0.7 to 7.3 ps in run 34), so they align the pairs and add no skew of
-their own. Every register on a port path must stay within sign-off's
-window, which sign-off's clock check reads at every corner, and no useful
-skew is planned.
+The capture gate moves of release 3.0 stay. They keep a capture gate's
+registers within a few ps of their launch registers' mean arrival at FF; in
+runs 34 and 35 every gate already stood 0.7 to 9.1 ps from its launch
+registers on the net the tree builder gave it, and none moved. Every
+register on a port path must stay within sign-off's window, which sign-off's
+clock check reads at every corner, and no useful skew is planned.
 
 The repairs run in this order: setup repair with sizing and threshold
 voltage swaps at the tree step, then one repair after global routing that
