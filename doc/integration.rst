@@ -4,13 +4,15 @@ Vanth-STB integration notes
 Vanth-STB is the store buffer of one core. You place it once per core, 128
 times on the die, with the load-store unit and DTLB to its west and the L1D and
 tag cache to its east. It is a flat ASAP7 block with eight 64x64 SRAM macros,
-closed at 900 MHz on ``clk_core`` and 450 MHz on ``clk_cfg``. Release 2.0
+closed at 1.0 GHz on ``clk_core`` and 500 MHz on ``clk_cfg`` from release 4.0
+(900 MHz and 450 MHz up to release 3.0). Release 2.0
 replaces release 1.1 without moving a wire, and adds spare cells for a change
 in metal alone and a transition limit on the clock paths. Release 2.1 adds
 ``CTRL.NO_CAP_FORWARD`` to release 2.0 in metal alone, on 12 of the spare
 cells, and changes only M1 to M3 and the vias V1 and V2. Release 3.0 is a new
 base layout with 2.1's function in its RTL and clock gates on the SRAM
-macros, and burns 45 mW in place of 71 mW. The ports and their cycle
+macros, and burns 45 mW in place of 71 mW. Release 4.0 is the same design
+closed at 1.0 GHz, and is signed off at 900 MHz too. The ports and their cycle
 behaviour are specified in the Vanth-STB interface, and this page covers what
 you need to place, clock, power and time the block.
 
@@ -23,7 +25,121 @@ run 23's sign-off. The views, the spare map and the model comparisons come
 from ``make handoff``, ``make compare-models`` and ``make compare-releases``
 on the same layout. When you rebuild the layout, ``make checks-all`` and
 ``make handoff`` rewrite the reports and views, and the header of each report
-names the layout and checkout that made it.
+names the layout and checkout that made it. The sections Release 4.0 and
+Release 3.0 give those releases' own figures with their runs.
+
+Release 4.0
+-----------
+
+Release 4.0 is the block's 1.0 GHz grade. It has release 3.0's RTL, pins,
+pin order, outline, supply pins and port behaviour, cycle for cycle, and is
+laid out again from synthesis with ``clk_core`` at 1,000 ps and ``clk_cfg``
+at 2,000 ps. Sign-off's timing, clock and power checks also pass on the
+same layout at 1,111 ps, so a core at 900 MHz can take 4.0 in place of 3.0
+with the figures of the 900 MHz column below. Release 4.0 is signed off (run 38:
+SIGNOFF PASS with ``--record`` and with the release bars at 1.0 GHz).
+
+Your side of every port path keeps the outside delay that it had with
+release 3.0, in ns, at both grades. The block's own share at 1.0 GHz is
+111 ps shorter than at 900 MHz (222 ps on the AXI4-Lite port):
+
+.. list-table:: Port budgets, outside delays from the registers' mean clock arrival
+   :header-rows: 1
+
+   * - port group
+     - outside delay
+     - block's share at 900 MHz
+     - block's share at 1.0 GHz
+   * - store port, in and out
+     - 450 ps
+     - 661 ps
+     - 550 ps
+   * - load addresses
+     - 555 ps
+     - 556 ps
+     - 445 ps
+   * - ``dr_ready``, ``tg_ready``
+     - 500 ps
+     - 611 ps
+     - 500 ps
+   * - forwarded data
+     - 500 ps
+     - 611 ps
+     - 500 ps
+   * - line drain out
+     - 445 ps
+     - 666 ps
+     - 555 ps
+   * - tag drain out
+     - 390 ps
+     - 721 ps
+     - 610 ps
+   * - AXI4-Lite, in and out
+     - 1.0 ns
+     - 1,222 ps
+     - 1,000 ps
+
+.. list-table:: Release 3.0 (run 29) against release 4.0 (run 38) at both grades
+   :header-rows: 1
+
+   * - figure
+     - 3.0 at 900 MHz
+     - 4.0 at 1.0 GHz
+     - 4.0 at 900 MHz
+   * - setup slack, SS, func and shift
+     - +120.4 ps, +4.68 ns
+     - +72.4 ps, +4.67 ns
+     - +183.4 ps, +4.67 ns
+   * - hold slack, SS, TT and FF
+     - +6.9, +12.4, +7.7 ps
+     - +6.8, +9.8, +9.5 ps
+     - +6.8, +9.8, +9.5 ps
+   * - workload power at TT, one block
+     - 44.96 mW
+     - 47.75 mW
+     - 45.09 mW
+   * - workload power at TT, 128 blocks
+     - 5.76 W
+     - 6.11 W
+     - 5.77 W
+   * - of it: macros, clock, sequential, combinational, leakage
+     - 33.83, 2.12, 3.76, 5.25, 1.14 mW
+     - 35.25, 2.42, 4.20, 5.89, 1.14 mW
+     - 33.83, 2.18, 3.78, 5.31, 1.14 mW
+   * - largest clock transition, SS
+     - 58.9 ps
+     - 53.6 ps
+     - 53.6 ps
+   * - register skew of ``clk_core``, SS, TT, FF (clock report)
+     - 42.7, 25.9, 23.2 ps
+     - 39.9, 23.3, 17.9 ps
+     - the same
+   * - static drop, VDD
+     - 0.45%
+     - 0.54% (3.80 mV)
+     - not solved
+   * - cell area, spares included
+     - 8,832.6 um2
+     - 8,865.0 um2
+     - the same layout
+   * - hold buffers
+     - 1,699
+     - 1,665
+     - the same layout
+
+Time the block with the 4.0 views. The hand-off constraints are written at
+1,000 ps, one file a mode and corner as for 3.0, and carry the period as a
+number in their first lines (``set core_period 1000``). For the 900 MHz
+grade set it to 1111; ``clk_cfg`` follows at twice the period, and the port
+budgets, which are fixed in ps, stay as they are. The timing models hold no
+period. ``make compare-releases`` gives every port arc against release
+3.0's committed port table (runs/release_3_0_ports.csv).
+
+The power figures count each macro's typical Liberty power and the
+specification's 2.5 mW, so they are estimates. The eight macros' fixed
+20.0 mW does not change with the clock, and the rest of the workload power
+grows with it. A metal-only change now starts from release 4.0's final
+layout.
 
 Release 3.0
 -----------

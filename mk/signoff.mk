@@ -5,9 +5,11 @@ SIGNOFF_CORES ?= 8
 SIGNOFF_FLAGS ?=
 SIGNOFF_OUT := build/signoff/vanth_stb
 RELEASE_OUT := build/signoff/release
-# The same layout timed for the 900 MHz grade, with the same constraints at 1,111 ps
+# The same layout timed for the 900 MHz grade, with the same constraints at 1,111 ps. The SDC check is left
+# out, because its target item holds every mode to the design's 1.0 ns target, which the 900 MHz grade
+# does not aim at, and its other items read the constraint files that the 1.0 GHz sign-off has checked.
 GRADE_900_OUT := build/signoff/grade_900
-GRADE_900_CHECKS := timing,clocks,power
+GRADE_900_CHECKS := parasitics,electrical,slack,corners,constrained,exceptions,clocks,power
 SIGNOFF_FAILED := build/signoff/vanth_stb.failed
 SIGNOFF_CHECKS := scan-shift four-state rules-report design-figures clock-report power-report check-clock-layers \
   timing-record layout-images
@@ -87,5 +89,5 @@ grade-900:
 	signoff run signoff/vanth_stb.toml -D core_period_ps=1111 -D core_period_ns=1.111 --only $(GRADE_900_CHECKS) -j $(SIGNOFF_CORES) \
 	  --out $(GRADE_900_OUT) 2>&1 | tee $(GRADE_900_OUT).log
 	@grep -q '^SIGNOFF PARTIAL' $(GRADE_900_OUT).log || { echo "grade-900: FAIL, see $(GRADE_900_OUT)"; exit 1; }
-	$(MAKE) --no-print-directory -f $(SIGNOFF_TOP) timing-record VANTH_CORE_PERIOD_PS=1111 \
+	$(MAKE) --no-print-directory -f $(SIGNOFF_TOP) -j 4 timing-record VANTH_CORE_PERIOD_PS=1111 \
 	  TIMING_LAYOUT=$(GRADE_900_OUT)/layout/final.odb TIMING_SPEF_DIR=$(GRADE_900_OUT)/parasitics
