@@ -79,7 +79,7 @@ release 3.0, in ns, at both grades. The block's own share at 1.0 GHz is
      - 1,222 ps
      - 1,000 ps
 
-.. list-table:: Release 3.0 (run 29) against release 4.0 (run 38) at both grades
+.. list-table:: Release 3.0 (run 29) against release 4.0 (run 38, and run 39 at 900 MHz)
    :header-rows: 1
 
    * - figure

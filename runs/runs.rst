@@ -454,3 +454,25 @@ passed wherever it ran). Area is the standard-cell area in um2.
      - 2 gcell edges at global route
      - not run
      - not read
+   * - 38 (runs/r38_release_4_0.rst)
+     - 4e9d3de, clean clone
+     - ``make release``: release 4.0 at 1.0 GHz (run 35's DEF), hand-off
+       (check-views passed), sign-off with ``--record`` (SIGNOFF PASS, 30
+       checks), every project check passed, release bars (SIGNOFF PASS, 31
+       checks); the 900 MHz step failed on the SDC target item
+     - +72.4
+     - 0
+     - +6.8
+     - 2 gcell edges at global route, cleared in detailed routing
+     - 0
+     - 8,865
+   * - 39 (runs/r38_release_4_0.rst)
+     - 86ca340, run 38's build
+     - ``make grade-900``: the layout at 1,111 ps, sign-off's timing, clock
+       and power checks and the timing record
+     - +183.4
+     - 0
+     - +6.8
+     - as run 38
+     - as run 38
+     - 8,865

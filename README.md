@@ -38,14 +38,20 @@ path report, a review or a failing test.
 
 Release 4.0 is run 38 (runs/r38_release_4_0.rst): `make release
 SIGNOFF_CORES=10` on a clean clone of commit 4e9d3de, with the locked files
-beside it. It rebuilt the layout of run 35 byte for byte (final DEF SHA-256
-2a337de8...a5e2302c), wrote and checked the hand-off views, signed it off at
-1.0 GHz with `--record` and with the release bars, ran every project check,
-and timed the layout at 1,111 ps (sign-off timing, clocks and power, and the
-timing record), in @RELTIME@. Later commits add records, documents and this
-README only. Release 3.0's figures are those of runs 29 and 30.
+beside it, from 23:42 to 02:10. It rebuilt the layout of run 35 byte for
+byte (final DEF SHA-256 2a337de8...a5e2302c), wrote and checked the hand-off
+views, signed it off at 1.0 GHz with `--record` (SIGNOFF PASS), ran every
+project check (all passed) and signed it off with the release bars (SIGNOFF
+PASS). Its last step, the 900 MHz timing, failed on sign-off's SDC target
+item alone, which holds every mode to the design's 1.0 ns target, so the
+`make release` target itself ended with an error. Commit 86ca340 leaves
+that check out of the 900 MHz run, and run 39 made the 900 MHz timing again
+from 86ca340 on run 38's build: SIGNOFF PARTIAL with all eight checks that it runs passing (setup +183.4 ps, hold +6.8 ps, power 45.09 mW at 1,111 ps), and the timing record at 1,111 ps passed. A whole `make release` on
+86ca340 has not been run; the open list says so. Commits after 86ca340 add records,
+documents and this README only. Release 3.0's figures are those of runs 29
+and 30.
 
-| target | specification | release 3.0 (runs 29 and 30) | release 4.0 at 1.0 GHz (run 38) | release 4.0 at 900 MHz (run 38) |
+| target | specification | release 3.0 (runs 29 and 30) | release 4.0 at 1.0 GHz (run 38) | release 4.0 at 900 MHz (run 39, on run 38's layout) |
 |---|---|---|---|---|
 | `clk_core` period | 1,000 ps (goal); 1,111 ps for 3.0 | 1,111 ps | 1,000 ps | 1,111 ps |
 | stores, load lookups, lines and tag lines per 1,000 cycles | at least 1,000, 2,000, 250, 250 | 1,000, 2,000, 250, 250 | 1,000, 2,000, 250, 250 | the same |
@@ -78,8 +84,9 @@ Closed:
   (largest slew 53.6 ps within the 55 ps target), the power report, the
   clock layers, the timing record and the layout pictures.
 - The 900 MHz grade: sign-off's timing, clock and power checks pass on the
-  same layout at 1,111 ps (run 38, `make grade-900`; SIGNOFF PARTIAL, every
-  part passed): setup +183.4 ps, hold +6.8 ps, 45.09 mW.
+  same layout at 1,111 ps (run 39, `make grade-900` from 86ca340 on run
+  38's build; SIGNOFF PARTIAL, every part passed): setup +183.4 ps, hold
+  +6.8 ps, 45.09 mW.
 - Timing plan: the slack budget of release 3.0 at 1,000 ps (run 31), the
   plan in the Vanth-STB plan, section Release 4.0 at 1.0 GHz, and its design
   review (R40-1 to R40-15 in doc/design_review.rst), each finding answered
@@ -97,6 +104,9 @@ Closed:
   scan 86). Every input port group keeps its setup after hold repair: store
   +133.5, load +126.8 and +130.5, `dr_ready` +72.4, `tg_ready` +86.0,
   AXI4-Lite +654.6 ps, with no hold buffer on any group's worst path.
+- Macro clock gates at 1.0 GHz (run 38, final layout, the flow's
+  extraction): their enables keep at least +166.5 ps of setup at SS (read
+  gates) and +239.0 ps (write gates), and at least +138.7 ps of hold at FF.
 - Pictures (R7-2): the routed layout, the ten worst setup paths and the
   placement density of release 4.0 are in runs/ and above.
 - Hand-off: the 4.0 views with constraints at 1,000 ps, one file a mode and
@@ -111,6 +121,11 @@ Closed:
 
 Open:
 
+- `make release` has not passed whole on one commit. On 4e9d3de (run 38)
+  every step passed but the last, the 900 MHz timing, which failed on
+  sign-off's SDC target item (the design's 1.0 ns target judged at
+  1,111 ps). On 86ca340 that step passed on run 38's build (run 39), but
+  the whole target has not been run from a clean checkout of 86ca340.
 - The macro gates' enable logic reaches only the macros' clock pins, so scan
   test does not observe all of it; the project has no ATPG run (R30-7).
 - The sign-off bench cannot hold the clock gate checker, because sign-off
