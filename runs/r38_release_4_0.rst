@@ -21,8 +21,10 @@ The 900 MHz run should not judge the 1.0 GHz target. Commit 86ca340 leaves
 the SDC check out of it (the 1.0 GHz sign-off checks the same constraint
 files) and runs the other timing checks, the clock checks and power by name.
 Run 39 ran ``make grade-900 SIGNOFF_CORES=12`` from 86ca340 on run 38's
-build: SIGNOFF PARTIAL with all eight checks that it runs passing (setup +183.4 ps, hold +6.8 ps, power 45.09 mW at 1,111 ps), and the timing record at 1,111 ps passed. A whole ``make release`` from a clean checkout of 86ca340
-has not been run.
+build: SIGNOFF PARTIAL with all eight checks that it runs passing (setup
++183.4 ps, hold +6.8 ps, power 45.09 mW at 1,111 ps), and the timing record
+at 1,111 ps passed. A whole ``make release`` from a clean checkout of
+86ca340 has not been run.
 
 Runs 36 and 37 were earlier starts of the same target that were stopped in
 the hand-off. Run 36 would have copied the constraints' period variable into

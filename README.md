@@ -44,10 +44,12 @@ views, signed it off at 1.0 GHz with `--record` (SIGNOFF PASS), ran every
 project check (all passed) and signed it off with the release bars (SIGNOFF
 PASS). Its last step, the 900 MHz timing, failed on sign-off's SDC target
 item alone, which holds every mode to the design's 1.0 ns target, so the
-`make release` target itself ended with an error. Commit 86ca340 leaves
-that check out of the 900 MHz run, and run 39 made the 900 MHz timing again
-from 86ca340 on run 38's build: SIGNOFF PARTIAL with all eight checks that it runs passing (setup +183.4 ps, hold +6.8 ps, power 45.09 mW at 1,111 ps), and the timing record at 1,111 ps passed. A whole `make release` on
-86ca340 has not been run; the open list says so. Commits after 86ca340 add records,
+`make release` target itself ended with an error. Commit 86ca340 leaves that
+check out of the 900 MHz run, and run 39 made the 900 MHz timing again from
+86ca340 on run 38's build: SIGNOFF PARTIAL with all eight checks that it
+runs passing (setup +183.4 ps, hold +6.8 ps, power 45.09 mW at 1,111 ps),
+and the timing record at 1,111 ps passed. A whole `make release` on 86ca340
+has not been run; the open list says so. Commits after 86ca340 add records,
 documents and this README only. Release 3.0's figures are those of runs 29
 and 30.
 
