@@ -118,8 +118,8 @@ Closed:
   scripts/port_table.py from run 30's views) ran in run 38.
 - The metal-only machinery starts from release 4.0's final DEF and checks
   its SHA-256 (2a337de8...a5e2302c); it stops on release 3.0's.
-- CI passed on a clean clone of 4e9d3de with an empty HOME in 19 minutes
-  (8 passed, 0 failed).
+- CI passed with an empty HOME on clean clones of 4e9d3de (19 minutes) and
+  539d613 (13 minutes), 8 passed and 0 failed each time.
 
 Open:
 
