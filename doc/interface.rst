@@ -201,7 +201,8 @@ After a retry for reason 2, 3 or 6, the open entries that the load matched
 (its line's open entry and its region's open tag entry) become eligible to
 drain from cycle ``t+4``, whatever other reason also applies (see When
 entries drain). The draining matches are already leaving, so a replay will in
-time find the granule in the L1D.
+time find the granule in the L1D. Reason 1 has no such bound, and a load is
+retried for as long as stores to its line keep arriving.
 
 Refusing to forward
 ~~~~~~~~~~~~~~~~~~~
@@ -359,8 +360,8 @@ start of the cycle:
 - no store has been taken for ``TIMEOUT`` cycles, or open entries have been
   held for ``TIMEOUT`` cycles without any entry beginning to drain
   (``TIMEOUT`` not 0);
-- ``st_flush`` is 1, or ``CTRL.FLUSH`` is 1;
-- a store is waiting for a free entry of its kind;
+- ``st_flush`` was 1 in the cycle before, or ``CTRL.FLUSH`` is 1;
+- a store is waiting for a free entry of its kind, from its first compare;
 - an entry has been made eligible by a retry (reason 2, 3 or 6).
 
 A retry of a load presented in cycle ``t`` for reason 2, 3 or 6 requests the
@@ -480,7 +481,8 @@ Registers
      - ``RETRIES``
      - RO
      - 0
-     - loads answered with retry on both pipes since ``rst_core_n``, wrapping
+     - loads answered with retry on both pipes since ``rst_core_n``, counted
+       at the edge that ends the cycle of the retry answer, wrapping
    * - 0x14
      - ``PARAMS``
      - RO
@@ -576,13 +578,14 @@ in that time stay so after the reset values return.
 
 While a reset is active only its domain's ready and valid outputs are defined.
 The other outputs of the domain are 0 from the third edge after the fall of
-the pin. A load presented while ``rst_core_n`` or its synchronized version is
-active is not answered.
+the pin, except ``st_empty``, which is 1. A load presented while
+``rst_core_n`` or its synchronized version is active is not answered.
 After ``rst_core_n`` rises, ``st_ready`` rises within 6 ``clk_core`` cycles,
-and a load presented in the first cycle in which ``st_ready`` is 1 is
-answered. After ``rst_cfg_n`` rises, ``axi_awready``, ``axi_wready`` and
-``axi_arready`` rise within 6 ``clk_cfg`` cycles. In either case a transfer in
-the first cycle in which the ready is 1 completes normally.
+and loads presented from the cycle before the first cycle in which
+``st_ready`` is 1 are answered. After ``rst_cfg_n`` rises, ``axi_awready``,
+``axi_wready`` and ``axi_arready`` rise within 6 ``clk_cfg`` cycles. In
+either case a transfer in the first cycle in which the ready is 1 completes
+normally.
 
 The edge counts in this section hold when the pin falls outside the setup
 window of the synchronizer flops before a clock edge, widened by the delay
@@ -632,7 +635,9 @@ the order is stated to be free.
    * - tag-only store with no open line entry for its line
      - the open tag entry of its region takes it, allocated if needed
    * - data store to a granule whose tag an open tag entry holds
-     - the line entry takes the tag; the tag entry loses its held bit
+     - the line entry takes the tag; the tag entry loses its held bit at the
+       store's first compare, even when the store then waits for a free line
+       entry
    * - two holders of one granule's tag
      - loads take the youngest holder's tag; drains apply them in age order
    * - capability load on a partial or untagged granule

@@ -90,7 +90,8 @@ line entry and its region with every open tag entry, then:
   the tail; its granule's mask bits are set, the tag-held bit is set, the tag
   becomes ``st_tag`` for a full write and 0 otherwise, and the write-pending
   bit is set; the open tag entry of the region, if any, loses its held bit for
-  that granule;
+  that granule at the store's first compare, even when the store then waits
+  for a free line entry;
 - a tag-only store sets the tag and held bit in the matching open line entry;
   without one, it updates the open tag entry of the region, or allocates one;
   an open tag entry loses its held bit when a line entry takes the tag.

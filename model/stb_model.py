@@ -261,6 +261,8 @@ class StoreBuffer:
         if entry is None:
             entry = self.allocate(LineEntry, line)
         if entry is None:
+            # A data store takes the tag from the region's open tag entry at its first compare, even when it waits
+            self.clear_other_holders(s.granule, None)
             return False
         g = s.granule & 3
         if s.tag_only:
