@@ -171,13 +171,15 @@ foreach entry $eco_flops {
 note "patch: [llength $eco_cells] gates and [llength $eco_flops] registers added,\
   [llength $eco_removed] dead gates removed, [llength $eco_rewired] next states replaced"
 
-# Leaf nets of a clock gate's tree: nets that reach a register's clock pin through buffers
+# Leaf nets of a clock gate's tree: nets that reach a register's clock pin through buffers and feed
+# no tree cell, since a register on a trunk would need leaf wiring below M5
 proc tree_leaves {net} {
   set leaves {}
   set nets [list $net]
   while {[llength $nets] > 0} {
     set nets [lassign $nets net]
     set sinks 0
+    set cells 0
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} {
         continue
@@ -185,11 +187,12 @@ proc tree_leaves {net} {
       set inst [$iterm getInst]
       if {[regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} {
         lappend nets [[$inst findITerm Y] getNet]
+        incr cells
       } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
         incr sinks
       }
     }
-    if {$sinks > 0} {
+    if {$sinks > 0 && $cells == 0} {
       lappend leaves $net
     }
   }

@@ -1,6 +1,7 @@
 # Vanth-STB clock tree finish
 
 set block [ord::get_db_block]
+source [file join [file dirname [info script]] clock_classes.tcl]
 
 # Make the spare flops dont_touch, now that the tree is built without them
 set spare_flops 0
@@ -159,8 +160,8 @@ proc group_arrival {gates scene} {
 }
 
 # Hang the capture gate of each pair that exchanges short paths on its launch gate's branch: on
-# the launch gate's clock net or a net above it, whichever brings the capture registers' mean
-# arrival at the fast corner nearest the launch registers'. The tree builder balances every gate to
+# the launch gate's clock net or a net above it that drives no clock pin, whichever brings the
+# capture registers' mean arrival at the fast corner nearest the launch registers'. The tree builder balances every gate to
 # one target and does not know these pairs, and it left the capture registers later than their
 # launch registers, which cost hold buffers on every short path between them. Hanging a capture
 # gate on the launch gate's own net, below which the builder has put a deeper tree, would leave
@@ -206,6 +207,9 @@ foreach {launch_pattern capture_pattern} $gate_pairs {
     set best_gap [expr {abs([group_arrival [list $capture] fast] - $launch_arrival)}]
     set start_gap $best_gap
     foreach net $branch {
+      if {[drives_clock_pins $net]} {
+        continue
+      }
       $clock disconnect
       $clock connect $net
       estimate_parasitics -placement
@@ -271,15 +275,17 @@ proc register_arrival {scene} {
   return [expr {$sum / $count}]
 }
 
-# Taps of the register tree. The clock port's net is left out, because the wire to a gate on it
-# slowed the edge that the core's driver gives the whole tree, and so is every net that feeds a
-# capture gate, whose registers' arrival was just set.
+# Taps of the register tree, which are trunk nets only: a net that drives registers would become a
+# trunk with leaf pins once a gate or a root buffer hangs on it. The clock port's net is left out,
+# because the wire to a gate on it slowed the edge that the core's driver gives the whole tree, and
+# so is every net that feeds a capture gate, whose registers' arrival was just set.
 set core_root [[$block findBTerm clk_core] getNet]
 set taps {}
 foreach entry [tree_nets $core_root] {
   lassign $entry net inversions
   set driver [$net getFirstDriverInst]
-  if {$inversions % 2 != 0 || $driver eq "NULL" || [$driver findITerm Y] eq "NULL"} {
+  if {$inversions % 2 != 0 || $driver eq "NULL" || [$driver findITerm Y] eq "NULL"
+      || [drives_clock_pins $net]} {
     continue
   }
   set feeds_capture 0
@@ -657,6 +663,9 @@ puts [format "cts finish: %d delay buffers at the root of clk_cfg, %.1f ps from 
 if {$gap >= 10.0} {
   error "cts finish: clk_cfg stays $gap ps ahead of clk_core"
 }
+
+# Stop on a trunk that also drives clock pins, now that every cell of the tree is hung
+stop_on_mixed_clock_nets "cts finish"
 
 # Time the built tree: port budgets now count from the registers' mean clock arrival
 source $::env(VANTH_FLOW_SDC)

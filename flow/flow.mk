@@ -40,10 +40,10 @@ FLOW_SETTINGS = $(VANTH_ROOT)/flow/config.mk $(VANTH_ROOT)/flow/flow.mk $(addpre
 
 # Drop only the databases of a later stage whose hooks changed, so that the flow restarts there
 CTS_SETTINGS = $(addprefix $(VANTH_ROOT)/flow/,cts_prepare.tcl cts_finish.tcl scan_reorder.tcl hold_classes.tcl \
-  macro_gates.tcl) \
+  macro_gates.tcl clock_classes.tcl) \
   $(VANTH_ROOT)/tools/clock_tree_repair.tcl
 ROUTE_SETTINGS = $(addprefix $(VANTH_ROOT)/flow/,route_prepare.tcl route_finish.tcl detail_route_prepare.tcl \
-  clock_nets.tcl) \
+  clock_nets.tcl clock_classes.tcl) \
   $(VANTH_ROOT)/tools/net_layers.tcl
 FINAL_SETTINGS = $(addprefix $(VANTH_ROOT)/flow/,final_prepare.tcl final_report.tcl)
 
@@ -115,8 +115,8 @@ final: route $(STAMPS)/final
 
 # Clock routing layers of the final layout, also run alone on a layout that is already built
 CLOCK_LAYERS_DEF ?= $(FINAL_OUT)/vanth_stb.def
-check_clock_layers = python3 $(VANTH_ROOT)/scripts/check_clock_layers.py --def $(CLOCK_LAYERS_DEF) \
-  --clock clk_core --clock clk_cfg
+check_clock_layers = $(OPENROAD) -no_init -python -exit $(VANTH_ROOT)/scripts/check_clock_layers.py \
+  --def $(CLOCK_LAYERS_DEF) --clock clk_core --clock clk_cfg
 
 check-clock-layers:
 	$(check_clock_layers)
