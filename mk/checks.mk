@@ -16,8 +16,8 @@ SPARE_MAP ?= $(REPORT_DIR)/spare_map.csv
 # layout whose spares are all free.
 SPARE_USE ?=
 
-.PHONY: checks scan-shift four-state rules-report design-figures spare-map clock-report power-report change-paths \
-  hold-skew-trace branch-image layout-images
+.PHONY: checks scan-shift four-state rules-report clock-layers-probe design-figures spare-map clock-report power-report \
+  change-paths hold-skew-trace branch-image layout-images
 
 checks: scan-shift four-state rules-report design-figures spare-map clock-report power-report
 
@@ -34,6 +34,24 @@ four-state:
 # Clock layers, reserved M7 stripes and padding on the routed layout
 rules-report:
 	$(OPENROAD) -no_init -python -exit scripts/rules_report.py --def $(CHECK_DEF) --report $(REPORT_DIR)/rules.txt
+
+# Plant a trunk that drives registers in a copy of the layout (a spare buffer's input moved onto a leaf
+# of the register tree), and see the flow's stop, the clock layer check and the rules report fail on it
+CLOCK_PROBE := $(CHECK_WORK)/clock_layers_probe
+clock-layers-probe:
+	@mkdir -p $(CLOCK_PROBE)
+	python3 tests/clock_layers/plant_mixed_net.py --def $(CHECK_DEF) --output $(CLOCK_PROBE)/mixed.def
+	@echo "clock-layers-probe: the flow's classes"
+	@if PROBE_LEFS="$(KIT_LEFS)" PROBE_DEF=$(CLOCK_PROBE)/mixed.def VANTH_ROOT=$(CURDIR) \
+	  $(OPENROAD) -no_init -exit tests/clock_layers/flow_stop.tcl; then \
+	  echo "clock-layers-probe: FAIL  the flow's classes passed the planted net"; exit 1; fi
+	@echo "clock-layers-probe: the clock layer check"
+	@if $(MAKE) --no-print-directory check-clock-layers CLOCK_LAYERS_DEF=$(CLOCK_PROBE)/mixed.def; then \
+	  echo "clock-layers-probe: FAIL  the clock layer check passed the planted net"; exit 1; fi
+	@echo "clock-layers-probe: the rules report"
+	@if $(MAKE) --no-print-directory rules-report CHECK_DEF=$(CLOCK_PROBE)/mixed.def REPORT_DIR=$(CLOCK_PROBE); then \
+	  echo "clock-layers-probe: FAIL  the rules report passed the planted net"; exit 1; fi
+	@echo "clock-layers-probe: PASS  the flow, the clock layer check and the rules report each failed on the planted net"
 
 # Outline, supply pins, hold buffers, utilization, Vt mix, spares, chains, pin edges and port-register clocks
 design-figures:

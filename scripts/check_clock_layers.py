@@ -1,144 +1,69 @@
-#!/usr/bin/env python3
 """Vanth-STB clock routing layer check."""
 
 import argparse
-import re
+import os
 import sys
 from collections import defaultdict
 
-TRUNK_LAYERS = {"M5", "M6"}
-LEAF_LAYERS = {"M2", "M3", "M4"}
-TREE_CELL = re.compile(r"^(BUF|INV|CKINV|HB)")
-CLOCK_GATE = re.compile(r"^ICG")
-OUTPUT_PINS = {"Y", "GCLK"}
-
-
-def read_def(path):
-    """Return components, net connections and each net's wire segments."""
-    units = 1000
-    components = {}
-    connections = {}
-    segments = defaultdict(list)
-    section = None
-    net = None
-    listing = False
-    with open(path) as handle:
-        for line in handle:
-            words = line.split()
-            if not words:
-                continue
-            if words[0] == "UNITS":
-                units = int(words[3])
-            elif words[0] in ("COMPONENTS", "NETS", "PINS", "SPECIALNETS"):
-                section = words[0]
-            elif words[0] == "END" and len(words) > 1 and words[1] == section:
-                section = None
-            elif section == "COMPONENTS" and words[0] == "-":
-                components[words[1]] = words[2]
-            elif section == "NETS":
-                if words[0] == "-":
-                    net = words[1]
-                    connections[net] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", line.split("+")[0])
-                    listing = "+" not in line and ";" not in line
-                    continue
-                if listing:
-                    connections[net] += re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", line.split("+")[0])
-                    listing = "+" not in line and ";" not in line
-                    continue
-                found = re.match(r"\s*(?:\+ ROUTED|NEW)\s+(\S+)(?:\s+TAPER)?\s+(.*)", line)
-                if found:
-                    layer = found.group(1)
-                    points = re.findall(r"\(\s*(\S+)\s+(\S+)(?:\s+\S+)?\s*\)", found.group(2))
-                    if "RECT" in found.group(2) or len(points) < 2:
-                        continue
-                    x, y = (int(value) for value in points[0])
-                    length = 0
-                    for px, py in points[1:]:
-                        nx = x if px == "*" else int(px)
-                        ny = y if py == "*" else int(py)
-                        length += abs(nx - x) + abs(ny - y)
-                        x, y = nx, ny
-                    segments[net].append((layer, length / units))
-    return components, connections, segments
-
-
-def classify(components, connections, roots):
-    """Walk each clock from its port: trunk nets drive only tree cells and gates, leaves drive more."""
-    driven = {}
-    for net, pins in connections.items():
-        for inst, pin in pins:
-            if inst != "PIN" and pin in OUTPUT_PINS:
-                driven[(inst, pin)] = net
-    trunks, leaves = set(), set()
-    pending = [net for net in connections if any(inst == "PIN" and pin in roots for inst, pin in connections[net])]
-    seen = set()
-    while pending:
-        net = pending.pop()
-        if net in seen:
-            continue
-        seen.add(net)
-        sinks = 0
-        cells = 0
-        for inst, pin in connections[net]:
-            if inst == "PIN" or pin in OUTPUT_PINS:
-                continue
-            master = components.get(inst, "")
-            if TREE_CELL.match(master) or CLOCK_GATE.match(master):
-                cells += 1
-                for output in OUTPUT_PINS:
-                    if (inst, output) in driven:
-                        pending.append(driven[(inst, output)])
-            else:
-                sinks += 1
-        if sinks:
-            leaves.add(net)
-        elif cells:
-            trunks.add(net)
-    return trunks, leaves
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from layout_db import (CELL_LEFS, CLOCK_LAYERS, PIN_ACCESS_LAYERS, PIN_ACCESS_LENGTH_UM, PIN_ACCESS_REACH_UM,
+                       TECH_LEF, clock_nets, clock_sinks, clock_wires, micron, read_layout, say, wire_segments)
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--clock", action="append", default=[], help="clock port, once each")
-    # The router reaches M1 pins through short jogs on M2 to M4 beside the via stack; a jog longer
-    # than about two cell tracks would be a trunk routed below M5.
-    parser.add_argument("--stub", type=float, default=0.5,
-                        help="longest wire off a net's own layers, in um, taken as a way into a pin")
     args = parser.parse_args()
 
-    print(f"check_clock_layers: reading {args.def_file}", flush=True)
-    components, connections, segments = read_def(args.def_file)
-    roots = set(args.clock)
-    trunks, leaves = classify(components, connections, roots)
-    print(f"check_clock_layers: {len(trunks)} trunk nets, {len(leaves)} leaf nets from {sorted(roots)}")
-    if not trunks or not leaves:
-        print("FAIL  clock nets: no clock tree found")
+    say(f"check_clock_layers: reading {args.def_file}")
+    tech, design, block = read_layout(args.def_file, TECH_LEF, CELL_LEFS)
+    nets = clock_nets(block, args.clock)
+    by_kind = defaultdict(list)
+    for name, (net, port, kind) in sorted(nets.items()):
+        by_kind[kind].append((name, net))
+    say(f"check_clock_layers: {len(by_kind['trunk'])} trunk nets, {len(by_kind['leaf'])} leaf nets "
+        f"from {sorted(args.clock)}")
+    if not by_kind["trunk"] or not by_kind["leaf"]:
+        say("FAIL  clock nets: no clock tree found")
         return 1
 
-    failed = False
-    for name, nets, allowed in (("trunk", trunks, TRUNK_LAYERS), ("leaf", leaves, LEAF_LAYERS)):
+    # Stop on a trunk that also drives clock pins, since the tree is built without one
+    mixed = [(name, len(clock_sinks(net))) for name, net in by_kind["trunk"] if clock_sinks(net)]
+    say(f"{'FAIL' if mixed else 'PASS'}  trunk nets that also drive register, latch or macro clock pins: "
+        f"{len(mixed)}" + "".join(f"\n      {name} with {count} clock pins" for name, count in mixed))
+    failed = bool(mixed)
+
+    for kind in ("trunk", "leaf"):
         length = defaultdict(float)
+        access = []
         stray = []
         unrouted = 0
-        for net in nets:
-            if not segments[net]:
+        for name, net in by_kind[kind]:
+            if net.getWire() is None:
                 unrouted += 1
-            for layer, wire in segments[net]:
-                length[layer] += wire
-                if layer not in allowed and wire > args.stub:
-                    stray.append((wire, layer, net))
-        stray.sort(reverse=True)
-        own = sum(length[layer] for layer in allowed)
+                continue
+            for layer, box in wire_segments(net):
+                length[layer] += micron(block, max(box.xMax() - box.xMin(), box.yMax() - box.yMin()))
+            allowed, wrong = clock_wires(block, net, kind)
+            access += [(wire, layer, name) for layer, wire, _ in allowed]
+            stray += [(wire, layer, name, box) for layer, wire, box in wrong]
+        stray.sort(key=lambda entry: entry[:3], reverse=True)
+        own = sum(length[layer] for layer in CLOCK_LAYERS[kind])
         total = sum(length.values())
         summary = ", ".join(f"{layer} {length[layer]:.0f}" for layer in sorted(length))
         passed = not stray and not unrouted
         failed |= not passed
-        print(f"{'PASS' if passed else 'FAIL'}  {name} nets: {len(nets)} nets, wire by layer (um) {summary}; "
-              f"{100.0 * own / max(total, 1e-9):.2f}% on {'-'.join(sorted(allowed))}; "
-              f"{len(stray)} segments longer than {args.stub} um elsewhere, {unrouted} unrouted"
-              + (f"; longest {stray[0][0]:.2f} um on {stray[0][1]} ({stray[0][2]})" if stray else ""))
-    print("check_clock_layers: " + ("some items failed" if failed else "every item passed"))
+        say(f"{'PASS' if passed else 'FAIL'}  {kind} nets: {len(by_kind[kind])} nets, wire by layer (um) {summary}; "
+            f"{100.0 * own / max(total, 1e-9):.2f}% on {'-'.join(CLOCK_LAYERS[kind])}; {len(access)} pin-access "
+            f"wires on {'-'.join(PIN_ACCESS_LAYERS[kind])}, longest {max(access, default=(0.0,))[0]:.3f} um; "
+            f"{len(stray)} other wires off {'-'.join(CLOCK_LAYERS[kind])}, {unrouted} unrouted")
+        for wire, layer, name, (x1, y1, x2, y2) in stray[:20]:
+            say(f"      {name}: {wire:.3f} um on {layer} from ({x1:.3f}, {y1:.3f}) to ({x2:.3f}, {y2:.3f})")
+    say(f"check_clock_layers: pin access is a wire on {'-'.join(PIN_ACCESS_LAYERS['trunk'])} for a trunk or "
+        f"{'-'.join(PIN_ACCESS_LAYERS['leaf'])} for a leaf, at most {PIN_ACCESS_LENGTH_UM} um long and within "
+        f"{PIN_ACCESS_REACH_UM} um of a pin of its net")
+    say("check_clock_layers: " + ("some items failed" if failed else "every item passed"))
     return 1 if failed else 0
 
 

@@ -73,12 +73,23 @@ def output_of(inst, names=("Y", "GCLK")):
     return None
 
 
+def feeds_tree(iterm):
+    """True for the input of a buffer, an inverter or a clock gate's clock pin."""
+    inst = iterm.getInst()
+    return is_buffer(inst) or (is_clock_gate(inst) and iterm.getMTerm().getName() == "CLK")
+
+
+def clock_sinks(net):
+    """Clock pins of registers, latches and macros on a net: every load that is not a tree cell."""
+    return [iterm for iterm in input_loads(net) if not feeds_tree(iterm)]
+
+
 def clock_nets(block, ports=CLOCK_PORTS):
     """Walk each clock from its port through buffers, inverters and clock gates.
 
-    Return {net name: (net, port, kind)}, where kind is "trunk" for a net that drives only buffers,
-    inverters and clock gates, and "leaf" for one that reaches a register, latch or macro pin. A clock
-    gate is the last cell above its leaf cluster, so the net that feeds it belongs to the trunk.
+    Return {net name: (net, port, kind)}, where kind is "trunk" for a net that feeds a buffer, an
+    inverter or a clock gate, and "leaf" for one that feeds only register, latch and macro clock pins.
+    A trunk that also feeds such pins is still a trunk; clock_sinks() finds those pins.
     """
     found = {}
     for port in ports:
@@ -91,17 +102,47 @@ def clock_nets(block, ports=CLOCK_PORTS):
             net = queue.pop()
             if net.getName() in found:
                 continue
-            loads = input_loads(net)
-            sinks = [iterm for iterm in loads if not is_buffer(iterm.getInst())
-                     and not (is_clock_gate(iterm.getInst()) and iterm.getMTerm().getName() == "CLK")]
-            found[net.getName()] = (net, port, "leaf" if sinks else "trunk")
-            for iterm in loads:
-                inst = iterm.getInst()
-                if is_buffer(inst) or (is_clock_gate(inst) and iterm.getMTerm().getName() == "CLK"):
-                    following = output_of(inst)
-                    if following is not None:
-                        queue.append(following)
+            cells = [iterm for iterm in input_loads(net) if feeds_tree(iterm)]
+            found[net.getName()] = (net, port, "trunk" if cells else "leaf")
+            for iterm in cells:
+                following = output_of(iterm.getInst())
+                if following is not None:
+                    queue.append(following)
     return found
+
+
+# Pin access. A trunk may leave M5 and M6 only to reach a pin of a cell on its net, on M2 to M4, and a
+# leaf may leave M2 to M4 only on M1. Each such wire is at most PIN_ACCESS_LENGTH_UM long and lies
+# within PIN_ACCESS_REACH_UM of a pin of its net.
+CLOCK_LAYERS = {"trunk": ("M5", "M6"), "leaf": ("M2", "M3", "M4")}
+PIN_ACCESS_LAYERS = {"trunk": ("M2", "M3", "M4"), "leaf": ("M1",)}
+PIN_ACCESS_LENGTH_UM = 0.5
+PIN_ACCESS_REACH_UM = 0.25
+
+
+def clock_wires(block, net, kind):
+    """Sort a clock net's wires off its own layers into pin access and stray wires.
+
+    Return (access, stray), each a list of (layer, length in um, (x1, y1, x2, y2) in um), where the
+    length is the wire's long side.
+    """
+    reach = PIN_ACCESS_REACH_UM * block.getDbUnitsPerMicron()
+    pins = [iterm.getBBox() for iterm in net.getITerms()]
+    pins += [bpin.getBBox() for bterm in net.getBTerms() for bpin in bterm.getBPins()]
+    access = []
+    stray = []
+    for layer, box in wire_segments(net):
+        if layer in CLOCK_LAYERS[kind]:
+            continue
+        length = micron(block, max(box.xMax() - box.xMin(), box.yMax() - box.yMin()))
+        near = any(max(pin.xMin() - box.xMax(), box.xMin() - pin.xMax(), 0)
+                   + max(pin.yMin() - box.yMax(), box.yMin() - pin.yMax(), 0) <= reach for pin in pins)
+        corners = tuple(micron(block, value) for value in (box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+        if layer in PIN_ACCESS_LAYERS[kind] and length <= PIN_ACCESS_LENGTH_UM and near:
+            access.append((layer, length, corners))
+        else:
+            stray.append((layer, length, corners))
+    return access, stray
 
 
 def wire_segments(net):

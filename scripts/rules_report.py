@@ -6,20 +6,15 @@ import sys
 from collections import defaultdict
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from layout_db import (CELL_LEFS, PHYSICAL_ONLY, TECH_LEF, clock_nets, micron, read_layout, say,
-                       signal_inputs, wire_segments, wire_shapes_on)
+from layout_db import (CELL_LEFS, CLOCK_LAYERS, PHYSICAL_ONLY, PIN_ACCESS_LAYERS, PIN_ACCESS_LENGTH_UM,
+                       PIN_ACCESS_REACH_UM, TECH_LEF, clock_nets, clock_sinks, clock_wires, micron, read_layout,
+                       say, signal_inputs, wire_shapes_on)
 
-TRUNK_LAYERS = ("M5", "M6")
-LEAF_LAYERS = ("M2", "M3", "M4")
 STRIPE_LAYER = "M7"
 STRIPE_TRACKS = 16
 STRIPE_PERIOD = 64
 PADDED_INPUTS = 4
 PADDING_SITES = 1
-# Wire below M5 on a trunk net, or on M1 of a leaf net, counts as pin access when it stays this close to
-# the cell whose pin it reaches: the router must step down to the cells' M1 pins.
-ACCESS_REACH_UM = 0.5
-
 lines = []
 violations = []
 
@@ -35,42 +30,36 @@ def violation(rule, message):
 
 def check_clock_layers(block):
     nets = clock_nets(block)
-    reach = round(ACCESS_REACH_UM * block.getDbUnitsPerMicron())
     counts = defaultdict(int)
-    access = defaultdict(int)
+    access = defaultdict(list)
+    mixed = []
     unrouted = []
     for name, (net, port, kind) in sorted(nets.items()):
         counts[kind] += 1
+        if kind == "trunk" and clock_sinks(net):
+            mixed.append(name)
         if net.getWire() is None:
             unrouted.append(name)
             continue
-        allowed = TRUNK_LAYERS if kind == "trunk" else LEAF_LAYERS
-        pins = []
-        for iterm in net.getITerms():
-            box = iterm.getInst().getBBox()
-            pins.append((box.xMin() - reach, box.yMin() - reach, box.xMax() + reach, box.yMax() + reach))
-        for layer, shape in wire_segments(net):
-            if layer in allowed:
-                continue
-            below = int(layer[1:]) < int(allowed[0][1:])
-            near_pin = any(pin[0] <= shape.xMin() and shape.xMax() <= pin[2] and pin[1] <= shape.yMin()
-                           and shape.yMax() <= pin[3] for pin in pins)
-            if below and near_pin:
-                access[kind] += 1
-                continue
+        allowed, stray = clock_wires(block, net, kind)
+        access[kind] += [(name, layer, length) for layer, length, _ in allowed]
+        for layer, length, (x1, y1, x2, y2) in stray:
             violation(f"clock {kind} layers",
-                      f"{kind} net {name} ({port}) has a {layer} segment at "
-                      f"({micron(block, shape.xMin()):.3f}, {micron(block, shape.yMin()):.3f}) to "
-                      f"({micron(block, shape.xMax()):.3f}, {micron(block, shape.yMax()):.3f})")
+                      f"{kind} net {name} ({port}) has a {length:.3f} um {layer} wire at "
+                      f"({x1:.3f}, {y1:.3f}) to ({x2:.3f}, {y2:.3f})")
     for name in unrouted:
         violation("clock routing", f"clock net {name} has no routing")
-    trunk_faults = sum(1 for rule, _ in violations if rule == "clock trunk layers")
-    leaf_faults = sum(1 for rule, _ in violations if rule == "clock leaf layers")
-    report(f"clock trunks: {counts['trunk']} nets on {'/'.join(TRUNK_LAYERS)}, {trunk_faults} segments "
-           f"outside, {access['trunk']} pin-access segments below within {ACCESS_REACH_UM} um of their cell")
-    report(f"clock leaves: {counts['leaf']} nets on {'/'.join(LEAF_LAYERS)}, {leaf_faults} segments "
-           f"outside, {access['leaf']} pin-access segments below within {ACCESS_REACH_UM} um of their cell")
+    for kind in ("trunk", "leaf"):
+        faults = sum(1 for rule, _ in violations if rule == f"clock {kind} layers")
+        longest = max((length for _, _, length in access[kind]), default=0.0)
+        report(f"clock {kind} nets: {counts[kind]} nets on {'/'.join(CLOCK_LAYERS[kind])}, {faults} wires outside "
+               f"them, {len(access[kind])} pin-access wires on {'/'.join(PIN_ACCESS_LAYERS[kind])} (up to "
+               f"{PIN_ACCESS_LENGTH_UM} um long, within {PIN_ACCESS_REACH_UM} um of a pin of the net), "
+               f"longest {longest:.3f} um")
+    report(f"clock trunks that also drive register, latch or macro clock pins: {len(mixed)}"
+           + (f" ({', '.join(mixed)})" if mixed else ""))
     report(f"clock routing: {len(unrouted)} clock nets without routing")
+    return access
 
 
 def check_stripes(tech, block):
@@ -235,11 +224,17 @@ def main():
     tech, design, block = read_layout(args.def_file, args.tech_lef, args.lef)
 
     say("rules: clock layers")
-    check_clock_layers(block)
+    access = check_clock_layers(block)
     say("rules: reserved stripes")
     check_stripes(tech, block)
     say("rules: padding")
     check_padding(block)
+
+    report("")
+    for kind in ("trunk", "leaf"):
+        for name, layer, length in access[kind]:
+            lines.append(f"PIN ACCESS  {kind} {name} {layer} {length:.3f} um")
+    say(f"rules: {sum(len(wires) for wires in access.values())} pin-access wires listed in the report")
 
     report("")
     for rule, message in violations:
