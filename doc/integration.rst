@@ -888,8 +888,9 @@ section Metal-only changes):
    the nearest free spare to its logic within 20 um. The patched layout is
    proved equal to the changed RTL's netlist before wiring.
 3. A new register takes a spare flop on the leaf net of the register beside
-   it, or the cluster's clock gate for an enable of its own, and goes into
-   that register's scan chain. Logic beyond 20 um reads it through an x2
+   it and goes into that register's scan chain. A register with an enable
+   of its own stops the change, because its clock gate would hang on a
+   trunk net. Logic beyond 20 um reads it through an x2
    spare inverter.
 4. The pins that leave a net lose their via, the new nets and branches are
    routed on M2 and M3 with every other wire held, and the result is checked

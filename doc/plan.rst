@@ -301,9 +301,9 @@ register clock together with the macros' clock pins, so that the tree builder
 neither balances them nor builds under them. Once the tree stands, each gate
 drives a ``BUFx16f`` beside it, which drives a ``BUFx16f`` beside each of
 its bank's two clock pins, with a repeater on any wire longer than 45 um. A
-port's four gates hang on one net of the register tree, driven within 50 um
-of the macros' clock pins and never a net that feeds a capture gate of the
-short-path pairs below. The flow builds each candidate net in three ways (the
+port's four gates hang on one trunk net of the register tree, driven within
+50 um of the macros' clock pins and never a net that drives registers or
+feeds a capture gate of the short-path pairs below. The flow builds each candidate net in three ways (the
 gates beside the net's driver, or in the middle of the pins straight on the
 net or behind a root buffer) and keeps the one whose pins come nearest the
 port's target at FF with no branch pin over 50 ps at SS:
@@ -334,7 +334,8 @@ banks on M5 and M6. The gate, its buffer, a repeater and the pin buffer take
 60 to 90 ps, so the write lead is about 48 ps at FF, short of the 50 ps
 aimed at (run 28). After the tree is built, the clock pin of the capture gate
 of each pair below is moved onto its launch gate's clock net or a tree net
-above it (never onto a gate's output), whichever brings the capture
+above it that drives no register (never onto a gate's output), whichever
+brings the capture
 registers' mean arrival at FF nearest the launch registers', and the tree
 builder chooses its own root buffer:
 
@@ -458,13 +459,27 @@ layout's pins, pin order and outline to it.
 
 The manufacturability rules are applied by script at build time from the kit.
 Clock trunk nets, from the root to the last buffer above each leaf cluster,
-are routed on M5 and M6, and leaf nets on M2 to M4. A clock gate counts as the
+are routed on M5 and M6, and leaf nets on M2 to M4. A clock net that feeds a
+buffer, an inverter or a clock gate is trunk, and a net that feeds only
+register, latch and macro clock pins is a leaf. A clock gate counts as the
 last cell above its leaf cluster, so the net that feeds a gate is trunk and the
-gated net that reaches the registers is a leaf. Every cell with four or
+gated net that reaches the registers is a leaf. No trunk drives a clock pin
+of a register, latch or macro, and the flow stops at the tree step and before
+each routing step if one does. Every cell with four or
 more signal inputs gets one site of padding on each side, at every
 legalization. A quarter of the M7 tracks, in stripes of 16 tracks in every 64
 measured from the block origin, are routing blockages, and the power grid
 keeps out of them.
+
+A clock net reaches its cells' M1 pins through short wires below its own
+layers, on M2 to M4 for a trunk and on M1 for a leaf. Each such pin-access
+wire is at most 0.5 um long and lies within 0.25 um, less than a row, of a pin
+of its net. The length is about ten M5 tracks, enough to step from a free
+track to a pin in a crowded row, and about two rows, too short to carry a
+branch between cells. Any other clock
+wire off its class's layers is a violation. The rules report lists every
+pin-access wire with its net, layer and length, and the clock layer check
+that ends the flow holds the same limits.
 
 The power grid has M1 and M2 rails, M5 and M6 straps that also cross the
 macros' M4 supply pins, M7 straps outside the reserved stripes, M8 straps of
@@ -544,10 +559,10 @@ cluster, the flop's ``D``, ``SE``, ``SI`` and ``CLK`` and the clock gate's
 spare flops are in no scan chain and on no clock net. A register that a
 change adds beside a register of the block, behind the same clock gate, is
 clocked from that register's leaf net of the tree and stitched into its chain
-just ahead of it. A register with an enable of its own is clocked from the
-cluster's clock gate, whose ``CLK`` joins the nearest clock net of the
-register's domain that has room under the clock transition limit (the clock
-report gives each pin's slew at SS). No other
+just ahead of it. A register with an enable of its own would need the
+cluster's clock gate on a trunk net, which a change on M2 and M3 cannot reach
+without trunk wire below M5, so the spare patch stops on such a change. No
+other
 instance or net name of the block begins with ``spare_``.
 
 The cells of a cluster stand side by side in one row, west to east in the
