@@ -52,7 +52,7 @@ def check_clock_layers(block):
     for kind in ("trunk", "leaf"):
         faults = sum(1 for rule, _ in violations if rule == f"clock {kind} layers")
         longest = max((length for _, _, length in access[kind]), default=0.0)
-        report(f"clock {kind} nets: {counts[kind]} nets on {'/'.join(CLOCK_LAYERS[kind])}, {faults} wires outside "
+        report(f"clock {'trunks' if kind == 'trunk' else 'leaves'}: {counts[kind]} nets on {'/'.join(CLOCK_LAYERS[kind])}, {faults} wires outside "
                f"them, {len(access[kind])} pin-access wires on {'/'.join(PIN_ACCESS_LAYERS[kind])} (up to "
                f"{PIN_ACCESS_LENGTH_UM} um long, within {PIN_ACCESS_REACH_UM} um of a pin of the net), "
                f"longest {longest:.3f} um")
