@@ -597,6 +597,141 @@ foreach port {rclk wclk} {
     largest slew %.1f ps" $port $arrival $target [$source getName] $way $slew]
 }
 
+# Keep the pins of each trunk net at least the trunk spacing apart in x or y, moving tree cells and
+# gates that stand closer to a pin of their input net. The router joins two pins of a net in one
+# gcell, or in neighbouring ones, on M2 to M4 whatever the net's layer range, as it did between a
+# clock gate and the root buffer of its subtree beside it. Two gcells of 0.57 um apart, the router
+# must rise to M5 between them; the spacing leaves 0.36 um more for legalization. A moved cell takes
+# the free place nearest its own loads.
+set ::trunk_spacing [expr {round(1.5 * $dbu)}]
+
+proc pin_point {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc too_close {x y points} {
+  foreach point $points {
+    lassign $point px py
+    if {max(abs($x - $px), abs($y - $py)) < $::trunk_spacing} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Close pairs of pins on trunk nets, as a list of net names
+proc close_trunks {} {
+  lassign [classify_clock_nets] trunks leaves mixed
+  set close {}
+  foreach net $trunks {
+    set points {}
+    foreach iterm [$net getITerms] {
+      lassign [pin_point $iterm] x y
+      if {[too_close $x $y $points]} {
+        lappend close [$net getName]
+        break
+      }
+      lappend points [list $x $y]
+    }
+  }
+  return $close
+}
+
+proc spread_trunk_pins {stage} {
+  set block [ord::get_db_block]
+  set moved 0
+  for {set round 0} {$round < 4} {incr round} {
+    set moved_now 0
+    lassign [classify_clock_nets] trunks leaves mixed
+    foreach net $trunks {
+      set points {}
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend loads $iterm
+        } else {
+          lappend points [pin_point $iterm]
+        }
+      }
+      foreach bterm [$net getBTerms] {
+        set box [$bterm getBBox]
+        lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+      }
+      foreach iterm [lsort -command {apply {{a b} {string compare [[$a getInst] getName] [[$b getInst] getName]}}} $loads] {
+        set inst [$iterm getInst]
+        lassign [pin_point $iterm] x y
+        if {![too_close $x $y $points] || !([clock_tree_cell $inst] || [clock_gate_cell $inst])} {
+          lappend points [list $x $y]
+          continue
+        }
+
+        # Aim at the middle of the cell's own loads, or stay put for a cell without any
+        set output_net [[$inst findITerm [expr {[clock_gate_cell $inst] ? "GCLK" : "Y"}]] getNet]
+        set aim_x $x
+        set aim_y $y
+        set count 0
+        if {$output_net ne "NULL"} {
+          set sum_x 0
+          set sum_y 0
+          foreach load [$output_net getITerms] {
+            if {[$load isInputSignal]} {
+              lassign [pin_point $load] load_x load_y
+              incr sum_x $load_x
+              incr sum_y $load_y
+              incr count
+            }
+          }
+          if {$count > 0} {
+            set aim_x [expr {$sum_x / $count}]
+            set aim_y [expr {$sum_y / $count}]
+          }
+        }
+        set best ""
+        set best_cost -1
+        foreach step {1 2 3} {
+          set reach [expr {$step * $::trunk_spacing}]
+          foreach {dx dy} {1 0 -1 0 0 1 0 -1 1 1 1 -1 -1 1 -1 -1} {
+            set new_x [expr {$x + $dx * $reach}]
+            set new_y [expr {$y + $dy * $reach}]
+            if {[too_close $new_x $new_y $points]} {
+              continue
+            }
+            set cost [expr {abs($new_x - $aim_x) + abs($new_y - $aim_y) + abs($new_x - $x) + abs($new_y - $y)}]
+            if {$best_cost < 0 || $cost < $best_cost} {
+              set best [list $new_x $new_y]
+              set best_cost $cost
+            }
+          }
+          if {$best ne ""} {
+            break
+          }
+        }
+        if {$best eq ""} {
+          lappend points [list $x $y]
+          continue
+        }
+        lassign $best new_x new_y
+        lassign [$inst getLocation] inst_x inst_y
+        $inst setLocation [expr {$inst_x + $new_x - $x}] [expr {$inst_y + $new_y - $y}]
+        $inst setPlacementStatus PLACED
+        lappend points $best
+        incr moved_now
+      }
+    }
+    incr moved $moved_now
+    if {$moved_now == 0} {
+      break
+    }
+  }
+  estimate_parasitics -placement
+  set close [close_trunks]
+  puts "cts finish: $stage, $moved tree cells and gates moved apart on trunk nets, [llength $close] trunk\
+    nets with pins closer than [expr {$::trunk_spacing / double([$block getDbUnitsPerMicron])}] um: $close"
+}
+
+spread_trunk_pins "after the macro branches"
+
 # Keep the branches' buffers from the repairs, now that they stand
 foreach inst [$block getInsts] {
   if {[string match macro_* [$inst getName]]} {
@@ -650,7 +785,7 @@ while 1 {
   }
   [$buffer findITerm A] connect $root
   [$buffer findITerm Y] connect $net
-  $buffer setLocation $x $y
+  $buffer setLocation [expr {$x - $::trunk_spacing - [$delay_master getWidth]}] $y
   $buffer setPlacementStatus PLACED
   lappend delay_buffers $buffer
   incr delays
@@ -666,6 +801,7 @@ if {$gap >= 10.0} {
 
 # Stop on a trunk that also drives clock pins, now that every cell of the tree is hung
 stop_on_mixed_clock_nets "cts finish"
+spread_trunk_pins "after the clk_cfg delay"
 
 # Time the built tree: port budgets now count from the registers' mean clock arrival
 source $::env(VANTH_FLOW_SDC)
@@ -690,6 +826,8 @@ report_hold_classes $::env(HOLD_SLACK_MARGIN)
 source [file join [file dirname [info script]] padding.tcl]
 detailed_placement
 check_placement -verbose
+set close [close_trunks]
+puts "cts finish: after legalization, [llength $close] trunk nets with pins closer than the trunk spacing: $close"
 estimate_parasitics -placement
 
 puts "cts finish: worst slack after repair, setup (slow corner binds) and hold (fast corner binds)"
