@@ -6,8 +6,8 @@ import sys
 from collections import defaultdict
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from layout_db import (CELL_LEFS, CLOCK_LAYERS, PIN_ACCESS_LAYERS, PIN_ACCESS_LENGTH_UM, PIN_ACCESS_REACH_UM,
-                       TECH_LEF, clock_nets, clock_sinks, clock_wires, micron, read_layout, say, wire_segments)
+from layout_db import (CELL_LEFS, CLOCK_LAYERS, PIN_ACCESS_LAYERS, PIN_ACCESS_LENGTH_UM, TECH_LEF, clock_nets,
+                       clock_sinks, clock_wires, micron, read_layout, say, wire_segments)
 
 
 def main():
@@ -37,7 +37,7 @@ def main():
     for kind in ("trunk", "leaf"):
         length = defaultdict(float)
         access = []
-        stray = []
+        faults = []
         unrouted = 0
         for name, net in by_kind[kind]:
             if net.getWire() is None:
@@ -46,23 +46,22 @@ def main():
             for layer, box in wire_segments(net):
                 length[layer] += micron(block, max(box.xMax() - box.xMin(), box.yMax() - box.yMin()))
             allowed, wrong = clock_wires(block, net, kind)
-            access += [(wire, layer, name) for layer, wire, _ in allowed]
-            stray += [(wire, layer, name, box) for layer, wire, box in wrong]
-        stray.sort(key=lambda entry: entry[:3], reverse=True)
+            access += [wire for _, wire, _ in allowed]
+            faults += [(name,) + fault for fault in wrong]
         own = sum(length[layer] for layer in CLOCK_LAYERS[kind])
         total = sum(length.values())
         summary = ", ".join(f"{layer} {length[layer]:.0f}" for layer in sorted(length))
-        passed = not stray and not unrouted
+        passed = not faults and not unrouted
         failed |= not passed
         say(f"{'PASS' if passed else 'FAIL'}  {kind} nets: {len(by_kind[kind])} nets, wire by layer (um) {summary}; "
             f"{100.0 * own / max(total, 1e-9):.2f}% on {'-'.join(CLOCK_LAYERS[kind])}; {len(access)} pin-access "
-            f"wires on {'-'.join(PIN_ACCESS_LAYERS[kind])}, longest {max(access, default=(0.0,))[0]:.3f} um; "
-            f"{len(stray)} other wires off {'-'.join(CLOCK_LAYERS[kind])}, {unrouted} unrouted")
-        for wire, layer, name, (x1, y1, x2, y2) in stray[:20]:
-            say(f"      {name}: {wire:.3f} um on {layer} from ({x1:.3f}, {y1:.3f}) to ({x2:.3f}, {y2:.3f})")
-    say(f"check_clock_layers: pin access is a wire on {'-'.join(PIN_ACCESS_LAYERS['trunk'])} for a trunk or "
-        f"{'-'.join(PIN_ACCESS_LAYERS['leaf'])} for a leaf, at most {PIN_ACCESS_LENGTH_UM} um long and within "
-        f"{PIN_ACCESS_REACH_UM} um of a pin of its net")
+            f"wires on {'-'.join(PIN_ACCESS_LAYERS[kind])}, longest {max(access, default=0.0):.3f} um; "
+            f"{len(faults)} other pieces off {'-'.join(CLOCK_LAYERS[kind])}, {unrouted} unrouted")
+        for name, layers, wire, (x1, y1, x2, y2), reason in faults[:30]:
+            say(f"      {name}: {wire:.3f} um on {layers} within ({x1:.3f}, {y1:.3f}) to ({x2:.3f}, {y2:.3f}), {reason}")
+    say(f"check_clock_layers: pin access is a piece of wiring on {'-'.join(PIN_ACCESS_LAYERS['trunk'])} for a "
+        f"trunk or {'-'.join(PIN_ACCESS_LAYERS['leaf'])} for a leaf that reaches one pin, rises to the net's "
+        f"layers and holds at most {PIN_ACCESS_LENGTH_UM} um of wire")
     say("check_clock_layers: " + ("some items failed" if failed else "every item passed"))
     return 1 if failed else 0
 

@@ -111,38 +111,141 @@ def clock_nets(block, ports=CLOCK_PORTS):
     return found
 
 
-# Pin access. A trunk may leave M5 and M6 only to reach a pin of a cell on its net, on M2 to M4, and a
-# leaf may leave M2 to M4 only on M1. Each such wire is at most PIN_ACCESS_LENGTH_UM long and lies
-# within PIN_ACCESS_REACH_UM of a pin of its net.
+# Pin access. A trunk may leave M5 and M6 only to reach one pin, on M1 to M4, and a leaf may leave M2
+# to M4 only to reach one pin on M1. Each connected piece of a net's wiring below its own layers, vias
+# included, must touch exactly one pin of the net, rise to the net's own layers and hold at most
+# PIN_ACCESS_LENGTH_UM of wire. A piece that joins two pins, reaches none or stays below carries the
+# net below its layers.
 CLOCK_LAYERS = {"trunk": ("M5", "M6"), "leaf": ("M2", "M3", "M4")}
-PIN_ACCESS_LAYERS = {"trunk": ("M2", "M3", "M4"), "leaf": ("M1",)}
+PIN_ACCESS_LAYERS = {"trunk": ("M1", "M2", "M3", "M4"), "leaf": ("M1",)}
 PIN_ACCESS_LENGTH_UM = 0.5
-PIN_ACCESS_REACH_UM = 0.25
+
+
+def metal_level(name):
+    return int(name[1:]) if re.match(r"^M[0-9]+$", name) else None
+
+
+def touches(first, second):
+    return first[0] <= second[2] and second[0] <= first[2] and first[1] <= second[3] and second[1] <= first[3]
+
+
+def net_metal(net):
+    """Return a routed net's metal shapes as (level, (x1, y1, x2, y2), wire length), a via's boxes with
+    length 0, and the pairs of shape indices that a via joins."""
+    shapes = []
+    joins = []
+    wire = net.getWire()
+    if wire is None:
+        return shapes, joins
+    paths = odb.dbWirePathItr()
+    paths.begin(wire)
+    path = odb.dbWirePath()
+    shape = odb.dbWirePathShape()
+    while paths.getNextPath(path):
+        while paths.getNextShape(shape):
+            box = shape.shape
+            if not box.isVia():
+                rect = (box.xMin(), box.yMin(), box.xMax(), box.yMax())
+                shapes.append((metal_level(shape.layer.getName()), rect, max(rect[2] - rect[0], rect[3] - rect[1])))
+                continue
+            via = box.getTechVia() or box.getVia()
+            origin = box.getViaXY()
+            ends = []
+            for via_box in via.getBoxes():
+                layer = via_box.getTechLayer()
+                if layer is None or metal_level(layer.getName()) is None:
+                    continue
+                shapes.append((metal_level(layer.getName()), (via_box.xMin() + origin[0], via_box.yMin() + origin[1],
+                                                            via_box.xMax() + origin[0], via_box.yMax() + origin[1]), 0))
+                ends.append(len(shapes) - 1)
+            joins += [(first, second) for first in ends for second in ends if first < second]
+    return shapes, joins
+
+
+def net_pins(net):
+    """Return each pin of a net as (name, level, (x1, y1, x2, y2)), one entry a shape."""
+    pins = []
+    for iterm in net.getITerms():
+        name = f"{iterm.getInst().getName()}/{iterm.getMTerm().getName()}"
+        for layer, rect in iterm.getGeometries():
+            if layer is not None and metal_level(layer.getName()) is not None:
+                pins.append((name, metal_level(layer.getName()), (rect.xMin(), rect.yMin(), rect.xMax(), rect.yMax())))
+    for bterm in net.getBTerms():
+        for bpin in bterm.getBPins():
+            for box in bpin.getBoxes():
+                if box.getTechLayer() is not None and metal_level(box.getTechLayer().getName()) is not None:
+                    pins.append((bterm.getName(), metal_level(box.getTechLayer().getName()),
+                                 (box.xMin(), box.yMin(), box.xMax(), box.yMax())))
+    return pins
 
 
 def clock_wires(block, net, kind):
-    """Sort a clock net's wires off its own layers into pin access and stray wires.
+    """Sort a clock net's wiring off its own layers into pin access and faults.
 
-    Return (access, stray), each a list of (layer, length in um, (x1, y1, x2, y2) in um), where the
-    length is the wire's long side.
+    Return (access, faults). access lists the wires of each piece below the net's layers that reaches
+    one pin, as (layer, length in um, (x1, y1, x2, y2) in um). faults lists every other piece below and
+    every wire above the net's layers, as (layers, wire length in um, box in um, reason).
     """
-    reach = PIN_ACCESS_REACH_UM * block.getDbUnitsPerMicron()
-    pins = [iterm.getBBox() for iterm in net.getITerms()]
-    pins += [bpin.getBBox() for bterm in net.getBTerms() for bpin in bterm.getBPins()]
+    lowest = metal_level(CLOCK_LAYERS[kind][0])
+    highest = metal_level(CLOCK_LAYERS[kind][-1])
+    shapes, joins = net_metal(net)
+    pins = net_pins(net)
+
+    def in_um(rect):
+        return tuple(round(micron(block, value), 3) for value in rect)
+
+    faults = [(f"M{level}", micron(block, length), in_um(rect), f"above M{highest}")
+              for level, rect, length in shapes if level > highest and length > 0]
+
+    # Join the shapes below the net's layers into pieces
+    below = [index for index, (level, _, _) in enumerate(shapes) if level < lowest]
+    parent = {index: index for index in below}
+
+    def root(index):
+        while parent[index] != index:
+            parent[index] = parent[parent[index]]
+            index = parent[index]
+        return index
+
+    rising = set()
+    for first, second in joins:
+        first_level, second_level = shapes[first][0], shapes[second][0]
+        if first_level < lowest and second_level < lowest:
+            parent[root(first)] = root(second)
+        elif first_level < lowest <= second_level:
+            rising.add(first)
+        elif second_level < lowest <= first_level:
+            rising.add(second)
+    for position, first in enumerate(below):
+        for second in below[position + 1:]:
+            if shapes[first][0] == shapes[second][0] and touches(shapes[first][1], shapes[second][1]):
+                parent[root(first)] = root(second)
+    pieces = {}
+    for index in below:
+        pieces.setdefault(root(index), []).append(index)
+
     access = []
-    stray = []
-    for layer, box in wire_segments(net):
-        if layer in CLOCK_LAYERS[kind]:
-            continue
-        length = micron(block, max(box.xMax() - box.xMin(), box.yMax() - box.yMin()))
-        near = any(max(pin.xMin() - box.xMax(), box.xMin() - pin.xMax(), 0)
-                   + max(pin.yMin() - box.yMax(), box.yMin() - pin.yMax(), 0) <= reach for pin in pins)
-        corners = tuple(micron(block, value) for value in (box.xMin(), box.yMin(), box.xMax(), box.yMax()))
-        if layer in PIN_ACCESS_LAYERS[kind] and length <= PIN_ACCESS_LENGTH_UM and near:
-            access.append((layer, length, corners))
+    for members in pieces.values():
+        reached = {name for name, level, rect in pins for index in members
+                   if level == shapes[index][0] and touches(rect, shapes[index][1])}
+        length = micron(block, sum(shapes[index][2] for index in members))
+        wires = [index for index in members if shapes[index][2] > 0]
+        reasons = []
+        if len(reached) != 1:
+            reasons.append(f"reaches {len(reached)} pins" + (f" ({', '.join(sorted(reached))})" if reached else ""))
+        if not any(index in rising for index in members):
+            reasons.append(f"does not rise to M{lowest}")
+        if length > PIN_ACCESS_LENGTH_UM:
+            reasons.append(f"holds {length:.3f} um of wire")
+        if reasons:
+            box = (min(shapes[index][1][0] for index in members), min(shapes[index][1][1] for index in members),
+                   max(shapes[index][1][2] for index in members), max(shapes[index][1][3] for index in members))
+            layers = "-".join(f"M{level}" for level in sorted({shapes[index][0] for index in members}))
+            faults.append((layers, length, in_um(box), ", ".join(reasons)))
         else:
-            stray.append((layer, length, corners))
-    return access, stray
+            access += [(f"M{shapes[index][0]}", micron(block, shapes[index][2]), in_um(shapes[index][1]))
+                       for index in wires]
+    return access, faults
 
 
 def wire_segments(net):

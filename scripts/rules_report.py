@@ -7,8 +7,8 @@ from collections import defaultdict
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from layout_db import (CELL_LEFS, CLOCK_LAYERS, PHYSICAL_ONLY, PIN_ACCESS_LAYERS, PIN_ACCESS_LENGTH_UM,
-                       PIN_ACCESS_REACH_UM, TECH_LEF, clock_nets, clock_sinks, clock_wires, micron, read_layout,
-                       say, signal_inputs, wire_shapes_on)
+                       TECH_LEF, clock_nets, clock_sinks, clock_wires, micron, read_layout, say, signal_inputs,
+                       wire_shapes_on)
 
 STRIPE_LAYER = "M7"
 STRIPE_TRACKS = 16
@@ -38,26 +38,27 @@ def check_clock_layers(block):
         counts[kind] += 1
         if kind == "trunk" and clock_sinks(net):
             mixed.append(name)
+            violation("clock trunk pins", f"trunk net {name} ({port}) drives {len(clock_sinks(net))} clock pins")
         if net.getWire() is None:
             unrouted.append(name)
             continue
-        allowed, stray = clock_wires(block, net, kind)
+        allowed, faults = clock_wires(block, net, kind)
         access[kind] += [(name, layer, length) for layer, length, _ in allowed]
-        for layer, length, (x1, y1, x2, y2) in stray:
+        for layers, length, (x1, y1, x2, y2), reason in faults:
             violation(f"clock {kind} layers",
-                      f"{kind} net {name} ({port}) has a {length:.3f} um {layer} wire at "
-                      f"({x1:.3f}, {y1:.3f}) to ({x2:.3f}, {y2:.3f})")
+                      f"{kind} net {name} ({port}) has {length:.3f} um of wire on {layers} within "
+                      f"({x1:.3f}, {y1:.3f}) to ({x2:.3f}, {y2:.3f}) that {reason}")
     for name in unrouted:
         violation("clock routing", f"clock net {name} has no routing")
     for kind in ("trunk", "leaf"):
         faults = sum(1 for rule, _ in violations if rule == f"clock {kind} layers")
         longest = max((length for _, _, length in access[kind]), default=0.0)
-        report(f"clock {'trunks' if kind == 'trunk' else 'leaves'}: {counts[kind]} nets on {'/'.join(CLOCK_LAYERS[kind])}, {faults} wires outside "
-               f"them, {len(access[kind])} pin-access wires on {'/'.join(PIN_ACCESS_LAYERS[kind])} (up to "
-               f"{PIN_ACCESS_LENGTH_UM} um long, within {PIN_ACCESS_REACH_UM} um of a pin of the net), "
-               f"longest {longest:.3f} um")
-    report(f"clock trunks that also drive register, latch or macro clock pins: {len(mixed)}"
-           + (f" ({', '.join(mixed)})" if mixed else ""))
+        report(f"clock {'trunks' if kind == 'trunk' else 'leaves'}: {counts[kind]} nets on "
+               f"{'/'.join(CLOCK_LAYERS[kind])}, {faults} pieces of wiring off them that are not pin access; "
+               f"{len(access[kind])} pin-access wires on {'/'.join(PIN_ACCESS_LAYERS[kind])}, each in a piece "
+               f"that reaches one pin and rises to {CLOCK_LAYERS[kind][0]} with at most {PIN_ACCESS_LENGTH_UM} um "
+               f"of wire, the longest {longest:.3f} um")
+    report(f"clock trunks that drive register, latch or macro clock pins: {len(mixed)}")
     report(f"clock routing: {len(unrouted)} clock nets without routing")
     return access
 
