@@ -461,25 +461,35 @@ The manufacturability rules are applied by script at build time from the kit.
 Clock trunk nets, from the root to the last buffer above each leaf cluster,
 are routed on M5 and M6, and leaf nets on M2 to M4. A clock net that feeds a
 buffer, an inverter or a clock gate is trunk, and a net that feeds only
-register, latch and macro clock pins is a leaf. A clock gate counts as the
-last cell above its leaf cluster, so the net that feeds a gate is trunk and the
-gated net that reaches the registers is a leaf. No trunk drives a clock pin
-of a register, latch or macro, and the flow stops at the tree step and before
-each routing step if one does. Every cell with four or
+register, latch and macro clock pins is a leaf. A clock gate counts as a cell
+above its leaf cluster, so the net that feeds a gate is trunk, and so is a
+gated net that feeds a buffer. No trunk drives a clock pin of a register,
+latch or macro, and the flow stops at the tree step and before each routing
+step if one does. Every cell with four or
 more signal inputs gets one site of padding on each side, at every
 legalization. A quarter of the M7 tracks, in stripes of 16 tracks in every 64
 measured from the block origin, are routing blockages, and the power grid
 keeps out of them.
 
 A clock net reaches its cells' M1 pins through short wires below its own
-layers, on M2 to M4 for a trunk and on M1 for a leaf. Each such pin-access
-wire is at most 0.5 um long and lies within 0.25 um, less than a row, of a pin
-of its net. The length is about ten M5 tracks, enough to step from a free
-track to a pin in a crowded row, and about two rows, too short to carry a
-branch between cells. Any other clock
-wire off its class's layers is a violation. The rules report lists every
-pin-access wire with its net, layer and length, and the clock layer check
-that ends the flow holds the same limits.
+layers, on M1 to M4 for a trunk and on M1 for a leaf. Each connected piece of
+that wiring, vias included, must reach exactly one pin of the net, rise to the
+net's own layers and hold at most 0.5 um of wire. The length is about ten M5
+tracks (0.048 um) or two rows (0.27 um), enough to step from a free track to
+a pin in a crowded row. A piece that joins two pins, reaches none or stays
+below is a violation, and so is any clock wire above its class's layers. The
+rules report lists every pin-access wire with its net, layer and length, and
+the clock layer check that ends the flow holds the same limits.
+
+The router joins two pins of a net that stand in one gcell (0.57 um) or in
+neighbouring ones on M2 to M4, whatever the net's layer range, as between a
+clock gate and the root buffer of its subtree placed beside it. After
+the macro branches and again after the ``clk_cfg`` delay, each tree cell or
+gate that stands within 1.5 um in x and y of another pin of its input trunk is
+moved to the nearest free place at 1.5, 3 or 4.5 um that keeps that distance,
+toward its own loads. Two gcells apart the router must rise to M5, and the
+further 0.36 um allows for legalization. The ``clk_cfg`` delay buffers are
+placed 1.5 um apart for the same reason.
 
 The power grid has M1 and M2 rails, M5 and M6 straps that also cross the
 macros' M4 supply pins, M7 straps outside the reserved stripes, M8 straps of
