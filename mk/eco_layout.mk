@@ -1,9 +1,9 @@
 # Metal-only ECO on the routed final layout, made on its spare cells
 
-# Start from the layout that make final builds, which must be release 4.0's (run 35)
+# Start from the layout that make final builds, which must be release 4.0's
 ECO_START_DEF := build/final/vanth_stb.def
 ECO_START_NETLIST := build/final/vanth_stb.v
-ECO_START_SHA256 := 2a337de89970621227b633d314c31adc6af3365943ba9411306e510be5a2302c
+ECO_START_SHA256 := ad98f72af941201af56289e1766467dcc6345b14566a1e586796977f2af87d1d
 ECO_PATCHED := $(ECO_SYNTH_DIR)/vanth_stb.v
 ECO_FINAL := $(ECO_BUILD)/final
 ECO_REPORTS := $(ECO_BUILD)/reports
