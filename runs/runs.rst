@@ -476,3 +476,28 @@ passed wherever it ran). Area is the standard-cell area in um2.
      - as run 38
      - as run 38
      - 8,865
+   * - 40 (runs/r40_clock_classes.rst)
+     - 6817b2f to f162b6c, working checkout
+     - flow rebuilt with the new clock classes (DEF equal to run 35's), then
+       with the trunk spacing (DEF ad98f72a...); sign-off's parasitics,
+       electrical, slack and clocks checks (PARTIAL, every part passed);
+       release 3.0 rebuilt from 950ebfc for the clock layer check
+     - +47.3
+     - 0
+     - +10.4
+     - 3 gcell edges at global route
+     - 0
+     - 8,782.6
+   * - 41 (runs/r40_clock_classes.rst)
+     - a59045d, clean clone
+     - ``make release``, whole: release 4.0 laid out again with the trunk
+       spacing, hand-off, sign-off with ``--record`` (SIGNOFF PASS, 30
+       checks), every project check passed, release bars (SIGNOFF PASS, 31
+       checks), the 900 MHz timing (SIGNOFF PARTIAL, 8 of 8 checks passed, +158.3 ps at
+       1,111 ps)
+     - +47.3
+     - 0
+     - +10.4
+     - 3 gcell edges at global route, cleared in detailed routing
+     - 0
+     - 8,782.6
