@@ -1,16 +1,17 @@
 Vanth-STB design review
 =======================
 
-The plan was reviewed eight times against the requirements, each time by
+The plan was reviewed ten times against the requirements, each time by
 readers who had no part in it and worked concrete cases through it. The first
 review was of the architecture, the second of the architecture's ordering and
 bank rules, the third of the changed plan (the Vanth-STB plan and the Vanth-STB
 interface) after the second review's fixes, the fourth of the plan's
 changed clocking, scan order, hold margin and power grid, the fifth of
 the release 1.1 change (``CTRL.NO_FORWARD``), the sixth of the release 2.0
-plan (spare cells, the clock transition limit and the drop-in for 1.1), and
+plan (spare cells, the clock transition limit and the drop-in for 1.1),
 the seventh of the release 2.1 change (``CTRL.NO_CAP_FORWARD`` in metal on the
-spare cells). Each row gives the failing
+spare cells), the eighth of the release 3.0 plan, the ninth of the release
+4.0 plan and the tenth of the clock net classes. Each row gives the failing
 case, its severity, the fix or the reason for none, and the bench run (by its
 ``+test`` name and the phase label it prints) or the layout run that covers
 it.
@@ -937,3 +938,77 @@ run (runs/r38_release_4_0.rst).
        constraints derive every period figure from one variable; the shift
        mode has its own 10 ns.
      - ``make grade-900`` (release run)
+
+Review of the clock net classes
+-------------------------------
+
+The tenth review read the requirements and the plan, and the flow and check
+scripts that the changed sections name, for the change that classes every
+clock net that feeds a buffer, inverter or clock gate as trunk, holds trunks
+free of clock pins and states the pin-access allowance. It ran no tool. It
+found six faults, two of them serious. The fixes for R41-1, R41-4 and R41-5
+were made before the release run and were not reviewed again. Run 40 is the
+flow and check runs of the change and run 41 the release run
+(runs/r40_clock_classes.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R41-1
+     - The allowance judged each wire alone against the nearest pin, so a
+       trunk could join two pins that stand within about 1.5 um of each
+       other on M2 to M4 in pieces of up to 0.5 um, and a gate with the
+       root buffer of its subtree beside it would pass with no wire on M5.
+     - serious
+     - The checks judge each connected piece of wiring below the net's
+       layers, vias included: it must reach exactly one pin, rise to the
+       net's layers and hold at most 0.5 um of wire. Judged so, the earlier
+       4.0 layout has 25 such trunks. The tree step moves tree cells and
+       gates to keep the pins of each trunk 1.5 um apart (two gcells and
+       room for legalization), so the router rises to M5 between them.
+     - ``make check-clock-layers``: 25 faults on the earlier 4.0 layout,
+       none on run 41's
+   * - R41-2
+     - The tree builder can hang a clock gate and a free register on one
+       leaf buffer, and then the flow stops with no step that splits the
+       net.
+     - serious
+     - No fix. No tree of this block has had such a net (none in the
+       layouts of runs 35, 40 and 41), and the stop names the net. A split
+       step would be a new flow feature; it is added if a tree ever needs
+       it.
+     - the stop at the tree step and before routing (run 41 log)
+   * - R41-3
+     - The spare clock gates can never serve, since a gate needs a trunk
+       that a change on M2 and M3 cannot reach.
+     - minor
+     - No change. The spare patch already stops on a register with an
+       enable of its own, and the plan and the integration notes now say
+       so. The gates stay in the clusters, because removing them changes
+       the spare layout, which is outside this change.
+     - the plan, section Spare cells
+   * - R41-4
+     - The rules report counted trunks with clock pins but did not fail on
+       them.
+     - minor
+     - Each such trunk is a violation of the report.
+     - ``make clock-layers-probe``: 2 violations on the planted net
+   * - R41-5
+     - The plan called every gated net a leaf, but a gate that feeds the
+       root buffer of its subtree drives a trunk.
+     - minor
+     - The plan says a gated net that feeds a buffer is trunk.
+     - the plan, section Floorplan
+   * - R41-6
+     - The report lists trunk wires on M1 to M4, which a reader of the
+       manufacturability rule may take as trunk segments below M5.
+     - minor
+     - The plan states the allowance and its limits, and the report's
+       trunk line gives them beside the count.
+     - ``make rules-report`` (run 41)

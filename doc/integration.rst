@@ -36,7 +36,7 @@ pin order, outline, supply pins and port behaviour, cycle for cycle, and is
 laid out again from synthesis with ``clk_core`` at 1,000 ps and ``clk_cfg``
 at 2,000 ps. Sign-off's timing, clock and power checks also pass on the
 same layout at 1,111 ps, so a core at 900 MHz can take 4.0 in place of 3.0
-with the figures of the 900 MHz column below. Release 4.0 is signed off (run 38:
+with the figures of the 900 MHz column below. Release 4.0 is signed off (run 41:
 SIGNOFF PASS with ``--record`` and with the release bars at 1.0 GHz).
 
 Your side of every port path keeps the outside delay that it had with
@@ -79,7 +79,7 @@ release 3.0, in ns, at both grades. The block's own share at 1.0 GHz is
      - 1,222 ps
      - 1,000 ps
 
-.. list-table:: Release 3.0 (run 29) against release 4.0 (run 38, and run 39 at 900 MHz)
+.. list-table:: Release 3.0 (run 29) against release 4.0 (run 41 at both grades)
    :header-rows: 1
 
    * - figure
@@ -88,43 +88,43 @@ release 3.0, in ns, at both grades. The block's own share at 1.0 GHz is
      - 4.0 at 900 MHz
    * - setup slack, SS, func and shift
      - +120.4 ps, +4.68 ns
-     - +72.4 ps, +4.67 ns
-     - +183.4 ps, +4.67 ns
+     - +47.3 ps, +4.67 ns
+     - +158.3 ps, +4.67 ns
    * - hold slack, SS, TT and FF
      - +6.9, +12.4, +7.7 ps
-     - +6.8, +9.8, +9.5 ps
-     - +6.8, +9.8, +9.5 ps
+     - +16.5, +12.2, +10.4 ps
+     - +16.5, +12.2, +10.4 ps
    * - workload power at TT, one block
      - 44.96 mW
-     - 47.75 mW
-     - 45.09 mW
+     - 47.70 mW
+     - 45.05 mW
    * - workload power at TT, 128 blocks
      - 5.76 W
      - 6.11 W
      - 5.77 W
    * - of it: macros, clock, sequential, combinational, leakage
      - 33.83, 2.12, 3.76, 5.25, 1.14 mW
-     - 35.25, 2.42, 4.20, 5.89, 1.14 mW
-     - 33.83, 2.18, 3.78, 5.31, 1.14 mW
+     - 35.25, 2.43, 4.20, 5.83, 1.15 mW
+     - 33.83, 2.19, 3.78, 5.26, 1.15 mW
    * - largest clock transition, SS
      - 58.9 ps
-     - 53.6 ps
-     - 53.6 ps
+     - 53.1 ps
+     - 53.1 ps
    * - register skew of ``clk_core``, SS, TT, FF (clock report)
      - 42.7, 25.9, 23.2 ps
-     - 39.9, 23.3, 17.9 ps
+     - 44.4, 24.6, 20.7 ps
      - the same
    * - static drop, VDD
      - 0.45%
-     - 0.54% (3.80 mV)
+     - 0.54% (3.79 mV)
      - not solved
    * - cell area, spares included
      - 8,832.6 um2
-     - 8,865.0 um2
+     - 8,782.6 um2
      - the same layout
    * - hold buffers
      - 1,699
-     - 1,665
+     - 1,687
      - the same layout
 
 Time the block with the 4.0 views. The hand-off constraints are written at
@@ -972,8 +972,8 @@ clock limit set on the models.
        alone
    * - rules report
      - ``vanth_stb_rules.txt``
-     - clock-trunk layers, reserved M7 stripes and padding on the routed
-       layout
+     - clock-trunk layers with every pin-access wire below a net's layers
+       listed, reserved M7 stripes and padding on the routed layout
    * - spare map
      - ``vanth_stb_spares.csv``
      - the spare cells for a metal-only change (see Spare cells)

@@ -911,8 +911,8 @@ undoes it. SLVT cells may make up at most 35% of the instances (3.0 used
 2.4%). Hold repair aims at a margin over sign-off's hold check that is
 measured again on the 4.0 layout: with 12 ps the sign-off found +8.8 ps at
 SS and +7.5 ps at FF, 3.2 and 4.5 ps less than the flow (run 34), so 4.0
-aims at 10 ps, which left at least +6.8 ps at sign-off (SS) and 1,665 hold
-buffers (run 35). The run record gives
+aims at 10 ps, which left at least +10.4 ps at sign-off (FF) and 1,687 hold
+buffers (run 41). The run record gives
 the setup slack of each input port group after hold repair.
 
 The power at 1.0 GHz is estimated from 3.0's groups at TT. The macros'
