@@ -13,7 +13,7 @@ capability loads only (`CTRL.NO_CAP_FORWARD`).
 
 | routed layout of release 4.0 | ten worst setup paths at 1.0 GHz | placement density |
 |---|---|---|
-| ![Routed layout of release 4.0](runs/r38_route.png) | ![The ten worst setup paths of release 4.0 on its layout](runs/r38_worst_paths.png) | ![Placement density of release 4.0](runs/r38_density.png) |
+| ![Routed layout of release 4.0](runs/r41_route.png) | ![The ten worst setup paths of release 4.0 on its layout](runs/r41_worst_paths.png) | ![Placement density of release 4.0](runs/r41_density.png) |
 
 Release 4.0 is the block's 1.0 GHz grade. It has release 3.0's RTL, pins,
 pin order, outline and port behaviour, and is laid out again from synthesis
@@ -21,9 +21,9 @@ with `clk_core` at 1,000 ps. Sign-off's timing, clock and power checks also
 pass on the same layout at 1,111 ps, so a core at 900 MHz can take 4.0 in
 place of 3.0. The ports' outside delays stay as they were in ns, so the
 block's own share of each port path is 111 ps shorter. The left picture is
-the routed layout (run 38), the middle one draws the ten worst setup paths
-(all from `dr_ready` or the line byte masks, +72.4 to +85.5 ps) over its
-cells and macros, and the right one gives the standard-cell area in 2 um
+the routed layout (run 41), the middle one draws the ten worst setup paths
+(+47.3 to +70.1 ps, from a line byte mask, `dr_ready` and the drain slot
+rows) over its cells and macros, and the right one gives the standard-cell area in 2 um
 bins, fillers, decaps and tap cells left out. See doc/integration.rst for
 placing, clocking, powering and timing the block at either grade, and the
 Vanth-STB plan, section Release 4.0 at 1.0 GHz, for the slack budget and the
@@ -36,59 +36,71 @@ path report, a review or a failing test.
 
 ## Targets and results
 
-Release 4.0 is run 38 (runs/r38_release_4_0.rst): `make release
-SIGNOFF_CORES=10` on a clean clone of commit 4e9d3de, with the locked files
-beside it, from 23:42 to 02:10. It rebuilt the layout of run 35 byte for
-byte (final DEF SHA-256 2a337de8...a5e2302c), wrote and checked the hand-off
+Release 4.0 is run 41 (runs/r40_clock_classes.rst): `make release
+SIGNOFF_CORES=11` on a clean clone of commit a59045d, with the locked files
+beside it. It built the layout from synthesis (final DEF SHA-256
+ad98f72a...7d1d, as run 40 on the checkout), wrote and checked the hand-off
 views, signed it off at 1.0 GHz with `--record` (SIGNOFF PASS), ran every
-project check (all passed) and signed it off with the release bars (SIGNOFF
-PASS). Its last step, the 900 MHz timing, failed on sign-off's SDC target
-item alone, which holds every mode to the design's 1.0 ns target, so the
-`make release` target itself ended with an error. Commit 86ca340 leaves that
-check out of the 900 MHz run, and run 39 made the 900 MHz timing again from
-86ca340 on run 38's build: SIGNOFF PARTIAL with all eight checks that it
-runs passing (setup +183.4 ps, hold +6.8 ps, power 45.09 mW at 1,111 ps),
-and the timing record at 1,111 ps passed. A whole `make release` on 86ca340
-has not been run; the open list says so. Commits after 86ca340 add records,
-documents and this README only. Release 3.0's figures are those of runs 29
-and 30.
+project check (all passed), signed it off with the release bars (SIGNOFF
+PASS) and timed it at 1,111 ps for the 900 MHz grade (SIGNOFF PARTIAL with
+all eight checks that it runs passing, and the timing record at 1,111 ps
+passed). This layout replaces run 38's, whose clock trunks were joined below
+M5 between 25 pairs of pins. Commits after a59045d add records, documents
+and this README only. Release 3.0's figures are those of runs 29 and 30.
 
-| target | specification | release 3.0 (runs 29 and 30) | release 4.0 at 1.0 GHz (run 38) | release 4.0 at 900 MHz (run 39, on run 38's layout) |
+| target | specification | release 3.0 (runs 29 and 30) | release 4.0 at 1.0 GHz (run 41) | release 4.0 at 900 MHz (run 41, the same layout) |
 |---|---|---|---|---|
 | `clk_core` period | 1,000 ps (goal); 1,111 ps for 3.0 | 1,111 ps | 1,000 ps | 1,111 ps |
 | stores, load lookups, lines and tag lines per 1,000 cycles | at least 1,000, 2,000, 250, 250 | 1,000, 2,000, 250, 250 | 1,000, 2,000, 250, 250 | the same |
 | forwarding latency | at most 5 cycles | 5 | 5 | 5 |
-| setup slack, SS 0.63 V 100 C, OCV, func and shift | at least 0 | +120.4 ps (shift +4.68 ns) | +72.4 ps (shift +4.67 ns) | +183.4 ps (shift +4.67 ns) |
-| hold slack, SS, TT and FF | at least 0 | +6.9, +12.4, +7.7 ps | +6.8, +9.8, +9.5 ps | the same |
-| clock transition on every clock pin, every corner | at most 60 ps | 58.9 ps | 53.6 ps | 53.6 ps |
-| largest clock-pin slew at SS (design figure) | at most 55 ps | 58.9 ps | 53.6 ps | 53.6 ps |
-| workload power at TT (goal) | at most 50.0 mW | 44.96 mW | 47.75 mW | 45.09 mW |
-| hold buffers (design figure) | at most 1,699 (3.0: 1,321) | 1,699, missed | 1,665 | the same layout |
-| cell area, spares included (goal) | at most 9,274.2 um2 (3.0: 8,864.9) | 8,832.6 um2 | 8,865.0 um2 | the same layout |
-| SLVT share of cells | at most 35% | 2.4% | 2.6% | the same layout |
+| setup slack, SS 0.63 V 100 C, OCV, func and shift | at least 0 | +120.4 ps (shift +4.68 ns) | +47.3 ps (shift +4.67 ns) | +158.3 ps (shift +4.67 ns) |
+| hold slack, SS, TT and FF | at least 0 | +6.9, +12.4, +7.7 ps | +16.5, +12.2, +10.4 ps | the same |
+| clock transition on every clock pin, every corner | at most 60 ps | 58.9 ps | 53.1 ps | 53.1 ps |
+| largest clock-pin slew at SS (design figure) | at most 55 ps | 58.9 ps | 53.1 ps | 53.1 ps |
+| clock trunk wiring below M5 that is not pin access (rules report) | none | 19 trunks, 3.03 um (run 40's check of 3.0's layout) | none | the same layout |
+| workload power at TT (goal) | at most 50.0 mW | 44.96 mW | 47.70 mW | 45.05 mW |
+| hold buffers (design figure) | at most 1,699 (3.0: 1,321) | 1,699, missed | 1,687 | the same layout |
+| cell area, spares included (goal) | at most 9,274.2 um2 (3.0: 8,864.9) | 8,832.6 um2 | 8,782.6 um2 | the same layout |
+| SLVT share of cells | at most 35% | 2.4% | 4.6% | the same layout |
 | outline aspect, starting utilization | 1.3, 46% | 1.2998, 46.0% | 1.2998, 46.1% | the same layout |
 | scan chains | 8, within 10% | 8 of 1,363 flops | 8 of 1,363 flops | the same layout |
-| static IR drop per rail, 2.5 mW per SRAM | at most 2% (1% the block's share) | 0.45% | 0.54% (3.80 mV) | not solved |
+| static IR drop per rail, 2.5 mW per SRAM | at most 2% (1% the block's share) | 0.45% | 0.54% (3.79 mV) | not solved |
 | free spares within 20.0 um of logic, off the chains | 960 | 960 (up to 18.7 um) | 960 (up to 18.6 um) | the same layout |
-| cells | about 50,000 (ceiling 100,000) | 51,753 synthesized, 59,555 placed, and 960 spares | 51,291 synthesized, 59,097 placed with the 960 spares | the same layout |
+| cells | about 50,000 (ceiling 100,000) | 51,753 synthesized, 59,555 placed, and 960 spares | 51,291 synthesized, 59,136 placed with the 960 spares | the same layout |
 | pins, pin order and outline against release 1.1 | unchanged | unchanged | unchanged | unchanged |
 
 ## What is closed and what is open
 
 Closed:
 
-- Release 4.0 is signed off at 1.0 GHz: run 38 rebuilt it from a clean
-  checkout of 4e9d3de, and sign-off gave SIGNOFF PASS with `--record`
-  (30 checks, faults 18 of 18) and then SIGNOFF PASS with `--release`
-  (31 checks, record 23 of 23). Every project check passed on it: scan
-  shift, four-state on the netlist and the layout, the rules report, the
-  design figures (hold buffers 1,665 within 1,699), the clock report
-  (largest slew 53.6 ps within the 55 ps target), the power report, the
+- Release 4.0 is signed off at 1.0 GHz: run 41 (`make release`, whole, on a
+  clean clone of a59045d) built it, and sign-off gave SIGNOFF PASS with
+  `--record` (30 checks, faults 18 of 18) and then SIGNOFF PASS with
+  `--release` (31 checks, record 23 of 23). Every project check passed on
+  it: scan shift, four-state on the netlist and the layout, the rules report,
+  the design figures (hold buffers 1,687 within 1,699), the clock report
+  (largest slew 53.1 ps within the 55 ps target), the power report, the
   clock layers, the timing record and the layout pictures.
 - The 900 MHz grade: sign-off's timing, clock and power checks pass on the
-  same layout at 1,111 ps (run 39, `make grade-900` from 86ca340 on run
-  38's build; SIGNOFF PARTIAL, every part passed): setup +183.4 ps, hold
-  +6.8 ps, 45.09 mW.
+  same layout at 1,111 ps (run 41's `make grade-900`; SIGNOFF PARTIAL,
+  every part passed): setup +158.3 ps, hold +10.4 ps, 45.05 mW, and the
+  timing record at 1,111 ps passed.
+- Clock trunk layers: a clock net that feeds a buffer, inverter or clock
+  gate is a trunk, in the flow's layer assignment, the rules report and the
+  clock layer check alike, and no trunk drives a clock pin (the flow stops
+  at the tree step and before routing if one does; the layout has none). A
+  trunk leaves M5 and M6 only for pin access: each connected piece of its
+  wiring below M5 reaches one pin, rises to M5 and holds at most 0.5 um of
+  wire (the Vanth-STB plan, section Floorplan). The tree step keeps each
+  trunk's pins 1.5 um apart so that the router rises to M5 between them.
+  Run 41's layout has 409 trunks and 750 leaves, no trunk with clock pins
+  and no trunk wiring below M5 but 3,986 pin-access wires (up to 0.279 um),
+  which the rules report lists. `make clock-layers-probe` plants a trunk
+  with 13 register clock pins: the flow's classes, the clock layer check
+  and the rules report each fail on it, and the checks before the change
+  passed it. The piece rule fails the earlier 4.0 layout (run 38) with 25
+  trunks joined below M5. The review of the change (R41-1 to R41-6 in
+  doc/design_review.rst) is answered there.
 - Timing plan: the slack budget of release 3.0 at 1,000 ps (run 31), the
   plan in the Vanth-STB plan, section Release 4.0 at 1.0 GHz, and its design
   review (R40-1 to R40-15 in doc/design_review.rst), each finding answered
@@ -96,38 +108,49 @@ Closed:
 - Clock tree (R7-1, R7-3): the tree cells are sized to 42 ps at SS, right
   after the tree and again after the macro branches, and a tap's driver is
   sized before the macro gates are judged on it. The routed tree's largest
-  clock-pin slew at SS is 53.6 ps (3.0: 58.9 ps), the clock report lists the
+  clock-pin slew at SS is 53.1 ps (3.0: 58.9 ps), the clock report lists the
   ten largest at every corner, and `make timing-record` gives the launch and
   capture latency of the ten worst paths. Release 3.0's worst path launched
   49.6 ps after its capture register at 1,000 ps (292.1 against 242.5 ps);
-  in 4.0 the load address group keeps +86.9 ps.
+  in 4.0 the load address group keeps +73.3 ps.
 - Hold (R7-4): hold repair aims at 10 ps, from the gap measured on run 34,
-  and 1,665 hold buffers remain (ports 787, macro 552, `clk_core` 240,
-  scan 86). Every input port group keeps its setup after hold repair: store
-  +133.5, load +126.8 and +130.5, `dr_ready` +72.4, `tg_ready` +86.0,
-  AXI4-Lite +654.6 ps, with no hold buffer on any group's worst path.
-- Macro clock gates at 1.0 GHz (run 38, final layout, the flow's
-  extraction): their enables keep at least +166.5 ps of setup at SS (read
-  gates) and +239.0 ps (write gates), and at least +138.7 ps of hold at FF.
+  and 1,687 hold buffers remain (ports 803, macro 559, `clk_core` 233,
+  scan 92). Every input port group keeps its setup after hold repair: store
+  +107.6, load +114.4 and +115.7, `dr_ready` +62.6, `tg_ready` +83.3,
+  AXI4-Lite +655.8 ps, with no hold buffer on any group's worst path.
+- Macro clock gates at 1.0 GHz (run 41, final layout, the flow's
+  extraction): their enables keep at least +145.0 ps of setup at SS (read
+  gates) and +259.6 ps (write gates), and at least +141.7 ps of hold at FF.
 - Pictures (R7-2): the routed layout, the ten worst setup paths and the
   placement density of release 4.0 are in runs/ and above.
 - Hand-off: the 4.0 views with constraints at 1,000 ps, one file a mode and
   corner, the period written as a number; `make check-views`, `make
   compare-models` and `make compare-releases` against release 3.0's
   committed port table (runs/release_3_0_ports.csv, written by
-  scripts/port_table.py from run 30's views) ran in run 38.
+  scripts/port_table.py from run 30's views) ran in run 41.
 - The metal-only machinery starts from release 4.0's final DEF and checks
-  its SHA-256 (2a337de8...a5e2302c); it stops on release 3.0's.
-- CI passed with an empty HOME on clean clones of 4e9d3de (19 minutes) and
-  539d613 (13 minutes), 8 passed and 0 failed each time.
+  its SHA-256 (ad98f72a...7d1d); it stops on run 38's earlier 4.0 layout.
+  No ECO or metal-only change was made on that layout.
+- The Vanth-STB interface gives `st_empty` during a core reset, when a
+  data store that waits for a line entry takes its tag from the open tag
+  entry, which cycle's `st_flush` counts, when a waiting store starts a
+  drain, when `RETRIES` counts, which loads after a core reset are
+  answered, and that a load retried for reason 1 has no bound. The
+  reference model's tests pass with the locked model (33 passed).
 
 Open:
 
-- `make release` has not passed whole on one commit. On 4e9d3de (run 38)
-  every step passed but the last, the 900 MHz timing, which failed on
-  sign-off's SDC target item (the design's 1.0 ns target judged at
-  1,111 ps). On 86ca340 that step passed on run 38's build (run 39), but
-  the whole target has not been run from a clean checkout of 86ca340.
+- Release 3.0's layout, which rebuilds from 950ebfc, has 19 clock trunks
+  joined below M5 between abutting cells (3.03 um of wire in all, up to
+  0.378 um a piece), judged by the corrected checks on a rebuild of it in
+  run 40. It is not laid out again; release 4.0 replaces it at both grades.
+- The flow stops on a trunk that drives clock pins but has no step that
+  splits one (R41-2). No tree of the block has had one.
+- Laid out again with the trunk spacing, 4.0's setup slack at 1.0 GHz is
+  +47.3 ps against run 38's +72.4 ps (a line byte mask into the drain beat
+  gate's enable, whose data path came out about 20 ps slower); the cause
+  was not traced further. The piece rule and the trunk spacing, made after
+  the review of the change, were not reviewed again.
 - The macro gates' enable logic reaches only the macros' clock pins, so scan
   test does not observe all of it; the project has no ATPG run (R30-7).
 - The sign-off bench cannot hold the clock gate checker, because sign-off
@@ -182,6 +205,7 @@ reference model's tests.
 | `make handoff`, `make check-views` | GDS, LEF, Liberty and SDC of each mode and corner, netlist, SPEF, the spare map and the rules report for integration, and their check |
 | `make compare-models`, `make compare-releases` | the timing models against flat timing, port group by port group, and port by port against release 3.0's port table (runs/release_3_0_ports.csv), or against another release's table or views with `OTHER_VIEWS=FILE_OR_DIR` |
 | `make port-table` | the port table of the hand-off views, each port's timing arcs by mode and corner at the comparison's slew and load |
+| `make check-clock-layers`, `make rules-report`, `make clock-layers-probe` | the clock layer check of the final layout (also the last step of `make final`), the rules report (clock-trunk layers with every pin-access wire listed, reserved M7 stripes, padding), and the planted trunk with clock pins on which the flow's classes and both checks must fail |
 | `make clock-report`, `make power-report`, `make design-figures` | clock insertion delay, skew and slew against the limit and the 55 ps target, the ten largest clock-pin slews, workload power with each macro clock pin and clock gate, and the outline, hold buffer, spare, chain and pin figures; `make checks-all` runs every project check |
 
 ## Earlier releases
