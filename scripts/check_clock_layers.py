@@ -61,7 +61,7 @@ def main():
             say(f"      {name}: {wire:.3f} um on {layers} within ({x1:.3f}, {y1:.3f}) to ({x2:.3f}, {y2:.3f}), {reason}")
     say(f"check_clock_layers: pin access is a piece of wiring on {'-'.join(PIN_ACCESS_LAYERS['trunk'])} for a "
         f"trunk or {'-'.join(PIN_ACCESS_LAYERS['leaf'])} for a leaf that reaches one pin, rises to the net's "
-        f"layers and holds at most {PIN_ACCESS_LENGTH_UM} um of wire")
+        f"layers and holds or spans at most {PIN_ACCESS_LENGTH_UM} um")
     say("check_clock_layers: " + ("some items failed" if failed else "every item passed"))
     return 1 if failed else 0
 

@@ -114,8 +114,8 @@ def clock_nets(block, ports=CLOCK_PORTS):
 # Pin access. A trunk may leave M5 and M6 only to reach one pin, on M1 to M4, and a leaf may leave M2
 # to M4 only to reach one pin on M1. Each connected piece of a net's wiring below its own layers, vias
 # included, must touch exactly one pin of the net, rise to the net's own layers and hold at most
-# PIN_ACCESS_LENGTH_UM of wire. A piece that joins two pins, reaches none or stays below carries the
-# net below its layers.
+# PIN_ACCESS_LENGTH_UM of wire, counted as its wire or its long side, whichever is more. A piece that
+# joins two pins, reaches none or stays below carries the net below its layers.
 CLOCK_LAYERS = {"trunk": ("M5", "M6"), "leaf": ("M2", "M3", "M4")}
 PIN_ACCESS_LAYERS = {"trunk": ("M1", "M2", "M3", "M4"), "leaf": ("M1",)}
 PIN_ACCESS_LENGTH_UM = 0.5
@@ -194,8 +194,9 @@ def clock_wires(block, net, kind):
     def in_um(rect):
         return tuple(round(micron(block, value), 3) for value in rect)
 
+    # Every shape above the net's layers is a fault, a via's landing too
     faults = [(f"M{level}", micron(block, length), in_um(rect), f"above M{highest}")
-              for level, rect, length in shapes if level > highest and length > 0]
+              for level, rect, length in shapes if level > highest]
 
     # Join the shapes below the net's layers into pieces
     below = [index for index, (level, _, _) in enumerate(shapes) if level < lowest]
@@ -228,7 +229,11 @@ def clock_wires(block, net, kind):
     for members in pieces.values():
         reached = {name for name, level, rect in pins for index in members
                    if level == shapes[index][0] and touches(rect, shapes[index][1])}
-        length = micron(block, sum(shapes[index][2] for index in members))
+        # Take the piece's reach, its long side, where that exceeds its wire, so that a chain of vias counts
+        box = (min(shapes[index][1][0] for index in members), min(shapes[index][1][1] for index in members),
+               max(shapes[index][1][2] for index in members), max(shapes[index][1][3] for index in members))
+        length = micron(block, max(sum(shapes[index][2] for index in members),
+                                   box[2] - box[0], box[3] - box[1]))
         wires = [index for index in members if shapes[index][2] > 0]
         reasons = []
         if len(reached) != 1:
@@ -236,10 +241,8 @@ def clock_wires(block, net, kind):
         if not any(index in rising for index in members):
             reasons.append(f"does not rise to M{lowest}")
         if length > PIN_ACCESS_LENGTH_UM:
-            reasons.append(f"holds {length:.3f} um of wire")
+            reasons.append(f"holds or spans {length:.3f} um")
         if reasons:
-            box = (min(shapes[index][1][0] for index in members), min(shapes[index][1][1] for index in members),
-                   max(shapes[index][1][2] for index in members), max(shapes[index][1][3] for index in members))
             layers = "-".join(f"M{level}" for level in sorted({shapes[index][0] for index in members}))
             faults.append((layers, length, in_um(box), ", ".join(reasons)))
         else:

@@ -56,8 +56,8 @@ def check_clock_layers(block):
         report(f"clock {'trunks' if kind == 'trunk' else 'leaves'}: {counts[kind]} nets on "
                f"{'/'.join(CLOCK_LAYERS[kind])}, {faults} pieces of wiring off them that are not pin access; "
                f"{len(access[kind])} pin-access wires on {'/'.join(PIN_ACCESS_LAYERS[kind])}, each in a piece "
-               f"that reaches one pin and rises to {CLOCK_LAYERS[kind][0]} with at most {PIN_ACCESS_LENGTH_UM} um "
-               f"of wire, the longest {longest:.3f} um")
+               f"that reaches one pin, rises to {CLOCK_LAYERS[kind][0]} and holds or spans at most "
+               f"{PIN_ACCESS_LENGTH_UM} um, the longest wire {longest:.3f} um")
     report(f"clock trunks that drive register, latch or macro clock pins: {len(mixed)}")
     report(f"clock routing: {len(unrouted)} clock nets without routing")
     return access
