@@ -1,7 +1,7 @@
 Vanth-STB design review
 =======================
 
-The plan was reviewed ten times against the requirements, each time by
+The plan was reviewed eleven times against the requirements, each time by
 readers who had no part in it and worked concrete cases through it. The first
 review was of the architecture, the second of the architecture's ordering and
 bank rules, the third of the changed plan (the Vanth-STB plan and the Vanth-STB
@@ -11,7 +11,8 @@ the release 1.1 change (``CTRL.NO_FORWARD``), the sixth of the release 2.0
 plan (spare cells, the clock transition limit and the drop-in for 1.1),
 the seventh of the release 2.1 change (``CTRL.NO_CAP_FORWARD`` in metal on the
 spare cells), the eighth of the release 3.0 plan, the ninth of the release
-4.0 plan and the tenth of the clock net classes. Each row gives the failing
+4.0 plan, the tenth of the clock net classes and the eleventh of their
+pin-access pieces and trunk spacing. Each row gives the failing
 case, its severity, the fix or the reason for none, and the bench run (by its
 ``+test`` name and the phase label it prints) or the layout run that covers
 it.
@@ -971,7 +972,8 @@ flow and check runs of the change and run 41 the release run
        net's layers and hold at most 0.5 um of wire. Judged so, the earlier
        4.0 layout has 25 such trunks. The tree step moves tree cells and
        gates to keep the pins of each trunk 1.5 um apart (two gcells and
-       room for legalization), so the router rises to M5 between them.
+       room for legalization), so that the router rises to M5 between
+       them; the clock layer check holds the rule (R42-2).
      - ``make check-clock-layers``: 25 faults on the earlier 4.0 layout,
        none on run 41's
    * - R41-2
@@ -1012,3 +1014,62 @@ flow and check runs of the change and run 41 the release run
      - The plan states the allowance and its limits, and the report's
        trunk line gives them beside the count.
      - ``make rules-report`` (run 41)
+
+Review of the pin-access pieces and the trunk spacing
+-----------------------------------------------------
+
+The eleventh review read the requirements, the plan and the same scripts
+after the fixes of R41-1, and ran the clock layer check on run 41's layout
+and on two copies of it that it edited by hand. It found four faults, two
+of them serious. The text fixes and the check change below were made after
+run 41 and were not reviewed again; the changed check was run on run 41's
+layout and on the two edited copies (run 42, runs/r40_clock_classes.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R42-1
+     - Two trunk pins about 1 um apart joined by two M4 pieces of 0.288 and
+       0.360 um and a 0.072 um hop on M5 pass, since each piece reaches
+       one pin.
+     - serious
+     - No change. The allowance is per pin: each pin may take up to 0.5 um
+       below M5, and the join between the two pieces is on M5, so such a
+       route keeps to the stated allowance. The plan now says so. The
+       router made no such route in run 41.
+     - the plan, section Floorplan
+   * - R42-2
+     - The 1.5 um spacing does not last: sizing, repair and legalization
+       follow it, 46 trunk pin pairs end closer in run 41 (the closest
+       0.45 um), the ``clk_cfg`` delay buffers end 1.3 um apart, and the
+       flow only reports the pairs.
+     - serious
+     - The plan no longer credits the spacing with the rule. It states that
+       the spacing is not checked after the later steps, gives run 41's
+       figures, and names the clock layer check at the end of ``make
+       final`` as what holds the rule and stops the flow. The flow is not
+       changed, because run 41's layout passes the check.
+     - ``make check-clock-layers`` (runs 41 and 42)
+   * - R42-3
+     - The spacing is measured between pin centres, and a ``BUFx24``
+       output pin is 1.29 um wide, so pin shapes can stand 0.83 um apart
+       with centres 1.5 um apart.
+     - minor
+     - The plan says pin centres. The check, not the spacing, decides.
+     - the plan, section Floorplan
+   * - R42-4
+     - A chain of overlapping vias counts no length, so a piece of
+       touching ``VIA34`` landings joining two pins 1.73 um apart passed,
+       and a via's landing above a class's layers was not judged.
+     - minor
+     - A piece counts its wire or its long side, whichever is more, and
+       every shape above a class's layers is a fault, via landings
+       included.
+     - ``make check-clock-layers`` on the edited copy: 2 faults (0.978 and
+       1.226 um); on run 41's layout: pass

@@ -474,22 +474,28 @@ keeps out of them.
 A clock net reaches its cells' M1 pins through short wires below its own
 layers, on M1 to M4 for a trunk and on M1 for a leaf. Each connected piece of
 that wiring, vias included, must reach exactly one pin of the net, rise to the
-net's own layers and hold at most 0.5 um of wire. The length is about ten M5
+net's own layers and hold or span at most 0.5 um. The length is about ten M5
 tracks (0.048 um) or two rows (0.27 um), enough to step from a free track to
-a pin in a crowded row. A piece that joins two pins, reaches none or stays
-below is a violation, and so is any clock wire above its class's layers. The
+a pin in a crowded row. The limit is per pin, so two pins less than about
+1 um apart may be joined by their two pieces and a short hop on M5. A piece
+that joins two pins, reaches none or stays below is a violation, and so is
+any clock shape above its class's layers, a via's landing included. The
 rules report lists every pin-access wire with its net, layer and length, and
-the clock layer check that ends the flow holds the same limits.
+the clock layer check that ends ``make final`` holds the same limits and
+stops the flow on a violation.
 
 The router joins two pins of a net that stand in one gcell (0.57 um) or in
 neighbouring ones on M2 to M4, whatever the net's layer range, as between a
-clock gate and the root buffer of its subtree placed beside it. After
-the macro branches and again after the ``clk_cfg`` delay, each tree cell or
-gate that stands within 1.5 um in x and y of another pin of its input trunk is
-moved to the nearest free place at 1.5, 3 or 4.5 um that keeps that distance,
-toward its own loads. Two gcells apart the router must rise to M5, and the
-further 0.36 um allows for legalization. The ``clk_cfg`` delay buffers are
-placed 1.5 um apart for the same reason.
+clock gate and the root buffer of its subtree placed beside it. After the
+macro branches and again after the ``clk_cfg`` delay, each tree cell or gate
+whose pin centre stands within 1.5 um in x and y of another pin centre of its
+input trunk is moved 1.5, 3 or 4.5 um, toward its own loads, and the
+``clk_cfg`` delay buffers are placed 1.5 um apart. The sizing, repairs and
+legalization that follow move pins again, and the spacing is not checked
+after them: in run 41, 44 trunks had two pin centres within 1.5 um after the
+tree step and 46 in the routed layout, the closest 0.45 um apart. The router
+rose to M5 between all of them, and the clock layer check is what holds the
+rule.
 
 The power grid has M1 and M2 rails, M5 and M6 straps that also cross the
 macros' M4 supply pins, M7 straps outside the reserved stripes, M8 straps of
