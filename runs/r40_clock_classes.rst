@@ -1,5 +1,5 @@
-Runs 40 and 41: clock net classes, pin access and release 4.0 laid out again
-=============================================================================
+Runs 40 to 42: clock net classes, pin access and release 4.0 laid out again
+============================================================================
 
 The layer assignment of the flow, the rules report and the clock layer check
 classed a clock net as a leaf as soon as it drove one register, latch or
@@ -203,5 +203,40 @@ The first picture is ``build/final/vanth_stb.png`` of run 41, reduced to 560
 pixels with ImageMagick (``convert -resize 560x704 -colors 256``); the other
 two are ``make layout-images`` of run 41 as written.
 
-What was not run: no second design review of the piece rule and the trunk
-spacing; no full-die DRC run (the deck's sample of 51 windows passed).
+Run 42: the second review and the changed check
+------------------------------------------------
+
+A second review of the piece rule and the trunk spacing (R42-1 to R42-4)
+edited two copies of run 41's DEF by hand. In one, two write gate clock pins
+1.73 um apart were joined by a chain of touching ``VIA34`` landings, which
+counted no length and passed. A piece now counts its wire or its long side,
+whichever is more, and every shape above a class's layers is a fault, a
+via's landing included. In the other, two pins were joined by two M4 pieces
+and a 0.072 um hop on M5. That keeps to the per-pin allowance and still
+passes, and the plan now says so. The review also showed that the trunk
+spacing does not last through the later steps (46 close pairs in run 41's
+routed layout, the closest 0.45 um apart), which the plan now states.
+
+The changed check, on the checkout after run 41:
+
+.. list-table::
+   :header-rows: 1
+
+   * - input
+     - result
+   * - run 41's layout (DEF ad98f72a...)
+     - clock layers: every item passed; rules report CLEAN, 3,986
+       pin-access wires
+   * - the via chain copy
+     - FAIL: 2 pieces on M2 to M4 spanning 0.978 and 1.226 um
+   * - the M5 hop copy
+     - pass, as the allowance permits
+   * - run 38's layout (DEF 2a337de8...)
+     - FAIL: 25 trunk pieces
+   * - ``make clock-layers-probe``
+     - the flow's classes, the clock layer check and the rules report
+       (2 violations) each failed on the planted net
+
+What was not run: no review of the changes made after the second review; no
+new layout or sign-off run after it, since the changed check passes run
+41's layout; no full-die DRC run (the deck's sample of 51 windows passed).

@@ -501,3 +501,14 @@ passed wherever it ran). Area is the standard-cell area in um2.
      - 3 gcell edges at global route, cleared in detailed routing
      - 0
      - 8,782.6
+   * - 42 (runs/r40_clock_classes.rst)
+     - working checkout after 50bf3ec
+     - the clock layer check with pieces measured by wire or span and via
+       landings above a class's layers judged, on run 41's layout (pass),
+       two hand-edited copies and run 38's layout
+     - as run 41
+     - as run 41
+     - as run 41
+     - as run 41
+     - as run 41
+     - 8,782.6

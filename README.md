@@ -91,16 +91,18 @@ Closed:
   at the tree step and before routing if one does; the layout has none). A
   trunk leaves M5 and M6 only for pin access: each connected piece of its
   wiring below M5 reaches one pin, rises to M5 and holds at most 0.5 um of
-  wire (the Vanth-STB plan, section Floorplan). The tree step keeps each
-  trunk's pins 1.5 um apart so that the router rises to M5 between them.
+  wire, counting its long side where that is more (the Vanth-STB plan,
+  section Floorplan). The tree step moves tree cells and gates so that each
+  trunk's pins stand 1.5 um apart and the router rises to M5 between them.
   Run 41's layout has 409 trunks and 750 leaves, no trunk with clock pins
   and no trunk wiring below M5 but 3,986 pin-access wires (up to 0.279 um),
   which the rules report lists. `make clock-layers-probe` plants a trunk
-  with 13 register clock pins: the flow's classes, the clock layer check
-  and the rules report each fail on it, and the checks before the change
-  passed it. The piece rule fails the earlier 4.0 layout (run 38) with 25
-  trunks joined below M5. The review of the change (R41-1 to R41-6 in
-  doc/design_review.rst) is answered there.
+  with 13 register clock pins: the flow's classes, the clock layer check and
+  the rules report each fail on it, and the checks before the change passed
+  it. The piece rule fails the earlier 4.0 layout (run 38) with 25 trunks
+  joined below M5. Two reviews of the change (R41-1 to R41-6 and R42-1 to
+  R42-4 in doc/design_review.rst) are answered there; the check as changed
+  after the second (run 42) passes run 41's layout.
 - Timing plan: the slack budget of release 3.0 at 1,000 ps (run 31), the
   plan in the Vanth-STB plan, section Release 4.0 at 1.0 GHz, and its design
   review (R40-1 to R40-15 in doc/design_review.rst), each finding answered
@@ -149,8 +151,12 @@ Open:
 - Laid out again with the trunk spacing, 4.0's setup slack at 1.0 GHz is
   +47.3 ps against run 38's +72.4 ps (a line byte mask into the drain beat
   gate's enable, whose data path came out about 20 ps slower); the cause
-  was not traced further. The piece rule and the trunk spacing, made after
-  the review of the change, were not reviewed again.
+  was not traced further.
+- The trunk spacing of the tree step does not last through the sizing,
+  repairs and legalization after it (46 trunk pin pairs closer than 1.5 um
+  in run 41's layout, R42-2); the clock layer check at the end of `make
+  final` holds the rule. The fixes made after the second review of the
+  change (R42-1 to R42-4) were not reviewed again.
 - The macro gates' enable logic reaches only the macros' clock pins, so scan
   test does not observe all of it; the project has no ATPG run (R30-7).
 - The sign-off bench cannot hold the clock gate checker, because sign-off
