@@ -351,9 +351,10 @@ builder chooses its own root buffer:
    * - ``u_loadN.u_answer_gate``
      - ``u_loadN.u_out_gate``
 
-The clock steps run in this order: the register tree, the macro branches,
-the capture gate moves, the ``clk_cfg`` root delay, the sizing of tree cells
-over the slew target, the scan reorder by leaf cluster, and setup repair.
+The clock steps run in this order: the register tree, the sizing of tree
+cells over the slew target, the capture gate moves, the macro branches, the
+trunk spacing, the ``clk_cfg`` root delay, the trunk spacing again, a second
+sizing, the scan reorder by leaf cluster, and setup repair.
 Hold is repaired once, after global routing, because the routed clock moved
 registers by a few ps and endpoints repaired at the tree step took a second
 round of buffers. The flow reports the hold paths by class after the tree
@@ -465,9 +466,8 @@ register, latch and macro clock pins is a leaf. A clock gate counts as a cell
 above its leaf cluster, so the net that feeds a gate is trunk, and so is a
 gated net that feeds a buffer. No trunk drives a clock pin of a register,
 latch or macro, and the flow stops at the tree step and before each routing
-step if one does. Every cell with four or
-more signal inputs gets one site of padding on each side, at every
-legalization. A quarter of the M7 tracks, in stripes of 16 tracks in every 64
+step if one does. Every cell with four or more signal inputs gets one site
+of padding on each side, at every legalization. A quarter of the M7 tracks, in stripes of 16 tracks in every 64
 measured from the block origin, are routing blockages, and the power grid
 keeps out of them.
 
@@ -493,9 +493,9 @@ input trunk is moved 1.5, 3 or 4.5 um, toward its own loads, and the
 ``clk_cfg`` delay buffers are placed 1.5 um apart. The sizing, repairs and
 legalization that follow move pins again, and the spacing is not checked
 after them: in run 41, 44 trunks had two pin centres within 1.5 um after the
-tree step and 46 in the routed layout, the closest 0.45 um apart. The router
-rose to M5 between all of them, and the clock layer check is what holds the
-rule.
+tree step, and the routed layout has 46 such pairs, the closest 0.45 um
+apart. The router rose to M5 between all of them, and the clock layer check
+is what holds the rule.
 
 The power grid has M1 and M2 rails, M5 and M6 straps that also cross the
 macros' M4 supply pins, M7 straps outside the reserved stripes, M8 straps of
