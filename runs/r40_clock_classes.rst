@@ -1,4 +1,4 @@
-Runs 40 to 42: clock net classes, pin access and release 4.0 laid out again
+Runs 40 to 43: clock net classes, pin access and release 4.0 laid out again
 ============================================================================
 
 The layer assignment of the flow, the rules report and the clock layer check
@@ -237,6 +237,12 @@ The changed check, on the checkout after run 41:
      - the flow's classes, the clock layer check and the rules report
        (2 violations) each failed on the planted net
 
+Run 43 is ``make release SIGNOFF_CORES=11`` again, on a clean clone of
+commit 53a9500 with the locked files beside it, from 13:12 to 14:09. It
+rebuilt the same DEF (ad98f72a...), passed every step with the changed check
+(rules CLEAN, clock layers every item passed), and wrote the same sign-off
+record rows and figures as run 41, the 900 MHz grade included (setup
++158.3 ps, 45.05 mW).
+
 What was not run: no review of the changes made after the second review; no
-new layout or sign-off run after it, since the changed check passes run
-41's layout; no full-die DRC run (the deck's sample of 51 windows passed).
+full-die DRC run (the deck's sample of 51 windows passed).

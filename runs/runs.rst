@@ -512,3 +512,15 @@ passed wherever it ran). Area is the standard-cell area in um2.
      - as run 41
      - as run 41
      - 8,782.6
+   * - 43 (runs/r40_clock_classes.rst)
+     - 53a9500, clean clone
+     - ``make release``, whole, with the clock layer check of run 42: the
+       same DEF as run 41 (ad98f72a...), SIGNOFF PASS with ``--record`` and
+       with the release bars, every project check passed, the 900 MHz
+       timing PARTIAL with 8 of 8 checks passed
+     - +47.3
+     - 0
+     - +10.4
+     - as run 41
+     - 0
+     - 8,782.6

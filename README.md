@@ -45,8 +45,11 @@ project check (all passed), signed it off with the release bars (SIGNOFF
 PASS) and timed it at 1,111 ps for the 900 MHz grade (SIGNOFF PARTIAL with
 all eight checks that it runs passing, and the timing record at 1,111 ps
 passed). This layout replaces run 38's, whose clock trunks were joined below
-M5 between 25 pairs of pins. Commits after a59045d add records, documents
-and this README only. Release 3.0's figures are those of runs 29 and 30.
+M5 between 25 pairs of pins. Run 43 repeated the whole `make release` on
+53a9500, which adds the clock layer check as changed in run 42: the same
+DEF, every step passed, and the sign-off record rows and the 900 MHz figures
+came out the same. Commits after 53a9500 add records, documents and this
+README only. Release 3.0's figures are those of runs 29 and 30.
 
 | target | specification | release 3.0 (runs 29 and 30) | release 4.0 at 1.0 GHz (run 41) | release 4.0 at 900 MHz (run 41, the same layout) |
 |---|---|---|---|---|
