@@ -136,6 +136,8 @@ Closed:
 - The metal-only machinery starts from release 4.0's final DEF and checks
   its SHA-256 (ad98f72a...7d1d); it stops on run 38's earlier 4.0 layout.
   No ECO or metal-only change was made on that layout.
+- CI passed with an empty HOME on clean clones of 50bf3ec and 361efe8, 8
+  passed and 0 failed each time.
 - The Vanth-STB interface gives `st_empty` during a core reset, when a
   data store that waits for a line entry takes its tag from the open tag
   entry, which cycle's `st_flush` counts, when a waiting store starts a
