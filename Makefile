@@ -28,7 +28,7 @@ include tools/tools.mk
 -include mk/signoff.mk
 -include mk/timing_record.mk
 
-.PHONY: synth equiv early model ci test FORCE
+.PHONY: synth equiv early model ci test bench-64 bench-64-probe FORCE
 
 # Rewrite a stamp only when the content of its inputs changes, so that a new date alone rebuilds nothing
 define content_stamp
@@ -61,10 +61,19 @@ early: $(PLACED_DEF)
 model:
 	$(MAKE) -C model/murphi all
 
-# Reference model tests and the bench on the RTL
+# Reference model tests and the bench on the RTL, at the default size and at 64 line entries, the largest
+# allowed, where the line count needs its seventh bit. The sized build is quick (-O0), as its runs are short.
 test:
 	python3 -m pytest -q tests/model
 	tests/run_bench.sh build/tb
+	$(MAKE) bench-64
+
+bench-64:
+	BENCH_LINE_ENTRIES=64 BENCH_OPTIMIZE=-O0 tests/run_bench.sh build/tb64
+
+# A top-level line count one bit short, planted in a copy: the bench at 64 entries must fail on it
+bench-64-probe:
+	tests/sized_bench_probe.sh build/sized_bench_probe
 
 # Continuous integration: function checks, the flow through placement, equivalence and early sign-off.
 # The last line counts the steps above, so keep it in step with them.
@@ -76,6 +85,10 @@ ci:
 	signoff run signoff/vanth_stb.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out build/signoff/ci_function
 	@echo "ci: bench with the RTL invariant and clock gate checkers"
 	tests/run_bench.sh build/tb
+	@echo "ci: bench at 64 line entries"
+	$(MAKE) bench-64
+	@echo "ci: planted line count fault at 64 line entries"
+	$(MAKE) bench-64-probe
 	@echo "ci: synthesis"
 	$(MAKE) synth THREADS=$(CI_CORES)
 	@echo "ci: placement"
@@ -86,4 +99,4 @@ ci:
 	$(MAKE) equiv NETLIST=$(CURDIR)/build/place/vanth_stb.v THREADS=$(CI_CORES)
 	@echo "ci: early sign-off on the placed layout"
 	$(MAKE) early
-	@echo "ci: 8 passed, 0 failed"
+	@echo "ci: 10 passed, 0 failed"

@@ -58,8 +58,39 @@ if [ $missing -ne 0 ]; then
   exit 1
 fi
 
-# Build
+# Size the line entries (BENCH_LINE_ENTRIES, 40 to 64): the build reads a copy of the top-level RTL file
+# with the parameter's default changed, since the bench instantiates the block with its default
 mkdir -p "$out"
+entries="${BENCH_LINE_ENTRIES:-}"
+if [ -n "$entries" ]; then
+  if ! [[ "$entries" =~ ^[0-9]+$ ]] || [ "$entries" -lt 40 ] || [ "$entries" -gt 64 ]; then
+    echo "BENCH_LINE_ENTRIES=$entries is not a size from 40 to 64"
+    echo "0 passed, ${#runs[@]} failed"
+    exit 1
+  fi
+  pattern='parameter int LINE_ENTRIES = [0-9]+'
+  sized=()
+  for i in "${!rtl[@]}"; do
+    count=$(grep -cE "$pattern" "${rtl[$i]}")
+    if [ "$count" -ne 0 ]; then
+      sized+=("$i:$count")
+    fi
+  done
+  if [ ${#sized[@]} -ne 1 ] || [ "${sized[0]#*:}" -ne 1 ]; then
+    echo "the RTL must set the LINE_ENTRIES default in one line of one file, found: ${sized[*]:-none}"
+    echo "0 passed, ${#runs[@]} failed"
+    exit 1
+  fi
+  i="${sized[0]%%:*}"
+  mkdir -p "$out/sized"
+  copy="$out/sized/$(basename "${rtl[$i]}")"
+  sed -E "s/$pattern/parameter int LINE_ENTRIES = $entries/" "${rtl[$i]}" >"$copy"
+  echo "== LINE_ENTRIES $entries in $copy"
+  rtl[$i]="$copy"
+  sources[$i]="$copy"
+fi
+
+# Build
 make_flags=()
 if [ -n "$optimize" ]; then
   make_flags=(-MAKEFLAGS "OPT_FAST=$optimize OPT_SLOW=$optimize OPT_GLOBAL=$optimize")
@@ -85,7 +116,13 @@ for plusargs in "${runs[@]}"; do
   status=$?
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
   last=$(grep -v '^- ' "$log" | grep -v '^\s*$' | tail -n 1)
-  if [ $status -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$log"; then
+  # A sized build must run at its size, as the bench reads it from the PARAMS register
+  size_read=1
+  if [ -n "$entries" ] && ! grep -qx "LINE_ENTRIES $entries" "$log"; then
+    size_read=0
+    echo "ERROR: the run did not read LINE_ENTRIES $entries from PARAMS" >>"$log"
+  fi
+  if [ $status -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$log" && [ $size_read -eq 1 ]; then
     passed=$((passed + 1))
     printf "PASS %-24s %6.1f s\n" "$name" "$seconds"
   else

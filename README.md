@@ -138,6 +138,13 @@ Closed:
   No ECO or metal-only change was made on that layout.
 - CI passed with an empty HOME on clean clones of 50bf3ec and 361efe8, 8
   passed and 0 failed each time.
+- Line entry sizes: the bench runs at 44 line entries and at 64, the
+  largest allowed, where the line count needs a seventh bit (`make test` and
+  CI). Each sized run must read 64 from `PARAMS`, or it fails. A line count
+  one bit short at the top level reads 0 in `STATUS` with all 64 entries
+  held: `make bench-64-probe` plants it and the bench at 64 fails on it (run
+  `requests`), while the bench at 44 passes it, since 6 bits hold every
+  count from 40 to 63 entries.
 - The Vanth-STB interface gives `st_empty` during a core reset, when a
   data store that waits for a line entry takes its tag from the open tag
   entry, which cycle's `st_flush` counts, when a waiting store starts a
@@ -162,6 +169,9 @@ Open:
   in run 41's layout, R42-2); the clock layer check at the end of `make
   final` holds the rule. The fixes made after the second review of the
   change (R42-1 to R42-4) were not reviewed again.
+- The bench runs at 44 and 64 line entries only; sizes 40 to 43 and 45 to
+  63 are not run. Sign-off's bench, coverage and mutants checks build the
+  block at its default of 44 only.
 - The macro gates' enable logic reaches only the macros' clock pins, so scan
   test does not observe all of it; the project has no ATPG run (R30-7).
 - The sign-off bench cannot hold the clock gate checker, because sign-off
@@ -201,8 +211,9 @@ reference model's tests.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command of CI: reference model tests, the sign-off function checks (lock, design, bench, coverage, mutants), the bench with the RTL invariant and clock gate checkers, synthesis, placement, the floorplan check, equivalence of the placed netlist and the early sign-off |
-| `make test` | reference model tests and every run of the bench in Verilator with the RTL invariant and clock gate checkers |
+| `make ci` | the test command of CI: reference model tests, the sign-off function checks (lock, design, bench, coverage, mutants), the bench with the RTL invariant and clock gate checkers, the bench at 64 line entries and its planted fault, synthesis, placement, the floorplan check, equivalence of the placed netlist and the early sign-off |
+| `make test` | reference model tests and every run of the bench in Verilator with the RTL invariant and clock gate checkers, at 44 line entries and at 64 (`make bench-64`) |
+| `make bench-64`, `make bench-64-probe` | every run of the bench at `LINE_ENTRIES` = 64, the largest allowed, built from a copy of the top-level RTL file with that default; and a top-level line count one bit short planted in a copy, on which the bench at 64 must fail |
 | `make model` | the Murphi ordering models (outside CI) |
 | `make synth`, `make place`, `make cts`, `make route`, `make final` | the flow stage by stage, with the spare cells placed before global placement |
 | `make eco-layout ECO_NAME=NAME` | a metal-only change on the routed 4.0 layout (it stops unless the layout has 4.0's SHA-256, or when no patch set is named): the patch set in eco/NAME/ applied to a copy of the sources, its synthesis, the spare patch and its proof, the change routed on M2 and M3, extraction, GDS and the picture of the change |
