@@ -136,8 +136,8 @@ Closed:
 - The metal-only machinery starts from release 4.0's final DEF and checks
   its SHA-256 (ad98f72a...7d1d); it stops on run 38's earlier 4.0 layout.
   No ECO or metal-only change was made on that layout.
-- CI passed with an empty HOME on clean clones of 50bf3ec and 361efe8, 8
-  passed and 0 failed each time.
+- CI passed with an empty HOME on a clean clone of 5dd3309, 10 passed and
+  0 failed, the bench at 64 line entries and its planted fault included.
 - Line entry sizes: the bench runs at 44 line entries and at 64, the
   largest allowed, where the line count needs a seventh bit (`make test` and
   CI). Each sized run must read 64 from `PARAMS`, or it fails. A line count
